@@ -1,0 +1,167 @@
+Frascati-SCHED plan
+===================
+
+Frascati-SCHED is the work scheduler and reorder unit of one quadrant of
+the sparse inference accelerator. It takes one 128-bit tile descriptor per
+cycle from the prefetcher, issues the heaviest descriptor of a small
+window to the least-loaded of 16 MAC clusters, lets idle clusters take
+work from the fullest queue, and returns the clusters' results to the
+writeback engine in issue order. It runs at 900 MHz in ASAP7.
+
+The ports and registers are specified in ``interface.rst``, the cycle
+behaviour in ``microarchitecture.rst``, the port budgets of the partitions
+in ``port_budgets.rst`` and the formal models in ``models.rst``.
+
+Partitions
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - instances
+     - contents
+     - planned cells
+     - macros
+   * - ``scheduler_top``
+     - 1
+     - ingress skid, window, cluster select, counters, credits, steal
+       arbiter, register file and crossing, reset synchronizers
+     - 15,000 of its own
+     - none
+   * - ``queue_tile``
+     - 4 (``u_queue_tile0`` to ``u_queue_tile3``)
+     - four queues of 128 entries, four dispatch buffers of four entries,
+       steal victim and thief paths, status reports, root clock gate
+     - 20,000
+     - 8 x ``fakeregfile_128x64``
+   * - ``retire_unit``
+     - 1 (``u_retire``)
+     - 16 two-entry completion buffers, bank write select, 256-entry
+       reorder buffer, head advance, output stage, root clock gate
+     - 18,000
+     - 4 x ``fakeregfile_64x64``
+
+The window depth sets the top's area and not its rate. We planned 8
+entries and accept 4 to 16; the first synthesis sets the final value.
+
+Sustained rate
+--------------
+
+The block must accept and issue one descriptor per cycle. Three loops
+decide that rate, and each closes in one cycle:
+
+* The window inserts the new descriptor and removes the issued one in the
+  same cycle, so it accepts and issues one per cycle.
+* The cluster select is a two-stage pipeline that produces a pick every
+  cycle. The space rule counts the pick in the second stage, so a queue
+  is never over-filled (review finding R1).
+* The retire head advances over up to four sequences per cycle, and the
+  writeback port takes up to four per cycle.
+
+Credits bound the loop from issue to retire. A descriptor spends about 15
+cycles in the block on its way (issue, SRAM write and read, dispatch
+buffer, completion buffer, bank select, head advance, credit return), so
+256 credits sustain one issue per cycle as long as a cluster answers in
+under about 240 cycles on average. Queue space (16 x 128 entries) is much
+larger than the 256 outstanding sequences, so a queue fills only when few
+clusters are enabled or a cluster stops taking work.
+
+Clocking
+--------
+
+``core_clk`` enters at the middle of the north edge. The top's tree runs
+down the center column and reaches each partition's clock pin early by
+that partition's own insertion delay, taken from its timing view, so that
+every flop and SRAM clock pin lands near 500 ps. The specification allows
+595 ps of insertion and 100 ps of skew, flat across the levels.
+
+Each partition has one clock gate at its root. The gated branch holds
+nearly all flops and the SRAM clock pins, and the free-running branch
+holds only the wake and status logic. The gate is open while its
+partition is in reset (review finding R2), so a partition from any start
+state is cleared by a reset of the minimum length. A tile's gate opens
+when it holds work or the top raises its ``wake`` signal, which leads any
+transfer into the tile by at least two cycles. The retire unit's gate is
+open while any sequence is outstanding and while any completion buffer,
+output entry or pipeline stage holds data (review finding R3). Register
+enables get clock gates from synthesis, and every clock gate takes
+``scan_en`` as its test enable.
+
+``mgmt_clk`` clocks only the register file, its side of the transfer
+handshake and the synchronizers of the status flags, all at the north end
+of the top.
+
+Scan shift runs both clocks at 100 MHz. Each partition has 8 chains and
+the top 9 (8 on ``core_clk`` and 1 on ``mgmt_clk``), each on its own pair of
+top-level pins, so no chain crosses a level or a clock domain.
+
+Resets
+------
+
+Both resets are synchronized in their own domain by two flops and used
+synchronously, because the ASAP7 scan flops have no asynchronous reset.
+The synchronized core reset reaches each partition through one
+distribution flop placed near it.
+
+The minimum core reset covers the path from the pin to the last flop that
+it must clear, with the clock gates open:
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - ``core_clk`` cycles
+   * - sampling uncertainty at the pin
+     - 1
+   * - reset synchronizer
+     - 2
+   * - distribution flop near the partition
+     - 1
+   * - root clock gate opens (enable registered in the partition)
+     - 1
+   * - reset edge at the gated flops
+     - 1
+   * - margin
+     - 2
+   * - total
+     - 8
+
+The management reset needs 1 cycle of sampling uncertainty, 2 of
+synchronizer and 1 reset edge, or 4 ``mgmt_clk`` cycles. Neither minimum
+depends on the other domain. A core reset sets a ``config_needed`` flag in
+the core, and the management side starts a register transfer whenever it
+sees that flag, so a core reset too short for ``mgmt_clk`` to sample is
+still followed by a transfer. Without that flag, a core reset of 4.4 ns
+could fall between two ``mgmt_clk`` edges, leaving the core mask at 0 and
+the block hung.
+
+Power
+-----
+
+The supplies are VDD and VSS. Partitions use M1 and M2 rails and M5 and M6
+straps, with their supply pins on M6. The top adds an M8 and M9 mesh over
+its own lower grid and lands on the partitions' M6 pins only through via
+stacks where M9 straps cross them, so that M7 keeps its tracks over the
+tiles (review finding R10). M9 is widened over the SRAM columns.
+
+The specification allows 3% static IR drop per rail. We split it into
+2.5% for the top and 0.5% for each partition, because the top's mesh
+carries the current of every partition and a partition's own drop from
+its M6 pins is small (about 0.2% by the sizing below). The SRAMs are
+taken at 1.5 mW for each 128x64 and 1.0 mW for each 64x64, so the 32 tile
+SRAMs draw 48 mW and the 4 retire SRAMs 4 mW. The top's analysis must load
+its grid at each partition's M6 supply pins with that partition's full
+power, SRAMs and standard cells included; otherwise the 2.5% check would
+see little more than the top's own 15,000 cells. Signoff is fed at bumps
+on a 50 um pitch for each rail, given as several source points spread
+over each bump's pad.
+
+Verification
+------------
+
+The steal protocol and the tile's queue pipeline are model-checked in
+Murphi (``models.rst``). A Python reference model of the whole block, from
+this specification, is compared with traces of the testbench for cluster
+choices, sequences, steals and retire order. The self-checking top-level
+testbench tests each partition where it stands.
