@@ -1,0 +1,308 @@
+Protocol models
+===============
+
+The steal protocol between the top and the queue tiles, and the queue
+pipeline of one tile, whose head and tail use one SRAM read port, are
+model-checked in Murphi with rumur. Both models follow the Microarchitecture
+note (sections Queue pipeline, Counters per cluster, Cluster select, Steal
+arbiter and Steal round trip). They are run by ``make -f mk/model.mk
+model``, outside CI, and every model must finish in 5 minutes. ``make -f
+mk/model.mk model-faults`` rebuilds each model with one fault switched on
+and fails unless every fault is caught.
+
+Steal protocol
+--------------
+
+``model/murphi/steal_protocol.m`` holds 3 clusters over 2 tiles (clusters 0
+and 1 on tile 0, cluster 2 on tile 1) and 4 descriptors with identities.
+Every step is atomic and the steps interleave freely, so link delays are
+arbitrary. Each direction between the top and a tile is one in-order link,
+because every crossing is one flop to one flop and the order of sending is
+kept.
+
+* Top. One rule is one core cycle of the select pipeline and the arbiter.
+  S1 may pick any candidate (the least-key rule is left free), S2 issues its
+  pick or drops it, and in the same cycle one steal may be granted to any
+  thief and any victim that meet the contract's conditions. The top holds
+  ``entries``, ``pending``, the thief and victim in-flight flags and the
+  thief of each victim.
+* Messages. Down: ``ENQ``, ``STEAL_REQ``, ``STEAL_IN``. Up: ``TAKE``,
+  ``HEAD_READ``, ``ANSWER`` (ok with the descriptor, or refused). A message
+  that the receiving state does not expect is an error, for example an
+  answer for a victim with no steal in flight.
+* Tile. Enqueue, head read into the dispatch buffer, refusal below
+  ``max(threshold, 2)`` entries, tail steal, stolen arrival, and the
+  cluster's take.
+
+Checks:
+
+* every descriptor has exactly one owner at all times (window, link, ring,
+  dispatch buffer, answer, or dispatched), and none is dispatched twice
+* per queue, descriptors are dispatched in issue order, except those stolen
+  away, and a steal takes the newest entry
+* a stolen descriptor never meets a full dispatch buffer, and it finds the
+  thief's buffer and queue empty
+* ``entries`` at the top never falls below the queue's count
+* every descriptor is eventually dispatched (rumur liveness: from every
+  reachable state a state with all descriptors dispatched can be reached)
+
+Queue pipeline
+--------------
+
+``model/murphi/tile_pipeline.m`` is one queue, cycle by cycle, with the
+top's counters and select stages for that queue at their stated delays. One
+rule is one cycle, and its parameters are the inputs of that cycle: S1
+picks the queue, an issue is possible, the cluster is ready, the top grants
+a steal with this queue as victim or as thief, and the other victim answers
+ok or refuses.
+
+The model holds the SRAM ring with head and count, the enqueue input flop
+(the write cycle), the head read at the SRAM output, the four-entry dispatch
+buffer, the steal stages, and the report flops to the top. Free ring entries
+are undefined, so a read of a free entry is an error.
+
+.. list-table::
+   :header-rows: 1
+
+   * - event, grant computed in cycle 0
+     - victim
+     - thief
+   * - grant flops drive ``steal_req_*``
+     - 1
+     - 1
+   * - tile input flops, refusal test and tail read
+     - 2
+     -
+   * - answer in the top's capture flops, counters updated at the end
+     - 5
+     - 5
+   * - stolen descriptor in the thief tile's input flops
+     -
+     - 7
+   * - stolen descriptor in the dispatch buffer
+     -
+     - 8
+
+An issue decided by S2 in cycle ``k`` is in the issue flops in ``k+1``, is
+written to the ring in ``k+2`` and can be read from ``k+3``. A head read in
+cycle ``m`` enters the buffer at the end of ``m+1``, and its report and the
+take report change the top's counters at the end of ``m+2``.
+
+Checks, in addition to the ones above: the read port serves one read per
+cycle, no read hits the entry being written, no enqueue finds a full ring or
+overwrites a live entry, and no head read meets a full buffer.
+
+Sizes and results
+-----------------
+
+Run with rumur 2025.02.02, the generated C compiled with ``cc -O2 -mcx16``,
+2 threads.
+
+.. list-table::
+   :header-rows: 1
+
+   * - model
+     - size
+     - states
+     - rules fired
+     - time
+   * - steal protocol
+     - 3 clusters, 2 tiles, 4 descriptors, ring 2, buffer 2, 2 messages per
+       link, threshold 1
+     - 1,247,058
+     - 7,579,544
+     - 129 s
+   * - queue pipeline
+     - 10 descriptors, ring 4, buffer 4, threshold 1
+     - 493,905
+     - 2,485,698
+     - 54 s
+
+Neither model finds an error in the contract as written, with the readings
+listed under Decisions. With 3 messages per link the protocol model reaches
+1,904,380 states in 180 s without error. It is kept at 2 so that a loaded
+machine stays inside the limit.
+
+What the models leave out:
+
+* the weights, the least-key order and the rotation, which the protocol
+  model replaces by any legal pick
+* the window, credits, the retire unit, the mask and the register transfer
+  (every cluster is enabled and the threshold is fixed at 1)
+* the ring depth of 128 and the 8-bit counters; the protocol model holds 4
+  descriptors, so it cannot fill a ring plus a buffer and does not reach
+  the full-ring case, which the pipeline model covers with 10
+* the queue pipeline sees the other queues only through the grants and the
+  answer, and holds at most one steal as victim and one as thief
+* the root clock gate, ``wake`` and reset
+* liveness is checked as reachability, without fairness, so a refused thief
+  that is granted again forever is not reported
+
+Faults
+------
+
+Each fault is a constant in the model. ``model-faults`` sets it, rebuilds and
+expects an error trace. It takes about 2 minutes. The state count at the
+error changes slightly from run to run, because the two threads share the
+search.
+
+.. list-table::
+   :header-rows: 1
+
+   * - model
+     - fault
+     - caught by
+     - states
+   * - protocol
+     - thief keeps taking issues while its steal is in flight
+     - stolen descriptor meets a busy thief
+     - 42,400
+   * - protocol
+     - the same, with only the full-buffer check
+     - stolen descriptor meets a full dispatch buffer
+     - 685,409
+   * - protocol
+     - thief test ignores the pick that S1 makes in the same cycle
+     - stolen descriptor meets a busy thief
+     - 38,511
+   * - pipeline
+     - no bypass: the steal reads the old tail while the enqueue writes
+     - every descriptor has exactly one owner
+     - 13,188
+   * - pipeline
+     - head read not held off by a steal read
+     - two reads on one SRAM port
+     - 15,539
+   * - pipeline
+     - count rises in the write cycle
+     - head read of the entry being written
+     - 16
+   * - pipeline
+     - S1 space test ignores the pick held in S2
+     - enqueue into a full queue
+     - 36,406
+   * - pipeline
+     - thief keeps taking issues
+     - stolen descriptor meets a busy thief
+     - 1,790
+   * - pipeline
+     - the same, with a buffer of 2 and only the full-buffer check
+     - stolen descriptor meets a full dispatch buffer
+     - 2,331
+   * - pipeline
+     - thief test ignores the pick that S1 makes in the same cycle
+     - stolen descriptor meets a busy thief
+     - 3,208
+   * - pipeline
+     - a refusal does not free the thief
+     - liveness, every descriptor is dispatched or stolen
+     - 494,080
+
+Findings
+--------
+
+The protocol holds at these sizes. The runs show where the RTL and the
+testbench must be careful:
+
+* The thief test must see the pick that S1 makes in the same cycle, not
+  only the S2 register. Otherwise one issue reaches the thief behind the
+  stolen descriptor. With the four-entry buffer this does not overflow (the
+  protocol model with that fault and only the full-buffer check passes at
+  2,480,594 states), but the tile's assertion that a stolen descriptor finds
+  an empty buffer and path fails. The RTL should compute the grant from
+  S1's pick of the cycle.
+* Without the thief's issue block, the cycle-exact pipeline does not
+  overflow the four-entry buffer at the nominal round trip. An issue picked
+  by S1 in the cycle after the grant is in the thief's buffer 7 cycles
+  after the grant and the stolen descriptor 8 cycles after, so at most two
+  issues get ahead of it. The buffer overflows with 2 entries or with free
+  link delays. A bench test that only watches for overflow will
+  therefore miss a missing block. The tile asserts instead, at every
+  stolen arrival, that the thief's buffer, ring, enqueue input and head
+  read are empty.
+* The bypass is required. Without it, an issue to a queue in the cycle that
+  grants a steal on it collides two cycles later with the steal decision,
+  and the enqueued descriptor is lost outside the ring.
+* The floor of 2 in the refusal test is not needed for correctness. With a
+  floor of 0 in the protocol model and 1 in the pipeline model, both pass
+  (results in the table below). It is a policy that keeps a victim's last
+  descriptor at home, and the specification should say so.
+* A victim whose steal answer is still in flight may be granted as a
+  thief once its ``pending`` is 0. This can only happen when the answer
+  will be a refusal, and the models pass with it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run with the floor removed
+     - states
+     - time
+     - result
+   * - protocol, refuse only an empty queue
+     - 1,938,519
+     - 200 s
+     - no error
+   * - pipeline, ``MIN_COUNT`` 1
+     - 1,464,989
+     - 156 s
+     - no error
+
+Decisions
+---------
+
+The contract leaves these points open. The models take the reading below,
+and the RTL should do the same.
+
+* "No selection for it is in S1 or S2" includes S1's pick of the current
+  cycle. S1 excludes a thief only while its steal is in flight, from the
+  grant until the answer is captured.
+* "No steal read is issued" means a tail read of the SRAM. In a refusal
+  cycle and in a bypass cycle the head read may go ahead.
+* The head read's free-slot test counts head reads in flight and not the
+  stolen arrival, which is safe only because the thief's ring and buffer
+  are empty at the grant.
+* The thief's in-flight flag clears when the stolen descriptor is loaded
+  into the forward flops or the refusal is captured, and ``pending`` of the
+  thief rises at the same edge.
+* The top's counters change at the edge after the report is in its capture
+  flop.
+
+Bench tests
+-----------
+
+Each counterexample becomes a directed testbench case:
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - stimulus
+     - check
+   * - thief pick
+     - a cluster takes its last descriptor so that its ``pending`` reaches
+       0 in the cycle in which S1 picks it
+     - at every ``steal_in`` the thief's buffer, ring and enqueue input are
+       empty
+   * - thief block
+     - a steal granted while ingress streams zero-weight descriptors, and
+       the thief's ready held low after the grant
+     - the same assertion, and no issue to the thief between the grant and
+       the forward or refusal
+   * - bypass
+     - an issue to a queue holding 2 or more entries in the cycle in which a
+       steal on it is granted
+     - the stolen descriptor is the one just issued, and every descriptor
+       retires once
+   * - read priority
+     - a steal decision on a queue with a free buffer slot and ready high
+     - the head read waits one cycle and ``stat_head_read`` follows it
+   * - write to read
+     - an issue to an empty queue with an empty buffer and ready high
+     - ``disp_valid`` is high 4 cycles after ``enq_valid`` at the tile
+   * - full ring
+     - one enabled cluster with ready held low until its ring fills
+     - no ring holds more than 128 entries
+   * - refusal
+     - a victim that drains below the floor between the grant and the
+       decision
+     - the refusal frees the thief, which takes issues again
