@@ -1,0 +1,198 @@
+Port budgets
+============
+
+Each partition is hardened against the time that the logic outside it takes
+at each port. We derive those budgets from the top's own budgets, the
+crossing rule between the levels and the floorplan. They count from the mean
+``core_clk`` arrival at the partition's registers, as the top's budgets do,
+and the minimum delays are 0 ps at every port.
+
+Crossing rule
+-------------
+
+Every signal between the top and a partition leaves a flop and enters a
+flop, with only repeaters and wire between them. The cluster ports of the
+queue tiles and the completion and writeback ports of the retire unit are
+the exceptions. They pass between a top-level pin and the partition through
+one port buffer in the top, so the budget at the partition is the top's
+budget plus that buffer and the wire.
+
+Delays used
+-----------
+
+All figures are for the slow corner (SS, RVT), read from the kit's Liberty
+with an input slew of 60 ps, and are raised by the 5% late derate where they
+enter a budget. Wires are taken on M7 at the platform's 12.5 ohm/um and
+0.147 fF/um.
+
+.. list-table::
+   :header-rows: 1
+
+   * - element
+     - delay (ps)
+   * - DFFHQNx1 clock to output, 3.5 fF
+     - 92
+   * - DFFHQNx1 setup
+     - 29
+   * - BUFx4 port buffer into 5 fF
+     - 63
+   * - BUFx4 port buffer into 10 fF
+     - 71
+   * - BUFx12f repeater and 200 um of M7 (54 ps cell, 37 ps Elmore wire)
+     - 91
+
+We allow 50 ps, half the flat skew limit of 100 ps, for a top flop clocked
+away from the partition's mean arrival.
+
+Wire lengths
+------------
+
+The lengths rest on the first floorplan sizing: a die of about 190 x 380 um,
+tiles of about 65 x 140 um, a retire unit of about 168 x 40 um along the
+south edge, and channels of at most 12 um. The first queue tile floorplan
+(58.6 x 142.3 um) is narrower than this sizing, so the lengths below are
+upper bounds. They must be checked again when the top's floorplan is drawn.
+
+* A top flop in the center column reaches any pin on a tile's inner edge,
+  or on the retire unit's north edge, within 200 um (one repeater).
+* A cluster slot is 47 um tall, so a tile's dispatch pins lie within 50 um
+  of their port buffer in the edge channel.
+* The completion bus of cluster 0, at the north end of the west edge, runs
+  about 320 um south and 60 um across to the retire unit, which takes two
+  repeated 200 um segments. This is the longest path between a pin and a
+  partition.
+* The retire unit's south edge lies within 12 um of the writeback pins, so
+  its wire adds about 1 ps.
+
+Derivation
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - outside the partition
+     - sum (ps)
+     - budget (ps)
+   * - inputs from top flops
+     - clock to output 92, one segment 91, derate, skew 50
+     - 242
+     - 250
+   * - outputs to top flops
+     - one segment 91, setup 29, derate, skew 50
+     - 176
+     - 200
+   * - tile dispatch ports
+     - top budget 600, port buffer into 10 fF 71, derate, wire 3
+     - 678
+     - 680
+   * - retire completion ports
+     - top budget 600, port buffer 63, two segments 182, derate
+     - 857
+     - 860
+   * - retire writeback ports
+     - top budget 450, port buffer 63, derate, wire 1
+     - 517
+     - 520
+   * - every port in shift mode
+     - top budget 3000, port buffer 63, two segments 182, derate
+     - 3257
+     - 3500
+
+The scan ports take the flop budgets (250 ps in, 200 ps out) in functional
+mode, since their paths are not functional there.
+
+Budgets by partition
+--------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - partition
+     - ports
+     - input (ps)
+     - output (ps)
+     - load (fF)
+   * - ``queue_tile``
+     - ``core_rst_n``, ``wake``, ``enq_*``, ``steal_req_*``, ``steal_in_*``
+     - 250
+     -
+     -
+   * - ``queue_tile``
+     - ``steal_resp_*``, ``stat_*``
+     -
+     - 200
+     - 5
+   * - ``queue_tile``
+     - ``disp_ready``, ``disp_valid``, ``disp_desc``
+     - 680
+     - 680
+     - 10
+   * - ``retire_unit``
+     - ``core_rst_n``, ``iss_valid``
+     - 250
+     -
+     -
+   * - ``retire_unit``
+     - ``ret_count``, ``drop_error``
+     -
+     - 200
+     - 5
+   * - ``retire_unit``
+     - ``cmpl_valid``, ``cmpl_data``, ``cmpl_ready``
+     - 860
+     - 860
+     - 10
+   * - ``retire_unit``
+     - ``wb_ready``, ``wb_valid``, ``wb_data``, ``wb_seq``
+     - 520
+     - 520
+     - 5
+   * - both
+     - ``scan_en``, ``scan_in``, ``scan_out``
+     - 250
+     - 200
+     - 5
+
+Every input is driven by a BUFx2_ASAP7_75t_R. The 10 fF loads cover the
+wire to the port buffer or the first repeater. The same figures stand in
+each partition's sign-off configuration.
+
+What is left inside
+-------------------
+
+After the 30 ps setup uncertainty, the budgets leave the partitions the
+following time for their own part of each path.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - pin to flop input (ps)
+     - flop clock to pin (ps)
+   * - flop crossings
+     - 802
+     - 881
+   * - tile dispatch ports
+     - 372
+     - 401
+   * - retire completion ports
+     - 192
+     - 221
+   * - retire writeback ports
+     - 532
+     - 561
+
+The completion ports are the tight case. The completion buffer flops must be
+placed beside their pins, and ``cmpl_ready`` must leave a flop with no logic
+after it. At the top, a dispatch output then takes 401 ps inside the tile
+and 75 ps in the port buffer, within the 481 ps that the top's 600 ps budget
+leaves.
+
+Hold
+----
+
+The minimum delays are 0 ps at both levels. Hold on the crossings between
+the levels is repaired in the top, which sees the clock arrival inside each
+partition through its timing view. The flat timing run over both levels is
+what proves it.
