@@ -1,0 +1,1596 @@
+`timescale 1ns/1ps
+
+module scheduler_tb;
+
+  // SIZES AND LIMITS
+  localparam int CLUSTERS           = 16;
+  localparam int WINDOW_DEPTH       = 8;      // the design's default
+  localparam int QUEUE_ENTRIES      = 128;
+  localparam int BUFFER_ENTRIES     = 4;
+  localparam int CREDITS            = 256;
+  localparam int OUTPUT_ENTRIES     = 12;     // three groups of four lanes after the reorder buffer
+  localparam int STEAL_LIMIT        = 12;
+
+  // A completion taken in cycle n is in its buffer in n+1, picked for its bank
+  // in n+2 and written with its flag, retired with the SRAM read in n+3, read
+  // out in n+4 and on wb_* from the group queue in n+5.
+  localparam int HEAD_ADVANCE_LIMIT = 5;
+
+  localparam int CORE_RESET_CYCLES  = 8;
+  localparam int MGMT_RESET_CYCLES  = 4;
+  localparam int MAX_CYCLES         = 40000;
+
+  // Ports must be quiet from this many cycles after the pin falls (the minimum
+  // length less its margin) until the synchronizer and distribution flop have
+  // passed the rising pin on.
+  localparam int CORE_RESET_ACTS    = 6;
+  localparam int CORE_RESET_TAIL    = 3;
+  localparam int MGMT_RESET_ACTS    = 4;
+  localparam int MGMT_RESET_TAIL    = 2;
+
+  localparam logic [3:0] ADDR_MASK      = 4'd0;
+  localparam logic [3:0] ADDR_THRESHOLD = 4'd1;
+  localparam logic [3:0] ADDR_STATUS    = 4'd2;
+  localparam logic [3:0] ADDR_DRAINED   = 4'd3;
+
+  localparam logic [1:0] READY_ALWAYS  = 2'd0;
+  localparam logic [1:0] READY_HOLD    = 2'd1;
+  localparam logic [1:0] READY_SERVICE = 2'd2;
+  localparam logic [1:0] READY_RANDOM  = 2'd3;
+
+  localparam int WEIGHT_RANDOM = 0;
+  localparam int WEIGHT_ZERO   = 1;
+  localparam int WEIGHT_HEAVY  = 2;
+  localparam int WEIGHT_LIGHT  = 3;
+
+  localparam int STATE_ACCEPTED   = 1;
+  localparam int STATE_DISPATCHED = 2;
+  localparam int STATE_COMPLETED  = 3;
+
+  // DESIGN PORTS
+  logic          core_clk;
+  logic          mgmt_clk;
+  logic          core_rst_n;
+  logic          mgmt_rst_n;
+  logic          ing_valid;
+  wire           ing_ready;
+  logic [127:0]  ing_desc;
+  wire  [15:0]   cl_disp_valid;
+  wire  [15:0]   cl_disp_ready;
+  wire  [2047:0] cl_disp_desc;
+  wire  [15:0]   cl_cmpl_valid;
+  wire  [15:0]   cl_cmpl_ready;
+  wire  [1151:0] cl_cmpl_data;
+  wire  [3:0]    wb_valid;
+  logic          wb_ready;
+  wire  [255:0]  wb_data;
+  wire  [31:0]   wb_seq;
+  logic          reg_req;
+  wire           reg_ack;
+  logic          reg_write;
+  logic [3:0]    reg_addr;
+  logic [31:0]   reg_wdata;
+  wire  [31:0]   reg_rdata;
+  logic          scan_en;
+  logic [48:0]   scan_in;
+  wire  [48:0]   scan_out;
+
+  scheduler_top dut (
+    .core_clk      (core_clk),
+    .mgmt_clk      (mgmt_clk),
+    .core_rst_n    (core_rst_n),
+    .mgmt_rst_n    (mgmt_rst_n),
+    .ing_valid     (ing_valid),
+    .ing_ready     (ing_ready),
+    .ing_desc      (ing_desc),
+    .cl_disp_valid (cl_disp_valid),
+    .cl_disp_ready (cl_disp_ready),
+    .cl_disp_desc  (cl_disp_desc),
+    .cl_cmpl_valid (cl_cmpl_valid),
+    .cl_cmpl_ready (cl_cmpl_ready),
+    .cl_cmpl_data  (cl_cmpl_data),
+    .wb_valid      (wb_valid),
+    .wb_ready      (wb_ready),
+    .wb_data       (wb_data),
+    .wb_seq        (wb_seq),
+    .reg_req       (reg_req),
+    .reg_ack       (reg_ack),
+    .reg_write     (reg_write),
+    .reg_addr      (reg_addr),
+    .reg_wdata     (reg_wdata),
+    .reg_rdata     (reg_rdata),
+    .scan_en       (scan_en),
+    .scan_in       (scan_in),
+    .scan_out      (scan_out)
+  );
+
+  // RUN SETTINGS
+  string        test_name;
+  int           seed;
+  bit           trace_on;
+  real          core_period;
+  real          core_high;
+  real          core_low;
+  real          mgmt_period;
+  real          mgmt_phase;
+  logic [31:0]  random_state;
+
+  // CLUSTER CONTROL
+  logic [1:0]   cluster_mode [CLUSTERS];
+  logic [7:0]   cluster_percent [CLUSTERS];
+  logic [7:0]   cluster_latency_min [CLUSTERS];
+  logic [7:0]   cluster_latency_max [CLUSTERS];
+  logic [7:0]   cluster_service [CLUSTERS];
+  logic         cluster_hold_completion [CLUSTERS];
+  logic [15:0]  model_cmpl_valid;
+  logic [1151:0] model_cmpl_data;
+  logic [15:0]  inject_active;
+  logic [71:0]  inject_data;
+  bit           inject_done;
+
+  for (genvar c = 0; c < CLUSTERS; c++) begin : g_cluster
+    cluster_model u_cluster (
+      .core_clk        (core_clk),
+      .core_rst_n      (core_rst_n),
+      .seed            (random_state ^ (32'h9e37_79b9 * (c + 1))),
+      .ready_mode      (cluster_mode[c]),
+      .ready_percent   (cluster_percent[c]),
+      .latency_min     (cluster_latency_min[c]),
+      .latency_max     (cluster_latency_max[c]),
+      .service_cycles  (cluster_service[c]),
+      .completion_hold (cluster_hold_completion[c]),
+      .disp_valid      (cl_disp_valid[c]),
+      .disp_ready      (cl_disp_ready[c]),
+      .disp_desc       (cl_disp_desc[128*c +: 128]),
+      .cmpl_valid      (model_cmpl_valid[c]),
+      .cmpl_ready      (cl_cmpl_ready[c] & ~inject_active[c]),
+      .cmpl_data       (model_cmpl_data[72*c +: 72])
+    );
+
+    // Injected completions replace the model's offer while they wait.
+    assign cl_cmpl_valid[c]          = inject_active[c] | model_cmpl_valid[c];
+    assign cl_cmpl_data[72*c +: 72]  = inject_active[c] ? inject_data : model_cmpl_data[72*c +: 72];
+  end
+
+  // INGRESS AND WRITEBACK CONTROL
+  int           ingress_budget;               // descriptors still to offer, -1 for no end
+  int           ingress_gap_percent;
+  int           weight_mode;
+  bit           ingress_waits_for_reset;      // offer nothing while the core reset pin is low
+  bit           ing_taken;
+  int           next_id;
+  logic [1:0]   wb_mode;
+  int           wb_percent;
+  int           core_reset_left;
+
+  // REGISTER MODEL
+  logic [15:0]  model_mask;
+  logic [7:0]   model_threshold;
+  logic [15:0]  mask_maybe;                   // every cluster that the core may have enabled now
+  bit           register_busy;
+
+  // SCOREBOARD
+  logic [127:0] entry_desc [int];
+  longint       entry_arrival [int];
+  int           entry_state [int];
+  int           entry_cluster [int];
+  int           seq_owner [256][$];
+  logic [7:0]   next_wb_seq;
+  int           accepted;
+  int           dispatched;
+  int           completed;
+  int           retired;
+  int           total_accepted;
+  int           total_retired;
+  int           total_injected;
+  int           cluster_dispatches [CLUSTERS];
+  int           cluster_seq_log [CLUSTERS][$];
+  int           cluster_id_log [CLUSTERS][$];
+  longint       last_take [CLUSTERS];
+  longint       last_enabled [CLUSTERS];
+
+  // MONITOR STATE
+  longint       cycle;                        // index of the open core cycle
+  longint       trace_origin;
+  bit           tracing;
+  int           core_low_cycles;
+  int           core_pulse;
+  int           core_since_rise;
+  bit           core_quiet;
+  int           mgmt_low_cycles;
+  int           mgmt_pulse;
+  int           mgmt_since_rise;
+  logic [1:0]   reg_req_before;
+  logic [15:0]  disp_waiting;
+  logic [127:0] disp_waiting_desc [CLUSTERS];
+  logic [3:0]   wb_waiting;
+  logic [255:0] wb_waiting_data;
+  logic [31:0]  wb_waiting_seq;
+  logic [32:0]  ready_before;
+  int           ing_low_run;
+  bit           head_armed;
+  logic [7:0]   head_seq;
+  longint       head_deadline;
+  longint       head_start;
+  int           head_checks;
+  int           head_worst;
+  bit           idle_check;
+  longint       measure_from;
+  longint       measure_to;
+  int           measure_count;
+
+  // Steal watch of one thief and one victim in a directed case.
+  bit           steal_watch;
+  int           steal_thief;
+  int           steal_victim_entries;
+  int           steal_floor;
+  int           steal_taken;
+  bit           steal_armed;
+  longint       steal_deadline;
+
+  // HELPERS
+  function automatic logic [31:0] next_random();
+    random_state = random_state ^ (random_state << 13);
+    random_state = random_state ^ (random_state >> 17);
+    random_state = random_state ^ (random_state << 5);
+    return random_state;
+  endfunction
+
+  function automatic int random_below(int limit);
+    return int'(next_random() % limit);
+  endfunction
+
+  function automatic logic [63:0] result_of(input logic [127:0] desc);
+    result_of = {desc[119:64], desc[7:0]} ^ {desc[55:0], desc[63:56]} ^ 64'h9e37_79b9_7f4a_7c15;
+  endfunction
+
+  function automatic int weight_of(input logic [127:0] desc);
+    int sum;
+    sum = 0;
+    for (int k = 0; k < 8; k++) begin
+      sum += int'(desc[8*k +: 8]);
+    end
+    return sum;
+  endfunction
+
+  function automatic longint trace_cycle();
+    return cycle - trace_origin;
+  endfunction
+
+  function automatic void fail(input string reason);
+    $display("BENCH FAIL %s (core cycle %0d, %0.3f ns)", reason, cycle, $realtime);
+    $error("%s", reason);
+    $finish;
+  endfunction
+
+  function automatic logic [127:0] make_descriptor();
+    logic [127:0] desc;
+    int style;
+    desc = '0;
+    style = random_below(4);
+    for (int k = 0; k < 8; k++) begin
+      case (weight_mode)
+        WEIGHT_ZERO:  desc[8*k +: 8] = 8'd0;
+        WEIGHT_HEAVY: desc[8*k +: 8] = 8'd255;
+        WEIGHT_LIGHT: desc[8*k +: 8] = 8'(random_below(2));
+        default: begin
+          case (style)
+            0:       desc[8*k +: 8] = 8'(next_random());
+            1:       desc[8*k +: 8] = 8'(random_below(32));
+            2:       desc[8*k +: 8] = random_below(2) ? 8'(next_random()) : 8'd0;
+            default: desc[8*k +: 8] = 8'(random_below(8));
+          endcase
+        end
+      endcase
+    end
+    desc[95:64]   = next_random();
+    desc[119:96]  = 24'(next_id);
+    desc[127:120] = 8'(next_random());          // ignored at ingress
+    next_id++;
+    return desc;
+  endfunction
+
+  // CLOCKS AND SETTINGS
+  initial begin
+    test_name = "workload";
+    seed = 1;
+    core_period = 1.111;
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("period_ns=%f", core_period));
+    trace_on = $test$plusargs("trace");
+    random_state = 32'h1234_5678 ^ (32'(seed) * 32'h0100_0193);
+    if (random_state == 0) random_state = 32'h1;
+    core_high = $floor(core_period * 500.0 + 0.5) / 1000.0;
+    core_low = core_period - core_high;
+    mgmt_period = 5.0;
+
+    // A phase off every core edge, moved by the seed, keeps the two clocks unrelated.
+    mgmt_phase = 0.3137 + 0.4519 * real'(seed % 11);
+
+    core_clk = 1'b0;
+    mgmt_clk = 1'b0;
+    core_rst_n = 1'b0;
+    mgmt_rst_n = 1'b0;
+    ing_valid = 1'b0;
+    ing_desc = '0;
+    wb_ready = 1'b0;
+    reg_req = 1'b0;
+    reg_write = 1'b0;
+    reg_addr = '0;
+    reg_wdata = '0;
+    scan_en = 1'b0;
+    scan_in = '0;
+    fork
+      forever begin
+        #(core_low) core_clk = 1'b1;
+        #(core_high) core_clk = 1'b0;
+      end
+      begin
+        #(mgmt_phase);
+        forever begin
+          #(mgmt_period / 2.0) mgmt_clk = 1'b1;
+          #(mgmt_period / 2.0) mgmt_clk = 1'b0;
+        end
+      end
+    join_none
+  end
+
+  initial begin
+    for (int c = 0; c < CLUSTERS; c++) begin
+      cluster_mode[c] = READY_ALWAYS;
+      cluster_percent[c] = 8'd70;
+      cluster_latency_min[c] = 8'd8;
+      cluster_latency_max[c] = 8'd40;
+      cluster_service[c] = 8'd12;
+      cluster_hold_completion[c] = 1'b0;
+      cluster_dispatches[c] = 0;
+      last_take[c] = 0;
+      last_enabled[c] = 0;
+      disp_waiting_desc[c] = '0;
+    end
+    inject_active = '0;
+    inject_data = '0;
+    inject_done = 1'b0;
+    ingress_budget = 0;
+    ingress_gap_percent = 0;
+    weight_mode = WEIGHT_RANDOM;
+    ingress_waits_for_reset = 1'b0;
+    ing_taken = 1'b0;
+    next_id = 1;
+    wb_mode = READY_ALWAYS;
+    wb_percent = 80;
+    core_reset_left = 24;
+    model_mask = 16'hFFFF;
+    model_threshold = 8'd8;
+    mask_maybe = 16'hFFFF;
+    register_busy = 1'b0;
+    next_wb_seq = '0;
+    accepted = 0;
+    dispatched = 0;
+    completed = 0;
+    retired = 0;
+    total_accepted = 0;
+    total_retired = 0;
+    total_injected = 0;
+    cycle = 0;
+    trace_origin = 0;
+    tracing = 1'b0;
+    core_low_cycles = 0;
+    core_pulse = 0;
+    core_since_rise = 1000;
+    core_quiet = 1'b1;
+    mgmt_low_cycles = 0;
+    mgmt_pulse = 0;
+    mgmt_since_rise = 1000;
+    reg_req_before = 1'b0;
+    disp_waiting = '0;
+    wb_waiting = '0;
+    wb_waiting_data = '0;
+    wb_waiting_seq = '0;
+    ready_before = '1;
+    ing_low_run = 0;
+    head_armed = 1'b0;
+    head_seq = '0;
+    head_deadline = 0;
+    head_start = 0;
+    head_checks = 0;
+    head_worst = 0;
+    idle_check = 1'b0;
+    measure_from = -1;
+    measure_to = -1;
+    measure_count = 0;
+    steal_watch = 1'b0;
+    steal_thief = 0;
+    steal_victim_entries = 0;
+    steal_floor = 0;
+    steal_taken = 0;
+    steal_armed = 1'b0;
+    steal_deadline = 0;
+  end
+
+  // CORE DRIVERS
+  // Every input of the design changes on the falling edge, so that nothing
+  // races the design's own flops.
+  always @(negedge core_clk) begin
+    logic pin;
+    pin = (core_reset_left == 0);
+    if (core_reset_left > 0) begin
+      core_reset_left--;
+    end
+    core_rst_n <= pin;
+
+    if (ing_valid && ing_taken) begin
+      ing_valid = 1'b0;
+    end
+    ing_taken = 1'b0;
+    if (!ing_valid && ingress_budget != 0 && !(ingress_waits_for_reset && !pin)
+        && random_below(100) >= ingress_gap_percent) begin
+      ing_desc = make_descriptor();
+      ing_valid = 1'b1;
+      if (ingress_budget > 0) begin
+        ingress_budget--;
+      end
+    end
+
+    case (wb_mode)
+      READY_HOLD:   wb_ready = 1'b0;
+      READY_RANDOM: wb_ready = random_below(100) < wb_percent;
+      default:      wb_ready = 1'b1;
+    endcase
+
+    if (inject_done) begin
+      inject_active = '0;
+      inject_done = 1'b0;
+    end
+  end
+
+  // CORE MONITOR
+  // Runs on the rising edge and sees the values of the cycle that ends there.
+  always @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      if (core_low_cycles == 0) begin
+        clear_scoreboard();
+      end
+      core_low_cycles++;
+      core_since_rise = 1000;
+    end else begin
+      if (core_low_cycles != 0) begin
+        core_pulse = core_low_cycles;
+        core_since_rise = 0;
+        core_low_cycles = 0;
+        if (!tracing) begin
+          tracing = 1'b1;
+          trace_origin = cycle;
+        end
+      end else if (core_since_rise < 1000) begin
+        core_since_rise++;
+      end
+    end
+    core_quiet = !core_rst_n || core_since_rise <= CORE_RESET_TAIL;
+
+    if ((!core_rst_n && core_low_cycles > CORE_RESET_ACTS)
+        || (core_rst_n && core_pulse > CORE_RESET_ACTS && core_since_rise <= CORE_RESET_TAIL)) begin
+      check_quiet_in_reset();
+    end
+
+    for (int c = 0; c < CLUSTERS; c++) begin
+      if (mask_maybe[c]) begin
+        last_enabled[c] = cycle;
+      end
+    end
+
+    if (ing_valid && ing_ready) begin
+      ing_taken = 1'b1;
+    end
+
+    if (!core_quiet) begin
+      trace_ready();
+      watch_ingress();
+      watch_dispatch();
+      watch_completion();
+      watch_writeback();
+      watch_limits();
+    end else begin
+      disp_waiting = '0;
+      wb_waiting = '0;
+      head_armed = 1'b0;
+      steal_armed = 1'b0;
+    end
+
+    if (cycle > MAX_CYCLES) begin
+      fail($sformatf("watchdog: the run passed %0d core cycles", MAX_CYCLES));
+    end
+    cycle++;
+  end
+
+  function automatic void clear_scoreboard();
+    entry_desc.delete();
+    entry_arrival.delete();
+    entry_state.delete();
+    entry_cluster.delete();
+    for (int s = 0; s < 256; s++) begin
+      seq_owner[s].delete();
+    end
+    next_wb_seq = '0;
+    accepted = 0;
+    dispatched = 0;
+    completed = 0;
+    retired = 0;
+    disp_waiting = '0;
+    wb_waiting = '0;
+    head_armed = 1'b0;
+    steal_armed = 1'b0;
+  endfunction
+
+  function automatic void check_quiet_in_reset();
+    if (ing_ready) fail("ing_ready is high during core reset");
+    if (cl_cmpl_ready != 16'h0) fail($sformatf("cl_cmpl_ready is %04h during core reset", cl_cmpl_ready));
+    if (cl_disp_valid != 16'h0) fail($sformatf("cl_disp_valid is %04h during core reset", cl_disp_valid));
+    if (wb_valid != 4'h0) fail($sformatf("wb_valid is %01h during core reset", wb_valid));
+  endfunction
+
+  function automatic void trace_ready();
+    logic [32:0] now;
+    now = {cl_disp_ready, cl_cmpl_valid, wb_ready};
+    if (trace_on && tracing && now !== ready_before) begin
+      $display("TR RDY %0d %04h %04h %0d", trace_cycle(), cl_disp_ready, cl_cmpl_valid, wb_ready);
+    end
+    ready_before = now;
+  endfunction
+
+  function automatic void watch_ingress();
+    int id;
+    if (!(ing_valid && ing_ready)) begin
+      return;
+    end
+    id = int'(ing_desc[119:96]);
+    if (entry_state.exists(id)) begin
+      fail($sformatf("bench reused descriptor tag %0d", id));
+    end
+    entry_desc[id] = ing_desc;
+    entry_arrival[id] = cycle;
+    entry_state[id] = STATE_ACCEPTED;
+    accepted++;
+    total_accepted++;
+    if (cycle >= measure_from && cycle < measure_to) begin
+      measure_count++;
+    end
+    if (trace_on) begin
+      $display("TR ING %0d %032h", trace_cycle(), ing_desc);
+    end
+  endfunction
+
+  function automatic void watch_dispatch();
+    for (int c = 0; c < CLUSTERS; c++) begin
+      logic [127:0] desc;
+      int id;
+      int seq;
+      desc = cl_disp_desc[128*c +: 128];
+
+      if (disp_waiting[c] && (!cl_disp_valid[c] || desc !== disp_waiting_desc[c])) begin
+        fail($sformatf("cluster %0d: dispatch offer withdrawn or changed before it was taken", c));
+      end
+      disp_waiting[c] = cl_disp_valid[c] && !cl_disp_ready[c];
+      disp_waiting_desc[c] = desc;
+
+      if (steal_armed && c == steal_thief && cl_disp_valid[c]) begin
+        steal_armed = 1'b0;
+      end
+
+      if (!(cl_disp_valid[c] && cl_disp_ready[c])) begin
+        continue;
+      end
+      id = int'(desc[119:96]);
+      seq = int'(desc[127:120]);
+      if (!entry_state.exists(id)) begin
+        fail($sformatf("cluster %0d: dispatched descriptor %032h was never accepted or was already retired", c, desc));
+      end
+      if (entry_state[id] != STATE_ACCEPTED) begin
+        fail($sformatf("cluster %0d: descriptor tag %0d dispatched twice (first to cluster %0d)", c, id, entry_cluster[id]));
+      end
+      if (desc[119:0] !== entry_desc[id][119:0]) begin
+        fail($sformatf("cluster %0d: descriptor %032h arrived as %032h", c, entry_desc[id], desc));
+      end
+      if (last_enabled[c] < entry_arrival[id]) begin
+        fail($sformatf("cluster %0d: got sequence %02h, accepted at cycle %0d, but its mask bit has been 0 since then",
+                       c, seq, entry_arrival[id]));
+      end
+      foreach (seq_owner[seq][k]) begin
+        if (entry_state[seq_owner[seq][k]] != STATE_COMPLETED) begin
+          fail($sformatf("sequence %02h issued again while it is still outstanding (more than %0d outstanding)", seq, CREDITS));
+        end
+      end
+      if (seq_owner[seq].size() > 1) begin
+        fail($sformatf("sequence %02h held by three descriptors at once", seq));
+      end
+      seq_owner[seq].push_back(id);
+      entry_state[id] = STATE_DISPATCHED;
+      entry_cluster[id] = c;
+      entry_desc[id] = desc;
+      dispatched++;
+      cluster_dispatches[c]++;
+      cluster_seq_log[c].push_back(seq);
+      cluster_id_log[c].push_back(id);
+      last_take[c] = cycle;
+      if (trace_on) begin
+        $display("TR DSP %0d %0d %032h", trace_cycle(), c, desc);
+      end
+
+      if (steal_watch && c == steal_thief) begin
+        steal_taken++;
+        if (steal_floor > 0 && steal_victim_entries - steal_taken >= steal_floor) begin
+          steal_armed = 1'b1;
+          steal_deadline = cycle + STEAL_LIMIT;
+        end
+      end
+    end
+  endfunction
+
+  function automatic void watch_completion();
+    int handshakes;
+    int found;
+    handshakes = 0;
+    for (int c = 0; c < CLUSTERS; c++) begin
+      handshakes += (cl_cmpl_valid[c] && cl_cmpl_ready[c]) ? 1 : 0;
+    end
+    for (int c = 0; c < CLUSTERS; c++) begin
+      logic [71:0] data;
+      int seq;
+      if (!(cl_cmpl_valid[c] && cl_cmpl_ready[c])) begin
+        continue;
+      end
+      data = cl_cmpl_data[72*c +: 72];
+      seq = int'(data[71:64]);
+      if (trace_on) begin
+        $display("TR CMP %0d %0d %018h", trace_cycle(), c, data);
+      end
+      if (inject_active[c]) begin
+        inject_done = 1'b1;
+        total_injected++;
+        continue;
+      end
+      found = -1;
+      foreach (seq_owner[seq][k]) begin
+        if (entry_state[seq_owner[seq][k]] == STATE_DISPATCHED && entry_cluster[seq_owner[seq][k]] == c) begin
+          found = seq_owner[seq][k];
+        end
+      end
+      if (found < 0) begin
+        fail($sformatf("cluster %0d returned sequence %02h that the bench never gave it", c, seq));
+      end
+
+      // One-cycle head advance, judged only with nothing else in the retire path.
+      if (8'(seq) == next_wb_seq && completed == retired && handshakes == 1 && wb_ready && wb_waiting == 4'h0) begin
+        head_armed = 1'b1;
+        head_seq = 8'(seq);
+        head_start = cycle;
+        head_deadline = cycle + HEAD_ADVANCE_LIMIT;
+      end
+      entry_state[found] = STATE_COMPLETED;
+      completed++;
+    end
+  endfunction
+
+  function automatic void watch_writeback();
+    if (head_armed && !wb_ready) begin
+      head_armed = 1'b0;
+    end
+    if (wb_valid != 4'h0 && wb_valid != 4'h1 && wb_valid != 4'h3 && wb_valid != 4'h7 && wb_valid != 4'hF) begin
+      fail($sformatf("wb_valid %04b is not contiguous from lane 0", wb_valid));
+    end
+    if (wb_waiting != 4'h0) begin
+      for (int lane = 0; lane < 4; lane++) begin
+        if (wb_waiting[lane] && (!wb_valid[lane] || wb_data[64*lane +: 64] !== wb_waiting_data[64*lane +: 64]
+                                 || wb_seq[8*lane +: 8] !== wb_waiting_seq[8*lane +: 8])) begin
+          fail($sformatf("writeback lane %0d changed before it was taken", lane));
+        end
+      end
+      if (wb_valid != wb_waiting) begin
+        fail($sformatf("wb_valid changed from %04b to %04b before it was taken", wb_waiting, wb_valid));
+      end
+    end
+    wb_waiting = wb_ready ? 4'h0 : wb_valid;
+    wb_waiting_data = wb_data;
+    wb_waiting_seq = wb_seq;
+
+    if (wb_ready) begin
+      for (int lane = 0; lane < 4; lane++) begin
+        logic [7:0] seq;
+        logic [63:0] data;
+        int id;
+        if (!wb_valid[lane]) begin
+          continue;
+        end
+        seq = wb_seq[8*lane +: 8];
+        data = wb_data[64*lane +: 64];
+        if (trace_on) begin
+          $display("TR WB %0d %0d %02h %016h", trace_cycle(), lane, seq, data);
+        end
+        if (seq != next_wb_seq) begin
+          fail($sformatf("writeback lane %0d carries sequence %02h, expected %02h", lane, seq, next_wb_seq));
+        end
+        if (seq_owner[seq].size() == 0) begin
+          fail($sformatf("writeback of sequence %02h, which was never dispatched", seq));
+        end
+        id = seq_owner[seq][0];
+        if (entry_state[id] != STATE_COMPLETED) begin
+          fail($sformatf("writeback of sequence %02h before its completion", seq));
+        end
+        if (data !== result_of(entry_desc[id])) begin
+          fail($sformatf("writeback of sequence %02h carries %016h, expected %016h", seq, data, result_of(entry_desc[id])));
+        end
+        if (head_armed && seq == head_seq) begin
+          head_armed = 1'b0;
+          head_checks++;
+          if (int'(cycle - head_start) > head_worst) begin
+            head_worst = int'(cycle - head_start);
+          end
+        end
+        void'(seq_owner[seq].pop_front());
+        entry_desc.delete(id);
+        entry_arrival.delete(id);
+        entry_state.delete(id);
+        entry_cluster.delete(id);
+        retired++;
+        total_retired++;
+        next_wb_seq++;
+      end
+    end
+
+    if (head_armed && cycle >= head_deadline) begin
+      fail($sformatf("completion of the oldest sequence %02h at cycle %0d not on wb_* within %0d cycles",
+                     head_seq, head_start, HEAD_ADVANCE_LIMIT));
+    end
+  endfunction
+
+  function automatic void watch_limits();
+    if (dispatched - retired > CREDITS + OUTPUT_ENTRIES) begin
+      fail($sformatf("%0d descriptors dispatched and not written back, more than %0d outstanding", dispatched - retired, CREDITS));
+    end
+    ing_low_run = ing_ready ? 0 : ing_low_run + 1;
+    if (steal_armed && cycle >= steal_deadline) begin
+      fail($sformatf("no stolen descriptor at cluster %0d within %0d cycles of its last take", steal_thief, STEAL_LIMIT));
+    end
+    if (idle_check && (cl_disp_valid != 0 || wb_valid != 0 || cl_cmpl_ready != 0)) begin
+      fail($sformatf("activity while idle: cl_disp_valid %04h wb_valid %01h cl_cmpl_ready %04h", cl_disp_valid, wb_valid,
+                     cl_cmpl_ready));
+    end
+  endfunction
+
+  // MANAGEMENT MONITOR
+  always @(posedge mgmt_clk) begin
+    if (!mgmt_rst_n) begin
+      mgmt_low_cycles++;
+      mgmt_since_rise = 1000;
+    end else if (mgmt_low_cycles != 0) begin
+      mgmt_pulse = mgmt_low_cycles;
+      mgmt_low_cycles = 0;
+      mgmt_since_rise = 0;
+    end else if (mgmt_since_rise < 1000) begin
+      mgmt_since_rise++;
+    end
+    if (((!mgmt_rst_n && mgmt_low_cycles > MGMT_RESET_ACTS)
+         || (mgmt_rst_n && mgmt_pulse >= MGMT_RESET_ACTS && mgmt_since_rise <= MGMT_RESET_TAIL)) && reg_ack) begin
+      fail("reg_ack is high during management reset");
+    end
+    if (mgmt_rst_n && mgmt_since_rise > MGMT_RESET_TAIL && reg_ack && reg_req_before == 2'b00) begin
+      fail("reg_ack high without a request");
+    end
+    reg_req_before = {reg_req_before[0], reg_req};
+  end
+
+  // CORE SEQUENCE STEPS
+  // One picosecond after the edge the monitor and the design have both moved.
+  task automatic step();
+    @(posedge core_clk);
+    #0.001;
+  endtask
+
+  task automatic wait_cycles(input int count);
+    repeat (count) step();
+  endtask
+
+  task automatic send(input int count, input int mode);
+    int waited;
+    weight_mode = mode;
+    ingress_budget = count;
+    waited = 0;
+    while (ingress_budget != 0 || ing_valid) begin
+      step();
+      waited++;
+      if (waited > 4000) begin
+        fail($sformatf("ingress took no descriptor for %0d cycles (%0d left)", waited, ingress_budget));
+      end
+    end
+  endtask
+
+  task automatic set_clusters(input logic [1:0] mode);
+    for (int c = 0; c < CLUSTERS; c++) begin
+      cluster_mode[c] = mode;
+    end
+  endtask
+
+  task automatic wait_drained(input int limit, input string what);
+    int waited;
+    waited = 0;
+    while (ingress_budget != 0 || ing_valid || retired != accepted || core_quiet) begin
+      step();
+      waited++;
+      if (waited > limit) begin
+        fail($sformatf("%s: not drained after %0d cycles (%0d accepted, %0d dispatched, %0d completed, %0d written back)",
+                       what, limit, accepted, dispatched, completed, retired));
+      end
+    end
+  endtask
+
+  task automatic clear_logs();
+    for (int c = 0; c < CLUSTERS; c++) begin
+      cluster_seq_log[c].delete();
+      cluster_id_log[c].delete();
+      cluster_dispatches[c] = 0;
+    end
+  endtask
+
+  // REGISTER HOST
+  // The host drives the port on the falling edge of mgmt_clk.
+  task automatic register_access(input logic write, input logic [3:0] address, input logic [31:0] data,
+                                 output logic [31:0] value, output bit done, input bit aligned = 1'b0);
+    int waited;
+    int ack_limit;
+    string kind;
+    kind = write ? "write" : "read";
+    done = 1'b0;
+    value = '0;
+    if (!aligned) begin
+      @(negedge mgmt_clk);
+    end
+    waited = 0;
+    while (reg_ack || register_busy) begin
+      @(negedge mgmt_clk);
+      waited++;
+      if (waited > 400) fail("register port stayed busy");
+    end
+    register_busy = 1'b1;
+
+    // A request raised while the reset synchronizer still holds the port is seen later.
+    ack_limit = (!mgmt_rst_n || mgmt_low_cycles != 0 || mgmt_since_rise <= MGMT_RESET_TAIL) ? 2 + MGMT_RESET_TAIL + 1 : 2;
+    reg_req = 1'b1;
+    reg_write = write;
+    reg_addr = address;
+    reg_wdata = data;
+    if (write && address == ADDR_MASK) begin
+      mask_maybe <= mask_maybe | data[15:0];
+    end
+    waited = 0;
+    forever begin
+      @(negedge mgmt_clk);
+      waited++;
+      if (!mgmt_rst_n) begin
+        reg_req = 1'b0;
+        register_busy = 1'b0;
+        return;
+      end
+      if (reg_ack) break;
+      if (waited > 300) begin
+        fail($sformatf("register %s of address %0d not acknowledged after %0d mgmt_clk cycles",
+                       kind, address, waited));
+      end
+    end
+    if (!write && waited > ack_limit) begin
+      fail($sformatf("read of address %0d acknowledged %0d mgmt_clk cycles after the request", address, waited));
+    end
+    value = reg_rdata;
+    reg_req = 1'b0;
+    if (write && address == ADDR_MASK) begin
+      model_mask = data[15:0];
+      mask_maybe <= data[15:0];
+    end
+    if (write && address == ADDR_THRESHOLD) begin
+      model_threshold = data[7:0];
+    end
+    if (write && address <= ADDR_STATUS && trace_on && tracing) begin
+      $display("TR CFG %0d %04h %02h", trace_cycle(), model_mask, model_threshold);
+    end
+    // The port samples reg_req in a flop, so the fall is counted from there.
+    repeat (2) @(negedge mgmt_clk);
+    if (reg_ack && mgmt_rst_n) begin
+      fail("reg_ack did not fall in the cycle after reg_req was seen low");
+    end
+    register_busy = 1'b0;
+    done = 1'b1;
+  endtask
+
+  task automatic write_register(input logic [3:0] address, input logic [31:0] data);
+    logic [31:0] value;
+    bit done;
+    register_access(1'b1, address, data, value, done);
+    if (!done) fail($sformatf("write of address %0d cut off", address));
+  endtask
+
+  task automatic read_register(input logic [3:0] address, output logic [31:0] value);
+    bit done;
+    register_access(1'b0, address, 32'h0, value, done);
+    if (!done) fail($sformatf("read of address %0d cut off", address));
+  endtask
+
+  task automatic expect_register(input logic [3:0] address, input logic [31:0] expected, input logic [31:0] care,
+                                 input string what);
+    logic [31:0] value;
+    read_register(address, value);
+    if ((value & care) !== (expected & care)) begin
+      fail($sformatf("%s: address %0d reads %08h, expected %08h (bits %08h)", what, address, value, expected, care));
+    end
+  endtask
+
+  // Management reset of the minimum length, with a read of MASK in the first cycle after it.
+  task automatic mgmt_reset_pulse(input bit access_after);
+    logic [31:0] value;
+    bit done;
+    @(negedge mgmt_clk);
+    mgmt_rst_n <= 1'b0;
+    model_mask = 16'hFFFF;
+    model_threshold = 8'd8;
+    mask_maybe <= 16'hFFFF;
+    repeat (MGMT_RESET_CYCLES) @(negedge mgmt_clk);
+    mgmt_rst_n <= 1'b1;
+    if (access_after) begin
+      register_busy = 1'b0;
+      register_access(1'b0, ADDR_MASK, 32'h0, value, done, 1'b1);
+      if (!done) fail("read after management reset cut off");
+      if (value !== 32'h0000_FFFF) begin
+        fail($sformatf("MASK reads %08h in the first access after management reset", value));
+      end
+    end
+  endtask
+
+  task automatic core_reset_pulse();
+    core_reset_left = CORE_RESET_CYCLES;
+    while (core_reset_left != 0 || !core_rst_n) begin
+      step();
+    end
+  endtask
+
+  // INJECTION
+  task automatic inject_completion(input int c, input logic [71:0] data);
+    int waited;
+    @(negedge core_clk);
+    inject_data = data;
+    inject_active = 16'(1) << c;
+    waited = 0;
+    while (inject_active != 0) begin
+      step();
+      waited++;
+      if (waited > 200) fail($sformatf("injected completion at cluster %0d never taken", c));
+    end
+  endtask
+
+  // DIRECTED CASES
+  // Cluster 0 holds fill descriptors, then only the thieves are enabled and
+  // steal from it until its queue falls below the threshold. With one thief
+  // there is no contention, so the steal round trip limit is asserted.
+  task automatic steal_case(input int threshold, input int fill, input logic [15:0] thieves);
+    int base;
+    int entries;
+    int floor_value;
+    int expected;
+    int stolen;
+    int waited;
+    longint latest;
+    bit seen [256];
+    logic [31:0] value;
+
+    wait_drained(2000, "before steal case");
+    set_clusters(READY_ALWAYS);
+    write_register(ADDR_THRESHOLD, threshold);
+    write_register(ADDR_MASK, 32'h0000_0001);
+    cluster_mode[0] = READY_HOLD;
+    clear_logs();
+    base = int'(next_wb_seq);
+    send(fill, WEIGHT_RANDOM);
+    wait_cycles(60);
+    if (cluster_dispatches[0] != 0) fail("cluster 0 took work with ready low");
+    read_register(ADDR_DRAINED, value);
+    if (value[0] !== 1'b0) fail("DRAINED shows cluster 0 empty while it holds work");
+
+    entries = fill - BUFFER_ENTRIES;
+    floor_value = (threshold < 2) ? 2 : threshold;
+    expected = (threshold == 0 || entries < floor_value) ? 0 : entries - floor_value + 1;
+    steal_watch = $countones(thieves) == 1;
+    for (int c = 0; c < CLUSTERS; c++) begin
+      if (thieves[c]) steal_thief = c;
+    end
+    steal_victim_entries = entries;
+    steal_floor = (threshold == 0) ? 0 : floor_value;
+    steal_taken = 0;
+    write_register(ADDR_MASK, {16'h0, thieves});
+
+    waited = 0;
+    forever begin
+      latest = 0;
+      for (int c = 1; c < CLUSTERS; c++) begin
+        if (last_take[c] > latest) latest = last_take[c];
+      end
+      if (waited >= 80 && cycle - latest >= 80) break;
+      step();
+      waited++;
+      if (waited > expected * 2 * STEAL_LIMIT + 400) fail("steals did not settle");
+    end
+    steal_watch = 1'b0;
+    steal_armed = 1'b0;
+
+    stolen = 0;
+    for (int k = 0; k < 256; k++) seen[k] = 1'b0;
+    for (int c = 1; c < CLUSTERS; c++) begin
+      if (cluster_dispatches[c] != 0 && !thieves[c]) fail($sformatf("masked cluster %0d took work", c));
+      stolen += cluster_dispatches[c];
+      foreach (cluster_seq_log[c][k]) seen[cluster_seq_log[c][k]] = 1'b1;
+    end
+    if (stolen != expected) begin
+      fail($sformatf("threshold %0d: %0d descriptors stolen from %0d entries, expected %0d", threshold, stolen,
+                     entries, expected));
+    end
+    for (int k = 0; k < expected; k++) begin
+      if (!seen[(base + fill - 1 - k) & 255]) begin
+        fail($sformatf("sequence %02h from the tail of cluster 0 was not stolen", (base + fill - 1 - k) & 255));
+      end
+    end
+    if (steal_watch || $countones(thieves) == 1) begin
+      foreach (cluster_seq_log[steal_thief][k]) begin
+        if (cluster_seq_log[steal_thief][k] != ((base + fill - 1 - k) & 255)) begin
+          fail($sformatf("steal %0d took sequence %02h, expected the tail %02h", k, cluster_seq_log[steal_thief][k],
+                         (base + fill - 1 - k) & 255));
+        end
+      end
+    end
+    read_register(ADDR_DRAINED, value);
+    if (value[0] !== 1'b0) fail("DRAINED shows masked cluster 0 empty while it holds work");
+    if (threshold != 1 && (value[15:0] & thieves) != thieves) fail("DRAINED shows a thief busy after the steals ended");
+
+    cluster_mode[0] = READY_ALWAYS;
+    wait_drained(2000, "after steal case");
+    if (cluster_dispatches[0] != fill - expected) fail("cluster 0 did not take its remaining work");
+    for (int k = 0; k < fill - expected; k++) begin
+      if (cluster_seq_log[0][k] != ((base + k) & 255)) begin
+        fail($sformatf("cluster 0 took sequence %02h as its %0d-th, expected %02h", cluster_seq_log[0][k], k, (base + k) & 255));
+      end
+    end
+    wait_cycles(20);
+    expect_register(ADDR_DRAINED, 32'h0000_FFFF, 32'hFFFF_FFFF, "after steal case");
+    write_register(ADDR_MASK, 32'h0000_FFFF);
+    write_register(ADDR_THRESHOLD, 32'd8);
+  endtask
+
+  // A burst of issues meets the grant of a steal to cluster 1 or 2.
+  task automatic burst_meets_grant(input int offset);
+    wait_drained(2000, "before burst and grant");
+    set_clusters(READY_ALWAYS);
+    write_register(ADDR_MASK, 32'h0000_0001);
+    cluster_mode[0] = READY_HOLD;
+    cluster_mode[1] = READY_HOLD;
+    cluster_mode[2] = READY_HOLD;
+    send(30, WEIGHT_RANDOM);
+    wait_cycles(50);
+    fork
+      write_register(ADDR_MASK, 32'h0000_0006);
+      begin
+        wait_cycles(offset);
+        weight_mode = WEIGHT_RANDOM;
+        ingress_budget = 12;
+      end
+    join
+    wait_cycles(100);
+    cluster_mode[1] = READY_ALWAYS;
+    cluster_mode[2] = READY_ALWAYS;
+    wait_cycles(60);
+    cluster_mode[0] = READY_ALWAYS;
+    wait_drained(2000, "after burst and grant");
+    write_register(ADDR_MASK, 32'h0000_FFFF);
+  endtask
+
+  // A heavy descriptor parked in cluster 0's buffer keeps the light ones away.
+  task automatic heavy_in_buffer();
+    int heavy_id;
+    logic [31:0] value;
+    wait_drained(2000, "before heavy case");
+    set_clusters(READY_ALWAYS);
+    write_register(ADDR_MASK, 32'h0000_0001);
+    cluster_mode[0] = READY_HOLD;
+    cluster_mode[1] = READY_HOLD;
+    clear_logs();
+    heavy_id = next_id;
+    send(1, WEIGHT_HEAVY);
+    wait_cycles(30);
+    write_register(ADDR_MASK, 32'h0000_0003);
+    send(8, WEIGHT_LIGHT);
+    wait_cycles(40);
+    read_register(ADDR_DRAINED, value);
+    if (value[1:0] !== 2'b00) fail($sformatf("DRAINED reads %04h with work held at clusters 0 and 1", value[15:0]));
+    cluster_mode[1] = READY_ALWAYS;
+    wait_cycles(60);
+    cluster_mode[0] = READY_ALWAYS;
+    wait_drained(2000, "after heavy case");
+    if (cluster_dispatches[0] != 1 || cluster_id_log[0][0] != heavy_id) begin
+      fail($sformatf("cluster 0 holding weight 2040 took %0d descriptors, expected only the heavy one", cluster_dispatches[0]));
+    end
+    write_register(ADDR_MASK, 32'h0000_FFFF);
+  endtask
+
+  // Register file contents, unused addresses and unused bits.
+  task automatic register_checks();
+    logic [31:0] noise;
+    expect_register(ADDR_MASK, 32'h0000_FFFF, '1, "MASK after reset");
+    expect_register(ADDR_THRESHOLD, 32'h0000_0008, '1, "THRESHOLD after reset");
+    expect_register(ADDR_STATUS, 32'h0, '1, "STATUS after reset");
+    expect_register(ADDR_DRAINED, 32'h0000_FFFF, '1, "DRAINED when idle");
+    for (int address = 4; address < 16; address++) begin
+      expect_register(4'(address), 32'h0, '1, "unused address");
+      write_register(4'(address), next_random() | 32'h1);
+      expect_register(4'(address), 32'h0, '1, "unused address after a write");
+    end
+    noise = next_random();
+    write_register(ADDR_MASK, {noise[31:16], 16'h5A3C});
+    expect_register(ADDR_MASK, 32'h0000_5A3C, '1, "MASK read back");
+    write_register(ADDR_THRESHOLD, {noise[31:8], 8'hC7});
+    expect_register(ADDR_THRESHOLD, 32'h0000_00C7, '1, "THRESHOLD read back");
+    write_register(ADDR_DRAINED, 32'h0);
+    expect_register(ADDR_DRAINED, 32'h0000_FFFF, '1, "DRAINED after a write");
+    write_register(ADDR_STATUS, 32'hFFFF_FFFE);
+    expect_register(ADDR_STATUS, 32'h0, '1, "STATUS after writing 0 to bit 0");
+    expect_register(ADDR_MASK, 32'h0000_5A3C, '1, "MASK after other writes");
+    write_register(ADDR_MASK, 32'h0000_FFFF);
+    write_register(ADDR_THRESHOLD, 32'd8);
+  endtask
+
+  // Random traffic with mask and threshold writes in mid-flight.
+  task automatic random_traffic(input int rounds, input bit change_registers);
+    for (int round = 0; round < rounds; round++) begin
+      for (int c = 0; c < CLUSTERS; c++) begin
+        cluster_mode[c] = random_below(4) == 0 ? READY_ALWAYS : READY_RANDOM;
+        cluster_percent[c] = 8'(30 + random_below(70));
+        cluster_latency_min[c] = 8'(1 + random_below(8));
+        cluster_latency_max[c] = 8'(10 + random_below(40));
+      end
+      wb_mode = random_below(3) == 0 ? READY_ALWAYS : READY_RANDOM;
+      wb_percent = 40 + random_below(60);
+      ingress_gap_percent = random_below(3) == 0 ? 0 : random_below(60);
+      weight_mode = random_below(6) == 0 ? WEIGHT_ZERO : WEIGHT_RANDOM;
+      ingress_budget = -1;
+      if (change_registers) begin
+        logic [15:0] mask;
+        int choice;
+        mask = 16'(next_random());
+        if ($countones(mask) < 2) mask = mask | 16'h0180;
+        write_register(ADDR_MASK, {16'h0, mask});
+        choice = random_below(6);
+        write_register(ADDR_THRESHOLD, choice == 0 ? 0 : choice == 1 ? 1 : choice == 2 ? 2 : choice == 3 ? 255 :
+                                        choice == 4 ? 8 : 3 + random_below(20));
+      end
+      wait_cycles(80 + random_below(80));
+    end
+    ingress_budget = 0;
+    ingress_gap_percent = 0;
+    set_clusters(READY_ALWAYS);
+    wb_mode = READY_ALWAYS;
+    if (change_registers) begin
+      write_register(ADDR_MASK, 32'h0000_FFFF);
+      write_register(ADDR_THRESHOLD, 32'd8);
+    end
+    wait_drained(3000, "after random traffic");
+  endtask
+
+  // Every cluster of the mask read back gets work from a burst, and no other.
+  task automatic issue_follows_mask(input string what);
+    logic [31:0] mask;
+    wait_drained(3000, what);
+    read_register(ADDR_MASK, mask);
+    mask_maybe <= mask[15:0];
+    if (mask[15:0] != 16'h0) begin
+      clear_logs();
+      send(64, WEIGHT_RANDOM);
+      wait_drained(2000, what);
+      for (int c = 0; c < CLUSTERS; c++) begin
+        if (mask[c] && cluster_dispatches[c] == 0) begin
+          fail($sformatf("%s: MASK reads %04h but cluster %0d got none of 64 descriptors", what, mask[15:0], c));
+        end
+      end
+    end
+  endtask
+
+  // TESTS
+  task automatic test_workload();
+    longint load_start;
+    real    load_start_ns;
+    real    load_end_ns;
+    real    idle_start_ns;
+    set_clusters(READY_ALWAYS);
+    wb_mode = READY_ALWAYS;
+    weight_mode = WEIGHT_RANDOM;
+    ingress_budget = -1;
+    wait_cycles(300);
+
+    measure_count = 0;
+    measure_from = cycle;
+    measure_to = cycle + 2000;
+    load_start_ns = $realtime;
+    wait_cycles(2001);
+    load_end_ns = $realtime;
+    $display("FIGURE descriptors_per_cycle %0.4f", real'(measure_count) / 2000.0);
+    $display("FIGURE load_start_ns %0.3f", load_start_ns);
+    $display("FIGURE load_end_ns %0.3f", load_end_ns);
+    if (measure_count != 2000) fail($sformatf("%0d descriptors accepted in 2000 cycles of steady load", measure_count));
+
+    // All-zero stretch: each cluster needs 12 cycles per descriptor, so only
+    // an even spread keeps up.
+    weight_mode = WEIGHT_ZERO;
+    for (int c = 0; c < CLUSTERS; c++) begin
+      cluster_mode[c] = READY_SERVICE;
+      cluster_service[c] = 8'd12;
+    end
+    wait_cycles(300);
+    measure_count = 0;
+    measure_from = cycle;
+    measure_to = cycle + 1000;
+    wait_cycles(1001);
+    $display("FIGURE zero_weight_descriptors_per_cycle %0.4f", real'(measure_count) / 1000.0);
+    if (measure_count != 1000) fail($sformatf("%0d all-zero descriptors accepted in 1000 cycles", measure_count));
+
+    ingress_budget = 0;
+    set_clusters(READY_ALWAYS);
+    wait_drained(3000, "after load");
+    wait_cycles(40);
+    idle_check = 1'b1;
+    idle_start_ns = $realtime;
+    wait_cycles(600);
+    idle_check = 1'b0;
+    $display("FIGURE idle_start_ns %0.3f", idle_start_ns);
+    $display("FIGURE idle_end_ns %0.3f", $realtime);
+    $display("FIGURE cycles %0d", cycle);
+  endtask
+
+  task automatic test_steal();
+    steal_case(8, 30, 16'h0006);
+    for (int offset = seed % 3; offset < 30; offset += 3) begin
+      burst_meets_grant(offset);
+    end
+    heavy_in_buffer();
+    random_traffic(6, 1'b0);
+    steal_case(8, 30, 16'h0002);
+    steal_case(8, 40, 16'h0100);
+  endtask
+
+  task automatic test_mask();
+    int one;
+    logic [31:0] value;
+    register_checks();
+    steal_case(0, 30, 16'h0006);
+    steal_case(1, 30, 16'h0006);
+    steal_case(2, 30, 16'h0006);
+    steal_case(255, 30, 16'h0006);
+
+    // All clusters but one masked in mid-traffic.
+    one = random_below(CLUSTERS);
+    ingress_budget = -1;
+    ingress_gap_percent = 20;
+    wait_cycles(100);
+    write_register(ADDR_MASK, 32'(16'(1) << one));
+    wait_cycles(200);
+    ingress_budget = 0;
+    ingress_gap_percent = 0;
+    wait_drained(2000, "one cluster enabled");
+    write_register(ADDR_MASK, 32'h0000_FFFF);
+
+    // A masked cluster drains its queued work and then reads as drained.
+    one = random_below(CLUSTERS);
+    write_register(ADDR_MASK, 32'(16'(1) << one));
+    cluster_mode[one] = READY_HOLD;
+    clear_logs();
+    send(6, WEIGHT_RANDOM);
+    wait_cycles(40);
+    write_register(ADDR_MASK, 32'(~(16'(1) << one)));
+    read_register(ADDR_DRAINED, value);
+    if (value[one] !== 1'b0) fail($sformatf("DRAINED shows masked cluster %0d empty with 6 descriptors queued", one));
+    ingress_budget = 100;
+    wait_cycles(200);
+    if (cluster_dispatches[one] != 0) fail($sformatf("held cluster %0d took work", one));
+    cluster_mode[one] = READY_ALWAYS;
+    wait_drained(2000, "masked cluster");
+    if (cluster_dispatches[one] != 6) begin
+      fail($sformatf("masked cluster %0d took %0d descriptors, expected its 6 queued ones", one, cluster_dispatches[one]));
+    end
+    wait_cycles(10);
+    read_register(ADDR_DRAINED, value);
+    if (value[15:0] !== 16'hFFFF) fail($sformatf("DRAINED reads %04h after the masked cluster drained", value[15:0]));
+    write_register(ADDR_MASK, 32'h0000_FFFF);
+
+    random_traffic(10, 1'b1);
+  endtask
+
+  task automatic test_fill();
+    logic [31:0] value;
+    int held;
+    int waited;
+
+    // Cluster 0 alone with ready low until ingress backs off. Stealing is off
+    // so that the count below is exact.
+    write_register(ADDR_THRESHOLD, 32'd0);
+    write_register(ADDR_MASK, 32'h0000_0001);
+    set_clusters(READY_ALWAYS);
+    cluster_mode[0] = READY_HOLD;
+    clear_logs();
+    weight_mode = WEIGHT_RANDOM;
+    ingress_budget = -1;
+    for (waited = 0; ing_low_run < 100; waited++) begin
+      step();
+      if (waited > 2000) fail("ingress did not back off with cluster 0 full");
+    end
+    read_register(ADDR_DRAINED, value);
+    if (value[0] !== 1'b0) fail("DRAINED shows the full cluster 0 empty");
+
+    // Whatever waits ahead of the queues now goes to cluster 1, which leaves
+    // exactly the backlog of cluster 0 untaken.
+    ingress_budget = 0;
+    write_register(ADDR_MASK, 32'h0000_0003);
+    for (waited = 0; waited < 60 || cycle - last_take[1] < 60 || ing_valid; waited++) begin
+      step();
+      if (waited > 2000) fail("ingress did not drain to cluster 1");
+    end
+    held = accepted - dispatched;
+    $display("bench: cluster 0 holds %0d descriptors with ready low", held);
+    if (held > QUEUE_ENTRIES + BUFFER_ENTRIES) begin
+      fail($sformatf("cluster 0 holds %0d descriptors, more than its queue and buffer (%0d)", held,
+                     QUEUE_ENTRIES + BUFFER_ENTRIES));
+    end
+    if (held < QUEUE_ENTRIES + BUFFER_ENTRIES) begin
+      fail($sformatf("cluster 0 was left out with %0d descriptors, before its queue of %0d was full", held,
+                     QUEUE_ENTRIES));
+    end
+    cluster_mode[0] = READY_ALWAYS;
+    wait_drained(2000, "after fill");
+    if (cluster_dispatches[0] != held) fail("cluster 0 did not take its backlog");
+    write_register(ADDR_THRESHOLD, 32'd8);
+    write_register(ADDR_MASK, 32'h0000_FFFF);
+
+    // Fill again with the default threshold, then release into open traffic.
+    write_register(ADDR_MASK, 32'h0000_0001);
+    cluster_mode[0] = READY_HOLD;
+    ingress_budget = -1;
+    for (waited = 0; ing_low_run < 50; waited++) begin
+      step();
+      if (waited > 2000) fail("ingress did not back off with cluster 0 full");
+    end
+    write_register(ADDR_MASK, 32'h0000_FFFF);
+    wait_cycles(100);
+    cluster_mode[0] = READY_ALWAYS;
+    wait_cycles(300);
+    ingress_budget = 0;
+    wait_drained(3000, "after second fill");
+
+    // A second fill with stalls and random weights on four clusters.
+    write_register(ADDR_MASK, 32'h0000_8421);
+    for (int c = 0; c < CLUSTERS; c++) begin
+      cluster_mode[c] = READY_RANDOM;
+      cluster_percent[c] = 8'd5;
+    end
+    ingress_budget = -1;
+    wait_cycles(700);
+    set_clusters(READY_ALWAYS);
+    ingress_budget = 0;
+    wait_drained(3000, "after stalled fill");
+    write_register(ADDR_MASK, 32'h0000_FFFF);
+  endtask
+
+  task automatic test_retire();
+    logic [31:0] value;
+    int oldest_cluster;
+    int tail_seq;
+    int id;
+    int retired_before;
+    int completed_before;
+
+    // One descriptor at a time, so that every completion meets an empty path.
+    set_clusters(READY_ALWAYS);
+    wb_mode = READY_ALWAYS;
+    for (int k = 0; k < 12; k++) begin
+      send(1, WEIGHT_RANDOM);
+      wait_drained(300, "single descriptor");
+      wait_cycles(3);
+    end
+    $display("FIGURE head_advance_cycles %0d", head_worst);
+    if (head_checks < 12) fail($sformatf("head advance measured on only %0d of 12 completions", head_checks));
+
+    // Writeback held across the end of a burst that runs into the credit limit.
+    weight_mode = WEIGHT_RANDOM;
+    ingress_budget = 300;
+    wait_cycles(40);
+    wb_mode = READY_HOLD;
+    while (ingress_budget != 0 || completed != dispatched || accepted != dispatched) begin
+      step();
+      if (ing_low_run > 300) break;
+    end
+    wait_cycles(200);
+    if (wb_valid == 4'h0) fail("wb_valid fell with results waiting behind a held wb_ready");
+    wb_mode = READY_ALWAYS;
+    wait_drained(3000, "after writeback stall");
+    wait_cycles(20);
+    idle_check = 1'b1;
+    wait_cycles(50);
+    idle_check = 1'b0;
+
+    // Duplicate and out-of-window completions. The cluster of the oldest
+    // sequence holds its completions, so the others wait behind the head.
+    expect_register(ADDR_STATUS, 32'h0, '1, "STATUS before injection");
+    write_register(ADDR_MASK, 32'h0000_0003);
+    cluster_hold_completion[0] = 1'b1;
+    cluster_hold_completion[1] = 1'b1;
+    clear_logs();
+    retired_before = retired;
+    completed_before = completed;
+    send(8, WEIGHT_RANDOM);
+    wait_cycles(60);
+    if (cluster_dispatches[0] + cluster_dispatches[1] != 8) fail("injection setup: not all eight descriptors dispatched");
+    id = seq_owner[next_wb_seq][0];
+    oldest_cluster = entry_cluster[id];
+    cluster_hold_completion[1 - oldest_cluster] = 1'b0;
+    wait_cycles(60);
+    if (completed - completed_before != cluster_dispatches[1 - oldest_cluster]) fail("injection setup: completions missing");
+    if (cluster_dispatches[1 - oldest_cluster] == 0) fail("injection setup: all eight descriptors went to one cluster");
+
+    // Duplicate of a completed sequence that waits behind the head, with other data.
+    id = cluster_id_log[1 - oldest_cluster][0];
+    inject_completion(5, {entry_desc[id][127:120], ~result_of(entry_desc[id])});
+    wait_cycles(30);
+    expect_register(ADDR_STATUS, 32'h1, '1, "STATUS after a duplicate completion");
+    write_register(ADDR_STATUS, 32'h1);
+    expect_register(ADDR_STATUS, 32'h0, '1, "STATUS after clearing");
+
+    // A sequence beyond the issued window.
+    tail_seq = (int'(next_wb_seq) + 8 + 40) & 255;
+    inject_completion(9, {8'(tail_seq), 64'hDEAD_BEEF_0000_0001});
+    wait_cycles(30);
+    if (retired != retired_before) fail("writeback moved while the oldest sequence was held");
+    expect_register(ADDR_STATUS, 32'h1, '1, "STATUS after an out-of-window completion");
+    cluster_hold_completion[oldest_cluster] = 1'b0;
+    wait_drained(1000, "after injection");
+
+    // A sequence that has already retired, behind the head.
+    cluster_hold_completion[0] = 1'b1;
+    cluster_hold_completion[1] = 1'b1;
+    write_register(ADDR_STATUS, 32'h1);
+    expect_register(ADDR_STATUS, 32'h0, '1, "STATUS after clearing");
+    send(1, WEIGHT_RANDOM);
+    wait_cycles(30);
+    inject_completion(14, {8'(int'(next_wb_seq) - 3), 64'hDEAD_BEEF_0000_0002});
+    wait_cycles(30);
+    expect_register(ADDR_STATUS, 32'h1, '1, "STATUS after a retired sequence came back");
+    cluster_hold_completion[0] = 1'b0;
+    cluster_hold_completion[1] = 1'b0;
+    wait_drained(1000, "after late completion");
+    write_register(ADDR_STATUS, 32'h1);
+    expect_register(ADDR_STATUS, 32'h0, '1, "STATUS after clearing");
+    if (total_injected != 3) fail($sformatf("%0d injected completions taken, expected 3", total_injected));
+    write_register(ADDR_MASK, 32'h0000_FFFF);
+  endtask
+
+  // Resets of one kind, swept over the cycles of a MASK transfer.
+  task automatic test_reset(input int kind);
+    logic [31:0] value;
+    logic [15:0] mask;
+    logic [7:0]  threshold;
+    bit write_done;
+    int rounds;
+    int stride;
+    rounds = 28;
+    stride = 2;
+    void'($value$plusargs("rounds=%d", rounds));
+    void'($value$plusargs("stride=%d", stride));
+    for (int round = 0; round < rounds; round++) begin
+      int offset;
+      offset = stride * round + seed % stride;
+      threshold = model_threshold;
+
+      // random traffic and a random start
+      for (int c = 0; c < CLUSTERS; c++) begin
+        cluster_mode[c] = READY_RANDOM;
+        cluster_percent[c] = 8'(40 + random_below(60));
+      end
+      wb_mode = READY_RANDOM;
+      ingress_gap_percent = random_below(40);
+      ingress_budget = -1;
+      wait_cycles(20 + random_below(16));
+
+      mask = 16'(next_random()) | 16'h1001;
+      write_done = 1'b0;
+      fork
+        begin
+          logic [31:0] unused;
+          register_access(1'b1, ADDR_MASK, {16'h0, mask}, unused, write_done);
+        end
+        begin
+          wait_cycles(offset);
+          ingress_waits_for_reset = round[0];
+          if (kind == 0) begin
+            core_reset_pulse();
+          end else if (kind == 1) begin
+            mgmt_reset_pulse(1'b1);
+          end else begin
+            fork
+              mgmt_reset_pulse(1'b1);
+              core_reset_pulse();
+            join
+          end
+        end
+      join
+      ingress_waits_for_reset = 1'b0;
+
+      if (kind == 0 && !write_done) fail("MASK write lost in a core reset");
+      if (kind == 0) begin
+        expect_register(ADDR_MASK, {16'h0, mask}, '1, "MASK after core reset");
+        expect_register(ADDR_THRESHOLD, {24'h0, threshold}, '1, "THRESHOLD after core reset");
+      end else begin
+        expect_register(ADDR_MASK, 32'h0000_FFFF, '1, "MASK after management reset");
+        expect_register(ADDR_THRESHOLD, 32'h8, '1, "THRESHOLD after management reset");
+      end
+      expect_register(ADDR_STATUS, 32'h0, '1, "STATUS after reset");
+
+      set_clusters(READY_ALWAYS);
+      wb_mode = READY_ALWAYS;
+      ingress_budget = 0;
+      ingress_gap_percent = 0;
+      repeat (12) @(negedge mgmt_clk);
+      if (trace_on && tracing) begin
+        $display("TR CFG %0d %04h %02h", trace_cycle(), model_mask, model_threshold);
+      end
+      issue_follows_mask(kind == 0 ? "after core reset" : kind == 1 ? "after management reset" : "after both resets");
+    end
+  endtask
+
+  // MAIN SEQUENCE
+  initial begin
+    logic [31:0] value;
+    bit done;
+    #0.01;
+
+    // Power-up: both resets together, mgmt released first, with a register
+    // read and an ingress descriptor waiting at the end of each.
+    ingress_waits_for_reset = 1'b1;
+    ingress_budget = 1;
+    repeat (6) @(negedge mgmt_clk);
+    mgmt_rst_n <= 1'b1;
+    register_access(1'b0, ADDR_MASK, 32'h0, value, done, 1'b1);
+    if (value !== 32'h0000_FFFF) fail($sformatf("MASK reads %08h after power-up", value));
+    while (!core_rst_n) step();
+    ingress_waits_for_reset = 1'b0;
+    wait_drained(400, "first descriptor");
+
+    case (test_name)
+      "workload":   test_workload();
+      "steal":      test_steal();
+      "mask":       test_mask();
+      "fill":       test_fill();
+      "retire":     test_retire();
+      "random":     random_traffic(24, 1'b1);
+      "reset_core": test_reset(0);
+      "reset_mgmt": test_reset(1);
+      "reset_both": test_reset(2);
+      default:      fail($sformatf("unknown test %s", test_name));
+    endcase
+
+    // closing checks
+    ingress_budget = 0;
+    set_clusters(READY_ALWAYS);
+    wb_mode = READY_ALWAYS;
+    wait_drained(3000, "end of run");
+    wait_cycles(30);
+    idle_check = 1'b1;
+    expect_register(ADDR_DRAINED, 32'h0000_FFFF, '1, "DRAINED at the end");
+    expect_register(ADDR_STATUS, 32'h0, '1, "STATUS at the end");
+    wait_cycles(20);
+    idle_check = 1'b0;
+    $display("bench: test %s seed %0d, %0d descriptors written back, %0d head advances measured (worst %0d cycles)",
+             test_name, seed, total_retired, head_checks, head_worst);
+    $display("BENCH PASS");
+    $finish;
+  end
+
+endmodule
