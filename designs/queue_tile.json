@@ -7,9 +7,17 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "core_clk", "period_ns": 1.111, "target_ns": 1.111}
+    {
+      "port": "core_clk",
+      "period_ns": 1.111,
+      "target_ns": 1.111
+    }
   ],
-  "reset": {"port": "core_rst_n", "active": "low", "sync": true},
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": true
+  },
   "bench": {
     "top": "scheduler_tb",
     "instance": "dut.u_queue_tile0",
@@ -24,15 +32,18 @@
     ],
     "inc": [],
     "plusargs": [
-      "+test=workload",
-      "+test=steal",
-      "+test=mask",
-      "+test=fill",
-      "+test=retire",
-      "+test=random +seed=1",
-      "+test=reset_core",
-      "+test=reset_mgmt",
-      "+test=reset_both"
+      "+test=workload +seed=1",
+      "+test=steal +seed=2",
+      "+test=mask +seed=3",
+      "+test=fill +seed=4",
+      "+test=retire +seed=5",
+      "+test=random +seed=6",
+      "+test=reset_core +seed=7",
+      "+test=reset_core +seed=8",
+      "+test=reset_mgmt +seed=9",
+      "+test=reset_mgmt +seed=10",
+      "+test=reset_both +seed=11",
+      "+test=reset_both +seed=12"
     ]
   },
   "spec": "doc/interface.rst",
@@ -47,6 +58,12 @@
       "flow/sdc/queue_tile.flow.sdc"
     ]
   },
-  "goal": {"figure": "logic_cells", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "goal": {
+    "figure": "logic_cells",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

@@ -12,12 +12,28 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "core_clk", "period_ns": 1.111, "target_ns": 1.111},
-    {"port": "mgmt_clk", "period_ns": 5.0, "target_ns": 5.0}
+    {
+      "port": "core_clk",
+      "period_ns": 1.111,
+      "target_ns": 1.111
+    },
+    {
+      "port": "mgmt_clk",
+      "period_ns": 5.0,
+      "target_ns": 5.0
+    }
   ],
-  "reset": {"port": "core_rst_n", "active": "low", "sync": false},
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": false
+  },
   "more_resets": [
-    {"port": "mgmt_rst_n", "active": "low", "sync": false}
+    {
+      "port": "mgmt_rst_n",
+      "active": "low",
+      "sync": false
+    }
   ],
   "bench": {
     "top": "scheduler_tb",
@@ -27,15 +43,18 @@
     ],
     "inc": [],
     "plusargs": [
-      "+test=workload",
-      "+test=steal",
-      "+test=mask",
-      "+test=fill",
-      "+test=retire",
-      "+test=random +seed=1",
-      "+test=reset_core",
-      "+test=reset_mgmt",
-      "+test=reset_both"
+      "+test=workload +seed=1",
+      "+test=steal +seed=2",
+      "+test=mask +seed=3",
+      "+test=fill +seed=4",
+      "+test=retire +seed=5",
+      "+test=random +seed=6",
+      "+test=reset_core +seed=7",
+      "+test=reset_core +seed=8",
+      "+test=reset_mgmt +seed=9",
+      "+test=reset_mgmt +seed=10",
+      "+test=reset_both +seed=11",
+      "+test=reset_both +seed=12"
     ]
   },
   "spec": "doc/interface.rst",
@@ -53,6 +72,12 @@
       "flow/sdc/scheduler_top.flow.sdc"
     ]
   },
-  "goal": {"figure": "bench_descriptors_per_cycle", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "goal": {
+    "figure": "bench_descriptors_per_cycle",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

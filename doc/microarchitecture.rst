@@ -266,8 +266,18 @@ Retire pipeline
   ``s[7:2]``. In the first step each half (clusters 0 to 7, clusters 8 to
   15) picks one candidate per bank round-robin, in a registered stage. In
   the second step each bank takes the west or the east candidate,
-  alternating on a tie, writes the result to its ``sram_64x64_1r1w`` and
-  sets the valid flag. A candidate that loses stays in its buffer.
+  alternating on a tie, checks it against the window and the valid flags,
+  and registers it in the bank's write register. In the next cycle the
+  write register writes the result to the bank's ``sram_64x64_1r1w`` and
+  sets the valid flag. A candidate that loses stays in its half. The write
+  register keeps the choice off the SRAM address and flag paths, at the
+  cost of one cycle of latency.
+* Latency. A completion transferred at the port in cycle 0 is in its
+  buffer in cycle 1, in its half's candidate slot in cycle 2, in the write
+  register in cycle 3 and has its flag set in cycle 4. If it is the oldest
+  sequence and the output has space it retires in cycle 4, its result is
+  in the output queue in cycle 5 and on ``wb_*`` in cycle 6 at the
+  earliest. Contention for a bank or the output adds cycles.
 * Head advance. In each cycle the unit looks at the valid flags of
   ``head`` to ``head+3``, which lie in four banks, and retires the leading
   run of set flags (0 to 4) in the same cycle, limited by free space in the
@@ -373,7 +383,8 @@ Window
 ~~~~~~
 
 The ingress skid holds two entries, so ``ing_ready`` comes from a flop. Its
-head enters the window, which keeps ``WINDOW_DEPTH`` entries sorted by
+head passes through a register that adds the weight, and then enters the
+window, which keeps ``WINDOW_DEPTH`` entries sorted by
 weight, heaviest first and oldest first among equals. An entry carries its
 descriptor, its weight and an age count, the number of times another entry
 issued ahead of it. In each cycle in which an issue is possible, the entry
@@ -412,8 +423,13 @@ issue needs it below 256.
 Steal arbiter
 ~~~~~~~~~~~~~
 
-* A cluster is a thief if its mask bit is set, ``pending[c]`` is 0, no
-  selection for it is in S1 or S2, and it has no steal in flight.
+* A cluster is a thief if its mask bit is set, ``pending[c]`` is 0, it
+  has no steal in flight, and the pick in S2 is not for it while an issue
+  uses that pick in the same cycle. The S1 pick of the cycle does not
+  stop a grant: the S2 stage drops a pick whose cluster has a steal in
+  flight, so no issue follows a grant to its thief. Without that reading
+  an idle cluster that is the least loaded would be the pick in every
+  cycle and could never steal.
 * The victim is the cluster with the most ``entries`` (lowest index among
   equals) that has no steal in flight as a victim, if its count is at least
   the steal threshold and the threshold is nonzero. Masked clusters can be

@@ -85,6 +85,6 @@ reason = "scan flops are swapped in after the floorplan and stitched by location
 
 # POWER
 [power]
-workload = "test=workload"
+workload = "test=workload,seed=1"
 from_ns = "load_start_ns"
 to_ns = "load_end_ns"

@@ -11,10 +11,10 @@ module scheduler_tb;
   localparam int OUTPUT_ENTRIES     = 12;     // three groups of four lanes after the reorder buffer
   localparam int STEAL_LIMIT        = 12;
 
-  // A completion taken in cycle n is in its buffer in n+1, picked for its bank
-  // in n+2 and written with its flag, retired with the SRAM read in n+3, read
-  // out in n+4 and on wb_* from the group queue in n+5.
-  localparam int HEAD_ADVANCE_LIMIT = 5;
+  // A completion taken in cycle n is in its buffer in n+1, in its half's bank
+  // slot in n+2, in the bank's write register in n+3, written with its flag and
+  // retired with the SRAM read in n+4, read out in n+5 and on wb_* in n+6.
+  localparam int HEAD_ADVANCE_LIMIT = 6;
 
   localparam int CORE_RESET_CYCLES  = 8;
   localparam int MGMT_RESET_CYCLES  = 4;
