@@ -3,6 +3,8 @@ import collections
 # SIZES
 WINDOW_DEPTH = 8
 CLUSTERS = 16
+TILES = 4
+QUEUES_PER_TILE = 4
 QUEUE_ENTRIES = 128
 BUFFER_ENTRIES = 4
 CREDITS = 256
@@ -14,8 +16,8 @@ RESET_THRESHOLD = 8
 # ASSUMPTIONS ON TIMING THAT THE CONTRACT LEAVES OPEN
 # Each one is a module constant so that compare.py can override it with --set.
 WEIGHT_STAGE = 1                 # registers between the skid head and the window insert
-ISSUE_DROPS_BUSY_PICK = 1        # an S2 pick whose cluster was granted a steal one cycle earlier does not issue
-THIEF_SKIPS_PICK = 1             # 1: the S2 pick and the S1 result are not thieves; 0: only the cluster being issued to
+ISSUE_DROPS_BUSY_PICK = 1        # an S2 group winner whose cluster was granted a steal one cycle earlier drops out of S2
+THIEF_SKIPS_PICK = 0             # 1: the S2 pick and the S1 result are not thieves; 0: only the cluster being issued to
 GRANT_START_AFTER_THIEF = 1      # 1: rotating start moves past the granted thief; 0: it moves by one per grant
 AGE_COUNTS_OLDER = 1             # an entry ages also when an older entry issues
 HEAD_READ_SEES_TAKE = 0          # a take in the same cycle frees a dispatch buffer slot for the head read
@@ -90,7 +92,7 @@ class SchedulerModel:
         self.arrivals = 0
 
         # select, issue, credits
-        self.s2_pick = None
+        self.s2_groups = [None] * TILES
         self.rotation = 0
         self.sequence = 0
         self.outstanding = 0
@@ -227,13 +229,16 @@ class SchedulerModel:
 
         # window choice and issue
         choice = self.window_choice()
-        pick = self.s2_pick
+        live = [g for g in self.s2_groups if g is not None]
+        if self.constant("ISSUE_DROPS_BUSY_PICK"):
+            live = [g for g in live if not self.thief_busy[g[1]]]
+        pick = min(live)[1] if live else None
         issue = pick is not None and choice is not None and self.outstanding < CREDITS
-        if issue and self.constant("ISSUE_DROPS_BUSY_PICK") and self.thief_busy[pick]:
-            issue = False
 
         # first select stage, with the counters of this cycle
-        s1_pick = self.select(pick)
+        s1_groups = self.select(pick)
+        s1_live = [g for g in s1_groups if g is not None]
+        s1_pick = min(s1_live)[1] if s1_live else None
 
         # steal arbiter
         self.arbitrate(pick if issue else None, pick, s1_pick)
@@ -253,7 +258,7 @@ class SchedulerModel:
                 if other[2] < entry[2] or self.constant("AGE_COUNTS_OLDER"):
                     other[1] = min(other[1] + 1, 2 * WINDOW_DEPTH)
             self.issue(entry[0], pick)
-        self.s2_pick = s1_pick
+        self.s2_groups = s1_groups
 
         insert_ok = len(self.window) < WINDOW_DEPTH
         stage = self.weight_stage
@@ -289,19 +294,22 @@ class SchedulerModel:
     # CLUSTER SELECT
 
     def select(self, s2_pick):
-        best = None
-        best_key = None
-        for c in range(CLUSTERS):
-            if not (self.mask >> c) & 1:
-                continue
-            if self.thief_busy[c]:
-                continue
-            if self.entries[c] + (1 if s2_pick == c else 0) >= QUEUE_ENTRIES:
-                continue
-            key = (self.work[c], self.pending[c], (c - self.rotation) % CLUSTERS)
-            if best_key is None or key < best_key:
-                best, best_key = c, key
-        return best
+        """S1: the least key of each tile's four clusters, as (key, cluster) or None."""
+        groups = []
+        for tile in range(TILES):
+            best = None
+            for c in range(tile * QUEUES_PER_TILE, (tile + 1) * QUEUES_PER_TILE):
+                if not (self.mask >> c) & 1:
+                    continue
+                if self.thief_busy[c]:
+                    continue
+                if self.entries[c] + (1 if s2_pick == c else 0) >= QUEUE_ENTRIES:
+                    continue
+                key = (self.work[c], self.pending[c], (c - self.rotation) % CLUSTERS)
+                if best is None or key < best[0]:
+                    best = (key, c)
+            groups.append(best)
+        return groups
 
     def issue(self, desc, cluster):
         n = self.cycle

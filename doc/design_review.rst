@@ -1,0 +1,139 @@
+Design review
+=============
+
+The plan was reviewed before design work by working concrete cases
+through it: area and pin counts, timing budgets across boundaries and
+corners, the clock and power plans, and the design's own hazards. Each
+fault below came with a failing case. The plan was fixed as stated, and
+the last column names the test or run that shows the fix. A second
+reading of the plan added S1 to S4. Bench runs are named by their
+plusargs (``+test=NAME``) in ``tb/scheduler_tb.sv``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 28 8 30 29
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - With one cluster enabled and its ready held low, the two-stage
+       select still sees space at 127 entries and over-fills the queue; the
+       tail overwrites an undispatched entry and the block hangs.
+     - high
+     - A queue has space only while its entry count plus the pick in the
+       second select stage is below 128.
+     - ``fill`` (cluster 0 holds exactly 128 + 4, ingress backs off, every
+       descriptor retires once); tile assertions on the count; the
+       pipeline model's fault run without the rule
+   * - R2
+     - From a random start the root gates read idle and stay shut through
+       reset, so gated flops keep random values and ports transfer
+       during reset.
+     - high
+     - Every root gate is open in reset; the minimum reset covers the
+       synchronizer, distribution flop, gate and reset edge.
+     - ``reset_core``, ``reset_mgmt``, ``reset_both`` (no port transfers
+       in reset); signoff gatesim from random starts and the four-state
+       Icarus run come with the first full sign-off pass
+   * - R3
+     - Results wait on ``wb_*`` with ``wb_ready`` low after the credits
+       have returned; the retire gate closes and the same results are
+       taken again.
+     - high
+     - The retire gate also stays open while any buffer, output group or
+       pipeline stage holds data, from flags on the free-running branch.
+     - ``retire`` (writeback held across the end of a burst, each result
+       leaves once); retire unit testbench with the gate fault planted
+   * - R4
+     - A reset of one domain after a mask write leaves the core and the
+       register file with different masks, and an absent cluster gets work.
+     - high
+     - Leaving either reset transfers every register; the core mask resets
+       to 0 until the transfer lands.
+     - ``reset_core``, ``reset_mgmt``, ``reset_both`` (issue follows the
+       value that a read returns)
+   * - R5
+     - A steal is granted while the thief still wins selections; the issues
+       fill its dispatch buffer before the stolen descriptor arrives,
+       which has no ready.
+     - high
+     - A thief has no issue in flight and takes none until its steal lands
+       or is refused; the S2 stage drops a pick of a busy thief.
+     - steal protocol and pipeline models (ownership, busy thief);
+       ``steal`` (a burst meeting a grant at ten offsets); tile assertion
+   * - R6
+     - A stale or duplicate completion is written and retires as a newer
+       sequence.
+     - medium
+     - Completions outside the issued window or already written are
+       dropped and set a sticky error bit.
+     - ``retire`` (duplicate, out-of-window and retired completions,
+       ``STATUS`` set and cleared, writeback clean)
+   * - R7
+     - A cluster with a heavy descriptor in its dispatch buffer showed no
+       work and took every selection.
+     - medium
+     - Work counts from issue until the cluster takes the descriptor.
+     - ``steal`` (heavy descriptor case); ``make model-check`` compares
+       every cluster choice with the reference model
+   * - R8
+     - The retire unit's SRAM row leaves too few horizontal tracks for the
+       completion heads.
+     - medium
+     - Two-step write select per half; SRAM placement chosen with a
+       written track count at the worst cut.
+     - the floorplan's cut count in ``flow/retire_unit/config.tcl``;
+       retire global route without overflow comes with the first routed
+       pass
+   * - R9
+     - A 2% and 1% IR split does not close over the SRAM columns.
+     - medium
+     - 2.5% for the top and 0.5% per partition, sources spread over each
+       bump pad at a 50 um pitch, M9 widened over the SRAM columns.
+     - signoff ir at every level, with the per-rail sum, in the first
+       full sign-off pass
+   * - R10
+     - M8 straps landed along the tiles' M6 pins would cut every M7 track
+       over a tile.
+     - medium
+     - The top lands on partition pins only by via stacks where M9 straps
+       cross them.
+     - top global route without overflow on M7 in the first routed pass;
+       the M7 track count over a tile in ``plan.rst``
+   * - S1
+     - A core reset of 4.4 ns can fall between two ``mgmt_clk`` edges, so
+       the management side never starts a transfer and the core mask stays
+       at 0.
+     - high
+     - Core reset sets a ``config_needed`` flag that only a completed
+       transfer clears; the management side transfers whenever it sees
+       the flag.
+     - ``reset_core`` (minimum-length resets swept over every cycle of a
+       transfer, traffic must resume with the read-back mask)
+   * - S2
+     - Software disables a cluster that still holds work and stops it; the
+       work never completes and the reorder head stops the whole block.
+     - high
+     - A disabled cluster must still take and complete what is queued,
+       buffered or in flight; ``DRAINED`` shows when it is empty.
+     - ``mask`` (a masked cluster drains and ``DRAINED`` shows it)
+   * - S3
+     - The top's IR analysis has no load for the partitions, so the 2.5%
+       check measures little more than the top's own cells.
+     - medium
+     - The top's grid is loaded at each partition's M6 supply pins with
+       that partition's full power, SRAMs included.
+     - planned for the first full sign-off pass; the rule is in
+       ``plan.rst``
+   * - S4
+     - All-zero descriptors tie every work total; a fixed-order minimum
+       piles them onto one or two clusters and the rate falls to about
+       0.5 per cycle.
+     - medium
+     - Equal work is broken by fewest pending descriptors, then by a
+       rotating order that advances at every issue.
+     - ``workload`` (an all-zero stretch must keep 1.0 per cycle);
+       ``make model-check``
