@@ -12,6 +12,11 @@ lef = "$FLOW_HOME/platforms/asap7/lef/fakeregfile_64x64.lef"
 lib = { typical = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeregfile_64x64.lib" }
 model = ["rtl/models/fakeregfile_64x64.v"]
 
+# Used only by the top-level bench, which simulates the whole design around this partition.
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["rtl/models/fakeregfile_128x64.v"]
+
 # MODES
 [[mode]]
 name = "func"
