@@ -1,0 +1,89 @@
+# SYNTHESIS
+set clock_period_ps      1111
+set synth_macros         {fakeregfile_128x64}
+set synth_blackboxes     {}
+set clock_gate_min_flops 4
+set synth_keep_registers {}
+
+# FLOORPLAN
+# The core is 140 um tall, so that two tiles, the retire unit and their channels stack in the top's
+# 380 um. Its width follows from the netlist's area at the starting utilization.
+set utilization  0.54
+set core_height  140.0
+set core_margin  1.08
+set macro_halo   2.0
+
+# Queue q's pair (low word west, high word east) sits in row q counted from the north, in the east
+# half of the core, beside the logic of cluster q's dispatch port. Both columns face west, towards the
+# queue logic, and the gap between them gives the east column's pins their channel.
+set sram_column_gap 6.0
+set sram_east_gap   3.0
+proc macro_location {name width height} {
+  global core_width core_height sram_column_gap sram_east_gap
+  if {![regexp {g_queue\[(\d)\]\.u_queue\.u_sram_(low|high)} $name -> queue word]} {
+    error "no location rule for macro $name"
+  }
+  set row_pitch [expr {$core_height / 4.0}]
+  set x [expr {$core_width - $sram_east_gap - $width}]
+  if {$word eq "low"} {
+    set x [expr {$x - $sram_column_gap - $width}]
+  }
+  set y [expr {$core_height - ($queue + 1) * $row_pitch + ($row_pitch - $height) / 2.0}]
+  return [list $x $y R0]
+}
+
+# Pins: cluster q's dispatch port on the west edge in row q, everything from or to the top on the east
+# edge facing the centre column. Ranges are fractions of the edge, from south to north.
+proc pin_location {port} {
+  if {[regexp {^disp_desc\[(\d+)\]$} $port -> bit]} {
+    return [queue_row_edge [expr {$bit / 128}]]
+  }
+  if {[regexp {^disp_(valid|ready)\[(\d)\]$} $port -> kind queue]} {
+    return [queue_row_edge $queue]
+  }
+  if {$port eq "core_clk"} {
+    return {right 0.48 0.52}
+  }
+  if {[regexp {^(core_rst_n|scan_)} $port]} {
+    return {right 0.53 0.60}
+  }
+  if {[regexp {^(enq_|wake)} $port]} {
+    return {right 0.60 1.00}
+  }
+  if {[regexp {^steal_(req|resp)_} $port]} {
+    return {right 0.34 0.47}
+  }
+  return {right 0.00 0.34}
+}
+proc queue_row_edge {queue} {
+  return [list left [expr {(3 - $queue) / 4.0}] [expr {(4 - $queue) / 4.0}]]
+}
+set pin_layers {M4 M5}
+
+# POWER GRID
+# Rails on M1 and M2, straps on M5 and M6, and the supply pins on the M6 straps for the top to land on.
+# The SRAMs' own M4 straps run east-west, so the M5 straps over them take their vias.
+set grid_pin_layers {M6}
+set grid_stripes {
+  {-layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3}
+  {-layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513}
+}
+set grid_connects {
+  {-layers {M1 M2}}
+  {-layers {M2 M5}}
+  {-layers {M5 M6}}
+}
+set macro_grids {
+  sram {orient {R0 R180 MX MY} connects {{-layers {M4 M5}}}}
+}
+
+# SCAN
+# Chains by clock, each with its scan_in and scan_out bits.
+set scan_chains      {core_clk {0 1 2 3 4 5 6 7}}
+set sync_first_stage {\.meta\$}
+
+# PLACEMENT
+set signal_layers    {M2 M6}
+set clock_layers     {M4 M6}
+set place_density    0.60
+set tap_distance     25

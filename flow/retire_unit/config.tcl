@@ -1,0 +1,88 @@
+# SYNTHESIS
+set clock_period_ps      1111
+set synth_macros         {fakeregfile_64x64}
+set synth_blackboxes     {}
+set clock_gate_min_flops 4
+set synth_keep_registers {}
+
+# FLOORPLAN
+# The unit spans the south of the top under both tile columns, 44 um tall; its width follows from the
+# netlist's area at the starting utilization.
+set utilization  0.54
+set core_height  44.0
+set core_margin  1.08
+set macro_halo   2.0
+
+# The four banks lie in one row across the middle of the core, bank b in the b-th quarter from the
+# west, turned (R270) so that they block 8.4 um of the height instead of 28 um and face their pins north
+# to the write select. The worst vertical cut runs through a bank and its halos, which leaves 31.6 of
+# the 44 um to M2 and M4 and the whole height to M6:
+#   M2  31.6 / 0.036 = 878 tracks, M4  31.6 / 0.048 = 659, M6  44 / 0.064 = 687 less 98 under straps = 589
+#   total 2,126 horizontal tracks at the worst cut (1,172 with the banks upright)
+# against about 1,200 completion and read-data wires across the middle.
+proc macro_location {name width height} {
+  global core_width core_height
+  if {![regexp {g_bank\[(\d)\]\.u_bank\.u_sram} $name -> bank]} {
+    error "no location rule for macro $name"
+  }
+  set x [expr {($bank + 0.5) * $core_width / 4.0 - $height / 2.0}]
+  set y [expr {($core_height - $width) / 2.0}]
+  return [list $x $y R270]
+}
+
+# Pins: completions of clusters 0-7 on the west part of the north edge and 8-15 on the east part, one
+# slot per cluster, clusters 0 and 8 outermost; issue, credits, errors, clock and scan at the middle of
+# the north edge; writeback along the south edge.
+proc pin_location {port} {
+  if {[regexp {^cmpl_data\[(\d+)\]$} $port -> bit]} {
+    return [cluster_slot [expr {$bit / 72}]]
+  }
+  if {[regexp {^cmpl_(valid|ready)\[(\d+)\]$} $port -> kind cluster]} {
+    return [cluster_slot $cluster]
+  }
+  if {[string match wb_* $port]} {
+    return {bottom 0.02 0.98}
+  }
+  if {$port eq "core_clk"} {
+    return {top 0.49 0.51}
+  }
+  return {top 0.44 0.56}
+}
+proc cluster_slot {cluster} {
+  set width [expr {0.42 / 8}]
+  if {$cluster < 8} {
+    set low [expr {$cluster * $width}]
+  } else {
+    set low [expr {1.0 - ($cluster - 7) * $width}]
+  }
+  return [list top $low [expr {$low + $width}]]
+}
+set pin_layers {M4 M5}
+
+# POWER GRID
+# Rails on M1 and M2, straps on M5 and M6, and the supply pins on the M6 straps for the top to land on.
+# The SRAMs lie turned, so their own M4 straps run north-south and take vias from the M6 straps.
+set grid_pin_layers {M6}
+set grid_stripes {
+  {-layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3}
+  {-layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513}
+}
+set grid_connects {
+  {-layers {M1 M2}}
+  {-layers {M2 M5}}
+  {-layers {M5 M6}}
+}
+set macro_grids {
+  sram {orient {R90 R270 MXR90 MYR90} connects {{-layers {M4 M6}}}}
+}
+
+# SCAN
+# Chains by clock, each with its scan_in and scan_out bits.
+set scan_chains      {core_clk {0 1 2 3 4 5 6 7}}
+set sync_first_stage {\.meta\$}
+
+# PLACEMENT
+set signal_layers    {M2 M6}
+set clock_layers     {M4 M6}
+set place_density    0.60
+set tap_distance     25

@@ -1,0 +1,78 @@
+set_thread_count 6
+
+set level     $::env(LEVEL)
+set build     $::env(BUILD_DIR)
+set scripts   $::env(SCRIPTS_DIR)
+set platform  $::env(PLATFORM_DIR)
+source $scripts/libraries.tcl
+source flow/$level/config.tcl
+
+source $platform/liberty_suppressions.tcl
+
+# CORNERS
+# SS sets setup and FF hold. A views session loads only the corner that it writes.
+set corners {ss SS ff FF}
+if {[info exists ::env(VIEW_CORNER)]} {
+  set corners [list $::env(VIEW_CORNER) [string toupper $::env(VIEW_CORNER)]]
+}
+define_corners {*}[dict keys $corners]
+dict for {corner kit_corner} $corners {
+  foreach vt {RVT LVT SLVT} {
+    foreach lib [library_files $kit_corner $vt] {
+      read_liberty -corner $corner $lib
+    }
+  }
+  foreach macro $synth_macros {
+    read_liberty -corner $corner $platform/lib/NLDM/$macro.lib
+  }
+  foreach block $synth_blackboxes {
+    read_liberty -corner $corner build/$block/views/${block}_$corner.lib
+  }
+}
+
+# PHYSICAL LIBRARIES
+proc read_physical_libraries {} {
+  global platform synth_macros synth_blackboxes
+  read_lef $platform/lef/asap7_tech_1x_201209.lef
+  foreach vt {R L SL} {
+    read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+  }
+  foreach macro $synth_macros {
+    read_lef $platform/lef/$macro.lef
+  }
+  foreach block $synth_blackboxes {
+    read_lef build/$block/views/$block.lef
+  }
+}
+
+proc load_stage {stage} {
+  global build
+  read_db $build/$stage.odb
+  read_sdc $::env(SDC_FILE)
+  set_parasitics
+}
+
+# PARASITIC ESTIMATES
+proc set_parasitics {} {
+  global platform
+  source $platform/setRC.tcl
+  # The kit gives M8 and M9 no resistance, which stops the grid analysis, so they take the extraction rules' values.
+  set_layer_rc -layer M8 -resistance 8.4e-03 -capacitance 1.4e-01
+  set_layer_rc -layer M9 -resistance 8.9e-03 -capacitance 1.4e-01
+  # Clock nets run on M5 rather than the kit's default estimate.
+  set_wire_rc -clock -layer M5
+  set_routing_layers -signal [join $::signal_layers -] -clock [join $::clock_layers -]
+}
+
+# Flavour limits: RVT maps the design, LVT serves repair, and SLVT is freed only when LVT is not enough.
+proc restrict_threshold_flavours {allowed} {
+  foreach vt {L SL} {
+    set cells [get_lib_cells *_ASAP7_75t_$vt]
+    if {"${vt}VT" in $allowed} {
+      unset_dont_use $cells
+    } else {
+      set_dont_use $cells
+    }
+  }
+  set_dont_use [get_lib_cells $::dont_use_cells]
+}

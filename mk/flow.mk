@@ -1,0 +1,118 @@
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+FLOW_LIB_DIR := build/lib
+FLOW_SCRIPTS := flow/scripts
+FLOW_THREADS := 6
+OPENROAD := openroad -no_init -exit -threads $(FLOW_THREADS)
+YOSYS := yosys -q
+
+FLOW_LEVELS := queue_tile retire_unit scheduler_top
+FLOW_STAGES := synth floorplan pdn scan_swap global_place scan_stitch place views picture
+
+export PLATFORM_DIR
+export TMPDIR := /tmp
+
+.PHONY: ci-flow flow-libs FORCE
+FORCE:
+
+# RUN-TIME LIBERTY
+# Yosys, ABC and OpenSTA read plain text, so the kit's compressed files are unpacked once.
+FLOW_LIB_STAMP := $(FLOW_LIB_DIR)/.unpacked
+flow-libs: $(FLOW_LIB_STAMP)
+$(FLOW_LIB_STAMP):
+	mkdir -p $(FLOW_LIB_DIR)
+	for lib in $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_nldm_2*.lib*; do \
+	  name=$$(basename $$lib .gz); \
+	  case $$lib in *.gz) zcat $$lib > $(FLOW_LIB_DIR)/$$name ;; *) cp $$lib $(FLOW_LIB_DIR)/$$name ;; esac; \
+	done
+	touch $@
+
+# CONTENT STAMPS
+# A stage depends on a stamp holding the checksums of its inputs. The stamp is rewritten only when a
+# checksum changes, so a stage is redone when the content of an input changes, not its time.
+define content_stamp
+	@mkdir -p $(dir $@)
+	@sha256sum $(1) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+design_json = $(or $(DESIGN_JSON_$(1)),designs/$(1).json)
+design_files = $(wildcard $(shell python3 -c "import json; print(' '.join(json.load(open('$(call design_json,$(1))'))['files']))" 2>/dev/null))
+flow_sdc = $(or $(SDC_$(1)),$(firstword $(wildcard flow/sdc/$(1).flow.sdc flow/sdc/$(1).func.sdc)),flow/sdc/$(1).flow.sdc)
+sdc_files = $(wildcard flow/sdc/$(1).*.sdc) $(call flow_sdc,$(1))
+
+# PER-LEVEL RULES
+define level_rules
+$(1)_DIR := build/$(1)
+$(1)_ENV := LEVEL=$(1) BUILD_DIR=build/$(1) LIB_DIR=$(FLOW_LIB_DIR) SCRIPTS_DIR=$(FLOW_SCRIPTS) \
+            DESIGN_JSON=$(call design_json,$(1)) SDC_FILE=$(call flow_sdc,$(1))
+$(1)_COMMON := $(FLOW_SCRIPTS)/libraries.tcl $(FLOW_SCRIPTS)/load.tcl flow/$(1)/config.tcl
+
+.PHONY: $(addprefix $(1)-,$(FLOW_STAGES)) $(1)-clean
+
+build/$(1)/stamps/synth.sha: FORCE
+	$$(call content_stamp,$(call design_json,$(1)) $$(call design_files,$(1)) $(FLOW_SCRIPTS)/synth.tcl $$($(1)_COMMON))
+build/$(1)/stamps/sdc.sha: FORCE
+	$$(call content_stamp,$$(call sdc_files,$(1)))
+build/$(1)/stamps/%.sha: FORCE
+	$$(call content_stamp,$(FLOW_SCRIPTS)/$$*.tcl $$($(1)_COMMON))
+
+build/$(1)/1_synth.v: build/$(1)/stamps/synth.sha $(FLOW_LIB_STAMP)
+	mkdir -p build/$(1)/reports build/$(1)/logs
+	$$($(1)_ENV) $(YOSYS) -l build/$(1)/logs/1_synth.log -c $(FLOW_SCRIPTS)/synth.tcl
+
+build/$(1)/2_floorplan.odb: build/$(1)/1_synth.v build/$(1)/stamps/floorplan.sha build/$(1)/stamps/sdc.sha \
+                             $(if $(filter scheduler_top,$(1)),$(PARTITION_VIEWS))
+	$$($(1)_ENV) $(OPENROAD) -log build/$(1)/logs/2_floorplan.log $(FLOW_SCRIPTS)/floorplan.tcl
+
+build/$(1)/3_pdn.odb: build/$(1)/2_floorplan.odb build/$(1)/stamps/pdn.sha
+	$$($(1)_ENV) $(OPENROAD) -log build/$(1)/logs/3_pdn.log $(FLOW_SCRIPTS)/pdn.tcl
+
+build/$(1)/4_scan_swap.odb: build/$(1)/3_pdn.odb build/$(1)/stamps/scan_swap.sha
+	$$($(1)_ENV) $(OPENROAD) -log build/$(1)/logs/4_scan_swap.log $(FLOW_SCRIPTS)/scan_swap.tcl
+
+build/$(1)/5_global_place.odb: build/$(1)/4_scan_swap.odb build/$(1)/stamps/global_place.sha
+	$$($(1)_ENV) $(OPENROAD) -log build/$(1)/logs/5_global_place.log $(FLOW_SCRIPTS)/global_place.tcl
+
+build/$(1)/6_scan_stitch.odb: build/$(1)/5_global_place.odb build/$(1)/stamps/scan_stitch.sha
+	$$($(1)_ENV) $(OPENROAD) -log build/$(1)/logs/6_scan_stitch.log $(FLOW_SCRIPTS)/scan_stitch.tcl
+
+build/$(1)/7_place.odb: build/$(1)/6_scan_stitch.odb build/$(1)/stamps/place.sha
+	$$($(1)_ENV) $(OPENROAD) -log build/$(1)/logs/7_place.log $(FLOW_SCRIPTS)/place.tcl
+	$$($(1)_ENV) STAGE=7_place $(OPENROAD) -log build/$(1)/logs/7_report.log $(FLOW_SCRIPTS)/report.tcl
+
+build/$(1)/$(1).png: build/$(1)/7_place.odb $(FLOW_SCRIPTS)/picture.tcl
+	$$($(1)_ENV) STAGE=7_place QT_QPA_PLATFORM=offscreen $(OPENROAD) -log build/$(1)/logs/picture.log $(FLOW_SCRIPTS)/picture.tcl
+
+# Each Liberty view is written in a session of its own with one corner loaded, from a copy of the
+# constraints without driving cells.
+build/$(1)/views/$(1).lef: build/$(1)/7_place.odb build/$(1)/stamps/abstract.sha build/$(1)/stamps/sdc.sha
+	mkdir -p build/$(1)/views/sdc
+	for sdc in flow/sdc/$(1).*.sdc; do grep -v set_driving_cell $$$$sdc > build/$(1)/views/sdc/$$$$(basename $$$$sdc); done
+	$$($(1)_ENV) VIEW_CORNER=ss $(OPENROAD) -log build/$(1)/logs/views_ss.log $(FLOW_SCRIPTS)/abstract.tcl
+	$$($(1)_ENV) VIEW_CORNER=ff $(OPENROAD) -log build/$(1)/logs/views_ff.log $(FLOW_SCRIPTS)/abstract.tcl
+build/$(1)/views/$(1)_ss.lib build/$(1)/views/$(1)_ff.lib: build/$(1)/views/$(1).lef
+
+$(1)-synth: build/$(1)/1_synth.v
+$(1)-floorplan: build/$(1)/2_floorplan.odb
+$(1)-pdn: build/$(1)/3_pdn.odb
+$(1)-scan_swap: build/$(1)/4_scan_swap.odb
+$(1)-global_place: build/$(1)/5_global_place.odb
+$(1)-scan_stitch: build/$(1)/6_scan_stitch.odb
+$(1)-place: build/$(1)/7_place.odb build/$(1)/$(1).png
+$(1)-views: build/$(1)/views/$(1).lef
+$(1)-picture: build/$(1)/$(1).png
+$(1)-clean:
+	rm -rf build/$(1)
+endef
+
+PARTITION_VIEWS := $(foreach level,queue_tile retire_unit,build/$(level)/views/$(level).lef)
+
+$(foreach level,$(FLOW_LEVELS),$(eval $(call level_rules,$(level))))
+
+# CI
+# The main partition through global placement and scan stitching, with the checks that must hold
+# before routing. The scan inputs are open until the chains are stitched, so the checks read that stage.
+ci-flow: build/queue_tile/6_scan_stitch.odb
+	LEVEL=queue_tile BUILD_DIR=build/queue_tile LIB_DIR=$(FLOW_LIB_DIR) SCRIPTS_DIR=$(FLOW_SCRIPTS) \
+	  SDC_FILE=$(call flow_sdc,queue_tile) STAGE=6_scan_stitch \
+	  $(OPENROAD) -log build/queue_tile/logs/ci_checks.log $(FLOW_SCRIPTS)/checks.tcl
