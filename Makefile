@@ -23,3 +23,15 @@ include $(wildcard mk/*.mk)
 
 clean:
 	rm -rf build/*
+
+# EARLY SIGN-OFF
+# The tile is judged on its placed database, the other levels on their synthesized netlists.
+early: build/queue_tile/7_place.odb build/retire_unit/1_synth.v build/scheduler_top/1_synth.v
+	signoff run signoff/queue_tile.toml --early build/queue_tile/7_place.odb -j $(JOBS) --out build/signoff_early/queue_tile
+	signoff run signoff/retire_unit.toml --early build/retire_unit/1_synth.v -j $(JOBS) --out build/signoff_early/retire_unit
+	signoff run signoff/scheduler_top.toml --early build/scheduler_top/1_synth.v -j $(JOBS) --out build/signoff_early/scheduler_top
+
+# FLOORPLAN AND SCAN TARGETS
+.PHONY: check-floorplan
+check-floorplan: build/queue_tile/7_place.odb
+	LEVEL=queue_tile ODB=build/queue_tile/7_place.odb openroad -no_init -exit -threads 4 tests/check_floorplan.tcl

@@ -90,7 +90,8 @@ build/$(1)/views/$(1).lef: build/$(1)/7_place.odb build/$(1)/stamps/abstract.sha
 	for sdc in flow/sdc/$(1).*.sdc; do grep -v set_driving_cell $$$$sdc > build/$(1)/views/sdc/$$$$(basename $$$$sdc); done
 	$$($(1)_ENV) VIEW_CORNER=ss $(OPENROAD) -log build/$(1)/logs/views_ss.log $(FLOW_SCRIPTS)/abstract.tcl
 	$$($(1)_ENV) VIEW_CORNER=ff $(OPENROAD) -log build/$(1)/logs/views_ff.log $(FLOW_SCRIPTS)/abstract.tcl
-build/$(1)/views/$(1)_ss.lib build/$(1)/views/$(1)_ff.lib: build/$(1)/views/$(1).lef
+	$$($(1)_ENV) VIEW_CORNER=tt $(OPENROAD) -log build/$(1)/logs/views_tt.log $(FLOW_SCRIPTS)/abstract.tcl
+build/$(1)/views/$(1)_ss.lib build/$(1)/views/$(1)_ff.lib build/$(1)/views/$(1)_tt.lib: build/$(1)/views/$(1).lef
 
 $(1)-synth: build/$(1)/1_synth.v
 $(1)-floorplan: build/$(1)/2_floorplan.odb

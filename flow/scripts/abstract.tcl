@@ -13,6 +13,9 @@ if {$corner eq "ss"} {
   write_abstract_lef -bloat_occupied_layers $lef_file
   set lef [read [open $lef_file]]
   set out [open $lef_file w]
+  # Bus bits are written with escaped brackets, which the top would read as scalar pins that no
+  # Liberty bus matches, so the escapes are removed.
+  set lef [string map {"\\[" "[" "\\]" "]"} $lef]
   puts -nonewline $out [regsub {\n  CLASS BLOCK ;\n} $lef "\n  CLASS BLOCK ;\n  SYMMETRY X Y ;\n"]
   close $out
 }
