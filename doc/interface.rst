@@ -343,7 +343,10 @@ Where requests meet
        stream is unchanged. Its cluster buffer entry is freed.
    * - Two clusters complete sequences of the same bank in one cycle
      - The bank takes one per cycle; the other waits in its cluster's
-       buffer, and that cluster's ``cl_cmpl_ready`` may fall.
+       buffer, and that cluster's ``cl_cmpl_ready`` may fall. Each half
+       (clusters 0 to 7, 8 to 15) offers a bank a new completion at most
+       every other cycle, so one cluster alone completes at most one
+       descriptor every two cycles.
    * - A register write during ``mgmt_rst_n``
      - Not taken: ``reg_ack`` stays low until the management domain leaves
        reset, after which the host must repeat the request.

@@ -8,7 +8,7 @@ MODEL_REF_BENCH := $(MODEL_REF_DIR)/obj/scheduler_tb
 MODEL_REF_RUNS ?= test=workload test=steal test=fill test=retire test=random test=mask
 
 # Overrides of the model's timing assumptions, for example
-# MODEL_REF_SET="--set CMPL_EXTRA_STAGE=1"
+# MODEL_REF_SET="--set BANK_TIE_RULE=1"
 MODEL_REF_SET ?=
 
 .PHONY: model-check model-ref-unit model-ref-bench model-ref-traces

@@ -34,12 +34,15 @@ class Comparison:
 
     def split_configuration(self):
         """Return the configuration in force from cycle 0 and the changes
-        after it, each as (earliest landing, latest landing, (mask, threshold))."""
+        after it, each as (earliest landing, latest landing, (mask, threshold),
+        usual distance of the landing from its record or None)."""
         configs = [e for e in self.events if e.kind == "CFG"]
         ingress = [e.cycle for e in self.events if e.kind == "ING"]
         dispatch = [e.cycle for e in self.events if e.kind == "DSP"]
         first_ingress = min(ingress) if ingress else 0
-        lag = dict(model_module.globals_constants(), **self.constants)["CONFIG_RECORD_LAG"]
+        constants = dict(model_module.globals_constants(), **self.constants)
+        lag = constants["CONFIG_RECORD_LAG"]
+        usual = constants["CONFIG_RECORD_USUAL_LAG"]
         changes = []
         early = [e for e in configs if e.cycle <= first_ingress]
         if early:
@@ -49,13 +52,13 @@ class Comparison:
             # lands, at the latest before the first dispatch.
             start = (0, RESET_THRESHOLD)
             latest = min(dispatch) if dispatch else first_ingress
-            changes.append((0, latest, (RESET_MASK, RESET_THRESHOLD)))
+            changes.append((0, latest, (RESET_MASK, RESET_THRESHOLD), None))
         current = changes[-1][2] if changes else start
         for event in configs:
             if event.cycle <= first_ingress:
                 continue
             if event.fields != current:
-                changes.append((max(0, event.cycle - lag), event.cycle, event.fields))
+                changes.append((max(0, event.cycle - lag), event.cycle, event.fields, usual))
                 current = event.fields
         return start, changes
 
@@ -166,15 +169,22 @@ class Comparison:
         # A configuration lands in the core some cycles before its record.
         # Each landing cycle allowed by the record is tried on a copy of the
         # model, up to the earliest landing of the next record, and the one
-        # that agrees best with the trace is kept.
+        # that agrees best with the trace is kept. A change that is not yet
+        # visible, such as a threshold raised while no steal is due, leaves
+        # several landings in agreement, and the wrong one moves the steal
+        # rotation unseen. The landings are therefore tried nearest the usual
+        # distance from the record first.
         cycle = 0
-        for index, (earliest, latest, fields) in enumerate(changes):
+        for index, (earliest, latest, fields, usual) in enumerate(changes):
             first = max(cycle, earliest)
             replay.run(cycle, first)
             horizon = changes[index + 1][0] if index + 1 < len(changes) else last + 1
             horizon = max(horizon, latest + 1)
+            order = list(range(first, latest + 1))
+            if usual is not None:
+                order.sort(key=lambda landing: (abs(latest - landing - usual), latest - landing))
             best = None
-            for landing in range(first, latest + 1):
+            for landing in order:
                 trial = copy.deepcopy(replay)
                 trial.landing = (landing, fields)
                 trial.run(first, horizon)
@@ -189,7 +199,6 @@ class Comparison:
         replay.run(cycle, last + 1)
 
         self.model = replay.model
-        self.timing_notes = replay.timing
         for mismatch in replay.mismatches:
             self.fail(*mismatch)
         for landing, latest in self.landings:
@@ -213,7 +222,6 @@ class Replay:
         self.ready = 0
         self.wb_ready = 0
         self.early = set()
-        self.timing = collections.Counter()
         self.mismatches = []
         self.landing = None
 
@@ -302,18 +310,20 @@ class Replay:
                 self.early.add(desc.ident)
                 self.fail("timing", n, f"model dispatches sequence {desc.seq:02x} on cluster {cluster}, trace does not")
 
-        # completions and writeback, whose timing is reported but not judged
+        # completions and writeback
         completions = []
         for event in events:
             if event.kind == "CMP" and event.fields[0] < CLUSTERS:
                 cluster, data = event.fields
                 if not model.cmpl_ready[cluster]:
-                    self.timing["completions taken while the model holds cmpl_ready low"] += 1
+                    self.fail("completion", n, f"cluster {cluster} completion taken while the model holds cmpl_ready low")
                 completions.append((cluster, data))
         lanes = model.writeback_lanes()
         observed = [(e.fields[1], e.fields[2]) for e in events if e.kind == "WB"]
         if (self.wb_ready and lanes != observed) or (not self.wb_ready and observed):
-            self.timing["cycles in which writeback differs from the model"] += 1
+            seqs = " ".join(f"{seq:02x}" for seq, _ in (lanes if self.wb_ready else []))
+            shown = " ".join(f"{seq:02x}" for seq, _ in observed)
+            self.fail("writeback", n, f"writeback carries [{shown}], model offers [{seqs}]")
 
         try:
             model.finish(accepted, takes, completions, self.wb_ready)
@@ -366,8 +376,6 @@ def main(argv=None):
             print(f"  ({category}) cycle {cycle}: {text}")
         for note in comparison.notes[:20]:
             print(f"note: {note}")
-        for text, count in comparison.timing_notes.items():
-            print(f"note: {text}: {count}")
     if not args.verbose:
         for note in comparison.notes[:1]:
             print(f"note: {note}")

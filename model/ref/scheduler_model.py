@@ -26,6 +26,7 @@ BANK_TIE_RULE = 0                # 0: west first, alternating on ties; 1: east f
 CMPL_EXTRA_STAGE = 1             # the bank write register between the west/east choice and the flag
 RETIRE_TO_CREDIT = 3             # head advance in cycle r returns its credits in cycle r+3
 CONFIG_RECORD_LAG = 40           # most cycles from a configuration landing in the core to its CFG record
+CONFIG_RECORD_USUAL_LAG = 22     # cycles from landing to record on the bench (21 or 22, by clock phase)
 
 # FIXED BY THE CONTRACT (offsets from the cycle of the event)
 ISSUE_TO_COUNTERS = 1
@@ -36,7 +37,6 @@ GRANT_TO_DECISION = 2
 DECISION_TO_COUNTERS = 4
 DECISION_TO_THIEF_BUFFER = 6
 ISSUE_TO_RETIRE_TAIL = 3
-RETIRE_TO_OUTPUT = 2
 
 MASK120 = (1 << 120) - 1
 
@@ -122,10 +122,16 @@ class SchedulerModel:
         self.rob = {}
         self.cmpl_buffer = [collections.deque() for _ in range(CLUSTERS)]
         self.cmpl_ready = [False] * CLUSTERS
-        self.first_step = [[None] * 4 for _ in range(2)]
-        self.first_step_last = [[(8 * half) - 1 for _ in range(4)] for half in range(2)]
+        self.claimed = [False] * CLUSTERS
+        self.slots = [[None] * 4 for _ in range(2)]
+        self.slot_last = [[8 * half - 1] * 4 for half in range(2)]
+        self.write_register = [None] * 4
         self.bank_prefers_east = [self.constant("BANK_TIE_RULE") == 1] * 4
+        self.group_in_flight = None
         self.output = collections.deque()
+        self.last_retire_count = 0
+        self.drop_pulse = False
+        self.retire_clocked = True
         self.retired = 0
         self.drops = 0
 
@@ -199,17 +205,8 @@ class SchedulerModel:
         desc.stolen_by = thief
         self.at(self.cycle + DECISION_TO_THIEF_BUFFER - DECISION_TO_COUNTERS, "buffer_append", thief, desc)
 
-    def on_completion(self, cluster, entry):
-        self.cmpl_buffer[cluster].append(entry)
-
     def on_retire_tail(self):
         self.retire_tail += 1
-
-    def on_rob_write(self, seq, data):
-        self.rob[seq] = data
-
-    def on_output_group(self, group):
-        self.output.append(group)
 
     # OUTPUTS OF THE CYCLE
 
@@ -416,62 +413,73 @@ class SchedulerModel:
 
     def run_retire(self, completions, wb_ready):
         n = self.cycle
+        awake = (self.retire_tail != self.retire_head or any(self.cmpl_buffer)
+                 or any(slot is not None for row in self.slots for slot in row)
+                 or any(entry is not None for entry in self.write_register)
+                 or self.last_retire_count != 0 or self.group_in_flight is not None
+                 or bool(self.output) or self.drop_pulse)
 
-        # bank write, second step
-        removed = [0] * CLUSTERS
+        # bank write select, second step
+        taken = [[False] * 4 for _ in range(2)]
+        choice = [None] * 4
+        dropped = False
         for bank in range(4):
-            west = self.first_step[0][bank]
-            east = self.first_step[1][bank]
-            candidates = [c for c in (west, east) if c is not None]
-            good = []
-            for c, entry in candidates:
-                seq = entry[0]
-                if not self.in_window(seq) or seq in self.rob:
+            pending = self.write_register[bank]
+            ok = [False, False]
+            for half in range(2):
+                slot = self.slots[half][bank]
+                if slot is None:
+                    continue
+                seq = slot[1][0]
+                duplicate = seq in self.rob or (pending is not None and pending[0] == seq)
+                ok[half] = self.in_window(seq) and not duplicate
+                if not ok[half]:
                     self.drops += 1
-                    self.cmpl_buffer[c].remove(entry)
-                    removed[c] += 1
-                else:
-                    good.append((c, entry))
-            if len(good) == 2:
-                winner = good[1] if self.bank_prefers_east[bank] else good[0]
+                    dropped = True
+                    taken[half][bank] = True
+            if ok[0] and ok[1]:
+                winner = 1 if self.bank_prefers_east[bank] else 0
                 self.bank_prefers_east[bank] = not self.bank_prefers_east[bank]
-            elif good:
-                winner = good[0]
+            elif ok[0] or ok[1]:
+                winner = 0 if ok[0] else 1
                 if self.constant("BANK_TIE_RULE") == 2:
-                    self.bank_prefers_east[bank] = winner[0] < 8
+                    self.bank_prefers_east[bank] = winner == 0
             else:
                 continue
-            c, entry = winner
-            self.cmpl_buffer[c].remove(entry)
-            removed[c] += 1
-            self.at(n + 1, "rob_write", entry[0], entry[1])
+            taken[winner][bank] = True
+            choice[bank] = self.slots[winner][bank][1]
 
-        # bank write, first step
-        chosen = [[None] * 4 for _ in range(2)]
+        # bank write select, first step
+        # Only the head entry of a buffer is offered, and only to an empty slot,
+        # so a slot taken in this cycle is loaded again in the next.
+        pops = set()
+        picked = set()
+        slots = [[None] * 4 for _ in range(2)]
         for half in range(2):
             for bank in range(4):
-                last = self.first_step_last[half][bank]
+                slot = self.slots[half][bank]
+                if slot is not None:
+                    if taken[half][bank]:
+                        pops.add(slot[0])
+                    else:
+                        slots[half][bank] = slot
+                    continue
+                last = self.slot_last[half][bank]
                 for step in range(1, 9):
                     c = 8 * half + (last - 8 * half + step) % 8
-                    for entry in self.cmpl_buffer[c]:
-                        if any(pair is not None and pair[1] is entry for row in self.first_step for pair in row):
-                            continue
-                        if any(pair is not None and pair[1] is entry for row in chosen for pair in row):
-                            continue
-                        if entry[0] % 4 == bank:
-                            chosen[half][bank] = (c, entry)
+                    buffer = self.cmpl_buffer[c]
+                    if buffer and not self.claimed[c] and buffer[0][0] % 4 == bank:
+                        slots[half][bank] = (c, buffer[0])
+                        self.slot_last[half][bank] = c
+                        picked.add(c)
                         break
-                    if chosen[half][bank] is not None:
-                        self.first_step_last[half][bank] = c
-                        break
-        self.first_step = chosen
 
         # head advance
-        in_flight = sum(1 for event in self.events.get(n + 1, []) if event[0] == "output_group")
         count = 0
-        if len(self.output) + in_flight < OUTPUT_GROUPS:
+        if len(self.output) + (self.group_in_flight is not None) < OUTPUT_GROUPS:
             while count < 4 and (self.retire_head + count) % 256 in self.rob:
                 count += 1
+        group = None
         if count:
             group = []
             for k in range(count):
@@ -479,30 +487,50 @@ class SchedulerModel:
                 group.append((seq, self.rob.pop(seq)))
             self.retire_head += count
             self.retired += count
-            self.at(n + RETIRE_TO_OUTPUT, "output_group", group)
             self.at(n + self.constant("RETIRE_TO_CREDIT"), "outstanding", -count)
 
-        # writeback port
+        # output queue and writeback port
         if self.output and wb_ready:
             self.output.popleft()
+        if self.group_in_flight is not None:
+            self.output.append(self.group_in_flight)
+        self.group_in_flight = group
+        self.last_retire_count = count
 
-        # completion ports
-        for c, data in completions:
-            entry = ((data >> 64) & 0xFF, data & ((1 << 64) - 1))
+        # flags and write registers
+        for bank in range(4):
             if self.constant("CMPL_EXTRA_STAGE"):
-                self.at(n + 1 + self.constant("CMPL_EXTRA_STAGE"), "completion", c, entry)
-            else:
-                self.cmpl_buffer[c].append(entry)
-        awake = self.retire_tail != self.retire_head or any(self.cmpl_buffer) or bool(self.rob) or bool(self.output)
-        for c in range(CLUSTERS):
-            held = len(self.cmpl_buffer[c])
-            if not self.constant("CMPL_READY_SEES_REMOVAL"):
-                held += removed[c]
-            self.cmpl_ready[c] = awake and held < COMPLETION_ENTRIES
+                if self.write_register[bank] is not None:
+                    seq, data = self.write_register[bank]
+                    self.rob[seq] = data
+                self.write_register[bank] = choice[bank]
+            elif choice[bank] is not None:
+                self.rob[choice[bank][0]] = choice[bank][1]
+        self.drop_pulse = dropped
+
+        # completion buffers
+        for c in pops:
+            self.cmpl_buffer[c].popleft()
+            self.claimed[c] = False
+        for c in picked:
+            self.claimed[c] = True
+        self.slots = slots
+        for c, data in completions:
+            self.cmpl_buffer[c].append(((data >> 64) & 0xFF, data & ((1 << 64) - 1)))
+
+        # The ready flops sit behind the unit's root gate, which opens one cycle
+        # after the unit wakes, so ready rises a cycle late from idle.
+        if self.retire_clocked:
+            for c in range(CLUSTERS):
+                held = len(self.cmpl_buffer[c])
+                if not self.constant("CMPL_READY_SEES_REMOVAL") and c in pops:
+                    held += 1
+                self.cmpl_ready[c] = awake and held < COMPLETION_ENTRIES
+        self.retire_clocked = awake
 
 
 def globals_constants():
     names = ["WEIGHT_STAGE", "AGE_COUNTS_OLDER", "ISSUE_DROPS_BUSY_PICK", "THIEF_SKIPS_PICK", "GRANT_START_AFTER_THIEF",
              "HEAD_READ_SEES_TAKE", "CMPL_READY_SEES_REMOVAL", "BANK_TIE_RULE", "CMPL_EXTRA_STAGE", "RETIRE_TO_CREDIT",
-             "CONFIG_RECORD_LAG"]
+             "CONFIG_RECORD_LAG", "CONFIG_RECORD_USUAL_LAG"]
     return {name: globals()[name] for name in names}

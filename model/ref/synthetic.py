@@ -131,10 +131,15 @@ def main():
     parser.add_argument("--descriptors", type=int, default=300)
     parser.add_argument("--threshold", type=int, default=8)
     parser.add_argument("--mask", type=lambda v: int(v, 16), default=0xFFFF)
+    parser.add_argument("--hold", metavar="C,C:LAST",
+                        help="hold dispatch ready low on these clusters up to cycle LAST")
     args = parser.parse_args()
     scenario = Scenario(args.seed, args.descriptors)
     scenario.threshold = args.threshold
     scenario.mask = args.mask
+    if args.hold:
+        clusters, _, last = args.hold.partition(":")
+        scenario.held_clusters = {int(c): (0, int(last)) for c in clusters.split(",")}
     lines, _ = generate(scenario)
     print("\n".join(lines))
 

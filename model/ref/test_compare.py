@@ -13,6 +13,7 @@ HERE = os.path.dirname(os.path.abspath(__file__))
 sys.path.insert(0, HERE)
 
 import compare  # noqa: E402
+from scheduler_model import CLUSTERS  # noqa: E402
 from synthetic import Scenario, generate  # noqa: E402
 from trace_parser import parse_line  # noqa: E402
 
@@ -176,6 +177,25 @@ class GeneratedTraces(unittest.TestCase):
             lines[i] = " ".join(w)
             return lines
         self.expect_failure("workload", change, "retire")
+
+    def test_late_writeback(self):
+        def change(lines, rng):
+            i = self.pick(lines, rng, "WB")
+            cycle = lines[i].split()[2]
+            for k, line in enumerate(lines):
+                w = line.split()
+                if w[1] == "WB" and w[2] == cycle:
+                    w[2] = str(int(cycle) + 1)
+                    lines[k] = " ".join(w)
+            return lines
+        self.expect_failure("workload", change, "writeback")
+
+    def test_completion_while_idle(self):
+        def change(lines, rng):
+            c = rng.randrange(CLUSTERS)
+            lines.insert(3, f"TR CMP 2 {c} 00{rng.randrange(1 << 64):016x}")
+            return lines
+        self.expect_failure("workload", change, "completion")
 
     def test_masked_cluster(self):
         def change(lines, rng):
