@@ -15,9 +15,11 @@ $(addprefix test-,$(LEVELS)): test-%:
 	signoff run signoff/$*.toml --only lock,design,bench -j $(JOBS) --out build/signoff_test/$*
 
 test-mutants:
+	status=0; \
 	for level in $(LEVELS); do \
-	  signoff run signoff/$$level.toml --only mutants -j $(JOBS) --out build/signoff_mutants/$$level || exit 1; \
-	done
+	  signoff run signoff/$$level.toml --only mutants -j $(JOBS) --out build/signoff_mutants/$$level || status=1; \
+	done; \
+	exit $$status
 
 include $(wildcard mk/*.mk)
 

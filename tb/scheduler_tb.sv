@@ -20,6 +20,14 @@ module scheduler_tb;
   localparam int MGMT_RESET_CYCLES  = 4;
   localparam int MAX_CYCLES         = 40000;
 
+  // A MASK, THRESHOLD or STATUS write that finds no transfer in flight waits
+  // for one transfer each way (2 mgmt_clk and 3 core_clk cycles each, about 6
+  // mgmt_clk cycles in all) and the edges that sample the request and raise
+  // the acknowledge. A write that queues behind another transfer takes about
+  // twice as long, which is how a transfer that never stops would show.
+  localparam int WRITE_ACK_LIMIT    = 10;
+  localparam int TRANSFER_QUIET     = 40;     // mgmt_clk cycles without a write or reset before the limit applies
+
   // Ports must be quiet from this many cycles after the pin falls (the minimum
   // length less its margin) until the synchronizer and distribution flop have
   // passed the rising pin on.
@@ -201,6 +209,10 @@ module scheduler_tb;
   int           mgmt_pulse;
   int           mgmt_since_rise;
   logic [1:0]   reg_req_before;
+  longint       mgmt_cycle;
+  longint       transfer_cause;               // last mgmt_clk cycle that may have started a transfer
+  int           write_ack_worst;
+  int           write_ack_checks;
   logic [15:0]  disp_waiting;
   logic [127:0] disp_waiting_desc [CLUSTERS];
   logic [3:0]   wb_waiting;
@@ -384,6 +396,10 @@ module scheduler_tb;
     mgmt_pulse = 0;
     mgmt_since_rise = 1000;
     reg_req_before = 1'b0;
+    mgmt_cycle = 0;
+    transfer_cause = 0;
+    write_ack_worst = 0;
+    write_ack_checks = 0;
     disp_waiting = '0;
     wb_waiting = '0;
     wb_waiting_data = '0;
@@ -468,6 +484,9 @@ module scheduler_tb;
       end
     end
     core_quiet = !core_rst_n || core_since_rise <= CORE_RESET_TAIL;
+    if (!core_rst_n || core_since_rise < 20) begin
+      transfer_cause = mgmt_cycle;
+    end
 
     if ((!core_rst_n && core_low_cycles > CORE_RESET_ACTS)
         || (core_rst_n && core_pulse > CORE_RESET_ACTS && core_since_rise <= CORE_RESET_TAIL)) begin
@@ -778,6 +797,10 @@ module scheduler_tb;
       fail("reg_ack high without a request");
     end
     reg_req_before = {reg_req_before[0], reg_req};
+    if (!mgmt_rst_n || mgmt_since_rise <= MGMT_RESET_TAIL) begin
+      transfer_cause = mgmt_cycle;
+    end
+    mgmt_cycle++;
   end
 
   // CORE SEQUENCE STEPS
@@ -838,6 +861,8 @@ module scheduler_tb;
                                  output logic [31:0] value, output bit done, input bit aligned = 1'b0);
     int waited;
     int ack_limit;
+    bit timed;
+    longint start;
     string kind;
     kind = write ? "write" : "read";
     done = 1'b0;
@@ -852,6 +877,8 @@ module scheduler_tb;
       if (waited > 400) fail("register port stayed busy");
     end
     register_busy = 1'b1;
+    timed = write && address <= ADDR_STATUS && mgmt_cycle - transfer_cause > TRANSFER_QUIET;
+    start = mgmt_cycle;
 
     // A request raised while the reset synchronizer still holds the port is seen later.
     ack_limit = (!mgmt_rst_n || mgmt_low_cycles != 0 || mgmt_since_rise <= MGMT_RESET_TAIL) ? 2 + MGMT_RESET_TAIL + 1 : 2;
@@ -880,6 +907,15 @@ module scheduler_tb;
     if (!write && waited > ack_limit) begin
       fail($sformatf("read of address %0d acknowledged %0d mgmt_clk cycles after the request", address, waited));
     end
+    // A reset during the access restarts the transfer, so such a write is not timed.
+    if (timed && transfer_cause < start) begin
+      write_ack_checks++;
+      if (waited > write_ack_worst) write_ack_worst = waited;
+      if (waited > WRITE_ACK_LIMIT) begin
+        fail($sformatf("write of address %0d with no transfer in flight acknowledged after %0d mgmt_clk cycles",
+                       address, waited));
+      end
+    end
     value = reg_rdata;
     reg_req = 1'b0;
     if (write && address == ADDR_MASK) begin
@@ -896,6 +932,9 @@ module scheduler_tb;
     repeat (2) @(negedge mgmt_clk);
     if (reg_ack && mgmt_rst_n) begin
       fail("reg_ack did not fall in the cycle after reg_req was seen low");
+    end
+    if (write) begin
+      transfer_cause = mgmt_cycle;
     end
     register_busy = 1'b0;
     done = 1'b1;
@@ -966,10 +1005,10 @@ module scheduler_tb;
   endtask
 
   // DIRECTED CASES
-  // Cluster 0 holds fill descriptors, then only the thieves are enabled and
+  // The victim holds fill descriptors, then only the thieves are enabled and
   // steal from it until its queue falls below the threshold. With one thief
   // there is no contention, so the steal round trip limit is asserted.
-  task automatic steal_case(input int threshold, input int fill, input logic [15:0] thieves);
+  task automatic steal_case(input int threshold, input int fill, input logic [15:0] thieves, input int victim = 0);
     int base;
     int entries;
     int floor_value;
@@ -983,15 +1022,15 @@ module scheduler_tb;
     wait_drained(2000, "before steal case");
     set_clusters(READY_ALWAYS);
     write_register(ADDR_THRESHOLD, threshold);
-    write_register(ADDR_MASK, 32'h0000_0001);
-    cluster_mode[0] = READY_HOLD;
+    write_register(ADDR_MASK, 32'(16'(1) << victim));
+    cluster_mode[victim] = READY_HOLD;
     clear_logs();
     base = int'(next_wb_seq);
     send(fill, WEIGHT_RANDOM);
     wait_cycles(60);
-    if (cluster_dispatches[0] != 0) fail("cluster 0 took work with ready low");
+    if (cluster_dispatches[victim] != 0) fail($sformatf("cluster %0d took work with ready low", victim));
     read_register(ADDR_DRAINED, value);
-    if (value[0] !== 1'b0) fail("DRAINED shows cluster 0 empty while it holds work");
+    if (value[victim] !== 1'b0) fail($sformatf("DRAINED shows cluster %0d empty while it holds work", victim));
 
     entries = fill - BUFFER_ENTRIES;
     floor_value = (threshold < 2) ? 2 : threshold;
@@ -1008,8 +1047,8 @@ module scheduler_tb;
     waited = 0;
     forever begin
       latest = 0;
-      for (int c = 1; c < CLUSTERS; c++) begin
-        if (last_take[c] > latest) latest = last_take[c];
+      for (int c = 0; c < CLUSTERS; c++) begin
+        if (c != victim && last_take[c] > latest) latest = last_take[c];
       end
       if (waited >= 80 && cycle - latest >= 80) break;
       step();
@@ -1021,7 +1060,8 @@ module scheduler_tb;
 
     stolen = 0;
     for (int k = 0; k < 256; k++) seen[k] = 1'b0;
-    for (int c = 1; c < CLUSTERS; c++) begin
+    for (int c = 0; c < CLUSTERS; c++) begin
+      if (c == victim) continue;
       if (cluster_dispatches[c] != 0 && !thieves[c]) fail($sformatf("masked cluster %0d took work", c));
       stolen += cluster_dispatches[c];
       foreach (cluster_seq_log[c][k]) seen[cluster_seq_log[c][k]] = 1'b1;
@@ -1032,7 +1072,7 @@ module scheduler_tb;
     end
     for (int k = 0; k < expected; k++) begin
       if (!seen[(base + fill - 1 - k) & 255]) begin
-        fail($sformatf("sequence %02h from the tail of cluster 0 was not stolen", (base + fill - 1 - k) & 255));
+        fail($sformatf("sequence %02h from the tail of cluster %0d was not stolen", (base + fill - 1 - k) & 255, victim));
       end
     end
     if (steal_watch || $countones(thieves) == 1) begin
@@ -1044,21 +1084,23 @@ module scheduler_tb;
       end
     end
     read_register(ADDR_DRAINED, value);
-    if (value[0] !== 1'b0) fail("DRAINED shows masked cluster 0 empty while it holds work");
+    if (value[victim] !== 1'b0) fail($sformatf("DRAINED shows masked cluster %0d empty while it holds work", victim));
     if (threshold != 1 && (value[15:0] & thieves) != thieves) fail("DRAINED shows a thief busy after the steals ended");
 
-    cluster_mode[0] = READY_ALWAYS;
+    cluster_mode[victim] = READY_ALWAYS;
     wait_drained(2000, "after steal case");
-    if (cluster_dispatches[0] != fill - expected) fail("cluster 0 did not take its remaining work");
+    if (cluster_dispatches[victim] != fill - expected) fail($sformatf("cluster %0d did not take its remaining work", victim));
     for (int k = 0; k < fill - expected; k++) begin
-      if (cluster_seq_log[0][k] != ((base + k) & 255)) begin
-        fail($sformatf("cluster 0 took sequence %02h as its %0d-th, expected %02h", cluster_seq_log[0][k], k, (base + k) & 255));
+      if (cluster_seq_log[victim][k] != ((base + k) & 255)) begin
+        fail($sformatf("cluster %0d took sequence %02h as its %0d-th, expected %02h", victim, cluster_seq_log[victim][k], k,
+                       (base + k) & 255));
       end
     end
     wait_cycles(20);
     expect_register(ADDR_DRAINED, 32'h0000_FFFF, 32'hFFFF_FFFF, "after steal case");
     write_register(ADDR_MASK, 32'h0000_FFFF);
     write_register(ADDR_THRESHOLD, 32'd8);
+    zero_weight_spread("after steal case");
   endtask
 
   // A burst of issues meets the grant of a steal to cluster 1 or 2.
@@ -1086,6 +1128,44 @@ module scheduler_tb;
     cluster_mode[0] = READY_ALWAYS;
     wait_drained(2000, "after burst and grant");
     write_register(ADDR_MASK, 32'h0000_FFFF);
+  endtask
+
+  // An idle cluster holds no work, so zero-weight descriptors held at every
+  // port reach all sixteen. A work count left over from a steal would keep its
+  // cluster out.
+  task automatic zero_weight_spread(input string what);
+    wait_drained(2000, what);
+    set_clusters(READY_HOLD);
+    clear_logs();
+    send(32, WEIGHT_ZERO);
+    wait_cycles(40);
+    set_clusters(READY_ALWAYS);
+    wait_drained(2000, what);
+    for (int c = 0; c < CLUSTERS; c++) begin
+      if (cluster_dispatches[c] == 0) fail($sformatf("%s: cluster %0d got none of 32 zero-weight descriptors", what, c));
+    end
+  endtask
+
+  // The victim holds a backlog of zero weight, so it is the pick whenever the
+  // thief holds weighted work. A grant to the thief then meets an issue to the
+  // victim in the same cycle, and the steal takes the descriptor being enqueued.
+  task automatic steal_meets_enqueue(input int victim, input int thief);
+    wait_drained(2000, "before steal and enqueue");
+    set_clusters(READY_ALWAYS);
+    write_register(ADDR_THRESHOLD, 32'd2);
+    write_register(ADDR_MASK, 32'(16'(1) << victim));
+    cluster_mode[victim] = READY_HOLD;
+    send(24, WEIGHT_ZERO);
+    wait_cycles(30);
+    write_register(ADDR_MASK, 32'((16'(1) << victim) | (16'(1) << thief)));
+    weight_mode = WEIGHT_RANDOM;
+    ingress_budget = 100;
+    wait_cycles(250);
+    ingress_budget = 0;
+    cluster_mode[victim] = READY_ALWAYS;
+    wait_drained(2000, "after steal and enqueue");
+    write_register(ADDR_MASK, 32'h0000_FFFF);
+    write_register(ADDR_THRESHOLD, 32'd8);
   endtask
 
   // A heavy descriptor parked in cluster 0's buffer keeps the light ones away.
@@ -1257,12 +1337,37 @@ module scheduler_tb;
     random_traffic(6, 1'b0);
     steal_case(8, 30, 16'h0002);
     steal_case(8, 40, 16'h0100);
+
+    // other victims, and thieves that share a tile
+    steal_case(8, 30, 16'h7000, 2);
+    steal_case(3, 24, 16'h0080, 15);
+    steal_case(8, 30, 16'hD000, 7);
+    steal_case(2, 20, 16'h0009, 13);
+    for (int victim = 0; victim < 4; victim++) begin
+      steal_meets_enqueue(victim, 8 + 2 * victim);
+    end
+    steal_meets_enqueue(7, 12);
   endtask
 
   task automatic test_mask();
     int one;
     logic [31:0] value;
     register_checks();
+
+    // Every cluster that holds work reads as not drained.
+    set_clusters(READY_HOLD);
+    clear_logs();
+    send(48, WEIGHT_RANDOM);
+    wait_cycles(40);
+    read_register(ADDR_DRAINED, value);
+    set_clusters(READY_ALWAYS);
+    wait_drained(2000, "busy clusters");
+    for (int c = 0; c < CLUSTERS; c++) begin
+      if (cluster_dispatches[c] != 0 && value[c] !== 1'b0) begin
+        fail($sformatf("DRAINED reads %04h while cluster %0d held %0d descriptors", value[15:0], c, cluster_dispatches[c]));
+      end
+    end
+
     steal_case(0, 30, 16'h0006);
     steal_case(1, 30, 16'h0006);
     steal_case(2, 30, 16'h0006);
@@ -1399,6 +1504,45 @@ module scheduler_tb;
     $display("FIGURE head_advance_cycles %0d", head_worst);
     if (head_checks < 12) fail($sformatf("head advance measured on only %0d of 12 completions", head_checks));
 
+    // Each cluster alone gets four single descriptors, so that every bank of
+    // both halves sees a completion that is both the oldest and the newest.
+    for (int c = 0; c < CLUSTERS; c++) begin
+      write_register(ADDR_MASK, 32'(16'(1) << c));
+      for (int k = 0; k < 4; k++) begin
+        send(1, WEIGHT_RANDOM);
+        wait_drained(300, "single descriptor per cluster");
+      end
+    end
+    write_register(ADDR_MASK, 32'h0000_FFFF);
+
+    // All clusters hold dispatch and then completions, so that the buffers
+    // fill and all sixteen completion ports offer in the same cycle.
+    for (int pass = 0; pass < 2; pass++) begin
+      set_clusters(READY_HOLD);
+      for (int c = 0; c < CLUSTERS; c++) cluster_hold_completion[c] = 1'b1;
+      wb_mode = pass == 0 ? READY_ALWAYS : READY_RANDOM;
+      send(160, WEIGHT_RANDOM);
+      wait_cycles(40);
+      set_clusters(READY_ALWAYS);
+      for (int waited = 0; dispatched != accepted; waited++) begin
+        step();
+        if (waited > 1000) fail("held burst not dispatched");
+      end
+      wait_cycles(60);
+      for (int c = 0; c < CLUSTERS; c++) cluster_hold_completion[c] = 1'b0;
+      wait_drained(3000, "after held completions");
+    end
+    wb_mode = READY_ALWAYS;
+
+    // Three results, which fit in the output stage in any grouping, wait there
+    // with the reorder buffer empty until wb_ready rises.
+    wb_mode = READY_HOLD;
+    send(3, WEIGHT_RANDOM);
+    wait_cycles(150);
+    if (wb_valid == 4'h0) fail("wb_valid low with three results waiting behind a held wb_ready");
+    wb_mode = READY_ALWAYS;
+    wait_drained(300, "after the output stage wait");
+
     // Writeback held across the end of a burst that runs into the credit limit.
     weight_mode = WEIGHT_RANDOM;
     ingress_budget = 300;
@@ -1444,12 +1588,16 @@ module scheduler_tb;
     write_register(ADDR_STATUS, 32'h1);
     expect_register(ADDR_STATUS, 32'h0, '1, "STATUS after clearing");
 
-    // A sequence beyond the issued window.
-    tail_seq = (int'(next_wb_seq) + 8 + 40) & 255;
-    inject_completion(9, {8'(tail_seq), 64'hDEAD_BEEF_0000_0001});
-    wait_cycles(30);
-    if (retired != retired_before) fail("writeback moved while the oldest sequence was held");
-    expect_register(ADDR_STATUS, 32'h1, '1, "STATUS after an out-of-window completion");
+    // Sequences beyond the issued window, on every bank of both halves.
+    for (int k = 0; k < 8; k++) begin
+      tail_seq = (int'(next_wb_seq) + 8 + 40 + k) & 255;
+      inject_completion(k < 4 ? 4 + k : 8 + k, {8'(tail_seq), 64'hDEAD_BEEF_0000_0001});
+      wait_cycles(30);
+      if (retired != retired_before) fail("writeback moved while the oldest sequence was held");
+      expect_register(ADDR_STATUS, 32'h1, '1, $sformatf("STATUS after an out-of-window completion of %02h", tail_seq));
+      write_register(ADDR_STATUS, 32'h1);
+      expect_register(ADDR_STATUS, 32'h0, '1, "STATUS after clearing");
+    end
     cluster_hold_completion[oldest_cluster] = 1'b0;
     wait_drained(1000, "after injection");
 
@@ -1460,15 +1608,20 @@ module scheduler_tb;
     expect_register(ADDR_STATUS, 32'h0, '1, "STATUS after clearing");
     send(1, WEIGHT_RANDOM);
     wait_cycles(30);
-    inject_completion(14, {8'(int'(next_wb_seq) - 3), 64'hDEAD_BEEF_0000_0002});
-    wait_cycles(30);
-    expect_register(ADDR_STATUS, 32'h1, '1, "STATUS after a retired sequence came back");
+    for (int k = 0; k < 8; k++) begin
+      inject_completion(k < 4 ? 2 + k : 6 + k, {8'(int'(next_wb_seq) - 2 - k), 64'hDEAD_BEEF_0000_0002});
+      wait_cycles(30);
+      expect_register(ADDR_STATUS, 32'h1, '1, $sformatf("STATUS after retired sequence %02h came back",
+                                                        8'(int'(next_wb_seq) - 2 - k)));
+      write_register(ADDR_STATUS, 32'h1);
+      expect_register(ADDR_STATUS, 32'h0, '1, "STATUS after clearing");
+    end
     cluster_hold_completion[0] = 1'b0;
     cluster_hold_completion[1] = 1'b0;
     wait_drained(1000, "after late completion");
     write_register(ADDR_STATUS, 32'h1);
     expect_register(ADDR_STATUS, 32'h0, '1, "STATUS after clearing");
-    if (total_injected != 3) fail($sformatf("%0d injected completions taken, expected 3", total_injected));
+    if (total_injected != 17) fail($sformatf("%0d injected completions taken, expected 17", total_injected));
     write_register(ADDR_MASK, 32'h0000_FFFF);
   endtask
 
@@ -1589,6 +1742,7 @@ module scheduler_tb;
     idle_check = 1'b0;
     $display("bench: test %s seed %0d, %0d descriptors written back, %0d head advances measured (worst %0d cycles)",
              test_name, seed, total_retired, head_checks, head_worst);
+    $display("bench: %0d register writes timed, worst %0d mgmt_clk cycles", write_ack_checks, write_ack_worst);
     $display("BENCH PASS");
     $finish;
   end
