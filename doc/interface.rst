@@ -94,7 +94,7 @@ Ingress (north edge)
 A descriptor transfers in a cycle in which ``ing_valid`` and ``ing_ready``
 are both high. The block accepts one descriptor per cycle while it has
 credits and queue space. Descriptors are issued heaviest first from a
-window of ``WINDOW_DEPTH`` entries (8), oldest first among equal weights,
+window of ``WINDOW_DEPTH`` entries (4), oldest first among equal weights,
 and an entry passed over ``2*WINDOW_DEPTH`` times issues next. The
 sequence counts issues, not arrivals.
 

@@ -90,6 +90,10 @@ All ports are on ``core_clk``.
      - out
      - 128
      - the stolen descriptor (0 when refused)
+   * - ``steal_resp_weight``
+     - out
+     - 11
+     - weight of ``steal_resp_desc`` (0 when refused), from a flop
    * - ``steal_in_valid``
      - in
      - 1
@@ -159,7 +163,9 @@ queues never share a read or write port.
   decided in cycle ``n+1``: if the count is below ``max(threshold, 2)`` it
   is refused, else the tail entry is read and the tail and count fall by one.
   The steal read has priority over the head read, which waits one cycle.
-  The answer leaves the tile's output flops in cycle ``n+3``.
+  The answer leaves the tile's output flops in cycle ``n+3``. The tile also sums
+  the counts of the answer before its output flops, so the top applies the
+  weight at the edge after its capture without an adder tree of its own.
 * Enqueue meeting a steal. If an enqueue write and a granted steal read fall
   on the same queue in the same cycle, the steal takes the descriptor being
   enqueued. Neither SRAM is written or read, and the tail and count are
@@ -255,13 +261,16 @@ Retire pipeline
 
 * Completion buffers. Two flop entries per cluster. ``cmpl_ready[c]`` is a
   flop that is high while the buffer has a free entry after counting the
-  write of this cycle, and while the unit is awake (any sequence issued and
-  not retired, or any entry valid anywhere in the unit).
+  write and the removal of this cycle, and while the unit is awake (any
+  sequence issued and not retired, or any entry valid anywhere in the unit).
+  The flop is behind the unit's root gate, so from idle it rises one cycle
+  after the unit wakes.
 * Window check. Head and tail are 9-bit counters (the ninth bit tells full
   from empty). A buffered completion with sequence ``s`` is in the window if
   ``(s - head) mod 256 < tail - head``. One that is outside the window, or
-  whose valid flag is already set, is dropped when it reaches the bank
-  select, and ``drop_error`` pulses.
+  whose valid flag is already set or whose sequence is in the bank's write
+  register, is dropped when it reaches the bank select, and ``drop_error``
+  pulses.
 * Bank write select. Bank ``b = s[1:0]`` holds sequence ``s`` at index
   ``s[7:2]``. In the first step each half (clusters 0 to 7, clusters 8 to
   15) picks one candidate per bank round-robin, in a registered stage. In
@@ -272,6 +281,12 @@ Retire pipeline
   sets the valid flag. A candidate that loses stays in its half. The write
   register keeps the choice off the SRAM address and flag paths, at the
   cost of one cycle of latency.
+* Candidate slots. Only the oldest entry of a completion buffer is offered
+  to the first step, and a buffer whose oldest entry sits in a slot offers
+  nothing until the bank takes that entry. A slot is loaded only while it
+  is empty, so a slot that the bank takes in cycle ``n`` holds its next
+  candidate from cycle ``n+2``. A half therefore passes at most one completion per bank every two cycles,
+  and a cluster at most one every two cycles.
 * Latency. A completion transferred at the port in cycle 0 is in its
   buffer in cycle 1, in its half's candidate slot in cycle 2, in the write
   register in cycle 3 and has its flag set in cycle 4. If it is the oldest

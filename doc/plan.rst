@@ -43,7 +43,15 @@ Partitions
      - 4 x ``fakeregfile_64x64``
 
 The window depth sets the top's area and not its rate. We planned 8
-entries and accept 4 to 16; the first synthesis sets the final value.
+entries and accept 4 to 16. At the first synthesis the top's own logic
+came to 18,268 cells at a depth of 4, 20,148 at 8 and 23,937 at 16, so the
+depth is 4, the nearest to the planned 15,000. The remaining excess is in
+the per-cluster counters, the 16-way comparators and the steal arbiter,
+which the timing fixes made wider; no function was cut to reach a size.
+The tile (13,678 cells at first synthesis) and the retire unit (16,822)
+came in under their estimates of 20,000 and 18,000, because the dispatch
+buffers and completion buffers are plain flop arrays with little logic
+around them.
 
 Sustained rate
 --------------
@@ -66,6 +74,74 @@ buffer, completion buffer, bank select, head advance, credit return), so
 under about 240 cycles on average. Queue space (16 x 128 entries) is much
 larger than the 256 outstanding sequences, so a queue fills only when few
 clusters are enabled or a cluster stops taking work.
+
+Floorplan
+---------
+
+The die is twice as tall as wide and sits in the quadrant's center
+column. The ingress, register and scan pins and ``core_clk`` are on the
+north edge, clusters 0 to 7 on the west edge and 8 to 15 on the east edge
+(cluster 0 and cluster 8 at the north end, each cluster's dispatch and
+completion pins together in its own slot), and the writeback port on the
+south edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - size or rule
+   * - die
+     - 185.5 x 369.1 um (first placement), height set by two tile rows,
+       the retire unit and the channels, width by half the height
+   * - ``u_queue_tile0``, ``u_queue_tile1``
+     - west column, north and south, R0
+   * - ``u_queue_tile2``, ``u_queue_tile3``
+     - east column, north and south, MY of the same abstract
+   * - ``u_retire``
+     - across the south, under both tile columns
+   * - top logic
+     - the center column between the tile columns: ingress and window at
+       the north end, select and steal logic in the middle
+   * - channels
+     - 10 um to the die edge (port buffers) and 8 um between partitions,
+       within the specification's 12 um
+   * - queue tile
+     - 59.5 x 142.3 um at 54% starting utilization (cells, taps and SRAMs
+       over the core), eight SRAMs in two columns of four on the inner
+       half, queue q's pair in row q beside cluster q's dispatch pins
+   * - retire unit
+     - 161.2 x 46.2 um at 54%, 44 um core height, the four SRAMs turned
+       (R270) in one row across the middle
+
+The tile's core width follows from its first synthesis at 54%. A tile is
+the same abstract in all four places, so its pins are on the outer edge for
+the dispatch ports (queue q in row q) and on the inner edge for the
+``enq_*``, ``steal_*``, ``stat_*`` and ``wake`` ports that face the top's
+center column. The east tiles are its mirror image, so their inner edge
+faces the center too.
+
+The retire unit was first sized at 40 um tall, which made it 175 um wide
+and too wide for a 2:1 die. At 44 um it is 161 um wide. Its completion pins
+for clusters 0 to 7 are on the west part of its north edge and those for 8
+to 15 on the east part, so the completion buses come straight down over the
+tile columns on M7.
+
+Routing capacity
+~~~~~~~~~~~~~~~~
+
+The retire unit's worst vertical cut runs through a bank and its halos.
+With the banks turned, a bank blocks 8.4 um of the 44 um height instead of
+28 um, which leaves 878 M2 tracks, 659 M4 tracks and 589 M6 tracks (after
+the straps), or 2,126 horizontal tracks at the worst cut. With the banks
+upright the same cut has 1,172. About 1,200 completion and read-data wires
+cross the middle, so only the turned banks leave margin (review finding
+R8).
+
+At the top, M7 runs north-south with a 64 nm pitch, which gives 929 tracks
+over a 59.5 um tile. The top's sparse M7 straps (0.54 um every 10.8 um)
+take about 5% of them, leaving about 880 for the 592 completion wires of
+one side (8 clusters x 74). M8 and M9 land on the tiles' M6 pins only
+through via stacks where M9 crosses them (review finding R10).
 
 Clocking
 --------

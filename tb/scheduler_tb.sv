@@ -4,7 +4,7 @@ module scheduler_tb;
 
   // SIZES AND LIMITS
   localparam int CLUSTERS           = 16;
-  localparam int WINDOW_DEPTH       = 8;      // the design's default
+  localparam int WINDOW_DEPTH       = 4;      // the design's default
   localparam int QUEUE_ENTRIES      = 128;
   localparam int BUFFER_ENTRIES     = 4;
   localparam int CREDITS            = 256;

@@ -1,7 +1,7 @@
 import collections
 
 # SIZES
-WINDOW_DEPTH = 8
+WINDOW_DEPTH = 4
 CLUSTERS = 16
 TILES = 4
 QUEUES_PER_TILE = 4

@@ -13,6 +13,7 @@ module queue_tile (
   output logic         steal_resp_ok,
   output logic [1:0]   steal_resp_queue,
   output logic [127:0] steal_resp_desc,
+  output logic [10:0]  steal_resp_weight,
   input  logic         steal_in_valid,
   input  logic [1:0]   steal_in_queue,
   input  logic [127:0] steal_in_desc,
@@ -131,6 +132,7 @@ module queue_tile (
     .resp_ok       (steal_resp_ok),
     .resp_queue    (steal_resp_queue),
     .resp_desc     (steal_resp_desc),
+    .resp_weight   (steal_resp_weight),
     .busy          (answer_busy)
   );
 

@@ -12,6 +12,7 @@ module queue_tile_steal_answer (
   output logic         resp_ok,
   output logic [1:0]   resp_queue,
   output logic [127:0] resp_desc,
+  output logic [10:0]  resp_weight,
   output logic         busy
 );
 
@@ -20,7 +21,12 @@ module queue_tile_steal_answer (
   logic         answer_bypass;
   logic [1:0]   answer_queue;
   logic [127:0] bypass_desc;
+  logic [10:0]  bypass_weight;
+  logic [10:0]  enq_weight;
+  logic [127:0] read_desc;
+  logic [10:0]  read_weight;
   logic [127:0] answer_desc;
+  logic [10:0]  answer_weight;
 
   // DECISION STAGE
   always_ff @(posedge clk) begin
@@ -38,18 +44,34 @@ module queue_tile_steal_answer (
   end
 
   // The enqueued descriptor is kept for the cycle in which the SRAM data would arrive.
+  queue_tile_weight u_enq_weight (
+    .counts (enq_desc[63:0]),
+    .weight (enq_weight)
+  );
+
   always_ff @(posedge clk) begin
     bypass_desc <= enq_desc;
+    bypass_weight <= enq_weight;
   end
 
   // DATA SELECT
+  assign read_desc = read_data[answer_queue];
+
+  queue_tile_weight u_read_weight (
+    .counts (read_desc[63:0]),
+    .weight (read_weight)
+  );
+
   always_comb begin
     answer_desc = '0;
+    answer_weight = '0;
     if (answer_ok) begin
       if (answer_bypass) begin
         answer_desc = bypass_desc;
+        answer_weight = bypass_weight;
       end else begin
-        answer_desc = read_data[answer_queue];
+        answer_desc = read_desc;
+        answer_weight = read_weight;
       end
     end
   end
@@ -69,6 +91,7 @@ module queue_tile_steal_answer (
 
   always_ff @(posedge clk) begin
     resp_desc <= answer_desc;
+    resp_weight <= answer_weight;
   end
 
   assign busy = answer_valid | resp_valid;

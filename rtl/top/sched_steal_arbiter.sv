@@ -29,23 +29,36 @@ module sched_steal_arbiter (
   logic [15:0] idle;
   logic [15:0] after_rotation;
   logic [15:0] select_pick;
-  logic [15:0] thief;
   logic [15:0] after_start;
+  logic [15:0] first_thief;
+  logic [15:0] second_thief;
+  logic [3:0]  first_index;
+  logic [3:0]  second_index;
+  logic        first_taken;
   logic [15:0] thief_grant;
   logic [3:0]  thief_index;
-  logic [15:0] eligible;
+  logic        thief_any;
+  logic [3:0]  first_less [16];
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [3:0]  first_equal [16];         // ties go to the lower index through less alone
+  logic [3:0]  second_equal [4];
+  logic [3:0]  group_at;
+  /* verilator lint_on UNUSEDSIGNAL */
   logic [3:0]  first_beats [16];
   logic [15:0] first_win;
   logic [3:0]  group_valid;
   logic [7:0]  group_entries [4];
   logic [1:0]  group_queue [4];
+  logic [3:0]  second_less [4];
   logic [3:0]  second_beats [4];
+  logic [3:0]  group_short;
+  logic        victim_found;
   logic [3:0]  second_win;
   logic [1:0]  victim_queue;
   logic [15:0] victim;                   // one-hot
   logic        grant;
   logic [3:0]  grant_start;
-  logic [3:0]  thief_of [16];
+  logic [3:0]  thief_line [5];
 
   // IDLE CLUSTERS
   // An enabled cluster with nothing pending has the least possible key, so
@@ -68,29 +81,63 @@ module sched_steal_arbiter (
   // THIEF
   // Only the S2 pick that issues in this cycle stops a grant. An S1 pick of a
   // new thief is dropped in S2 by its busy flag, so no issue follows the grant.
-  assign thief = idle & ~({16{issue_fire}} & pick_cluster);
-
+  // The issue is known late, so the first idle cluster after the start and the
+  // one after it are both found early and the issue only chooses between them.
   always_comb begin
     for (int c = 0; c < 16; c++) begin
-      after_start[c] = thief[c] & (4'(c) >= grant_start);
+      after_start[c] = idle[c] & (4'(c) >= grant_start);
     end
   end
 
   always_comb begin
     logic [15:0] source;
-    source = (after_start != '0) ? after_start : thief;
-    thief_index = '0;
+    logic [15:0] rest;
+    logic [15:0] rest_after;
+    source = (after_start != '0) ? after_start : idle;
     for (int c = 0; c < 16; c++) begin
-      thief_grant[c] = source[c] & ((source & ((16'd1 << c) - 16'd1)) == '0);
-      thief_index = thief_index | ({4{thief_grant[c]}} & 4'(c));
+      first_thief[c] = source[c] & ((source & ((16'd1 << c) - 16'd1)) == '0);
+    end
+    rest = idle & ~first_thief;
+    rest_after = after_start & ~first_thief;
+    source = (rest_after != '0) ? rest_after : rest;
+    for (int c = 0; c < 16; c++) begin
+      second_thief[c] = source[c] & ((source & ((16'd1 << c) - 16'd1)) == '0);
     end
   end
 
-  // VICTIM
-  // Most entries, lowest index among equals, over two rounds of four.
   always_comb begin
-    for (int v = 0; v < 16; v++) begin
-      eligible[v] = ~victim_busy[v] & (threshold != 8'd0) & (entries[8*v +: 8] >= threshold);
+    first_index = '0;
+    second_index = '0;
+    for (int c = 0; c < 16; c++) begin
+      first_index = first_index | ({4{first_thief[c]}} & 4'(c));
+      second_index = second_index | ({4{second_thief[c]}} & 4'(c));
+    end
+  end
+
+  assign first_taken = issue_fire & ((pick_cluster & first_thief) != '0);
+  assign thief_grant = first_taken ? second_thief : first_thief;
+  assign thief_index = first_taken ? second_index : first_index;
+  // Whether any thief is left does not depend on the start, which keeps the
+  // grant off the priority chain.
+  assign thief_any = (idle & ~({16{issue_fire}} & pick_cluster)) != '0;
+
+  // VICTIM
+  // Most entries, lowest index among equals, over two rounds of four. The
+  // rounds run over every cluster without a steal in flight, and the threshold
+  // is checked on the group winners, because the most loaded of those clusters
+  // passes the threshold exactly when any of them does.
+  for (genvar g = 0; g < 4; g++) begin : g_first_round
+    for (genvar i = 0; i < 4; i++) begin : g_first
+      for (genvar j = i + 1; j < 4; j++) begin : g_second
+        sched_compare #(
+          .WIDTH (8)
+        ) u_compare (
+          .a     (entries[8*(4*g+i) +: 8]),
+          .b     (entries[8*(4*g+j) +: 8]),
+          .less  (first_less[4*g+i][j]),
+          .equal (first_equal[4*g+i][j])
+        );
+      end
     end
   end
 
@@ -99,17 +146,17 @@ module sched_steal_arbiter (
       for (int i = 0; i < 4; i++) begin
         first_beats[4*g+i][i] = 1'b1;
         for (int j = i + 1; j < 4; j++) begin
-          first_beats[4*g+i][j] = entries[8*(4*g+i) +: 8] >= entries[8*(4*g+j) +: 8];
-          first_beats[4*g+j][i] = ~first_beats[4*g+i][j];
+          first_beats[4*g+i][j] = ~first_less[4*g+i][j];
+          first_beats[4*g+j][i] = first_less[4*g+i][j];
         end
       end
       for (int i = 0; i < 4; i++) begin
-        first_win[4*g+i] = eligible[4*g+i];
+        first_win[4*g+i] = ~victim_busy[4*g+i];
         for (int j = 0; j < 4; j++) begin
-          first_win[4*g+i] = first_win[4*g+i] & (~eligible[4*g+j] | first_beats[4*g+i][j]);
+          first_win[4*g+i] = first_win[4*g+i] & (victim_busy[4*g+j] | first_beats[4*g+i][j]);
         end
       end
-      group_valid[g] = |eligible[4*g +: 4];
+      group_valid[g] = ~&victim_busy[4*g +: 4];
       group_queue[g] = {first_win[4*g+3] | first_win[4*g+2], first_win[4*g+3] | first_win[4*g+1]};
       group_entries[g] = '0;
       for (int i = 0; i < 4; i++) begin
@@ -118,12 +165,34 @@ module sched_steal_arbiter (
     end
   end
 
+  for (genvar g = 0; g < 4; g++) begin : g_second_round
+    sched_compare #(
+      .WIDTH (8)
+    ) u_threshold (
+      .a     (group_entries[g]),
+      .b     (threshold),
+      .less  (group_short[g]),
+      .equal (group_at[g])
+    );
+
+    for (genvar h = g + 1; h < 4; h++) begin : g_second
+      sched_compare #(
+        .WIDTH (8)
+      ) u_compare (
+        .a     (group_entries[g]),
+        .b     (group_entries[h]),
+        .less  (second_less[g][h]),
+        .equal (second_equal[g][h])
+      );
+    end
+  end
+
   always_comb begin
     for (int g = 0; g < 4; g++) begin
       second_beats[g][g] = 1'b1;
       for (int h = g + 1; h < 4; h++) begin
-        second_beats[g][h] = group_entries[g] >= group_entries[h];
-        second_beats[h][g] = ~second_beats[g][h];
+        second_beats[g][h] = ~second_less[g][h];
+        second_beats[h][g] = second_less[g][h];
       end
     end
     for (int g = 0; g < 4; g++) begin
@@ -136,16 +205,16 @@ module sched_steal_arbiter (
       victim[v] = second_win[v/4] & first_win[v];
     end
     victim_queue = ({2{second_win[0]}} & group_queue[0]) | ({2{second_win[1]}} & group_queue[1]) | ({2{second_win[2]}} & group_queue[2]) | ({2{second_win[3]}} & group_queue[3]);
+    victim_found = (threshold != 8'd0) & ((second_win & ~group_short) != 4'd0);
   end
 
   // GRANT
-  assign grant = (thief != '0) & (group_valid != '0);
+  assign grant = thief_any & victim_found;
 
+  // The tile reads these only with a valid request, so they load in every cycle.
   always_ff @(posedge clk) begin
-    if (grant) begin
-      steal_req_queue <= victim_queue;
-      steal_req_threshold <= threshold;
-    end
+    steal_req_queue <= victim_queue;
+    steal_req_threshold <= threshold;
   end
 
   always_ff @(posedge clk) begin
@@ -160,16 +229,17 @@ module sched_steal_arbiter (
     end
   end
 
+  // STEALS IN FLIGHT
+  // The victim tile answers a fixed four edges after the grant flops, so the
+  // thief travels down a line of the same length instead of a table.
   always_ff @(posedge clk) begin
-    for (int v = 0; v < 16; v++) begin
-      if (grant && victim[v]) begin
-        thief_of[v] <= thief_index;
-      end
+    thief_line[0] <= thief_index;
+    for (int k = 1; k < 5; k++) begin
+      thief_line[k] <= thief_line[k-1];
     end
   end
 
-  // STEALS IN FLIGHT
-  assign answer_thief = thief_of[answer_victim];
+  assign answer_thief = thief_line[4];
 
   always_ff @(posedge clk) begin
     for (int c = 0; c < 16; c++) begin

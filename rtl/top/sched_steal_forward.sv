@@ -7,6 +7,7 @@ module sched_steal_forward (
   input  logic [3:0]   steal_resp_ok,
   input  logic [7:0]   steal_resp_queue,
   input  logic [511:0] steal_resp_desc,
+  input  logic [43:0]  steal_resp_weight,
 
   output logic         answer_valid,
   output logic [3:0]   answer_victim,
@@ -25,6 +26,7 @@ module sched_steal_forward (
   logic [3:0]   resp_ok;
   logic [1:0]   resp_queue [4];
   logic [127:0] resp_desc [4];
+  logic [10:0]  resp_weight [4];
   logic         answer_ok;
   logic [127:0] answer_desc;
 
@@ -33,6 +35,7 @@ module sched_steal_forward (
     for (int t = 0; t < 4; t++) begin
       resp_queue[t] <= steal_resp_queue[2*t +: 2];
       resp_desc[t] <= steal_resp_desc[128*t +: 128];
+      resp_weight[t] <= steal_resp_weight[11*t +: 11];
     end
   end
 
@@ -48,25 +51,23 @@ module sched_steal_forward (
 
   // ANSWER
   // Answers come back a fixed time after their grants, so at most one tile answers in a cycle.
+  // A refused answer carries a zero weight.
   always_comb begin
     answer_valid = |resp_valid;
     answer_ok = |(resp_valid & resp_ok);
     answer_victim = '0;
     answer_desc = '0;
+    steal_weight = '0;
     for (int t = 0; t < 4; t++) begin
       answer_victim = answer_victim | ({4{resp_valid[t]}} & {2'(t), resp_queue[t]});
       answer_desc = answer_desc | ({128{resp_valid[t]}} & resp_desc[t]);
+      steal_weight = steal_weight | ({11{resp_valid[t]}} & resp_weight[t]);
     end
   end
 
-  sched_weight u_weight (
-    .counts (answer_desc[63:0]),
-    .weight (steal_weight)
-  );
-
   always_comb begin
     for (int c = 0; c < 16; c++) begin
-      steal_victim[c] = answer_ok & (answer_victim == 4'(c));
+      steal_victim[c] = resp_valid[c/4] & resp_ok[c/4] & (resp_queue[c/4] == 2'(c % 4));
       steal_thief[c] = answer_ok & (answer_thief == 4'(c));
     end
   end

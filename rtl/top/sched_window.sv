@@ -26,7 +26,11 @@ module sched_window #(
   // Only these tags move in the sorted order. The descriptors stay in fixed
   // slots, so the one-cycle insert loop shifts about 25 bits per entry.
   // The rank is the arrival order among the entries held (0 is the oldest).
+  // The oldest and aged flags repeat rank 0 and the age limit, so that the
+  // issue choice needs no comparison.
   typedef struct packed {
+    logic                   oldest;
+    logic                   aged;
     logic [AGE_WIDTH-1:0]   age;
     logic [INDEX_WIDTH-1:0] rank;
     logic [INDEX_WIDTH-1:0] slot;
@@ -46,6 +50,10 @@ module sched_window #(
   logic [INDEX_WIDTH-1:0]  removed_slot;
   logic [WINDOW_DEPTH-1:0] shift_up;
   tag_t                    updated [WINDOW_DEPTH+1];
+  logic [WINDOW_DEPTH-1:0] lighter;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [WINDOW_DEPTH-1:0] same_weight;  // an equal weight counts as ahead through lighter alone
+  /* verilator lint_on UNUSEDSIGNAL */
   logic [WINDOW_DEPTH:0]   ahead;
   tag_t                    compact [WINDOW_DEPTH];
   logic [WINDOW_DEPTH-1:0] compact_valid;
@@ -64,7 +72,7 @@ module sched_window #(
   // aged entry exists only if the oldest entry is aged.
   always_comb begin
     for (int i = 0; i < WINDOW_DEPTH; i++) begin
-      oldest_aged[i] = valid[i] & (tag[i].rank == '0) & (tag[i].age == AGE_WIDTH'(AGE_LIMIT));
+      oldest_aged[i] = valid[i] & tag[i].oldest & tag[i].aged;
     end
     any_aged = |oldest_aged;
     for (int i = 0; i < WINDOW_DEPTH; i++) begin
@@ -100,17 +108,30 @@ module sched_window #(
       updated[i] = tag[i];
       if (issue_fire && tag[i].age != AGE_WIDTH'(AGE_LIMIT)) begin
         updated[i].age = tag[i].age + 1'b1;
+        updated[i].aged = tag[i].age == AGE_WIDTH'(AGE_LIMIT - 1);
       end
       if (issue_fire && tag[i].rank > removed_rank) begin
         updated[i].rank = tag[i].rank - 1'b1;
+        updated[i].oldest = tag[i].rank == INDEX_WIDTH'(1);
       end
     end
     updated[WINDOW_DEPTH] = '0;
   end
 
+  for (genvar i = 0; i < WINDOW_DEPTH; i++) begin : g_weight_compare
+    sched_compare #(
+      .WIDTH (11)
+    ) u_compare (
+      .a     (tag[i].weight),
+      .b     (insert_weight),
+      .less  (lighter[i]),
+      .equal (same_weight[i])
+    );
+  end
+
   always_comb begin
     for (int i = 0; i < WINDOW_DEPTH; i++) begin
-      ahead[i] = valid[i] & (tag[i].weight >= insert_weight);
+      ahead[i] = valid[i] & ~lighter[i];
     end
     ahead[WINDOW_DEPTH] = 1'b0;
   end
@@ -148,6 +169,8 @@ module sched_window #(
   assign insert = insert_valid & insert_take;
 
   always_comb begin
+    new_tag.oldest = count == COUNT_WIDTH'(issue_fire);
+    new_tag.aged = 1'b0;
     new_tag.age = '0;
     new_tag.rank = INDEX_WIDTH'(count - COUNT_WIDTH'(issue_fire));
     new_tag.slot = insert_slot;

@@ -1,6 +1,6 @@
 // Frascati-SCHED quadrant scheduler: top logic, four queue tiles and the retire unit.
 module scheduler_top #(
-  parameter int WINDOW_DEPTH = 8
+  parameter int WINDOW_DEPTH = 4
 ) (
   input  logic          core_clk,
   input  logic          mgmt_clk,
@@ -120,6 +120,7 @@ module scheduler_top #(
   logic [3:0]   steal_resp_ok;
   logic [7:0]   steal_resp_queue;
   logic [511:0] steal_resp_desc;
+  logic [43:0]  steal_resp_weight;
   logic [15:0]  stat_take;
   logic [175:0] stat_take_weight;
   logic [15:0]  stat_head_read;
@@ -231,21 +232,22 @@ module scheduler_top #(
   );
 
   sched_steal_forward u_steal_forward (
-    .clk              (core_clk),
-    .rst_n            (top_rst_n),
-    .steal_resp_valid (steal_resp_valid),
-    .steal_resp_ok    (steal_resp_ok),
-    .steal_resp_queue (steal_resp_queue),
-    .steal_resp_desc  (steal_resp_desc),
-    .answer_valid     (answer_valid),
-    .answer_victim    (answer_victim),
-    .answer_thief     (answer_thief),
-    .steal_victim     (steal_victim),
-    .steal_thief      (steal_thief),
-    .steal_weight     (steal_weight),
-    .steal_in_valid   (steal_in_valid),
-    .steal_in_queue   (steal_in_queue),
-    .steal_in_desc    (steal_in_desc)
+    .clk               (core_clk),
+    .rst_n             (top_rst_n),
+    .steal_resp_valid  (steal_resp_valid),
+    .steal_resp_ok     (steal_resp_ok),
+    .steal_resp_queue  (steal_resp_queue),
+    .steal_resp_desc   (steal_resp_desc),
+    .steal_resp_weight (steal_resp_weight),
+    .answer_valid      (answer_valid),
+    .answer_victim     (answer_victim),
+    .answer_thief      (answer_thief),
+    .steal_victim      (steal_victim),
+    .steal_thief       (steal_thief),
+    .steal_weight      (steal_weight),
+    .steal_in_valid    (steal_in_valid),
+    .steal_in_queue    (steal_in_queue),
+    .steal_in_desc     (steal_in_desc)
   );
 
   sched_wake u_wake (
@@ -311,6 +313,7 @@ module scheduler_top #(
     .steal_resp_ok       (steal_resp_ok[0]),
     .steal_resp_queue    (steal_resp_queue[1:0]),
     .steal_resp_desc     (steal_resp_desc[127:0]),
+    .steal_resp_weight   (steal_resp_weight[10:0]),
     .steal_in_valid      (steal_in_valid[0]),
     .steal_in_queue      (steal_in_queue),
     .steal_in_desc       (steal_in_desc),
@@ -339,6 +342,7 @@ module scheduler_top #(
     .steal_resp_ok       (steal_resp_ok[1]),
     .steal_resp_queue    (steal_resp_queue[3:2]),
     .steal_resp_desc     (steal_resp_desc[255:128]),
+    .steal_resp_weight   (steal_resp_weight[21:11]),
     .steal_in_valid      (steal_in_valid[1]),
     .steal_in_queue      (steal_in_queue),
     .steal_in_desc       (steal_in_desc),
@@ -367,6 +371,7 @@ module scheduler_top #(
     .steal_resp_ok       (steal_resp_ok[2]),
     .steal_resp_queue    (steal_resp_queue[5:4]),
     .steal_resp_desc     (steal_resp_desc[383:256]),
+    .steal_resp_weight   (steal_resp_weight[32:22]),
     .steal_in_valid      (steal_in_valid[2]),
     .steal_in_queue      (steal_in_queue),
     .steal_in_desc       (steal_in_desc),
@@ -395,6 +400,7 @@ module scheduler_top #(
     .steal_resp_ok       (steal_resp_ok[3]),
     .steal_resp_queue    (steal_resp_queue[7:6]),
     .steal_resp_desc     (steal_resp_desc[511:384]),
+    .steal_resp_weight   (steal_resp_weight[43:33]),
     .steal_in_valid      (steal_in_valid[3]),
     .steal_in_queue      (steal_in_queue),
     .steal_in_desc       (steal_in_desc),
