@@ -1,0 +1,111 @@
+Runs
+====
+
+One row for each run that decided something. Placement figures are at SS
+for setup (WNS, TNS) and FF for hold, with ideal clocks, 5% derates and
+30 ps setup uncertainty. Overflow and DRC counts come from global and
+detailed routing, which no run has reached yet. Area is placed standard-cell
+area without macros, taps or fill.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - level
+     - stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - hold WNS (ps)
+     - overflow
+     - DRC
+     - cells
+     - record
+   * - 22 Dec, first synthesis
+     - ``fd555bf``
+     - all
+     - synthesis
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 13,678 / 16,822 / 20,749
+     - ``2026-12-22-first-synthesis.rst``
+   * - 22 Dec, first placement
+     - ``fd555bf``
+     - ``queue_tile``
+     - detailed placement
+     - +18.0
+     - 0
+     - -7.0
+     - not routed
+     - not routed
+     - 16,217
+     - ``2026-12-22-first-placement.rst``
+   * - 22 Dec, first placement
+     - ``fd555bf``
+     - ``retire_unit``
+     - detailed placement
+     - -0.5
+     - -0.5
+     - -2.0
+     - not routed
+     - not routed
+     - 20,374
+     - ``2026-12-22-first-placement.rst``
+   * - 22 Dec, first placement
+     - ``fd555bf``
+     - ``scheduler_top``
+     - detailed placement
+     - -446.1
+     - -138,559
+     - +5.6
+     - not routed
+     - not routed
+     - 26,818
+     - ``2026-12-22-first-placement.rst``
+   * - 22 Dec, top timing fixes (bus pins of the views untimed)
+     - ``a34f78e``
+     - ``scheduler_top``
+     - detailed placement
+     - -1.6
+     - -3.6
+     - +6.5
+     - not routed
+     - not routed
+     - 27,462
+     - ``2026-12-22-first-placement.rst``
+   * - 23 Dec, placement of every level
+     - ``a4e66f2``
+     - ``queue_tile``
+     - detailed placement
+     - +2.3
+     - 0
+     - -8.0
+     - not routed
+     - not routed
+     - 16,961
+     - ``2026-12-23-placement.rst``
+   * - 23 Dec, placement of every level
+     - ``a4e66f2``
+     - ``retire_unit``
+     - detailed placement
+     - -0.5
+     - -0.5
+     - -2.0
+     - not routed
+     - not routed
+     - 20,374
+     - ``2026-12-23-placement.rst``
+   * - 23 Dec, placement of every level
+     - ``a4e66f2``
+     - ``scheduler_top``
+     - detailed placement
+     - -2.8
+     - -2.8
+     - +7.5
+     - not routed
+     - not routed
+     - 27,945
+     - ``2026-12-23-placement.rst``
