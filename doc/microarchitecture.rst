@@ -505,58 +505,7 @@ flag reach the management side through two-flop synchronizers.
 Registers
 ~~~~~~~~~
 
-.. list-table::
-   :header-rows: 1
-
-   * - address
-     - name
-     - bits
-     - access
-     - reset
-     - meaning
-   * - 0
-     - ``MASK``
-     - 15:0
-     - read/write
-     - 0xFFFF
-     - bit ``c`` enables cluster ``c`` for new issues and as a thief
-   * - 1
-     - ``THRESHOLD``
-     - 7:0
-     - read/write
-     - 8
-     - least ``entries`` of a victim; 0 disables stealing
-   * - 2
-     - ``STATUS``
-     - 0
-     - read, write 1 to clear
-     - 0
-     - ``DROP_ERROR``: a completion was dropped since the last clear
-   * - 3
-     - ``DRAINED``
-     - 15:0
-     - read only
-     - 
-     - bit ``c``: nothing is issued to cluster ``c`` and not taken, no
-       selection for it is in the select pipeline, and no steal to it is in
-       flight
-   * - 4 to 15
-     - 
-     - 
-     - 
-     - 
-     - read as 0, writes ignored
-
-Unused bits read as 0. The port uses a four-phase handshake on
-``mgmt_clk``: the host raises ``reg_req`` with ``reg_write``, ``reg_addr``
-and ``reg_wdata`` and holds them until ``reg_ack`` is high; ``reg_rdata`` is
-valid while ``reg_ack`` is high; the host then drops ``reg_req`` and
-``reg_ack`` falls one cycle later. A read is acknowledged one cycle after
-``reg_req`` is seen. A write to ``MASK``, ``THRESHOLD`` or ``STATUS`` is
-acknowledged only after the transfer that carries it has landed in the core.
-While ``mgmt_rst_n`` is low (synchronized) ``reg_ack`` stays low and no request
-is taken. A write of 1 to ``STATUS`` bit 0 sends a clear with the transfer,
-and the core clears its error flag when the transfer lands.
+The register map and the port's handshake are in ``interface.rst``.
 
 Resets
 ~~~~~~
