@@ -264,7 +264,14 @@ Retire pipeline
   write and the removal of this cycle, and while the unit is awake (any
   sequence issued and not retired, or any entry valid anywhere in the unit).
   The flop is behind the unit's root gate, so from idle it rises one cycle
-  after the unit wakes.
+  after the unit wakes. A free entry loads the port's data in every cycle
+  and holds it from the cycle after its completion is pushed, so the entry
+  enables come from flops. The completion ports leave only about 190 ps of
+  the cycle inside the unit (``port_budgets.rst``), too little for an
+  enable formed from ``cmpl_valid`` to reach 72 flops. The entries have no
+  clock gates of their own for the same reason. The bank of the next oldest
+  entry is registered for the first step, and ``cmpl_valid`` and the port's
+  bank bits enter it only at its last gates.
 * Window check. Head and tail are 9-bit counters (the ninth bit tells full
   from empty). A buffered completion with sequence ``s`` is in the window if
   ``(s - head) mod 256 < tail - head``. One that is outside the window, or

@@ -108,9 +108,11 @@ south edge.
    * - queue tile
      - 59.5 x 142.3 um at 54% starting utilization (cells, taps and SRAMs
        over the core), eight SRAMs in two columns of four on the inner
-       half, queue q's pair in row q beside cluster q's dispatch pins
+       half, queue q's pair in row q beside cluster q's dispatch pins. The
+       6 um gap between the columns keeps no rows, because the east
+       column's pins face into it and must reach the logic over M5 and M6
    * - retire unit
-     - 161.2 x 46.2 um at 54%, 44 um core height, the four SRAMs turned
+     - 156.1 x 52.4 um at 54%, 50 um core height, the four SRAMs turned
        (R270) in one row across the middle
 
 The tile's core width follows from its first synthesis at 54%. A tile is
@@ -121,7 +123,10 @@ center column. The east tiles are its mirror image, so their inner edge
 faces the center too.
 
 The retire unit was first sized at 40 um tall, which made it 175 um wide
-and too wide for a 2:1 die. At 44 um it is 161 um wide. Its completion pins
+and too wide for a 2:1 die. At 44 um it was 161 um wide. The completion
+buffer entries then lost their clock gates (see the microarchitecture),
+and their enable multiplexers added about 15% of cell area, so the core is
+now 50 um tall and 154 um wide. Its completion pins
 for clusters 0 to 7 are on the west part of its north edge and those for 8
 to 15 on the east part, so the completion buses come straight down over the
 tile columns on M7.
@@ -130,10 +135,10 @@ Routing capacity
 ~~~~~~~~~~~~~~~~
 
 The retire unit's worst vertical cut runs through a bank and its halos.
-With the banks turned, a bank blocks 8.4 um of the 44 um height instead of
-28 um, which leaves 878 M2 tracks, 659 M4 tracks and 589 M6 tracks (after
-the straps), or 2,126 horizontal tracks at the worst cut. With the banks
-upright the same cut has 1,172. About 1,200 completion and read-data wires
+With the banks turned, a bank blocks 8.4 um of the 50 um height instead of
+28 um, which leaves 1,044 M2 tracks, 783 M4 tracks and 670 M6 tracks
+(after the straps), or 2,497 horizontal tracks at the worst cut. With the
+banks upright the same cut has 1,545. About 1,200 completion and read-data wires
 cross the middle, so only the turned banks leave margin (review finding
 R8).
 

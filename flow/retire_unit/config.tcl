@@ -3,22 +3,29 @@ set clock_period_ps      1111
 set synth_macros         {fakeregfile_64x64}
 set synth_blackboxes     {}
 set clock_gate_min_flops 4
+# Completion-buffer entries load the cluster ports' data while free. Behind gates of their own they
+# would be clocked about 50 ps after the port's reference register, and each of the 1,152 data inputs
+# would need hold buffers. They keep enable multiplexers, and the root gate still stops them when idle.
+set clock_gate_exclude   {*.u_buffer.entry*}
 set synth_keep_registers {}
+# The completion buffer's bank select takes the port's late valid and bank bits, which must stay at
+# its last gates to meet the completion ports' budget.
+set synth_keep_modules   {retire_bank_select}
 
 # FLOORPLAN
-# The unit spans the south of the top under both tile columns, 44 um tall; its width follows from the
+# The unit spans the south of the top under both tile columns, 50 um tall; its width follows from the
 # netlist's area at the starting utilization.
 set utilization  0.54
-set core_height  44.0
+set core_height  50.0
 set core_margin  1.08
 set macro_halo   2.0
 
 # The four banks lie in one row across the middle of the core, bank b in the b-th quarter from the
 # west, turned (R270) so that they block 8.4 um of the height instead of 28 um and face their pins north
-# to the write select. The worst vertical cut runs through a bank and its halos, which leaves 31.6 of
-# the 44 um to M2 and M4 and the whole height to M6:
-#   M2  31.6 / 0.036 = 878 tracks, M4  31.6 / 0.048 = 659, M6  44 / 0.064 = 687 less 98 under straps = 589
-#   total 2,126 horizontal tracks at the worst cut (1,172 with the banks upright)
+# to the write select. The worst vertical cut runs through a bank and its halos, which leaves 37.6 of
+# the 50 um to M2 and M4 and the whole height to M6:
+#   M2  37.6 / 0.036 = 1,044 tracks, M4  37.6 / 0.048 = 783, M6  50 / 0.064 = 781 less 111 under straps = 670
+#   total 2,497 horizontal tracks at the worst cut (1,545 with the banks upright)
 # against about 1,200 completion and read-data wires across the middle.
 proc macro_location {name width height} {
   global core_width core_height
@@ -86,3 +93,12 @@ set signal_layers    {M2 M6}
 set clock_layers     {M4 M6}
 set place_density    0.60
 set tap_distance     25
+
+# CLOCK TREE
+# Hold is repaired with a margin for flat timing across the hierarchy, which reads a few ps worse.
+set hold_margin 10
+
+# ROUTING
+# Global routing keeps a quarter of each layer's tracks for the detailed router.
+set route_adjustment 0.25
+set route_layer_adjustments {}

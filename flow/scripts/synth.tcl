@@ -42,7 +42,12 @@ set blackbox_args {}
 foreach block $synth_blackboxes {
   lappend blackbox_args --blackboxed-module $block
 }
-read_slang --threads 1 --top $top {*}$include_args {*}$blackbox_args {*}$files
+# The frontend flattens as it elaborates, unless a module is to be kept apart.
+set hierarchy_args {}
+if {[llength $synth_keep_modules]} {
+  set hierarchy_args --keep-hierarchy
+}
+read_slang --threads 1 {*}$hierarchy_args --top $top {*}$include_args {*}$blackbox_args {*}$files
 hierarchy -check -top $top
 chformal -remove
 
@@ -68,6 +73,12 @@ foreach register $synth_keep_registers {
   setattr -set keep 1 w:$register %ci1 t:* %i
 }
 
+# Modules that the level keeps apart are mapped on their own and flattened after mapping, so that
+# their structure survives logic optimization.
+foreach module $synth_keep_modules {
+  setattr -mod -set keep_hierarchy 1 $module\$*
+}
+
 # GENERIC SYNTHESIS
 synth -top $top -flatten -run :fine
 opt -purge
@@ -75,6 +86,10 @@ synth -top $top -flatten -run fine:check -noabc
 
 # CLOCK GATES
 # The test enable is tied low here and moved to scan_en in the scan stage.
+# Flops that the level keeps ungated get their enables back as multiplexers first.
+foreach pattern $clock_gate_exclude {
+  dffunmap -ce-only w:$pattern %ci1
+}
 clockgate -pos ICGx1_ASAP7_75t_R ENA:CLK:GCLK -tie_lo SE -min_net_size $clock_gate_min_flops
 
 # FLOP MAPPING
@@ -106,6 +121,11 @@ foreach lib $mapping_libs {
 }
 abc {*}$abc_lib_args {*}$dont_use_args -D $clock_period_ps
 opt_clean -purge
+if {[llength $synth_keep_modules]} {
+  setattr -mod -unset keep_hierarchy *
+  flatten
+  opt_clean -purge
+}
 
 # TIES AND CLEAN-UP
 hilomap -singleton -hicell TIEHIx1_ASAP7_75t_R H -locell TIELOx1_ASAP7_75t_R L

@@ -19,10 +19,9 @@ module retire_cmpl_buffer (
   logic        push;
   logic [1:0]  valid_next;
   logic        full_if_kept;
-  logic        other_ready;          // second entry present after the push
-  logic        head_ready;           // head entry present after the push
-  logic [1:0]  bank_if_kept;
-  logic [1:0]  bank_if_popped;
+  logic [3:0]  kept_bank;            // one-hot bank of the head entry, if valid
+  logic [3:0]  other_bank;           // of the other entry, if valid
+  logic [3:0]  next_bank;
 
   assign push = cmpl_valid & cmpl_ready;
 
@@ -38,13 +37,24 @@ module retire_cmpl_buffer (
   end
 
   // NEXT HEAD BANK
-  // The bank of the next head is registered so that the pick starts from flops. Both
-  // outcomes are formed first because pop arrives late from the bank select.
-  assign full_if_kept   = (entry_valid[0] & entry_valid[1]) | ((entry_valid[0] | entry_valid[1]) & push);
-  assign head_ready     = entry_valid[read_pointer] | push;
-  assign other_ready    = entry_valid[~read_pointer] | (push & entry_valid[read_pointer]);
-  assign bank_if_kept   = entry_valid[read_pointer] ? entry[read_pointer][65:64] : cmpl_data[65:64];
-  assign bank_if_popped = entry_valid[~read_pointer] ? entry[~read_pointer][65:64] : cmpl_data[65:64];
+  // The bank of the next head is registered so that the pick starts from flops. The outcomes
+  // are formed from flops first, because pop arrives late from the bank select and the port's
+  // valid and bank bits arrive late from the cluster. Synthesis keeps the select apart, so that
+  // those inputs stay at its last gates.
+  assign full_if_kept = (entry_valid[0] & entry_valid[1]) | ((entry_valid[0] | entry_valid[1]) & push);
+  assign kept_bank    = {4{entry_valid[read_pointer]}} & (4'b0001 << entry[read_pointer][65:64]);
+  assign other_bank   = {4{entry_valid[~read_pointer]}} & (4'b0001 << entry[~read_pointer][65:64]);
+
+  retire_bank_select u_bank_select (
+    .pop            (pop),
+    .cmpl_valid     (cmpl_valid),
+    .cmpl_bank      (cmpl_data[65:64]),
+    .take_if_kept   (cmpl_ready & ~entry_valid[read_pointer]),
+    .take_if_popped (cmpl_ready & entry_valid[read_pointer] & ~entry_valid[~read_pointer]),
+    .kept_bank      (kept_bank),
+    .other_bank     (other_bank),
+    .next_bank      (next_bank)
+  );
 
   // CONTROL
   always_ff @(posedge clk) begin
@@ -63,19 +73,19 @@ module retire_cmpl_buffer (
         read_pointer <= ~read_pointer;
       end
       cmpl_ready <= awake & (pop | ~full_if_kept);
-      if (pop) begin
-        head_bank <= {4{other_ready}} & (4'b0001 << bank_if_popped);
-      end else begin
-        head_bank <= {4{head_ready}} & (4'b0001 << bank_if_kept);
-      end
+      head_bank <= next_bank;
     end
   end
 
   // DATA
-  // The port data is written in place, so the cluster pins see only the flop enable.
+  // A free entry loads the port data in every cycle and holds it once the completion is pushed. Its
+  // enable then comes from a flop, because the cluster ports leave too little of the cycle for an
+  // enable formed from cmpl_valid to reach 72 flops.
   always_ff @(posedge clk) begin
-    if (push) begin
-      entry[write_pointer] <= cmpl_data;
+    for (int index = 0; index < 2; index++) begin
+      if (!entry_valid[index]) begin
+        entry[index] <= cmpl_data;
+      end
     end
   end
 
