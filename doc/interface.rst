@@ -386,6 +386,14 @@ during core reset, and ``reg_ack`` is low during management reset.
 * Both together. The block starts as after power-up: the core issues
   nothing until the first transfer lands, with the reset values.
 
+A transfer request that is already high when the core reset ends is
+acknowledged without landing, and ``config_needed`` stays set. The
+management reset takes effect up to three ``mgmt_clk`` cycles after its pin,
+so at the minimum lengths the core can leave reset while a request from
+before both resets is still high. Its values are never landed, and the
+transfer that the management side starts after its own reset, or on
+seeing ``config_needed``, carries the values that a read returns.
+
 The first access after a reset ends may come in the first cycle: an
 ingress descriptor is held by ``ing_ready`` until the block can take it,
 and a register request is answered when the management domain is ready.

@@ -37,9 +37,12 @@ module sched_core_config (
   // LANDING
   assign landing = request & ~landed;
 
+  // A request that is already high when the core reset ends may be left from before a reset of both
+  // domains, so it is acknowledged without landing. The core keeps config_needed, and the management
+  // side transfers every register again.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      landed <= 1'b0;
+      landed <= 1'b1;
       delay <= '0;
       xfer_ack <= 1'b0;
       mask <= '0;
