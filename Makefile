@@ -6,7 +6,7 @@ export TMPDIR := /tmp
 
 .PHONY: all test test-mutants early ci signoff model clean $(addprefix test-,$(LEVELS)) $(addprefix early-,$(LEVELS))
 
-all: $(addsuffix -place,$(LEVELS))
+all: $(addsuffix -views,$(LEVELS))
 
 # FUNCTION CHECKS
 test: $(addprefix test-,$(LEVELS))
@@ -37,3 +37,25 @@ early: build/queue_tile/7_place.odb build/retire_unit/1_synth.v build/scheduler_
 .PHONY: check-floorplan
 check-floorplan: build/queue_tile/7_place.odb
 	LEVEL=queue_tile ODB=build/queue_tile/7_place.odb openroad -no_init -exit -threads 4 tests/check_floorplan.tcl
+
+# COVERAGE
+.PHONY: coverage
+coverage:
+	status=0; \
+	for level in $(LEVELS); do \
+	  signoff run signoff/$$level.toml --only coverage -j $(JOBS) --out build/signoff_coverage/$$level || status=1; \
+	done; \
+	exit $$status
+
+# FULL SIGN-OFF
+# Every level from its sources to GDS and views, partitions first, then the command on each level and
+# the project's own checks. A miss in one does not stop the others; the target fails if any missed.
+OWN_CHECKS := check-scan check-four-state check-flat-timing check-clock-arrival check-reports
+signoff:
+	$(MAKE) $(addsuffix -views,$(LEVELS))
+	status=0; \
+	for level in $(LEVELS); do \
+	  signoff run signoff/$$level.toml -j $(JOBS) --out build/signoff/$$level || status=1; \
+	done; \
+	$(MAKE) -k $(OWN_CHECKS) || status=1; \
+	exit $$status

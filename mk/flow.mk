@@ -4,9 +4,10 @@ FLOW_SCRIPTS := flow/scripts
 FLOW_THREADS := 6
 OPENROAD := openroad -no_init -exit -threads $(FLOW_THREADS)
 YOSYS := yosys -q
+PYTHON_EXE ?= python3
 
 FLOW_LEVELS := queue_tile retire_unit scheduler_top
-FLOW_STAGES := synth floorplan pdn scan_swap global_place scan_stitch place views picture
+FLOW_STAGES := synth floorplan pdn scan_swap global_place scan_stitch place cts global_route route final gds views picture
 
 export PLATFORM_DIR
 export TMPDIR := /tmp
@@ -83,15 +84,54 @@ build/$(1)/7_place.odb: build/$(1)/6_scan_stitch.odb build/$(1)/stamps/place.sha
 build/$(1)/$(1).png: build/$(1)/7_place.odb $(FLOW_SCRIPTS)/picture.tcl
 	$$($(1)_ENV) STAGE=7_place QT_QPA_PLATFORM=offscreen $(OPENROAD) -log build/$(1)/logs/picture.log $(FLOW_SCRIPTS)/picture.tcl
 
+build/$(1)/8_cts.odb: build/$(1)/7_place.odb build/$(1)/stamps/cts.sha build/$(1)/stamps/sdc.sha
+	$$($(1)_ENV) $(OPENROAD) -log build/$(1)/logs/8_cts.log $(FLOW_SCRIPTS)/cts.tcl
+	$$($(1)_ENV) STAGE=8_cts $(OPENROAD) -log build/$(1)/logs/8_report.log $(FLOW_SCRIPTS)/report.tcl
+
+build/$(1)/9_global_route.odb: build/$(1)/8_cts.odb build/$(1)/stamps/global_route.sha
+	$$($(1)_ENV) $(OPENROAD) -log build/$(1)/logs/9_global_route.log $(FLOW_SCRIPTS)/global_route.tcl
+	$$($(1)_ENV) STAGE=9_global_route $(OPENROAD) -log build/$(1)/logs/9_report.log $(FLOW_SCRIPTS)/report.tcl
+
+build/$(1)/10_route.odb: build/$(1)/9_global_route.odb build/$(1)/stamps/route.sha
+	$$($(1)_ENV) $(OPENROAD) -log build/$(1)/logs/10_route.log $(FLOW_SCRIPTS)/route.tcl
+
+build/$(1)/final.odb: build/$(1)/10_route.odb build/$(1)/stamps/final.sha
+	$$($(1)_ENV) $(OPENROAD) -log build/$(1)/logs/11_final.log $(FLOW_SCRIPTS)/final.tcl
+	$$($(1)_ENV) STAGE=final $(OPENROAD) -log build/$(1)/logs/11_report.log $(FLOW_SCRIPTS)/report.tcl
+
+# The stream merges the routed DEF with the cells' layouts and the partitions' own streams. The
+# SRAM models have no layout, so their cells stay empty.
+build/$(1)/final.gds: build/$(1)/final.odb $(if $(filter scheduler_top,$(1)),$(PARTITION_STREAMS))
+	mkdir -p build/$(1)/objects
+	cp $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef build/$(1)/objects/klayout_tech.lef
+	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  --output build/$(1)/objects/klayout.lyt --reference-dir build/$(1) \
+	  --lef-files build/$(1)/objects/klayout_tech.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef \
+	    $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
+	    $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef \
+	    $(if $(filter scheduler_top,$(1)),$(PARTITION_VIEWS))
+	GDS_ALLOW_EMPTY='fakeregfile.*' QT_QPA_PLATFORM=offscreen klayout -zz -rd design_name=$(1) \
+	  -rd in_def=build/$(1)/final.def -rd seal_file= -rd layer_map= -rd out_file=build/$(1)/final.gds \
+	  -rd tech_file=build/$(1)/objects/klayout.lyt \
+	  -rd in_files="$(wildcard $(PLATFORM_DIR)/gds/asap7sc7p5t_28_*_220121a.gds) $(if $(filter scheduler_top,$(1)),$(PARTITION_STREAMS))" \
+	  -r $(FLOW_HOME)/util/def2stream.py > build/$(1)/logs/12_gds.log 2>&1 || (tail -20 build/$(1)/logs/12_gds.log; exit 1)
+
+# HAND-OFF VIEWS
 # Each Liberty view is written in a session of its own with one corner loaded, from a copy of the
-# constraints without driving cells.
-build/$(1)/views/$(1).lef: build/$(1)/7_place.odb build/$(1)/stamps/abstract.sha build/$(1)/stamps/sdc.sha
+# constraints without driving cells, on the routed and extracted database.
+build/$(1)/views/$(1).lef: build/$(1)/final.odb build/$(1)/stamps/abstract.sha build/$(1)/stamps/sdc.sha
 	mkdir -p build/$(1)/views/sdc
 	for sdc in flow/sdc/$(1).*.sdc; do grep -v set_driving_cell $$$$sdc > build/$(1)/views/sdc/$$$$(basename $$$$sdc); done
 	$$($(1)_ENV) VIEW_CORNER=ss $(OPENROAD) -log build/$(1)/logs/views_ss.log $(FLOW_SCRIPTS)/abstract.tcl
 	$$($(1)_ENV) VIEW_CORNER=ff $(OPENROAD) -log build/$(1)/logs/views_ff.log $(FLOW_SCRIPTS)/abstract.tcl
 	$$($(1)_ENV) VIEW_CORNER=tt $(OPENROAD) -log build/$(1)/logs/views_tt.log $(FLOW_SCRIPTS)/abstract.tcl
 build/$(1)/views/$(1)_ss.lib build/$(1)/views/$(1)_ff.lib build/$(1)/views/$(1)_tt.lib: build/$(1)/views/$(1).lef
+build/$(1)/views/$(1).gds: build/$(1)/final.gds
+	mkdir -p build/$(1)/views
+	cp build/$(1)/final.gds $$@
+	cp build/$(1)/final.v build/$(1)/views/$(1).v
+	cp build/$(1)/final.spef build/$(1)/views/$(1).spef
+	cp flow/sdc/$(1).*.sdc build/$(1)/views/
 
 $(1)-synth: build/$(1)/1_synth.v
 $(1)-floorplan: build/$(1)/2_floorplan.odb
@@ -100,13 +140,19 @@ $(1)-scan_swap: build/$(1)/4_scan_swap.odb
 $(1)-global_place: build/$(1)/5_global_place.odb
 $(1)-scan_stitch: build/$(1)/6_scan_stitch.odb
 $(1)-place: build/$(1)/7_place.odb build/$(1)/$(1).png
-$(1)-views: build/$(1)/views/$(1).lef
+$(1)-cts: build/$(1)/8_cts.odb
+$(1)-global_route: build/$(1)/9_global_route.odb
+$(1)-route: build/$(1)/10_route.odb
+$(1)-final: build/$(1)/final.odb
+$(1)-gds: build/$(1)/final.gds
+$(1)-views: build/$(1)/views/$(1).lef build/$(1)/views/$(1).gds
 $(1)-picture: build/$(1)/$(1).png
 $(1)-clean:
 	rm -rf build/$(1)
 endef
 
 PARTITION_VIEWS := $(foreach level,queue_tile retire_unit,build/$(level)/views/$(level).lef)
+PARTITION_STREAMS := $(foreach level,queue_tile retire_unit,build/$(level)/views/$(level).gds)
 
 $(foreach level,$(FLOW_LEVELS),$(eval $(call level_rules,$(level))))
 
@@ -117,3 +163,10 @@ ci-flow: build/queue_tile/6_scan_stitch.odb
 	LEVEL=queue_tile BUILD_DIR=build/queue_tile LIB_DIR=$(FLOW_LIB_DIR) SCRIPTS_DIR=$(FLOW_SCRIPTS) \
 	  SDC_FILE=$(call flow_sdc,queue_tile) STAGE=6_scan_stitch \
 	  $(OPENROAD) -log build/queue_tile/logs/ci_checks.log $(FLOW_SCRIPTS)/checks.tcl
+
+# BUMPS
+# The top's supply sources for sign-off, generated from its power grid and committed.
+.PHONY: bumps
+bumps: build/scheduler_top/3_pdn.odb
+	LEVEL=scheduler_top BUILD_DIR=build/scheduler_top LIB_DIR=$(FLOW_LIB_DIR) SCRIPTS_DIR=$(FLOW_SCRIPTS) \
+	  BUMPS_FILE=signoff/scheduler_top.bumps.toml $(OPENROAD) -log build/scheduler_top/logs/bumps.log $(FLOW_SCRIPTS)/bumps.tcl

@@ -3,7 +3,9 @@ set clock_period_ps      1111
 set synth_macros         {fakeregfile_128x64}
 set synth_blackboxes     {}
 set clock_gate_min_flops 4
+set clock_gate_exclude   {}
 set synth_keep_registers {}
+set synth_keep_modules   {}
 
 # FLOORPLAN
 # The core is 140 um tall, so that two tiles, the retire unit and their channels stack in the top's
@@ -12,6 +14,9 @@ set utilization  0.54
 set core_height  140.0
 set core_margin  1.08
 set macro_halo   2.0
+# Sideways the halo is half the gap between the SRAM columns, so that the gap keeps no rows. The east
+# column's pins face into it, and with cells there the router found no way out of the gap.
+set macro_halo_x 3.0
 
 # Queue q's pair (low word west, high word east) sits in row q counted from the north, in the east
 # half of the core, beside the logic of cluster q's dispatch port. Both columns face west, towards the
@@ -87,3 +92,12 @@ set signal_layers    {M2 M6}
 set clock_layers     {M4 M6}
 set place_density    0.60
 set tap_distance     25
+
+# CLOCK TREE
+# Hold is repaired with a margin for flat timing across the hierarchy, which reads a few ps worse.
+set hold_margin 10
+
+# ROUTING
+# Global routing keeps a quarter of each layer's tracks for the detailed router.
+set route_adjustment 0.25
+set route_layer_adjustments {}

@@ -3,7 +3,9 @@ set clock_period_ps      1111
 set synth_macros         {}
 set synth_blackboxes     {queue_tile retire_unit}
 set clock_gate_min_flops 4
+set clock_gate_exclude   {}
 set synth_keep_registers {tile_rst_n retire_rst_n top_rst_n}
+set synth_keep_modules   {}
 
 # FLOORPLAN
 # The die is twice as tall as wide. Its height stacks the two tile rows and the retire unit with their
@@ -161,3 +163,12 @@ set signal_layers    {M2 M7}
 set clock_layers     {M4 M7}
 set place_density    0.60
 set tap_distance     25
+
+# CLOCK TREE
+# Hold is repaired with a margin for flat timing across the hierarchy, which reads a few ps worse.
+set hold_margin 10
+
+# ROUTING
+# Global routing keeps a quarter of each layer's tracks for the detailed router.
+set route_adjustment 0.25
+set route_layer_adjustments {}

@@ -1,11 +1,11 @@
 # One corner per session: with both loaded, the fast view would take the slow clock-to-output.
 source $::env(SCRIPTS_DIR)/load.tcl
 set corner $::env(VIEW_CORNER)
-read_db $build/7_place.odb
-set ::env(SDC_VIEWS) 1
+read_db $build/final.odb
+set ::clock_tree_built 1
 read_sdc $build/views/sdc/[file tail $::env(SDC_FILE)]
 set_parasitics
-estimate_parasitics -placement
+read_spef $build/final.spef
 
 # The abstract declares X and Y symmetry, because the top places mirrored copies (MY) of a tile.
 if {$corner eq "ss"} {

@@ -70,9 +70,12 @@ foreach inst [$block getInsts] {
 }
 
 # TAPS
-# Rows are cut around each macro and its halo.
+# Rows are cut around each macro and its halo, which a level may widen sideways.
+if {![info exists macro_halo_x]} {
+  set macro_halo_x $macro_halo
+}
 tapcell -distance $tap_distance -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R \
-  -halo_width_x $macro_halo -halo_width_y $macro_halo
+  -halo_width_x $macro_halo_x -halo_width_y $macro_halo
 
 # PINS
 # Pins are grouped by edge and range, each range a fraction of its edge from south to north or from

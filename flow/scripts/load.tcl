@@ -45,9 +45,14 @@ proc read_physical_libraries {} {
   }
 }
 
+# From the clock tree on, port budgets count from the tree's mean arrival, so the constraints are read
+# with the tree marked as built.
 proc load_stage {stage} {
   global build
   read_db $build/$stage.odb
+  if {![regexp {^(\d+)_} $stage -> number] || $number >= 8} {
+    set ::clock_tree_built 1
+  }
   read_sdc $::env(SDC_FILE)
   set_parasitics
 }

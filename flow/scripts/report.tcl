@@ -1,7 +1,15 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 set stage $::env(STAGE)
 load_stage $stage
-estimate_parasitics -placement
+if {[file exists $build/$stage.spef]} {
+  foreach corner {ss ff} {
+    read_spef -corner $corner $build/$stage.spef
+  }
+} elseif {$stage eq "9_global_route"} {
+  estimate_parasitics -global_routing
+} else {
+  estimate_parasitics -placement
+}
 
 set reports $build/reports
 set block [ord::get_db_block]
@@ -12,6 +20,10 @@ foreach {corner kind} {ss max ff min} {
     -fields {slew cap fanout} -digits 1 > $reports/${stage}_${kind}_$corner.txt
 }
 check_setup -verbose > $reports/${stage}_check_setup.txt
+if {[info exists ::clock_tree_built]} {
+  report_clock_skew > $reports/${stage}_clock_skew.txt
+  report_clock_min_period > $reports/${stage}_clock_period.txt
+}
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/${stage}_electrical.txt
 
 # CELLS
