@@ -50,7 +50,7 @@ coverage:
 # FULL SIGN-OFF
 # Every level from its sources to GDS and views, partitions first, then the command on each level and
 # the project's own checks. A miss in one does not stop the others; the target fails if any missed.
-OWN_CHECKS := check-scan check-four-state check-flat-timing check-clock-arrival check-reports
+OWN_CHECKS := check-scan check-four-state check-four-state-gates check-flat-timing check-clock-arrival check-reports
 signoff:
 	$(MAKE) $(addsuffix -views,$(LEVELS))
 	status=0; \

@@ -47,6 +47,60 @@ initialize_floorplan \
 source $platform/openRoad/make_tracks.tcl
 set_parasitics
 
+# Pins of a macro lie on its own track grid, which matches the core's only at some offsets. The macro is
+# moved by whole sites and rows until a pin on a horizontal layer sits on an M4 track and a pin on a
+# vertical layer (or the same pin) on an M5 track, or failing both, on the M4 track. Off the grid, the
+# router reached no pin that faced a narrow channel (DRT-0255).
+proc align_pins_to_tracks {inst} {
+  global dbu site_width row_height
+  set horizontal ""
+  set vertical ""
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] in {POWER GROUND}} {
+      continue
+    }
+    foreach mpin [[$iterm getMTerm] getMPins] {
+      foreach box [$mpin getGeometry] {
+        set layer [[$box getTechLayer] getName]
+        if {$layer eq "M4" && $horizontal eq ""} {
+          set horizontal $iterm
+        } elseif {$layer eq "M5" && $vertical eq ""} {
+          set vertical $iterm
+        }
+      }
+    }
+  }
+  if {$horizontal eq ""} {
+    error "macro [$inst getName] has no M4 pin to align"
+  }
+  if {$vertical eq ""} {
+    set vertical $horizontal
+  }
+  lassign [$inst getLocation] x0 y0
+  set site [expr {round($site_width * $dbu)}]
+  set row  [expr {round($row_height * $dbu)}]
+  set best ""
+  for {set step_x -8} {$step_x <= 8} {incr step_x} {
+    for {set step_y -8} {$step_y <= 8} {incr step_y} {
+      $inst setLocation [expr {$x0 + $step_x * $site}] [expr {$y0 + $step_y * $row}]
+      set box_y [$horizontal getBBox]
+      set box_x [$vertical getBBox]
+      set centre_y [expr {([$box_y yMin] + [$box_y yMax]) / 2}]
+      set centre_x [expr {([$box_x xMin] + [$box_x xMax]) / 2}]
+      set fit [expr {2 * (($centre_y - 12) % 48 == 0) + (($centre_x - 12) % 48 == 0)}]
+      set cost [expr {abs($step_x) * $site + abs($step_y) * $row}]
+      if {$best eq "" || $fit > [lindex $best 0] || ($fit == [lindex $best 0] && $cost < [lindex $best 1])} {
+        set best [list $fit $cost $step_x $step_y]
+      }
+    }
+  }
+  lassign $best fit cost step_x step_y
+  if {$fit < 3} {
+    puts "macro [$inst getName]: pins on the [lindex {{no} {M5} {M4} {}} $fit] tracks only"
+  }
+  $inst setLocation [expr {$x0 + $step_x * $site}] [expr {$y0 + $step_y * $row}]
+}
+
 # MACROS
 # Each level's rule gives a macro's lower left corner within the core, which is then snapped to the
 # placement grid, so that rows and straps line up beside it.
@@ -65,8 +119,10 @@ foreach inst [$block getInsts] {
   set y [expr {$core_margin + round($y / $row_height) * $row_height}]
   $inst setOrient $orient
   $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+  align_pins_to_tracks $inst
   $inst setPlacementStatus FIRM
-  puts [format "macro %s at %.3f %.3f %s" [$inst getName] $x $y $orient]
+  lassign [$inst getLocation] x y
+  puts [format "macro %s at %.3f %.3f %s" [$inst getName] [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] $orient]
 }
 
 # TAPS

@@ -21,6 +21,7 @@ estimate_parasitics -global_routing
 repair_timing -setup -skip_last_gasp
 unset_dont_use [get_lib_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}]
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 20
+repair_hold_endpoints $hold_margin
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $build/reports/9_congestion_repair_timing.rpt

@@ -81,3 +81,55 @@ proc restrict_threshold_flavours {allowed} {
   }
   set_dont_use [get_lib_cells $::dont_use_cells]
 }
+
+# HOLD BY DELAY CELLS
+# repair_timing leaves hold misses on paths from the input ports, whose budgets count from the mean
+# clock arrival, and inserts nothing there (RSZ-0064). Each such endpoint gets a delay cell in front of
+# its data pin, sized to the missing delay as far as its setup slack can spare.
+proc repair_hold_endpoints {margin} {
+  set delay_cells {HB1xp67_ASAP7_75t_R 10 HB2xp67_ASAP7_75t_R 18 HB3xp67_ASAP7_75t_R 26 HB4xp67_ASAP7_75t_R 34}
+  set inserted 0
+  set skipped {}
+  # insert_buffer legalizes each new cell and needs the placer's grid.
+  detailed_placement
+  for {set pass 0} {$pass < 4} {incr pass} {
+    # The path ends are read out first, because an inserted cell invalidates them.
+    set ends {}
+    foreach path [find_timing_paths -path_delay min -group_path_count 100000 -slack_max $margin] {
+      lappend ends [get_full_name [get_property $path endpoint]] [get_property $path slack]
+    }
+    set count 0
+    foreach {name slack} $ends {
+      if {[dict exists $skipped $name]} {
+        continue
+      }
+      set pin [get_pins $name]
+      set missing [expr {$margin - $slack}]
+      set setup [get_property $pin slack_max]
+      # A delay cell is about 2.2 times slower at SS than at FF, and 10 ps of setup slack stay.
+      set budget [expr {($setup - 10.0) / 2.2}]
+      set cell ""
+      foreach {candidate delay} $delay_cells {
+        if {$delay > $budget} {
+          break
+        }
+        set cell $candidate
+        if {$delay >= $missing} {
+          break
+        }
+      }
+      if {$cell eq ""} {
+        dict set skipped $name 1
+        continue
+      }
+      insert_buffer -buffer_cell $cell -load_pins [list $pin] -buffer_name hold_delay_$inserted -net_name hold_delay_net_$inserted
+      incr inserted
+      incr count
+    }
+    if {$count == 0} {
+      break
+    }
+    estimate_parasitics -global_routing
+  }
+  puts "hold: $inserted delay cells inserted, [dict size $skipped] endpoints left for lack of setup slack"
+}
