@@ -91,7 +91,7 @@ south edge.
    * - item
      - size or rule
    * - die
-     - 185.5 x 369.1 um (first placement), height set by two tile rows,
+     - 190.7 x 379.4 um, height set by two tile rows,
        the retire unit and the channels, width by half the height
    * - ``u_queue_tile0``, ``u_queue_tile1``
      - west column, north and south, R0
@@ -103,8 +103,10 @@ south edge.
      - the center column between the tile columns: ingress and window at
        the north end, select and steal logic in the middle
    * - channels
-     - 10 um to the die edge (port buffers) and 8 um between partitions,
-       within the specification's 12 um
+     - 10 um to the die edge (port buffers) and 10 um between
+       partitions, within the specification's 12 um. At 8 um the rows
+       left between the halos were too short for an M6 strap, and the
+       power grid could not reach them
    * - queue tile
      - 59.5 x 142.3 um at 54% starting utilization (cells, taps and SRAMs
        over the core), eight SRAMs in two columns of four on the inner
@@ -167,7 +169,17 @@ transfer into the tile by at least two cycles. The retire unit's gate is
 open while any sequence is outstanding and while any completion buffer,
 output entry or pipeline stage holds data (review finding R3). Register
 enables get clock gates from synthesis, and every clock gate takes
-``scan_en`` as its test enable.
+``scan_en`` as its test enable. The retire unit's completion buffer
+entries are the exception: they load from the cluster ports, and a gate
+of their own would clock them about 50 ps after the port's reference
+register, so each of their 1,152 data inputs would need hold delay.
+
+The SRAM clock pins hang on the register tree. The tree builder would
+give them a macro tree of their own, clocked before the flops, so their
+clock pins are taken off while the tree is built. Each SRAM then gets a
+buffer beside the nearest leaf buffer of its clock net, driven from the
+same parent, because its two clock pins (25 fF each) would make a shared
+leaf late.
 
 ``mgmt_clk`` clocks only the register file, its side of the transfer
 handshake and the synchronizers of the status flags, all at the north end

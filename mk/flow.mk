@@ -1,8 +1,11 @@
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 FLOW_LIB_DIR := build/lib
 FLOW_SCRIPTS := flow/scripts
-FLOW_THREADS := 6
-OPENROAD := openroad -no_init -exit -threads $(FLOW_THREADS)
+# Threads are pinned for each level, so that a run repeats exactly. The top runs alone after the
+# partitions and takes more.
+export FLOW_THREADS := 6
+FLOW_THREADS_scheduler_top := 12
+OPENROAD := openroad -no_init -exit
 YOSYS := yosys -q
 PYTHON_EXE ?= python3
 
@@ -44,7 +47,7 @@ sdc_files = $(wildcard flow/sdc/$(1).*.sdc) $(call flow_sdc,$(1))
 # PER-LEVEL RULES
 define level_rules
 $(1)_DIR := build/$(1)
-$(1)_ENV := LEVEL=$(1) BUILD_DIR=build/$(1) LIB_DIR=$(FLOW_LIB_DIR) SCRIPTS_DIR=$(FLOW_SCRIPTS) \
+$(1)_ENV := FLOW_THREADS=$(or $(FLOW_THREADS_$(1)),$(FLOW_THREADS)) LEVEL=$(1) BUILD_DIR=build/$(1) LIB_DIR=$(FLOW_LIB_DIR) SCRIPTS_DIR=$(FLOW_SCRIPTS) \
             DESIGN_JSON=$(call design_json,$(1)) SDC_FILE=$(call flow_sdc,$(1))
 $(1)_COMMON := $(FLOW_SCRIPTS)/libraries.tcl $(FLOW_SCRIPTS)/load.tcl flow/$(1)/config.tcl
 

@@ -109,7 +109,9 @@ foreach inst [$block getInsts] {
 if {![llength $macros]} {
   miss macro "no macro found"
 }
-set place_tolerance 0.5
+# The floorplan moves a macro by up to eight sites and eight rows to put its pins on the tracks.
+set place_tolerance_x 0.7
+set place_tolerance_y 2.4
 foreach inst $macros {
   set name [$inst getName]
   set master [$inst getMaster]
@@ -122,7 +124,7 @@ foreach inst $macros {
   set box [$inst getBBox]
   set dx [expr {[microns [$box xMin]] - [microns [$core xMin]] - $x}]
   set dy [expr {[microns [$box yMin]] - [microns [$core yMin]] - $y}]
-  if {abs($dx) > $place_tolerance || abs($dy) > $place_tolerance} {
+  if {abs($dx) > $place_tolerance_x || abs($dy) > $place_tolerance_y} {
     miss macro [format "macro %s is %.2f um, %.2f um from its place" $name $dx $dy]
   }
   if {[$inst getOrient] ne $orient} {

@@ -10,9 +10,10 @@ set synth_keep_modules   {}
 # FLOORPLAN
 # The die is twice as tall as wide. Its height stacks the two tile rows and the retire unit with their
 # channels; the width that follows leaves the centre column, between the tile columns, to the top's
-# own logic. The edge channels hold the port buffers.
+# own logic. The edge channels hold the port buffers. Between partitions, 8 um left rows too short for
+# an M6 strap, which the grid could not reach (PDN-0179).
 set edge_channel      10.0
-set partition_channel 8.0
+set partition_channel 10.0
 set core_margin       1.08
 set macro_halo        2.0
 
@@ -114,7 +115,7 @@ proc grid_extra_stripes {} {
   set width [expr {[$core dx] / double($dbu)}]
   set inset 0.5
   set pair  7.0
-  set count [expr {round(($width - 2 * $inset - $pair) / 10.8)}]
+  set count [expr {int(floor(($width - 2 * $inset - $pair) / 10.8))}]
   set pitch [expr {round(100 * ($width - 2 * $inset - $pair) / $count) / 100.0}]
   set straps [list [list -layer M9 -width 1.6 -spacing 3.8 -pitch $pitch -offset $inset]]
 

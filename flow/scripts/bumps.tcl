@@ -30,7 +30,7 @@ set straps [dict create VDD {} VSS {}]
 foreach name {VDD VSS} {
   foreach swire [[$block findNet $name] getSWires] {
     foreach box [$swire getWires] {
-      if {[[$box getTechLayer] getName] ne "M9" || [$box isVia]} {
+      if {[$box isVia] || [[$box getTechLayer] getName] ne "M9"} {
         continue
       }
       dict lappend straps $name [list [expr {[$box xMin] / double($dbu)}] [expr {[$box xMax] / double($dbu)}] \

@@ -70,11 +70,14 @@ proc align_pins_to_tracks {inst} {
       }
     }
   }
-  if {$horizontal eq ""} {
-    error "macro [$inst getName] has no M4 pin to align"
+  if {$horizontal eq "" && $vertical eq ""} {
+    error "macro [$inst getName] has no M4 or M5 pin to align"
   }
   if {$vertical eq ""} {
     set vertical $horizontal
+  }
+  if {$horizontal eq ""} {
+    set horizontal $vertical
   }
   lassign [$inst getLocation] x0 y0
   set site [expr {round($site_width * $dbu)}]

@@ -1,4 +1,5 @@
-set_thread_count 6
+# The thread count is pinned for each level, so that a run repeats exactly.
+set_thread_count $::env(FLOW_THREADS)
 
 set level     $::env(LEVEL)
 set build     $::env(BUILD_DIR)

@@ -1,4 +1,4 @@
-set_thread_count 6
+set_thread_count $::env(FLOW_THREADS)
 read_db $::env(BUILD_DIR)/$::env(STAGE).odb
 set level $::env(LEVEL)
 
