@@ -25,9 +25,9 @@ plusargs (``+test=NAME``) in ``tb/scheduler_tb.sv``.
      - high
      - A queue has space only while its entry count plus the pick in the
        second select stage is below 128.
-     - ``fill`` (cluster 0 holds exactly 128 + 4, ingress backs off, every
-       descriptor retires once); tile assertions on the count; the
-       pipeline model's fault run without the rule
+     - ``fill`` (clusters 0, 5, 10 and 15 each hold exactly 128 + 4,
+       ingress backs off, every descriptor retires once); tile assertions
+       on the count; the pipeline model's fault run without the rule
    * - R2
      - From a random start the root gates read idle and stay shut through
        reset, so gated flops keep random values and ports transfer
@@ -63,7 +63,8 @@ plusargs (``+test=NAME``) in ``tb/scheduler_tb.sv``.
      - A thief has no issue in flight and takes none until its steal lands
        or is refused; the S2 stage drops a pick of a busy thief.
      - steal protocol and pipeline models (ownership, busy thief);
-       ``steal`` (a burst meeting a grant at ten offsets); tile assertion
+       ``steal`` (a burst meeting a grant at ten offsets, the thief block
+       and thief pick cases); tile assertion
    * - R6
      - A stale or duplicate completion is written and retires as a newer
        sequence.

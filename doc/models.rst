@@ -270,7 +270,11 @@ and the RTL should do the same.
 Bench tests
 -----------
 
-Each counterexample becomes a directed testbench case:
+Each counterexample is a directed case in a run of ``tb/scheduler_tb.sv``.
+The bench sees only the block's ports, so a check on the tile's internals
+becomes a check on what the clusters receive. Every case also runs under the
+scoreboard, which fails a descriptor that is lost, dispatched twice or
+written back out of order.
 
 .. list-table::
    :header-rows: 1
@@ -278,31 +282,54 @@ Each counterexample becomes a directed testbench case:
    * - case
      - stimulus
      - check
+     - run
    * - thief pick
-     - a cluster takes its last descriptor so that its ``pending`` reaches
-       0 in the cycle in which S1 picks it
-     - at every ``steal_in`` the thief's buffer, ring and enqueue input are
-       empty
+     - the thief takes its last descriptor in cycle t, so that its
+       ``pending`` reaches 0 in t+3, the cycle in which S1 picks it and the
+       grant is computed
+     - the thief's next descriptor is the stolen one, in t+11, so it found
+       the buffer and the path empty
+     - ``steal`` (enqueue meeting the steal, 12 cases)
    * - thief block
-     - a steal granted while ingress streams zero-weight descriptors, and
-       the thief's ready held low after the grant
-     - the same assertion, and no issue to the thief between the grant and
-       the forward or refusal
+     - a steal granted while ingress streams zero-weight descriptors, with
+       the thief's ready low from the cycle after its take
+     - what the thief's buffer holds at the release leaves in issue order,
+       so no issue got ahead of the stolen descriptor
+     - ``steal`` (thief block); also the burst meeting a grant at ten
+       offsets
    * - bypass
-     - an issue to a queue holding 2 or more entries in the cycle in which a
-       steal on it is granted
-     - the stolen descriptor is the one just issued, and every descriptor
-       retires once
+     - one descriptor issued to the victim one cycle before, in and one
+       cycle after the grant, on each of the four local queues
+     - at or before the grant the thief gets that descriptor, after it the
+       backlog's newest; the victim keeps the rest in issue order
+     - ``steal`` (enqueue meeting the steal)
    * - read priority
-     - a steal decision on a queue with a free buffer slot and ready high
-     - the head read waits one cycle and ``stat_head_read`` follows it
+     - a victim dispatching its backlog at full rate while a thief steals
+       from it
+     - the victim's port shows no gap over its first 12 descriptors;
+       ``stat_head_read`` is internal, so its timing is left to the
+       reference model, which follows every counter
+     - ``steal`` (refusal sweep)
    * - write to read
-     - an issue to an empty queue with an empty buffer and ready high
-     - ``disp_valid`` is high 4 cycles after ``enq_valid`` at the tile
+     - single descriptors into an idle block with every ready high
+     - the dispatch offer comes 8 cycles after the ingress transfer (issue
+       plus 5), and in every run the completion ports open in the cycle of
+       the first offer from idle
+     - ``retire``; the opening check in all runs
    * - full ring
-     - one enabled cluster with ready held low until its ring fills
-     - no ring holds more than 128 entries
+     - one enabled cluster with ready held low until ingress backs off, for
+       clusters 0, 5, 10 and 15 (each local queue, each tile)
+     - each holds exactly 128 + 4 and then takes all of them in order
+     - ``fill``
    * - refusal
-     - a victim that drains below the floor between the grant and the
-       decision
-     - the refusal frees the thief, which takes issues again
+     - a victim that drains at full rate while the thief's take is swept
+       over 8 offsets
+     - at least one steal is refused (the thief's next descriptor is a new
+       issue 13 or more cycles after its take, so it was busy), and the
+       thief takes issues again
+     - ``steal`` (refusal sweep)
+
+The tile's own assertion at a stolen arrival checks only that the dispatch
+buffer is not full. The finding above asks for an empty buffer, ring,
+enqueue input and head read, and the thief pick and thief block checks cover
+that difference at the ports.

@@ -21,7 +21,8 @@ model-ref-unit:
 # BENCH BUILD
 # Same sources as the sign-off bench check: the design's files, the macro
 # models, then the bench, built by Verilator with --binary --timing. The
-# kit's own model of the sequential cells supplies the clock gate cell.
+# kit's own model of the sequential cells supplies the clock gate cell. The C++ is compiled at light
+# optimization, as the sign-off bench is, because the default took over half an hour.
 MODEL_REF_CELLS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 MODEL_REF_SOURCES = $(shell python3 -c 'import glob, json; d = json.load(open("$(MODEL_REF_DESIGN)")); \
 	names = d["files"] + ["rtl/models/*.v"] + d["bench"]["files"] + ["tb/*.sv"]; \
@@ -30,7 +31,7 @@ MODEL_REF_SOURCES = $(shell python3 -c 'import glob, json; d = json.load(open("$
 model-ref-bench:
 	mkdir -p $(MODEL_REF_DIR)
 	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps \
-	  -j $(MODEL_REF_THREADS) --top-module scheduler_tb \
+	  -j $(MODEL_REF_THREADS) --top-module scheduler_tb -MAKEFLAGS "OPT_FAST=-O1 OPT_GLOBAL=-O1 OPT_SLOW=-O0" \
 	  -Mdir $(MODEL_REF_DIR)/obj -o scheduler_tb $(MODEL_REF_SOURCES) -v $(MODEL_REF_CELLS) \
 	  > $(MODEL_REF_DIR)/build.log 2>&1 || (tail -20 $(MODEL_REF_DIR)/build.log; exit 1)
 

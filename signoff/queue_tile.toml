@@ -17,6 +17,14 @@ model = ["rtl/models/fakeregfile_128x64.v"]
 name = "fakeregfile_64x64"
 model = ["rtl/models/fakeregfile_64x64.v"]
 
+# BLOCK BENCH
+# Drives the tile's own ports, for what the top never does to a tile: wake low after an enqueue, and
+# transfers offered in the last cycles of reset.
+[[extra_bench]]
+top = "queue_tile_ports_tb"
+files = ["tb/unit/queue_tile_ports_tb.sv"]
+plusargs = ["+test=gate", "+test=reset"]
+
 # MODES
 [[mode]]
 name = "func"

@@ -12,6 +12,7 @@ module cluster_model (
   input  logic [7:0]   latency_max,
   input  logic [7:0]   service_cycles,
   input  logic         completion_hold,
+  input  logic [7:0]   completion_gap,        // least cycles from one completion transfer to the next offer
 
   input  logic         disp_valid,
   output logic         disp_ready,
@@ -34,6 +35,7 @@ module cluster_model (
   logic [31:0]  random_state;
   logic         started;
   logic         completion_taken;
+  longint       last_completion;
 
   function automatic logic [63:0] result_of(input logic [127:0] desc);
     result_of = {desc[119:64], desc[7:0]} ^ {desc[55:0], desc[63:56]} ^ 64'h9e37_79b9_7f4a_7c15;
@@ -60,6 +62,7 @@ module cluster_model (
     busy_until   = 0;
     started      = 1'b0;
     completion_taken = 1'b0;
+    last_completion = -1000;
     random_state = 32'h1;
   end
 
@@ -80,6 +83,7 @@ module cluster_model (
         void'(held_desc.pop_front());
         void'(held_due.pop_front());
         completion_taken = 1'b1;
+        last_completion = now;
       end
     end
     now = now + 1;
@@ -110,7 +114,8 @@ module cluster_model (
       // An offered completion stays until it is taken.
       if (cmpl_valid && !completion_taken) begin
         cmpl_valid = 1'b1;
-      end else if (held_desc.size() != 0 && held_due[0] <= now && !completion_hold) begin
+      end else if (held_desc.size() != 0 && held_due[0] <= now && !completion_hold
+                   && now - last_completion >= longint'(completion_gap)) begin
         cmpl_valid = 1'b1;
         cmpl_data  = {held_desc[0][127:120], result_of(held_desc[0])};
       end else begin

@@ -16,6 +16,19 @@ module scheduler_tb;
   // retired with the SRAM read in n+4, read out in n+5 and on wb_* in n+6.
   localparam int HEAD_ADVANCE_LIMIT = 6;
 
+  // From an idle block, an issue in cycle I is at the tile's enq port in I+1
+  // and at the cluster port four cycles later (I+5). The retire unit counts it
+  // in its tail in I+3, its root gate opens in I+4 and the ready flops rise in
+  // I+5, so ready and the first dispatch offer rise together. The latency from
+  // the ingress transfer adds the skid, the weight stage and the window.
+  localparam int IDLE_QUIET            = 4;   // quiet cycles before a start counts as one from idle
+  localparam int IDLE_DISPATCH_LATENCY = 8;   // ingress transfer to the first dispatch offer, from idle
+  localparam int ISSUE_TO_DISPATCH     = 5;
+  localparam int TAKE_TO_GRANT         = 3;   // thief's last take to the grant, from the steal round trip
+
+  // Clusters filled to the last entry, one on each local queue and tile
+  localparam int FULL_QUEUES [4] = '{0, 5, 10, 15};
+
   localparam int CORE_RESET_CYCLES  = 8;
   localparam int MGMT_RESET_CYCLES  = 4;
   localparam int MAX_CYCLES         = 40000;
@@ -130,6 +143,7 @@ module scheduler_tb;
   logic [7:0]   cluster_latency_max [CLUSTERS];
   logic [7:0]   cluster_service [CLUSTERS];
   logic         cluster_hold_completion [CLUSTERS];
+  logic [7:0]   cluster_gap [CLUSTERS];
   logic [15:0]  model_cmpl_valid;
   logic [1151:0] model_cmpl_data;
   logic [15:0]  inject_active;
@@ -147,6 +161,7 @@ module scheduler_tb;
       .latency_max     (cluster_latency_max[c]),
       .service_cycles  (cluster_service[c]),
       .completion_hold (cluster_hold_completion[c]),
+      .completion_gap  (cluster_gap[c]),
       .disp_valid      (cl_disp_valid[c]),
       .disp_ready      (cl_disp_ready[c]),
       .disp_desc       (cl_disp_desc[128*c +: 128]),
@@ -194,6 +209,10 @@ module scheduler_tb;
   int           cluster_dispatches [CLUSTERS];
   int           cluster_seq_log [CLUSTERS][$];
   int           cluster_id_log [CLUSTERS][$];
+  longint       cluster_cycle_log [CLUSTERS][$];
+  longint       cmpl_cycle [int];             // by sequence, the cycle of its completion transfer
+  longint       wb_cycle [int];               // by sequence, the cycle it left on wb_*
+  int           next_seq;                     // sequence of the next issue, kept by the directed cases
   longint       last_take [CLUSTERS];
   longint       last_enabled [CLUSTERS];
 
@@ -230,6 +249,14 @@ module scheduler_tb;
   longint       measure_from;
   longint       measure_to;
   int           measure_count;
+  longint       last_accept;
+  int           quiet_run;
+  bit           idle_accept_seen;
+  bit           accepted_now;
+  longint       idle_accept;
+  bit           latency_check;
+  int           wake_checks;
+  int           latency_checks;
 
   // Steal watch of one thief and one victim in a directed case.
   bit           steal_watch;
@@ -356,6 +383,7 @@ module scheduler_tb;
       cluster_latency_max[c] = 8'd40;
       cluster_service[c] = 8'd12;
       cluster_hold_completion[c] = 1'b0;
+      cluster_gap[c] = 8'd1;
       cluster_dispatches[c] = 0;
       last_take[c] = 0;
       last_enabled[c] = 0;
@@ -416,6 +444,14 @@ module scheduler_tb;
     measure_from = -1;
     measure_to = -1;
     measure_count = 0;
+    quiet_run = 0;
+    idle_accept_seen = 1'b0;
+    accepted_now = 1'b0;
+    idle_accept = 0;
+    latency_check = 1'b0;
+    wake_checks = 0;
+    latency_checks = 0;
+    next_seq = 0;
     steal_watch = 1'b0;
     steal_thief = 0;
     steal_victim_entries = 0;
@@ -510,7 +546,10 @@ module scheduler_tb;
       watch_completion();
       watch_writeback();
       watch_limits();
+      watch_wake();
     end else begin
+      quiet_run = 0;
+      idle_accept_seen = 1'b0;
       disp_waiting = '0;
       wb_waiting = '0;
       head_armed = 1'b0;
@@ -536,6 +575,8 @@ module scheduler_tb;
     dispatched = 0;
     completed = 0;
     retired = 0;
+    cmpl_cycle.delete();
+    wb_cycle.delete();
     disp_waiting = '0;
     wb_waiting = '0;
     head_armed = 1'b0;
@@ -572,6 +613,8 @@ module scheduler_tb;
     entry_state[id] = STATE_ACCEPTED;
     accepted++;
     total_accepted++;
+    accepted_now = 1'b1;
+    last_accept = cycle;
     if (cycle >= measure_from && cycle < measure_to) begin
       measure_count++;
     end
@@ -631,6 +674,7 @@ module scheduler_tb;
       cluster_dispatches[c]++;
       cluster_seq_log[c].push_back(seq);
       cluster_id_log[c].push_back(id);
+      cluster_cycle_log[c].push_back(cycle);
       last_take[c] = cycle;
       if (trace_on) begin
         $display("TR DSP %0d %0d %032h", trace_cycle(), c, desc);
@@ -687,6 +731,7 @@ module scheduler_tb;
         head_deadline = cycle + HEAD_ADVANCE_LIMIT;
       end
       entry_state[found] = STATE_COMPLETED;
+      cmpl_cycle[seq] = cycle;
       completed++;
     end
   endfunction
@@ -746,6 +791,7 @@ module scheduler_tb;
             head_worst = int'(cycle - head_start);
           end
         end
+        wb_cycle[int'(seq)] = cycle;
         void'(seq_owner[seq].pop_front());
         entry_desc.delete(id);
         entry_arrival.delete(id);
@@ -774,6 +820,41 @@ module scheduler_tb;
     if (idle_check && (cl_disp_valid != 0 || wb_valid != 0 || cl_cmpl_ready != 0)) begin
       fail($sformatf("activity while idle: cl_disp_valid %04h wb_valid %01h cl_cmpl_ready %04h", cl_disp_valid, wb_valid,
                      cl_cmpl_ready));
+    end
+  endfunction
+
+  // A start from idle: the completion ports open in the cycle of the first
+  // dispatch offer, not earlier, and with latency_check set the offer comes a
+  // fixed time after the ingress transfer.
+  function automatic void watch_wake();
+    bit quiet_now;
+    quiet_now = cl_disp_valid == 16'h0 && cl_cmpl_ready == 16'h0 && wb_valid == 4'h0 && dispatched == retired
+                && inject_active == 16'h0;
+    if (quiet_run >= IDLE_QUIET && (cl_disp_valid != 16'h0 || cl_cmpl_ready != 16'h0)) begin
+      wake_checks++;
+      if (cl_cmpl_ready != 16'hFFFF || $countones(cl_disp_valid) != 1) begin
+        fail($sformatf("start from idle: cl_cmpl_ready %04h and cl_disp_valid %04h did not rise together",
+                       cl_cmpl_ready, cl_disp_valid));
+      end
+      if (latency_check) begin
+        if (!idle_accept_seen) fail("start from idle without an ingress transfer");
+        latency_checks++;
+        if (cycle - idle_accept != IDLE_DISPATCH_LATENCY) begin
+          fail($sformatf("start from idle: dispatch offer %0d cycles after the ingress transfer, expected %0d",
+                         cycle - idle_accept, IDLE_DISPATCH_LATENCY));
+        end
+      end
+    end
+    if (quiet_now && accepted_now && !idle_accept_seen) begin
+      idle_accept_seen = 1'b1;
+      idle_accept = cycle;
+    end
+    accepted_now = 1'b0;
+    if (quiet_now) begin
+      quiet_run++;
+    end else begin
+      quiet_run = 0;
+      idle_accept_seen = 1'b0;
     end
   endfunction
 
@@ -851,6 +932,7 @@ module scheduler_tb;
     for (int c = 0; c < CLUSTERS; c++) begin
       cluster_seq_log[c].delete();
       cluster_id_log[c].delete();
+      cluster_cycle_log[c].delete();
       cluster_dispatches[c] = 0;
     end
   endtask
@@ -1146,26 +1228,159 @@ module scheduler_tb;
     end
   endtask
 
-  // The victim holds a backlog of zero weight, so it is the pick whenever the
-  // thief holds weighted work. A grant to the thief then meets an issue to the
-  // victim in the same cycle, and the steal takes the descriptor being enqueued.
-  task automatic steal_meets_enqueue(input int victim, input int thief);
-    wait_drained(2000, "before steal and enqueue");
-    set_clusters(READY_ALWAYS);
-    write_register(ADDR_THRESHOLD, 32'd2);
-    write_register(ADDR_MASK, 32'(16'(1) << victim));
-    cluster_mode[victim] = READY_HOLD;
-    send(24, WEIGHT_ZERO);
-    wait_cycles(30);
+  // STEAL AND ISSUE CASES
+  // The thief holds one heavy descriptor at a held port and the victim a
+  // backlog of 20 zero-weight ones, so the victim is the pick until the thief
+  // takes its descriptor in cycle t. The thief's pending is then 0 in t+3, in
+  // which the grant is computed and S1 picks the thief.
+  task automatic steal_setup(input int victim, input int thief, output int heavy);
+    start_directed("before steal setup");
+    cluster_mode[thief] = READY_HOLD;
+    route_to(thief);
+    heavy = next_seq;
+    send(1, WEIGHT_HEAVY);
+    wait_cycles(20);
     write_register(ADDR_MASK, 32'((16'(1) << victim) | (16'(1) << thief)));
-    weight_mode = WEIGHT_RANDOM;
-    ingress_budget = 100;
-    wait_cycles(250);
-    ingress_budget = 0;
+    cluster_mode[victim] = READY_HOLD;
+    send(20, WEIGHT_ZERO);
+    wait_cycles(30);
+    next_seq = (heavy + 21) & 255;
+    if (cluster_dispatches[thief] != 0 || cluster_dispatches[victim] != 0) fail("steal setup: a held cluster took work");
+  endtask
+
+  // One zero-weight descriptor D is timed to issue offset cycles after the
+  // grant. At or before the grant the steal takes D, and at 0 the enqueue
+  // meets the steal in the victim's tile. After the grant the steal takes the
+  // backlog's newest and D stays with the victim.
+  task automatic steal_meets_issue(input int victim, input int thief, input int offset);
+    int heavy;
+    int late;
+    int lead;
+    int stolen;
+    int k;
+    longint take;
+    steal_setup(victim, thief, heavy);
+    late = (heavy + 21) & 255;
+    next_seq = (late + 1) & 255;
+    lead = TAKE_TO_GRANT + offset - (IDLE_DISPATCH_LATENCY - ISSUE_TO_DISPATCH);
+    weight_mode = WEIGHT_ZERO;
+    if (lead >= 0) begin
+      cluster_mode[thief] = READY_ALWAYS;
+      wait_cycles(lead);
+      ingress_budget = 1;
+    end else begin
+      ingress_budget = 1;
+      wait_cycles(-lead);
+      cluster_mode[thief] = READY_ALWAYS;
+    end
+    wait_cycles(40);
+    if (cluster_dispatches[thief] < 2 || cluster_seq_log[thief][0] != heavy) begin
+      fail($sformatf("steal and issue: thief %0d took %0d descriptors, expected its own and a stolen one", thief,
+                     cluster_dispatches[thief]));
+    end
+    take = cluster_cycle_log[thief][0];
+    if (last_accept - take != lead) begin
+      fail($sformatf("steal and issue setup: ingress transfer %0d cycles after the take, expected %0d", last_accept - take,
+                     lead));
+    end
+    stolen = offset <= 0 ? late : (late - 1) & 255;
+    if (cluster_seq_log[thief][1] != stolen) begin
+      fail($sformatf("victim %0d, issue %0d cycles after the grant: thief %0d took %02h, expected %02h", victim, offset,
+                     thief, cluster_seq_log[thief][1], stolen));
+    end
+    if (cluster_cycle_log[thief][1] - take > STEAL_LIMIT) begin
+      fail($sformatf("stolen descriptor at thief %0d %0d cycles after its last take", thief, cluster_cycle_log[thief][1] - take));
+    end
     cluster_mode[victim] = READY_ALWAYS;
-    wait_drained(2000, "after steal and enqueue");
+    wait_drained(2000, "after steal and issue");
+    // The thief steals again while the victim holds enough, always from the
+    // tail, so the victim keeps the oldest in order.
+    if (cluster_dispatches[victim] + cluster_dispatches[thief] != 22) fail("steal and issue: descriptors lost");
+    for (k = 0; k < cluster_dispatches[victim]; k++) begin
+      if (cluster_seq_log[victim][k] != ((heavy + 1 + k) & 255)) begin
+        fail($sformatf("victim %0d took %02h as its %0d-th, expected %02h", victim, cluster_seq_log[victim][k], k,
+                       (heavy + 1 + k) & 255));
+      end
+    end
     write_register(ADDR_MASK, 32'h0000_FFFF);
-    write_register(ADDR_THRESHOLD, 32'd8);
+  endtask
+
+  // Ingress streams zero-weight descriptors through the grant and the thief's
+  // ready is low from the cycle after its take. What its buffer holds at the
+  // release must leave in issue order: an issue that reached the thief before
+  // the stolen descriptor would come out ahead of it.
+  task automatic steal_blocks_thief(input int victim, input int thief);
+    int heavy;
+    int waited;
+    int held;
+    longint reopened;
+    steal_setup(victim, thief, heavy);
+    weight_mode = WEIGHT_ZERO;
+    cluster_mode[thief] = READY_ALWAYS;
+    ingress_budget = 12;
+    for (waited = 0; cluster_dispatches[thief] == 0; waited++) begin
+      step();
+      if (waited > 40) fail("thief block: the thief did not take its descriptor");
+    end
+    cluster_mode[thief] = READY_HOLD;
+    wait_cycles(60);
+    cluster_mode[thief] = READY_ALWAYS;
+    reopened = cycle;
+    wait_cycles(40);
+    cluster_mode[victim] = READY_ALWAYS;
+    wait_drained(2000, "after thief block");
+    held = 0;
+    for (int k = 1; k < cluster_dispatches[thief] && cluster_cycle_log[thief][k] <= reopened + BUFFER_ENTRIES; k++) begin
+      held++;
+      if (k > 1 && ((cluster_seq_log[thief][k] - heavy) & 255) <= ((cluster_seq_log[thief][k - 1] - heavy) & 255)) begin
+        fail($sformatf("thief block: thief %0d took %02h after %02h", thief, cluster_seq_log[thief][k],
+                       cluster_seq_log[thief][k - 1]));
+      end
+    end
+    if (held == 0) fail($sformatf("thief block: thief %0d held nothing at its release", thief));
+    next_seq = (next_seq + 12) & 255;
+    write_register(ADDR_MASK, 32'h0000_FFFF);
+  endtask
+
+  // The victim dispatches its backlog from cycle r and the thief takes its
+  // descriptor in t = r+lead while ingress streams. The victim's port sees no
+  // gap while steals take its read port. The thief's next descriptor tells
+  // the outcome. In t+11 it is a stolen one (the round trip), from t+13 on a
+  // new issue after a refusal, because the thief was busy in between, and
+  // earlier a new issue without a grant. Returns 0, 1 or 2 for these.
+  task automatic steal_refused(input int victim, input int thief, input int lead, output int outcome);
+    int heavy;
+    longint after;
+    steal_setup(victim, thief, heavy);
+    cluster_mode[victim] = READY_ALWAYS;
+    wait_cycles(lead);
+    weight_mode = WEIGHT_ZERO;
+    cluster_mode[thief] = READY_ALWAYS;
+    ingress_budget = 16;
+    wait_drained(2000, "after refusal case");
+
+    // Whatever happened, the thief must be free to take issues again.
+    if (cluster_dispatches[thief] < 2) begin
+      send(4, WEIGHT_ZERO);
+      next_seq = (next_seq + 4) & 255;
+      wait_drained(300, "after refusal case");
+    end
+    for (int k = 1; k < 12; k++) begin
+      if (cluster_cycle_log[victim][k] != cluster_cycle_log[victim][k - 1] + 1) begin
+        fail($sformatf("victim %0d: dispatch gap after its %0d-th descriptor while it held a backlog", victim, k));
+      end
+    end
+    if (cluster_dispatches[thief] < 2) fail($sformatf("refusal case: thief %0d took no issue after its own", thief));
+    after = cluster_cycle_log[thief][1] - cluster_cycle_log[thief][0];
+    if (after == 11) begin
+      outcome = 0;
+    end else if (after >= 13) begin
+      outcome = 1;
+    end else begin
+      outcome = 2;
+    end
+    next_seq = (next_seq + 16) & 255;
+    write_register(ADDR_MASK, 32'h0000_FFFF);
   endtask
 
   // A heavy descriptor parked in cluster 0's buffer keeps the light ones away.
@@ -1277,6 +1492,200 @@ module scheduler_tb;
     end
   endtask
 
+  // DIRECTED ROUTING
+  // A MASK of one cluster sends the next issues there. The sequence of each
+  // issue is known because issues are counted from a drained block.
+  task automatic start_directed(input string what);
+    wait_drained(3000, what);
+    next_seq = int'(next_wb_seq);
+    set_clusters(READY_ALWAYS);
+    clear_logs();
+  endtask
+
+  task automatic route_to(input int c);
+    if (model_mask != 16'(1) << c) begin
+      write_register(ADDR_MASK, 32'(16'(1) << c));
+    end
+  endtask
+
+  task automatic wait_dispatched(input string what);
+    int waited;
+    waited = 0;
+    while (ingress_budget != 0 || ing_valid || dispatched != accepted) begin
+      step();
+      waited++;
+      if (waited > 1000) fail($sformatf("%s: %0d accepted descriptors not dispatched", what, accepted - dispatched));
+    end
+  endtask
+
+  // Issues count descriptors to cluster c and returns the first sequence.
+  task automatic issue_to(input int c, input int count, output int first);
+    route_to(c);
+    first = next_seq;
+    send(count, WEIGHT_RANDOM);
+    wait_dispatched("directed issue");
+    next_seq = (next_seq + count) & 255;
+    if (cluster_seq_log[c].size() < count || cluster_seq_log[c][$] != ((first + count - 1) & 255)) begin
+      fail($sformatf("directed issue to cluster %0d did not get sequence %02h", c, (first + count - 1) & 255));
+    end
+  endtask
+
+  // Single descriptors through cluster c until the next sequence falls in bank.
+  task automatic align_to_bank(input int bank, input int c);
+    int first;
+    if (((bank - next_seq) & 3) != 0) begin
+      issue_to(c, (bank - next_seq) & 3, first);
+      wait_drained(300, "bank alignment");
+    end
+  endtask
+
+  task automatic release_completions(input int a, input int b, output longint both);
+    int waited;
+    int seq_a;
+    int seq_b;
+    seq_a = cluster_seq_log[a][$];
+    seq_b = cluster_seq_log[b][$];
+    cmpl_cycle.delete(seq_a);
+    cmpl_cycle.delete(seq_b);
+    cluster_hold_completion[a] = 1'b0;
+    cluster_hold_completion[b] = 1'b0;
+    waited = 0;
+    while (!cmpl_cycle.exists(seq_a) || !cmpl_cycle.exists(seq_b)) begin
+      step();
+      waited++;
+      if (waited > 20) fail($sformatf("completions of clusters %0d and %0d not taken after release", a, b));
+    end
+    if (cmpl_cycle[seq_a] != cmpl_cycle[seq_b]) begin
+      fail($sformatf("clusters %0d and %0d released together completed in cycles %0d and %0d", a, b, cmpl_cycle[seq_a],
+                     cmpl_cycle[seq_b]));
+    end
+    both = cmpl_cycle[seq_a];
+  endtask
+
+  // RETIRE TIMING CASES
+  // Cluster older holds sequence X and cluster younger X+4, which fall in the
+  // same bank, and X+1 to X+3 already wait behind X. Both completions are
+  // released in the same cycle c0, and the one written first sets the
+  // writeback cycles. With X first, X leaves at c0+6 and X+4 at c0+8 when
+  // both come from one half (the slot reloads two cycles later), or at c0+7
+  // when they come from the two halves (the loser stays one cycle in its
+  // slot). With X second, X leaves later by the same amount.
+  task automatic bank_race(input int bank, input int older, input int younger, input int filler, output bit older_first,
+                           output bit younger_first);
+    int seq;
+    int rest;
+    int other;
+    longint c0;
+    longint second;
+    start_directed("before bank race");
+    align_to_bank(bank, filler);
+    cluster_hold_completion[older] = 1'b1;
+    cluster_hold_completion[younger] = 1'b1;
+    issue_to(older, 1, seq);
+    issue_to(filler, 3, rest);
+    issue_to(younger, 1, other);
+    wait_cycles(60);
+    if (completed != dispatched - 2) fail("bank race setup: the filler completions are missing");
+    release_completions(older, younger, c0);
+    wait_drained(300, "after bank race");
+    second = (older < 8) == (younger < 8) ? c0 + 8 : c0 + 7;
+    older_first = wb_cycle[seq] == c0 + HEAD_ADVANCE_LIMIT && wb_cycle[other] == second;
+    younger_first = wb_cycle[seq] == c0 + HEAD_ADVANCE_LIMIT + ((older < 8) == (younger < 8) ? 2 : 1)
+                    && wb_cycle[other] == second + 1;
+    if (!older_first && !younger_first) begin
+      fail($sformatf("bank %0d race of clusters %0d and %0d: writeback of %02h at c0+%0d and %02h at c0+%0d", bank,
+                     older, younger, seq, wb_cycle[seq] - c0, other, wb_cycle[other] - c0));
+    end
+  endtask
+
+  // Ties in a row on one bank between the halves alternate between them.
+  task automatic tie_run(input int bank);
+    bit west_first [4];
+    bit east_first [4];
+    for (int k = 0; k < 4; k++) begin
+      bank_race(bank, 1, 9, 2, west_first[k], east_first[k]);
+      if (k > 0 && west_first[k] == west_first[k - 1]) begin
+        fail($sformatf("bank %0d: west/east ties %0d and %0d in a row both went %0s", bank, k - 1, k,
+                       west_first[k] ? "west" : "east"));
+      end
+    end
+  endtask
+
+  // Round-robin within one half on one bank. After a grant to the half's last
+  // cluster the pick starts again from its first.
+  task automatic round_robin(input int bank, input int base);
+    int filler;
+    int seq;
+    bit older_first;
+    bit younger_first;
+    filler = (base + 11) & 15;
+    for (int k = 0; k < 2; k++) begin
+      start_directed("before round-robin grant");
+      align_to_bank(bank, filler);
+      issue_to(k == 0 ? base + 2 : base + 7, 1, seq);
+      wait_drained(300, "after round-robin grant");
+    end
+    bank_race(bank, base, base + 5, filler, older_first, younger_first);
+    if (!older_first) fail($sformatf("bank %0d: cluster %0d was not picked first after cluster %0d", bank, base, base + 7));
+    bank_race(bank, base + 6, base + 1, filler, older_first, younger_first);
+    if (!older_first) fail($sformatf("bank %0d: cluster %0d was not picked first after cluster %0d", bank, base + 6, base + 5));
+  endtask
+
+  // One cluster returns eight completions, one every two cycles, which is the
+  // most one cluster can pass. Each arrives as its predecessor leaves the
+  // buffer and must still reach wb_* exactly six cycles after its transfer.
+  task automatic paced_completions(input int c);
+    int first;
+    int seq;
+    start_directed("before paced completions");
+    cluster_hold_completion[c] = 1'b1;
+    issue_to(c, 8, first);
+    wait_cycles(60);
+    cluster_gap[c] = 8'd2;
+    cluster_hold_completion[c] = 1'b0;
+    wait_drained(300, "after paced completions");
+    cluster_gap[c] = 8'd1;
+    for (int k = 0; k < 8; k++) begin
+      seq = (first + k) & 255;
+      if (k > 0 && cmpl_cycle[seq] - cmpl_cycle[(seq - 1) & 255] != 2) begin
+        fail($sformatf("cluster %0d: paced completion %0d came %0d cycles after the previous one", c, k,
+                       cmpl_cycle[seq] - cmpl_cycle[(seq - 1) & 255]));
+      end
+      if (wb_cycle[seq] - cmpl_cycle[seq] != HEAD_ADVANCE_LIMIT) begin
+        fail($sformatf("cluster %0d: paced completion of %02h on wb_* %0d cycles after its transfer, expected %0d", c,
+                       seq, wb_cycle[seq] - cmpl_cycle[seq], HEAD_ADVANCE_LIMIT));
+      end
+    end
+  endtask
+
+  // 256 sequences outstanding. Sequence S retires, then S+1 to S+255 are held
+  // at their clusters and S+256, which is S again, completes first. It is in
+  // the window and must be written, although the bank last wrote its row.
+  task automatic full_window(input int late);
+    int first;
+    int seq;
+    start_directed("before full window");
+    align_to_bank(0, (late + 3) & 15);
+    issue_to((late + 3) & 15, 1, first);
+    wait_drained(300, "full window start");
+    for (int c = 0; c < CLUSTERS; c++) cluster_hold_completion[c] = 1'b1;
+    write_register(ADDR_MASK, 32'(~(16'(1) << late) & 16'hFFFF));
+    send(255, WEIGHT_RANDOM);
+    wait_dispatched("full window");
+    next_seq = (next_seq + 255) & 255;
+    issue_to(late, 1, seq);
+    if (seq != first || dispatched - retired != CREDITS) begin
+      fail($sformatf("full window setup: sequence %02h with %0d outstanding", seq, dispatched - retired));
+    end
+    cluster_hold_completion[late] = 1'b0;
+    wait_cycles(40);
+    if (!cmpl_cycle.exists(seq) || entry_state[seq_owner[seq][$]] != STATE_COMPLETED) fail("full window: no completion");
+    expect_register(ADDR_STATUS, 32'h0, '1, "STATUS after a completion in a full window");
+    for (int c = 0; c < CLUSTERS; c++) cluster_hold_completion[c] = 1'b0;
+    wait_drained(3000, "after full window");
+    write_register(ADDR_MASK, 32'h0000_FFFF);
+  endtask
+
   // TESTS
   task automatic test_workload();
     longint load_start;
@@ -1329,6 +1738,8 @@ module scheduler_tb;
   endtask
 
   task automatic test_steal();
+    int outcome;
+    int refusals;
     steal_case(8, 30, 16'h0006);
     for (int offset = seed % 3; offset < 30; offset += 3) begin
       burst_meets_grant(offset);
@@ -1343,10 +1754,24 @@ module scheduler_tb;
     steal_case(3, 24, 16'h0080, 15);
     steal_case(8, 30, 16'hD000, 7);
     steal_case(2, 20, 16'h0009, 13);
+
+    // the enqueue meeting the steal on every local queue, and the cycles either side
     for (int victim = 0; victim < 4; victim++) begin
-      steal_meets_enqueue(victim, 8 + 2 * victim);
+      for (int offset = -1; offset <= 1; offset++) begin
+        steal_meets_issue(victim, 8 + 2 * victim, offset);
+      end
     end
-    steal_meets_enqueue(7, 12);
+    steal_blocks_thief(6, 13);
+
+    // a victim that drains below the floor between the grant and the decision
+    refusals = 0;
+    for (int lead = 0; lead < 16; lead += 2) begin
+      steal_refused(2, 9, lead, outcome);
+      $display("bench: refusal case with the thief %0d cycles after the victim: %0s", lead,
+               outcome == 0 ? "steal" : outcome == 1 ? "refusal" : "no grant");
+      refusals += outcome == 1;
+    end
+    if (refusals == 0) fail("no refused steal in the refusal sweep");
   endtask
 
   task automatic test_mask();
@@ -1416,43 +1841,51 @@ module scheduler_tb;
     int held;
     int waited;
 
-    // Cluster 0 alone with ready low until ingress backs off. Stealing is off
-    // so that the count below is exact.
+    // One cluster alone with ready low until ingress backs off, for each
+    // local queue of the tiles in turn. Stealing is off so that the count
+    // below is exact.
     write_register(ADDR_THRESHOLD, 32'd0);
-    write_register(ADDR_MASK, 32'h0000_0001);
-    set_clusters(READY_ALWAYS);
-    cluster_mode[0] = READY_HOLD;
-    clear_logs();
-    weight_mode = WEIGHT_RANDOM;
-    ingress_budget = -1;
-    for (waited = 0; ing_low_run < 100; waited++) begin
-      step();
-      if (waited > 2000) fail("ingress did not back off with cluster 0 full");
-    end
-    read_register(ADDR_DRAINED, value);
-    if (value[0] !== 1'b0) fail("DRAINED shows the full cluster 0 empty");
+    foreach (FULL_QUEUES[k]) begin
+      int full;
+      int helper;
+      full = FULL_QUEUES[k];
+      helper = full ^ 1;
+      wait_drained(2000, "before fill");
+      write_register(ADDR_MASK, 32'(16'(1) << full));
+      set_clusters(READY_ALWAYS);
+      cluster_mode[full] = READY_HOLD;
+      clear_logs();
+      weight_mode = WEIGHT_RANDOM;
+      ingress_budget = -1;
+      for (waited = 0; ing_low_run < 100; waited++) begin
+        step();
+        if (waited > 2000) fail($sformatf("ingress did not back off with cluster %0d full", full));
+      end
+      read_register(ADDR_DRAINED, value);
+      if (value[full] !== 1'b0) fail($sformatf("DRAINED shows the full cluster %0d empty", full));
 
-    // Whatever waits ahead of the queues now goes to cluster 1, which leaves
-    // exactly the backlog of cluster 0 untaken.
-    ingress_budget = 0;
-    write_register(ADDR_MASK, 32'h0000_0003);
-    for (waited = 0; waited < 60 || cycle - last_take[1] < 60 || ing_valid; waited++) begin
-      step();
-      if (waited > 2000) fail("ingress did not drain to cluster 1");
+      // Whatever waits ahead of the queues now goes to the helper, which
+      // leaves exactly the backlog of the full cluster untaken.
+      ingress_budget = 0;
+      write_register(ADDR_MASK, 32'((16'(1) << full) | (16'(1) << helper)));
+      for (waited = 0; waited < 60 || cycle - last_take[helper] < 60 || ing_valid; waited++) begin
+        step();
+        if (waited > 2000) fail($sformatf("ingress did not drain to cluster %0d", helper));
+      end
+      held = accepted - dispatched;
+      $display("bench: cluster %0d holds %0d descriptors with ready low", full, held);
+      if (held > QUEUE_ENTRIES + BUFFER_ENTRIES) begin
+        fail($sformatf("cluster %0d holds %0d descriptors, more than its queue and buffer (%0d)", full, held,
+                       QUEUE_ENTRIES + BUFFER_ENTRIES));
+      end
+      if (held < QUEUE_ENTRIES + BUFFER_ENTRIES) begin
+        fail($sformatf("cluster %0d was left out with %0d descriptors, before its queue of %0d was full", full, held,
+                       QUEUE_ENTRIES));
+      end
+      cluster_mode[full] = READY_ALWAYS;
+      wait_drained(2000, "after fill");
+      if (cluster_dispatches[full] != held) fail($sformatf("cluster %0d did not take its backlog", full));
     end
-    held = accepted - dispatched;
-    $display("bench: cluster 0 holds %0d descriptors with ready low", held);
-    if (held > QUEUE_ENTRIES + BUFFER_ENTRIES) begin
-      fail($sformatf("cluster 0 holds %0d descriptors, more than its queue and buffer (%0d)", held,
-                     QUEUE_ENTRIES + BUFFER_ENTRIES));
-    end
-    if (held < QUEUE_ENTRIES + BUFFER_ENTRIES) begin
-      fail($sformatf("cluster 0 was left out with %0d descriptors, before its queue of %0d was full", held,
-                     QUEUE_ENTRIES));
-    end
-    cluster_mode[0] = READY_ALWAYS;
-    wait_drained(2000, "after fill");
-    if (cluster_dispatches[0] != held) fail("cluster 0 did not take its backlog");
     write_register(ADDR_THRESHOLD, 32'd8);
     write_register(ADDR_MASK, 32'h0000_FFFF);
 
@@ -1493,14 +1926,19 @@ module scheduler_tb;
     int retired_before;
     int completed_before;
 
-    // One descriptor at a time, so that every completion meets an empty path.
+    // One descriptor at a time, so that every completion meets an empty path
+    // and every start is one from idle.
     set_clusters(READY_ALWAYS);
     wb_mode = READY_ALWAYS;
+    wait_cycles(IDLE_QUIET + 3);
+    latency_check = 1'b1;
     for (int k = 0; k < 12; k++) begin
       send(1, WEIGHT_RANDOM);
       wait_drained(300, "single descriptor");
-      wait_cycles(3);
+      wait_cycles(IDLE_QUIET + 3);
     end
+    latency_check = 1'b0;
+    if (latency_checks < 12) fail($sformatf("only %0d of 12 single descriptors started from idle", latency_checks));
     $display("FIGURE head_advance_cycles %0d", head_worst);
     if (head_checks < 12) fail($sformatf("head advance measured on only %0d of 12 completions", head_checks));
 
@@ -1623,6 +2061,21 @@ module scheduler_tb;
     expect_register(ADDR_STATUS, 32'h0, '1, "STATUS after clearing");
     if (total_injected != 17) fail($sformatf("%0d injected completions taken, expected 17", total_injected));
     write_register(ADDR_MASK, 32'h0000_FFFF);
+
+    // Cycle-exact timing through the completion buffers, the bank write select and the head
+    for (int c = 0; c < CLUSTERS; c++) begin
+      paced_completions(c);
+    end
+    for (int bank = 0; bank < 4; bank++) begin
+      tie_run(bank);
+    end
+    for (int bank = 0; bank < 4; bank++) begin
+      round_robin(bank, 0);
+      round_robin(bank, 8);
+    end
+    full_window(12);
+    full_window(4);
+    write_register(ADDR_MASK, 32'h0000_FFFF);
   endtask
 
   // Resets of one kind, swept over the cycles of a MASK transfer.
@@ -1743,6 +2196,8 @@ module scheduler_tb;
     $display("bench: test %s seed %0d, %0d descriptors written back, %0d head advances measured (worst %0d cycles)",
              test_name, seed, total_retired, head_checks, head_worst);
     $display("bench: %0d register writes timed, worst %0d mgmt_clk cycles", write_ack_checks, write_ack_worst);
+    $display("bench: %0d starts from idle checked, %0d of them against the ingress, %0d core cycles", wake_checks,
+             latency_checks, cycle);
     $display("BENCH PASS");
     $finish;
   end
