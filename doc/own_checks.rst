@@ -1,0 +1,307 @@
+Scan shift and four-state checks
+================================
+
+Every flop of the block is a scan flop. The flow swaps each DFFHQN for the
+SDFH of the same drive after the power grid, and stitches the chains by
+location after global placement. The ASAP7 SDFH has only an inverted
+output, so each flop inverts the bit it shifts. Each partition has 8 chains
+on ``core_clk``. The top has 8 chains on ``core_clk`` and one on
+``mgmt_clk`` of its own, and it passes each partition's chains to its own
+pins (tile ``t`` on ``scan_in[16+8t:9+8t]``, the retire unit on
+``scan_in[48:41]``), so a flat top carries all 49 chains. Every clock gate
+takes ``scan_en`` as its test enable.
+
+The resets are synchronous. Both are synchronized in their own domain, and
+each root clock gate is open while its partition is in reset, so that a
+reset of the minimum length clears every control flop from any start.
+
+We check both properties in simulation, because neither is covered by
+sign-off: the scan chains must shift, and no control output may be unknown
+after a reset from an unknown start.
+
+Scan shift
+----------
+
+``tests/scan_shift/scan_check.py LEVEL`` reads the level's netlist (by
+default the flow's final netlist, ``build/LEVEL/final.v``), and at the top
+the partitions' netlists as well, since the top's netlist holds them as
+cells. It also reads the level's flow settings (``scan_chains``,
+``sync_first_stage``), the chain lengths that the stitch step printed in
+its log, the kit's Verilog cell models and the SRAM models in
+``rtl/models``.
+
+The chains are first traced in the netlist. From each ``scan_out`` bit the
+trace walks back through buffers and inverters, then from each flop's
+``QN`` to its ``SI``, until it meets an input port. The trace must hold
+these rules:
+
+* chain ``i`` starts at ``scan_in[i]``, and contains at least one flop
+* every SDFH is on exactly one chain, and no other flop type is left
+* the ``SE`` pin of every scan flop comes from ``scan_en`` through
+  buffers and an even number of inverters
+* all flops of a chain share one clock port, traced through buffers and
+  clock gates, and it is the clock that the flow settings give the chain
+* all flops of a chain belong to one level
+* the length equals the one in the stitch log of the level that owns the
+  chain
+* no synchronizer first stage is the last flop of a chain
+
+The flow leaves no flop off the chains on purpose. Synchronizer first
+stages are stitched like any flop, and the check lists where they sit.
+
+The netlist is then shifted in Icarus. A generated wrapper drives both
+clocks from one clock, holds ``scan_en`` high and sets every other input,
+the resets included, to unknown. A partition's reset comes from a
+distribution flop of the top that is itself on a chain, so no clock gate
+or chain may depend on a functional value. Each chain gets a walking one
+in zeros, then a walking zero in ones, together longer than the longest
+chain, then 32 pseudo-random bits. The walking bit sits at a different
+place for each chain. The output of each chain is sampled once per cycle,
+and exactly one delay and one polarity must carry the whole stream from
+``scan_in`` to ``scan_out``. They must equal the traced length and its
+parity (one inversion per flop and per inverter).
+
+The simulation uses the kit's models with two changes in a copy. Flops
+and latches get a clock-to-output delay of 20 ps, because every model has
+zero delay and a flop whose clock passes more buffers than its neighbour's
+otherwise takes the neighbour's new value. Without it, the netlist of
+``queue_tile`` after clock tree synthesis shifted 349 to 356 cycles
+instead of 356 or 357. The gates that only feed timing-check conditions
+are left out, since Icarus does not evaluate those checks, and they
+doubled the run time. Cells of other threshold flavours use the RVT
+models, the only ones that the kit ships.
+
+Four-state reset
+----------------
+
+``tests/four_state/four_state.py LEVEL`` builds the level's RTL from its
+design description with one testbench of ``tests/four_state`` in Icarus
+(``-g2012``). Icarus starts every variable and memory at X and has no
+option that initializes registers, and each bench fails unless the control
+outputs are unknown before the first clock edge. The clock gate cell comes
+from the kit's model.
+
+The resets are applied as the Interface note, section Clocks and resets,
+states their minimum, less the one cycle that it gives to sampling at the
+pin:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - reset
+     - applied
+   * - top
+     - ``core_rst_n``
+     - low from time 0 over 7 rising edges of ``core_clk``, released
+       0.3 period after the edge
+   * - top
+     - ``mgmt_rst_n``
+     - low from time 0 over 3 rising edges of ``mgmt_clk``, released
+       0.3 period after the edge
+   * - partitions
+     - ``core_rst_n``
+     - low from time 0 over 7 rising edges, released just after an edge,
+       as the top's distribution flop drives it
+
+Clocks run throughout. Inputs are idle: every valid low, every cluster and
+the writeback engine ready, data at zero, scan off. After the reset the
+bench checks the outputs at every falling edge of ``core_clk`` for 200
+cycles in a partition and 300 at the top. The top then reads ``MASK``,
+``THRESHOLD``, ``STATUS`` and ``DRAINED`` with the four-phase handshake,
+and the checks go on during the reads. The queue tile's root clock gate
+is shut in idle, so flops behind it that reset left unknown would not
+show. Its bench raises ``wake`` for 4 cycles at cycle 100, which opens the
+gate with no transfer behind it.
+
+Control outputs must be 0 or 1 in every cycle. They are the outputs that
+a receiver acts on without a qualifier: handshakes, strobes, counts and
+status flags. Data outputs may be unknown while their qualifier is low,
+and must be known while it is high.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - control outputs
+     - data outputs and their qualifier
+   * - ``queue_tile``
+     - ``disp_valid``, ``steal_resp_valid``, ``steal_resp_ok``,
+       ``stat_take``, ``stat_head_read``
+     - ``disp_desc`` by ``disp_valid``, ``steal_resp_queue``,
+       ``steal_resp_desc`` and ``steal_resp_weight`` by
+       ``steal_resp_valid``, ``stat_take_weight`` by ``stat_take``
+   * - ``retire_unit``
+     - ``cmpl_ready``, ``wb_valid``, ``ret_count``, ``drop_error``
+     - ``wb_data`` and ``wb_seq`` by ``wb_valid`` lane
+   * - ``scheduler_top``
+     - ``ing_ready``, ``cl_disp_valid``, ``cl_cmpl_ready``, ``wb_valid``,
+       ``reg_ack``
+     - ``cl_disp_desc`` by ``cl_disp_valid``, ``wb_data`` and ``wb_seq``
+       by ``wb_valid`` lane, ``reg_rdata`` by ``reg_ack``
+
+``steal_resp_ok`` is counted as control because it is a reset flag of its
+own. ``scan_out`` is left out.
+
+Icarus 13 aborts on the member selects of the unpacked tag array in
+``sched_window``. That one module is therefore read by Yosys
+(``read_slang``, ``proc``) and written back as plain Verilog for the run,
+with a guard that stops the run if the top instantiates it with another
+``WINDOW_DEPTH``. Its if-else statements become multiplexers, which pass
+an unknown select on as unknown, where the RTL takes the else branch.
+
+With ``--netlist`` the same benches run on a netlist, with the kit's
+models as in the scan shift and a wrapper that gives the netlist's
+escaped bus bits vector ports. At the top the partitions' netlists are
+read too.
+
+Results
+-------
+
+The scan shift ran on netlists written from the placed databases of the
+partitions, because no final netlist exists yet. For the top, no placed
+database existed, so a placement was built in a scratch folder with the
+committed flow scripts, from the partitions' placed databases and views
+written from them. That netlist is not the flow's, but it has the flow's
+chains. The partitions' netlists after clock tree synthesis also passed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - chains
+     - lengths
+     - scan flops
+     - off chains
+     - shift
+     - run
+   * - ``queue_tile``
+     - 8
+     - 356 (3), 357 (5)
+     - 2,853
+     - 0
+     - pass, 781 cycles
+     - 13 to 15 s
+   * - ``retire_unit``
+     - 8
+     - 525 (1), 526 (7)
+     - 4,207
+     - 0
+     - pass, 1,120 cycles
+     - 20 to 25 s
+   * - ``scheduler_top``
+     - 49
+     - own: 358, 359 (7), 134 on ``mgmt_clk``; tiles and retire unit as
+       above
+     - 18,624 (3,005 own)
+     - 0
+     - pass, 1,120 cycles
+     - 2 to 2.5 min
+
+At the top 22 synchronizer first stages are on chains: the core reset
+synchronizer and the core side of the transfer request on ``core_clk``
+chains, and the management reset, the 16 ``DRAINED`` flags, the error
+flag, the acknowledge and the configuration flag on the ``mgmt_clk``
+chain. None is last on its chain. The partitions have none.
+
+The four-state run passed on the RTL of every level, in under 3 s in all.
+The top read ``MASK`` 0xFFFF, ``THRESHOLD`` 8, ``STATUS`` 0 and
+``DRAINED`` 0xFFFF. On the placed netlists both partitions passed. The top
+failed on its synthesized netlist and on the scratch placement alike:
+
+::
+
+    read register 3: 0000xxxx
+    FOUR-STATE FAIL scheduler_top: 9 unknown values in 388 cycles after reset
+
+The cause is the order in which the two domains leave reset. The core
+leaves reset before the management domain has cleared ``xfer_req``, whose
+synchronizer on the core side has no reset. The core therefore samples an
+unknown request and lands an unknown ``hold_mask`` and
+``hold_threshold``, which clears ``config_needed`` too. In the gate-level
+run ``core_mask`` and ``core_threshold`` are unknown from two cycles after
+the core reset, and the unknown then stays in a loop that the netlist
+cannot resolve (``thief_busy``, ``wake``, the tiles' steal answers and
+back). With ``core_rst_n`` held for 20 cycles, so that the management
+domain is reset first, the same netlist passed. On silicon the loop
+settles, but a power-up 1 in ``xfer_req``, or a reset of both domains
+during a transfer, can land a mask that is not the reset value before the
+management side's own transfer arrives. The RTL run hides this because an
+unknown ``if`` condition takes the else branch. The finding stands for the
+design owner. Neither the RTL nor the check was changed for it.
+
+Faults
+------
+
+Each check was seen to fail on a copy with one fault. The scan cases are
+made by the script from the netlist at run time (``--case``), on the
+level's own chain 0, and the four-state cases are patches of the RTL
+under ``tests/cases/four_state``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - fault
+     - first miss reported
+   * - ``broken_chain``
+     - ``SI`` of flop 179 of the tile's chain 0 tied low
+     - ``MISS broken: chain 0: tied to 0 after 178 flops``, and the shift
+       finds no delay
+   * - ``swapped_flops``
+     - ``SI`` of flops 179 and 180 of chain 0 exchanged
+     - ``MISS off-chain``: flop 179 loops on itself, and chain 0 is 355
+       flops against 356 stitched
+   * - ``gate_test_low``
+     - test enable of the tile's root clock gate tied low
+     - ``MISS shift``: no delay fits on any of the 8 chains, while the
+       trace passes
+   * - ``queue_tile_level_no_reset``
+     - no reset of ``level`` in the dispatch buffer
+     - ``disp_valid`` unknown from cycle 102, after the wake; without the
+       wake this case passed
+   * - ``retire_unit_read_pointer_no_reset``
+     - no reset of the output queue's ``read_pointer``
+     - ``wb_valid`` unknown from cycle 0
+   * - ``scheduler_top_reg_ack_no_reset``
+     - no reset of ``reg_ack``
+     - ``reg_ack`` unknown from cycle 0
+
+Make targets
+------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - runs
+   * - ``check-scan``
+     - the scan shift of all three levels on their final netlists
+   * - ``check-four-state``
+     - the four-state run of all three levels on the RTL
+   * - ``check-four-state-gates``
+     - the four-state run of all three levels on their final netlists
+   * - ``check-scan-cases``
+     - the three scan cases on the tile; each must be reported
+   * - ``check-four-state-cases``
+     - the three RTL cases; each must be reported
+
+Each target fails on any miss. A missing netlist, log or tool, a crash and
+a time-out fail too, with exit code 2 from the script. The netlists can be
+named with ``SIM_NETLIST_LEVEL``, the folder of the stitch logs with
+``SIM_BUILD``, and the scratch folder with ``SIM_DIR`` (default
+``build/own_checks``). Each simulation runs on one thread.
+
+Not covered
+-----------
+
+* Capture cycles are not simulated, and the shift at 100 MHz is a matter
+  of the ``shift`` constraints, not of this zero-delay run.
+* The four-state runs see idle inputs only, so an unknown that needs
+  traffic to reach an output is not seen. At the top no partition's root
+  gate opens in idle.
+* The RTL run takes an unknown ``if`` condition as false, and the
+  gate-level run is pessimistic wherever logic would mask an unknown.
+  The top's finding above shows both.
+* ``check-scan`` and ``check-four-state-gates`` fail until the flow writes
+  the final netlists.
