@@ -27,9 +27,10 @@ if {[info exists ::clock_tree_built]} {
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/${stage}_electrical.txt
 
 # CELLS
-# Taps and end caps are counted apart from the logic.
+# Taps, end caps and fillers are counted apart from the logic.
 set logic 0
 set taps 0
+set fillers 0
 set macros 0
 set flavours [dict create R 0 L 0 SL 0]
 foreach inst [$block getInsts] {
@@ -39,6 +40,8 @@ foreach inst [$block getInsts] {
     incr macros
   } elseif {[string match TAPCELL* $name]} {
     incr taps
+  } elseif {[string match FILLER* $name]} {
+    incr fillers
   } else {
     incr logic
     regexp {_ASAP7_75t_(R|L|SL)$} $name -> vt
@@ -57,6 +60,7 @@ puts $summary [format "hold_tns_ff_ps   %.1f" [sta::total_negative_slack -min -c
 puts $summary [format "hold_wns_ss_ps   %.1f" [sta::worst_slack -min -corner ss]]
 puts $summary "cells            $logic"
 puts $summary "taps             $taps"
+puts $summary "fillers          $fillers"
 puts $summary "macros           $macros"
 dict for {vt count} $flavours {
   puts $summary [format "cells_%-10s %d (%.1f%%)" ${vt}VT $count [expr {100.0 * $count / $logic}]]
