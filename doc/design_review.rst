@@ -86,9 +86,10 @@ plusargs (``+test=NAME``) in ``tb/scheduler_tb.sv``.
      - medium
      - Two-step write select per half; SRAM placement chosen with a
        written track count at the worst cut.
-     - the floorplan's cut count in ``flow/retire_unit/config.tcl``;
-       retire global route without overflow comes with the first routed
-       pass
+     - the floorplan's cut count in ``flow/retire_unit/config.tcl``
+       (2,497 tracks at 50 um); the retire unit's global route in the
+       first routed pass had no overflow at 39.7% of resources
+       (``runs/2026-12-23-first-routing.rst``)
    * - R9
      - A 2% and 1% IR split does not close over the SRAM columns.
      - medium

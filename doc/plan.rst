@@ -114,7 +114,7 @@ south edge.
        6 um gap between the columns keeps no rows, because the east
        column's pins face into it and must reach the logic over M5 and M6
    * - retire unit
-     - 156.1 x 52.4 um at 54%, 50 um core height, the four SRAMs turned
+     - 157.6 x 52.4 um at 54%, 50 um core height, the four SRAMs turned
        (R270) in one row across the middle
 
 The tile's core width follows from its first synthesis at 54%. A tile is
@@ -128,7 +128,7 @@ The retire unit was first sized at 40 um tall, which made it 175 um wide
 and too wide for a 2:1 die. At 44 um it was 161 um wide. The completion
 buffer entries then lost their clock gates (see the microarchitecture),
 and their enable multiplexers added about 15% of cell area, so the core is
-now 50 um tall and 154 um wide. Its completion pins
+now 50 um tall and 155 um wide. Its completion pins
 for clusters 0 to 7 are on the west part of its north edge and those for 8
 to 15 on the east part, so the completion buses come straight down over the
 tile columns on M7.

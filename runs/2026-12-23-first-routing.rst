@@ -82,7 +82,88 @@ it. The global route stage now puts a delay cell (``HB1xp67`` to
 ``HB4xp67``) in front of each such data pin, as large as its setup slack
 allows (``repair_hold_endpoints`` in ``load.tcl``).
 
-Figures
--------
+Queue tile
+----------
 
-To be filled from the routed run.
+The tile routed clean: detailed routing reached 0 violations in its fifth
+pass, about 50 minutes on 6 threads, and the GDS, LEF, Liberty views,
+netlist and SPEF were written. Figures from the flow's own reports at
+commit ``ecafb3c`` (``reports/*_summary.txt``), at SS for setup and FF for
+hold:
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - setup WNS (ps)
+     - setup TNS (ps)
+     - hold WNS (ps)
+     - overflow or DRC
+   * - placement (ideal clocks)
+     - +0.2
+     - 0
+     - -3.6
+     -
+   * - clock tree
+     - -6.0
+     - -12.3
+     - -17.6
+     -
+   * - global route (estimated RC)
+     - +0.2
+     - 0
+     - -17.6
+     - 0 overflow, 40.3% of resources
+   * - routed and extracted
+     - -8.2
+     - -16.6
+     - -16.3
+     - 0 router violations
+
+The full ``signoff run`` of the tile (see ``signoff/pending``) passed every
+group but two at the time of writing::
+
+    FAIL  electrical   11 of 13 items passed
+            fail slew/func/SS: 10 pins over; worst output5289/A 0.3353 ns (at most 0.32)
+    FAIL  slack        31 of 36 items passed
+            fail setup/func/SS: -0.008196 ns, g_queue[2].u_queue.u_sram_low.u_macro/rdata_out[0]
+                 to steal_resp_weight[9]$_SDFF_PN0_/D; 3 of 6363 endpoints miss
+            fail hold/func/FF: -0.017116 ns, disp_ready[0] to stat_take_weight[9]$_SDFF_PN0_/D;
+                 1 of 6363 endpoints miss
+
+The hold miss is the one endpoint that the delay-cell step left for lack of
+setup slack. The slew misses are port buffers driving long nets. These are
+the last violations for a scripted ECO on the routed database, which this
+pass did not reach.
+
+Retire unit
+-----------
+
+Global routing had no overflow (39.7% of resources), which is the run that
+review finding R8 asked for: with the banks turned, the worst cut keeps
+2,497 horizontal tracks for about 1,200 wires. Timing after global routing
+was -29.4 ps of setup (TNS -1.5 ns) on the ``cmpl_valid`` to ``head_bank``
+paths and -8.2 ps of hold (TNS -0.66 ns) after 1,773 delay cells. Detailed
+routing did not converge in this pass: 14,706 violations after the first
+pass and about 6,100 after the second and third, after 75 minutes on 6
+threads, when the session ended. The cause (most
+likely the completion pins on the north edge and the entry flops beside
+them) is not yet read from the router's report.
+
+Top
+---
+
+The top was not run on the flow this pass, because its floorplan reads the
+partitions' views from their routed databases. A trial in a scratch
+folder, on the routed tile's views and views of the retire unit written
+from its global-route database, went through floorplan, power grid and
+placement. It showed that 8 um channels between partitions leave short
+rows that pdngen cannot reach::
+
+    [WARNING PDN-0178] Remaining channel (2.8080, 66.0620) - (79.9760, 69.2080) on M7 for nets: VDD, VSS
+    [ERROR PDN-0179] Unable to repair all channels.
+
+The channels are now 10 um, and the die is 190.67 x 379.35 um
+(72,331 um2). The trial's placement met setup (+0.1 ps at SS with ideal
+clocks). It is not a result of the flow and is recorded only for what it
+found.

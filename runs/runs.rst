@@ -3,9 +3,10 @@ Runs
 
 One row for each run that decided something. Placement figures are at SS
 for setup (WNS, TNS) and FF for hold, with ideal clocks, 5% derates and
-30 ps setup uncertainty. Overflow and DRC counts come from global and
-detailed routing, which no run has reached yet. Area is placed standard-cell
-area without macros, taps or fill.
+30 ps setup uncertainty. From the clock tree on, clocks are propagated;
+routed figures use extracted parasitics. Overflow and DRC counts come from
+global and detailed routing. The last column counts standard cells without
+macros, taps or fill.
 
 .. list-table::
    :header-rows: 1
@@ -109,3 +110,25 @@ area without macros, taps or fill.
      - not routed
      - 27,945
      - ``2026-12-23-placement.rst``
+   * - 23 Dec, first routed pass
+     - ``ecafb3c``
+     - ``queue_tile``
+     - GDS and views
+     - -8.2
+     - -16.6
+     - -16.3
+     - 0
+     - 0
+     - 19,117
+     - ``2026-12-23-first-routing.rst``
+   * - 23 Dec, first routed pass
+     - ``73a2fd2``
+     - ``retire_unit``
+     - global route (detailed route not converged)
+     - -29.4
+     - -1,521
+     - -8.2
+     - 0
+     - about 6,100 after 3 passes
+     - 28,509
+     - ``2026-12-23-first-routing.rst``
