@@ -40,8 +40,8 @@ retire unit of [runs/2026-12-23-first-routing.rst](runs/2026-12-23-first-routing
 | utilization | 54% starting, per partition | tile 57.3 x 140.1 um core, retire 155.5 x 50.2 um, both sized at 54% | floorplans |
 | channels | at most 12 um | 10 um to the edge and between partitions | top floorplan (trial) |
 | clock insertion, skew | 595 ps, 100 ps, flat | not measured flat yet; the tile's own tree is about 340 ps at SS | tile timing view |
-| hold buffers | under 10% of cell area | not measured by the own script yet | - |
-| idle power ratio | at most 15% | not measured yet | - |
+| hold buffers | under 10% of cell area | tile 5.5% (1,413 cells, 143.5 um2); whole design not measured | own check on the routed tile |
+| idle power ratio | at most 15% | tile 5.65% (0.241 of 4.27 mW); whole design not measured | own check on the routed tile |
 | static IR drop | 3% per rail (2.5% top, 0.5% partition) | not run: the power runs could not bind the netlists' split bus ports | tile sign-off |
 | mutants | 85% of 30, 70% of 20 in control | top 28/30 and 18/20; tile 28/30 with its port bench (24/30 on the top bench alone); retire 29/30 and 19/20 | mutant runs of `bd736ac` |
 | coverage | 90% of lines and branches | 100% and 100% at every level | coverage runs of `bd736ac` |
