@@ -145,8 +145,8 @@ review finding R8 asked for: with the banks turned, the worst cut keeps
 was -29.4 ps of setup (TNS -1.5 ns) on the ``cmpl_valid`` to ``head_bank``
 paths and -8.2 ps of hold (TNS -0.66 ns) after 1,773 delay cells. Detailed
 routing did not converge in this pass: 14,706 violations after the first
-pass and about 6,100 after the second and third, after 75 minutes on 6
-threads, when the session ended. The cause (most
+pass, about 6,100 after the second and third, and 3,903 after the tenth,
+when it was stopped after 2 hours 15 minutes on 6 threads. The cause (most
 likely the completion pins on the north edge and the entry flops beside
 them) is not yet read from the router's report.
 

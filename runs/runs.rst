@@ -129,6 +129,6 @@ macros, taps or fill.
      - -1,521
      - -8.2
      - 0
-     - about 6,100 after 3 passes
+     - 3,903 after 10 passes, stopped
      - 28,509
      - ``2026-12-23-first-routing.rst``
