@@ -64,7 +64,10 @@ Closed:
   (`make LEVEL-views`), with clock trees, hold repair, routing, fill,
   extraction and stream merge. The tile has come through it.
 - Own checks written and seen to fail on bad inputs: scan shift through
-  every chain and four-state reset simulation (`doc/own_checks.rst`).
+  every chain and four-state reset simulation (`doc/own_checks.rst`), and
+  the checks on sign-off results (`doc/report_checks.rst`). The flat timing
+  and flat clock arrival checks (`doc/flat_checks.rst`) are written and
+  tried on trial inputs only. None has run on the whole routed design.
 
 Open, each with its figure in [signoff/pending](signoff/pending) or above:
 
