@@ -59,36 +59,38 @@ typical Liberty. The partitions' own Liberty views are never read, so every
 partition must link from its netlist. A cell that no library holds fails
 the check, except cells without pins (taps, fill), which are only counted.
 
-The partitions' netlists declare each bus bit as a scalar port with an
-escaped name (``\disp_desc[5]``), and their parasitics name the ports so,
-while the top connects whole buses. A copy of the top's netlist is made in
-the output folder with each bus connection of a partition split into one
-connection per bit, most significant first. Every partition pin must then
-have a net at the top.
+The partitions' netlists, as OpenROAD writes them, declare each bus bit as
+a scalar port with an escaped name (``\disp_desc[5]``), and their parasitics
+name the ports so, while the top connects whole buses. A copy of the top's
+netlist is made in the output folder with each bus connection of a
+partition split into one connection per bit, most significant first. Every
+partition pin must then have a net at the top.
 
 The top's parasitics name a partition pin as a bit of the macro's bus
-(``u_queue_tile0:disp_desc[5]``), which the flat design doesn't have, so a
-copy is read in which these pins are named as in the partitions' netlists.
-Each partition's parasitics are read as they are, with
-``read_spef -path INSTANCE``. OpenSTA joins the top's part of a net to the
-parts inside the partitions only when the top drives the net. For a net
-driven inside a partition it uses the partition's part alone, so the
-driver would see neither the top's wire nor its loads (a tile output
-buffer saw 3.6 fF instead of 5.1 fF in a trial). ``boundary_spef.py``
-therefore writes each such net once more as one network (the partition's
-part, the top's part, and the part inside any other partition it enters,
-joined at the pins, in the top's units), and this file is read last. After
-that every driver
-must be fully annotated. Drivers whose net has no load, such as the clock
-tree's dummy loads and unused input ports, are counted and not judged.
-Parasitics with a name map, in other units than the top's and with
-coupling capacitance, as the flow's extraction writes them, are handled.
+(``u_queue_tile0:disp_desc[5]``), which the flat design then doesn't have,
+so a copy is read in which these pins are named as in the partitions'
+netlists. Partition netlists with real bus ports would be read as they are.
+
+Each partition's parasitics are read as they are, with ``read_spef -path
+INSTANCE``. OpenSTA joins the top's part of a net to the parts inside the
+partitions only when the top drives the net. For a net driven inside a
+partition it uses the partition's part alone, so the driver would see
+neither the top's wire nor its loads (a tile output buffer saw 3.6 fF
+instead of 5.1 fF in a trial). ``boundary_spef.py`` therefore writes each
+such net once more as one network (the partition's part, the top's part,
+and the part inside any other partition it enters, joined at the pins, in
+the top's units), and this file is read last. Parasitics with a name map,
+in other units than the top's and with coupling capacitance, as the flow's
+extraction writes them, are handled. After that every driver must be fully
+annotated. Drivers whose net has no load, such as the clock tree's dummy
+loads and unused input ports, are counted and not judged.
 
 The constraints are ``flow/sdc/scheduler_top.MODE.sdc``, read with the tree
 marked as built, so that the port delays count from the mean arrival over
 all registers of the flat design. Note that in ``sta`` this mean also takes
-in one clock pin of each SRAM, which sign-off leaves out as a macro pin. Clocks are propagated. The SRAMs take 10%
-derates each way, as sign-off gives cells with only a typical view.
+in one clock pin of each SRAM, which sign-off leaves out as a macro pin.
+Clocks are propagated. The SRAMs take 10% derates each way, as sign-off
+gives cells with only a typical view.
 
 In ``shift``, OpenSTA passes no clock edge through an ICG whose test enable
 is held high, which would leave every gated flop without a clock. The
