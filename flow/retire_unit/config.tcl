@@ -21,20 +21,23 @@ set core_margin  1.08
 set macro_halo   2.0
 
 # The four banks lie in one row across the middle of the core, bank b in the b-th quarter from the
-# west, turned (R270) so that they block 8.4 um of the height instead of 28 um and face their pins north
-# to the write select. The worst vertical cut runs through a bank and its halos, which leaves 37.6 of
-# the 50 um to M2 and M4 and the whole height to M6:
-#   M2  37.6 / 0.036 = 1,044 tracks, M4  37.6 / 0.048 = 783, M6  50 / 0.064 = 781 less 111 under straps = 670
-#   total 2,497 horizontal tracks at the worst cut (1,545 with the banks upright)
-# against about 1,200 completion and read-data wires across the middle.
+# west, upright with their pins facing west. The banks' pins are small M4 squares 0.096 um apart along
+# one edge: turned (R270) they faced north in a row, each reached only by a via whose M4 landing broke
+# the end-of-line and spacing rules against its neighbours, and detailed routing stalled at 3,904 M4
+# violations. Upright, each pin takes a horizontal M4 wire on its own track. The worst vertical cut
+# runs through a bank and its halos, which leaves 18 of the 50 um to M2 and M4 and the whole height
+# to M6:
+#   M2  18 / 0.036 = 500 tracks, M4  18 / 0.048 = 375, M6  50 / 0.064 = 781 less 111 under straps = 670
+#   total 1,545 horizontal tracks at the worst cut, against about 1,200 completion and read-data wires
+#   across the middle, which spread over the whole height beside the banks.
 proc macro_location {name width height} {
   global core_width core_height
   if {![regexp {g_bank\[(\d)\]\.u_bank\.u_sram} $name -> bank]} {
     error "no location rule for macro $name"
   }
-  set x [expr {($bank + 0.5) * $core_width / 4.0 - $height / 2.0}]
-  set y [expr {($core_height - $width) / 2.0}]
-  return [list $x $y R270]
+  set x [expr {($bank + 0.5) * $core_width / 4.0 - $width / 2.0}]
+  set y [expr {($core_height - $height) / 2.0}]
+  return [list $x $y R0]
 }
 
 # Pins: completions of clusters 0-7 on the west part of the north edge and 8-15 on the east part, one
@@ -68,7 +71,6 @@ set pin_layers {M4 M5}
 
 # POWER GRID
 # Rails on M1 and M2, straps on M5 and M6, and the supply pins on the M6 straps for the top to land on.
-# The SRAMs lie turned, so their own M4 straps run north-south and take vias from the M6 straps.
 set grid_pin_layers {M6}
 set grid_stripes {
   {-layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3}
@@ -80,7 +82,7 @@ set grid_connects {
   {-layers {M5 M6}}
 }
 set macro_grids {
-  sram {orient {R90 R270 MXR90 MYR90} connects {{-layers {M4 M6}}}}
+  sram {orient {R0 R180 MX MY} connects {{-layers {M4 M5}}}}
 }
 
 # SCAN

@@ -12,13 +12,13 @@ global_route -congestion_iterations 30 -congestion_report_file $build/reports/9_
 
 # REPAIR ON ROUTED PARASITICS
 estimate_parasitics -global_routing
-repair_design
+repair_design -slew_margin 15 -cap_margin 10
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $build/reports/9_congestion_repair_design.rpt
 
 estimate_parasitics -global_routing
-repair_timing -setup -skip_last_gasp
+repair_timing -setup -skip_last_gasp -setup_margin 10
 unset_dont_use [get_lib_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}]
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 20
 repair_hold_endpoints $hold_margin

@@ -43,9 +43,18 @@ foreach inst [$block getInsts] {
 }
 
 # Net of a port (bus bits are escaped in the database), created when synthesis left the port unconnected.
+# A bus bit's port is named with plain brackets.
+proc find_port {name} {
+  set bterm [[ord::get_db_block] findBTerm $name]
+  if {$bterm eq "NULL"} {
+    error "no port $name"
+  }
+  return $bterm
+}
+
 proc port_net {name} {
   set block [ord::get_db_block]
-  set bterm [$block findBTerm $name]
+  set bterm [find_port $name]
   set net [$bterm getNet]
   if {$net eq "NULL"} {
     set net [odb::dbNet_create $block $name]
@@ -101,7 +110,7 @@ foreach {clock bits} $scan_chains {
       set order [linsert [lrange $order 0 end-1] 0 [lindex $order end]]
     }
 
-    set previous [port_net "scan_in\\\[$bit\\\]"]
+    set previous [port_net "scan_in\[$bit\]"]
     foreach inst $order {
       set scan_input [$inst findITerm SI]
       $scan_input connect $previous
@@ -114,7 +123,7 @@ foreach {clock bits} $scan_chains {
     }
 
     # The RTL ties the scan output low; the tie cell goes once the port is driven by the chain.
-    set out_port [$block findBTerm "scan_out\\\[$bit\\\]"]
+    set out_port [find_port "scan_out\[$bit\]"]
     set tie_net [$out_port getNet]
     $out_port disconnect
     $out_port connect $previous

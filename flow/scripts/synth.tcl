@@ -130,7 +130,7 @@ if {[llength $synth_keep_modules]} {
 # TIES AND CLEAN-UP
 hilomap -singleton -hicell TIEHIx1_ASAP7_75t_R H -locell TIELOx1_ASAP7_75t_R L
 setundef -zero
-splitnets -ports
+# Bus ports stay whole, so that benches, the power run and the top bind the netlists by bus.
 insbuf -buf BUFx2_ASAP7_75t_R A Y
 opt_clean -purge
 check -assert -noinit
