@@ -114,8 +114,8 @@ south edge.
        6 um gap between the columns keeps no rows, because the east
        column's pins face into it and must reach the logic over M5 and M6
    * - retire unit
-     - 157.6 x 52.4 um at 54%, 50 um core height, the four SRAMs turned
-       (R270) in one row across the middle
+     - 157.6 x 52.4 um at 54%, 50 um core height, the four SRAMs upright
+       (R0) in one row across the middle, pins facing west
 
 The tile's core width follows from its first synthesis at 54%. A tile is
 the same abstract in all four places, so its pins are on the outer edge for
@@ -137,12 +137,19 @@ Routing capacity
 ~~~~~~~~~~~~~~~~
 
 The retire unit's worst vertical cut runs through a bank and its halos.
-With the banks turned, a bank blocks 8.4 um of the 50 um height instead of
-28 um, which leaves 1,044 M2 tracks, 783 M4 tracks and 670 M6 tracks
-(after the straps), or 2,497 horizontal tracks at the worst cut. With the
-banks upright the same cut has 1,545. About 1,200 completion and read-data wires
-cross the middle, so only the turned banks leave margin (review finding
-R8).
+With the banks upright, a bank and its halos block 32 um of the 50 um
+height, which leaves 500 M2 tracks, 375 M4 tracks and 670 M6 tracks (after
+the straps), or 1,545 horizontal tracks at the worst cut. About 1,200
+completion and read-data wires cross the middle of the unit, where no bank
+stands and the cut has about 3,100 tracks. A cut through bank 1 or bank 2
+carries only the wires of the clusters beyond it (review finding R8).
+
+The banks were first turned (R270), which left 2,497 tracks at the worst
+cut. That placed the banks' pins, small M4 squares 0.096 um apart, in a row
+along their north edge, where each could be reached only by a via whose M4
+landing broke the end-of-line and spacing rules against its neighbours.
+Detailed routing stalled at 3,904 M4 violations, so the banks now stand
+upright, with each pin on an M4 track of its own.
 
 At the top, M7 runs north-south with a 64 nm pitch, which gives 929 tracks
 over a 59.5 um tile. The top's sparse M7 straps (0.54 um every 10.8 um)

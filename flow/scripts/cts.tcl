@@ -48,8 +48,10 @@ proc pin_location {iterm} {
 
 # Each SRAM gets a buffer of its own beside the nearest leaf buffer of its clock net, driven from the
 # same parent net, because its two clock pins would load a shared leaf with 50 fF and clock that
-# leaf's flops late.
+# leaf's flops late. A leaf-sized buffer clocked the SRAMs 30 to 45 ps after the flops, so the SRAM
+# buffer is a BUFx16f instead.
 set sram_buffers [dict create]
+set sram_buffer_master [[ord::get_db] findMaster BUFx16f_ASAP7_75t_L]
 foreach entry $sram_clocks {
   lassign $entry pin net peers
   set inst [$pin getInst]
@@ -82,7 +84,7 @@ foreach entry $sram_clocks {
   set leaf_buffer [$best getInst]
   set parent [[$leaf_buffer findITerm A] getNet]
   set index [dict size $sram_buffers]
-  set buffer [odb::dbInst_create $block [$leaf_buffer getMaster] sram_clkbuf_$index]
+  set buffer [odb::dbInst_create $block $sram_buffer_master sram_clkbuf_$index]
   set buffer_net [odb::dbNet_create $block sram_clknet_$index]
   $buffer_net setSigType CLOCK
   [$buffer findITerm A] connect $parent

@@ -21,6 +21,8 @@ module retire_cmpl_buffer (
   logic        full_if_kept;
   logic [3:0]  kept_bank;            // one-hot bank of the head entry, if valid
   logic [3:0]  other_bank;           // of the other entry, if valid
+  logic [3:0]  held_bank;
+  logic        take;
   logic [3:0]  next_bank;
 
   assign push = cmpl_valid & cmpl_ready;
@@ -37,23 +39,23 @@ module retire_cmpl_buffer (
   end
 
   // NEXT HEAD BANK
-  // The bank of the next head is registered so that the pick starts from flops. The outcomes
-  // are formed from flops first, because pop arrives late from the bank select and the port's
-  // valid and bank bits arrive late from the cluster. Synthesis keeps the select apart, so that
-  // those inputs stay at its last gates.
+  // The bank of the next head is registered so that the pick starts from flops. Everything but the
+  // port's valid and bank bits, which arrive late from the cluster, is formed ahead of the select,
+  // the synchronous reset included, so that the register needs no reset gate after it. Synthesis
+  // keeps the select apart, so that the port bits stay at its last gates.
   assign full_if_kept = (entry_valid[0] & entry_valid[1]) | ((entry_valid[0] | entry_valid[1]) & push);
   assign kept_bank    = {4{entry_valid[read_pointer]}} & (4'b0001 << entry[read_pointer][65:64]);
   assign other_bank   = {4{entry_valid[~read_pointer]}} & (4'b0001 << entry[~read_pointer][65:64]);
+  assign held_bank    = {4{rst_n}} & (pop ? other_bank : kept_bank);
+  assign take         = rst_n & cmpl_ready & (pop ? entry_valid[read_pointer] & ~entry_valid[~read_pointer]
+                                                  : ~entry_valid[read_pointer]);
 
   retire_bank_select u_bank_select (
-    .pop            (pop),
-    .cmpl_valid     (cmpl_valid),
-    .cmpl_bank      (cmpl_data[65:64]),
-    .take_if_kept   (cmpl_ready & ~entry_valid[read_pointer]),
-    .take_if_popped (cmpl_ready & entry_valid[read_pointer] & ~entry_valid[~read_pointer]),
-    .kept_bank      (kept_bank),
-    .other_bank     (other_bank),
-    .next_bank      (next_bank)
+    .cmpl_valid (cmpl_valid),
+    .cmpl_bank  (cmpl_data[65:64]),
+    .take       (take),
+    .held_bank  (held_bank),
+    .next_bank  (next_bank)
   );
 
   // CONTROL
@@ -63,7 +65,6 @@ module retire_cmpl_buffer (
       write_pointer <= 1'b0;
       read_pointer  <= 1'b0;
       cmpl_ready    <= 1'b0;
-      head_bank     <= 4'h0;
     end else begin
       entry_valid <= valid_next;
       if (push) begin
@@ -73,8 +74,12 @@ module retire_cmpl_buffer (
         read_pointer <= ~read_pointer;
       end
       cmpl_ready <= awake & (pop | ~full_if_kept);
-      head_bank <= next_bank;
     end
+  end
+
+  // The select returns 0 while rst_n is low.
+  always_ff @(posedge clk) begin
+    head_bank <= next_bank;
   end
 
   // DATA

@@ -1,0 +1,74 @@
+source $::env(SCRIPTS_DIR)/load.tcl
+source $::env(SCRIPTS_DIR)/eco_procs.tcl
+load_stage 10_route
+
+set block [ord::get_db_block]
+file mkdir $build/reports
+
+# BEFORE THE REPAIR
+extract_routed_parasitics $build/10_route.odb $build/10_eco_before.spef
+report_eco_figures before
+
+# The resizer estimates the nets that it changes from placement and keeps the extracted parasitics on
+# the rest. Without a source it takes wire load models (EST-0027), which the kit does not have.
+est::set_parasitics_src placement
+
+remove_fillers
+set cells [cell_snapshot]
+set nets [net_snapshot]
+global_route -start_incremental
+
+# ELECTRICAL AND SETUP REPAIR
+# Buffer removal is left out, because the incremental global route stops on a removed buffer's nets
+# (GRT-0703).
+restrict_threshold_flavours {LVT}
+repair_design -slew_margin 15 -cap_margin 10
+repair_timing -setup -skip_last_gasp -skip_buffer_removal -setup_margin 10
+if {[sta::worst_slack -max -corner ss] < 0} {
+  restrict_threshold_flavours {LVT SLVT}
+  repair_timing -setup -skip_last_gasp -skip_buffer_removal -setup_margin 10
+}
+
+# HOLD REPAIR
+unset_dont_use [get_lib_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}]
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 20 -skip_buffer_removal
+
+# Only new and resized cells may move, so the cells that the repair left alone are locked through
+# every legalization, the one inside repair_hold_endpoints too.
+set locked [lock_unchanged_cells $cells]
+repair_hold_endpoints $hold_margin
+repair_hold_branches $hold_margin
+detailed_placement
+check_placement -verbose
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+
+# INCREMENTAL GLOBAL ROUTE
+set changed [changed_nets $cells $nets]
+puts "eco: [dict size [changed_cells $cells]] cells changed, wires destroyed on [destroy_wires $changed] of [llength $changed] nets"
+global_route -end_incremental -congestion_report_file $build/reports/10_eco_congestion.rpt
+
+# DETAILED ROUTING
+route_eco [list -output_drc $build/reports/10_eco_drc.rpt -droute_end_iter 64 -verbose 1]
+set violations [drt::detailed_route_num_drvs]
+set unrouted [unrouted_nets]
+puts "eco: $violations router violations, [llength $unrouted] unrouted nets"
+if {$violations != 0 || [llength $unrouted] != 0} {
+  write_db $build/10_eco_failed.odb
+  error "ECO routing left $violations violations and [llength $unrouted] unrouted nets ([lrange $unrouted 0 9])"
+}
+
+# FILL
+filler_placement {FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L
+                  FILLERxp5_ASAP7_75t_SL FILLER_ASAP7_75t_SL}
+global_connect
+check_placement -verbose
+
+# AFTER THE REPAIR
+# The database goes to its own name only once the figures after the repair are read, so that a stage
+# stopped on the way leaves no 10_eco.odb behind.
+write_db $build/10_eco_unchecked.odb
+extract_routed_parasitics $build/10_eco_unchecked.odb $build/10_eco.spef
+report_eco_figures after
+file rename -force $build/10_eco_unchecked.odb $build/10_eco.odb
