@@ -2,6 +2,81 @@ source $::env(SCRIPTS_DIR)/load.tcl
 load_stage 8_cts
 restrict_threshold_flavours {LVT SLVT}
 
+# HOLD BY DELAY CELLS
+# repair_timing leaves hold misses on paths from the input ports, whose budgets count from the mean
+# clock arrival, and inserts nothing there (RSZ-0064). Each such path gets a delay cell at the input
+# pin along it that has the most setup slack, which is often before the path joins a long one, sized
+# to the missing delay as far as that slack can spare.
+proc repair_hold_branches {margin} {
+  set delay_cells {HB1xp67_ASAP7_75t_R 10 HB2xp67_ASAP7_75t_R 18 HB3xp67_ASAP7_75t_R 26 HB4xp67_ASAP7_75t_R 34}
+  set inserted 0
+  set skipped {}
+  # insert_buffer legalizes each new cell and needs the placer's grid.
+  detailed_placement
+  for {set pass 0} {$pass < 6} {incr pass} {
+    # The paths are read out first, because an inserted cell invalidates them.
+    set misses {}
+    foreach path [find_timing_paths -path_delay min -group_path_count 100000 -slack_max $margin] {
+      set end [get_full_name [get_property $path endpoint]]
+      if {[dict exists $skipped $end]} {
+        continue
+      }
+      set loads {}
+      foreach point [get_property $path points] {
+        set pin [get_property $point pin]
+        if {![$pin is_top_level_port] && [get_property $pin direction] eq "input" && ![get_property $pin is_register_clock]} {
+          lappend loads [get_full_name $pin]
+        }
+      }
+      lappend misses $end [get_property $path slack] $loads
+    }
+    set count 0
+    set touched {}
+    foreach {end slack loads} $misses {
+      set best ""
+      set best_setup ""
+      foreach name $loads {
+        set setup [get_property [get_pins $name] slack_max]
+        if {$best eq "" || $setup > $best_setup} {
+          set best $name
+          set best_setup $setup
+        }
+      }
+      # One cell a net in each pass, since a cell moves the pins of the net that it splits.
+      if {$best eq "" || [dict exists $touched [get_full_name [get_nets -of_objects [get_pins $best]]]]} {
+        continue
+      }
+      set missing [expr {$margin - $slack}]
+      # A delay cell is about 2.2 times slower at SS than at FF, and 10 ps of setup slack stay.
+      set budget [expr {($best_setup - 10.0) / 2.2}]
+      set cell ""
+      foreach {candidate delay} $delay_cells {
+        if {$delay > $budget} {
+          break
+        }
+        set cell $candidate
+        if {$delay >= $missing} {
+          break
+        }
+      }
+      if {$cell eq ""} {
+        dict set skipped $end 1
+        continue
+      }
+      dict set touched [get_full_name [get_nets -of_objects [get_pins $best]]] 1
+      insert_buffer -buffer_cell $cell -load_pins [list [get_pins $best]] -buffer_name hold_delay_$inserted \
+        -net_name hold_delay_net_$inserted
+      incr inserted
+      incr count
+    }
+    if {$count == 0} {
+      break
+    }
+    estimate_parasitics -global_routing
+  }
+  puts "hold: $inserted delay cells inserted, [dict size $skipped] endpoints left for lack of setup slack"
+}
+
 # ROUTING RESOURCES
 set_global_routing_layer_adjustment [join $signal_layers -] $route_adjustment
 foreach {layer adjustment} $route_layer_adjustments {
@@ -21,7 +96,7 @@ estimate_parasitics -global_routing
 repair_timing -setup -skip_last_gasp -setup_margin 10
 unset_dont_use [get_lib_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}]
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 20
-repair_hold_endpoints $hold_margin
+repair_hold_branches $hold_margin
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $build/reports/9_congestion_repair_timing.rpt
