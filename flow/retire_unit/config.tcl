@@ -101,6 +101,8 @@ set tap_distance     25
 set hold_margin 10
 
 # ROUTING
-# Global routing keeps a quarter of each layer's tracks for the detailed router.
+# Global routing keeps a quarter of each layer's tracks for the detailed router, but less on M4 and
+# M6. With the banks upright, the horizontal layers overflowed over and beside the two inner banks
+# (61 gcells on M2, M4 and M6) while M5 was 15% used; M6 carries no cell pins and M4 only the banks'.
 set route_adjustment 0.25
-set route_layer_adjustments {}
+set route_layer_adjustments {M4 0.15 M6 0.10}
