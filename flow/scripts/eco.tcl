@@ -4,6 +4,7 @@ load_stage 10_route
 
 set block [ord::get_db_block]
 file mkdir $build/reports
+file delete $build/10_eco.odb $build/10_eco_failed.odb
 
 # BEFORE THE REPAIR
 extract_routed_parasitics $build/10_route.odb $build/10_eco_before.spef
@@ -30,13 +31,24 @@ if {[sta::worst_slack -max -corner ss] < 0} {
 }
 
 # HOLD REPAIR
+# Hold buffers keep the setup margin too. Without it one shared delay cell took the setup of a
+# neighbouring flop to -2.6 ps once routed, and with it the resizer may leave every endpoint to the
+# delay cells below.
 unset_dont_use [get_lib_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}]
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 20 -skip_buffer_removal
+repair_timing -hold -hold_margin $hold_margin -setup_margin 10 -max_buffer_percent 20 -skip_buffer_removal
 
 # Only new and resized cells may move, so the cells that the repair left alone are locked through
 # every legalization, the one inside repair_hold_endpoints too.
 set locked [lock_unchanged_cells $cells]
+
+# repair_hold_endpoints estimates every net from global routing after each pass, which would replace
+# the extracted parasitics and stops while the incremental route is open (EST-0005). It runs with that
+# estimate left out, and the resizer keeps updating the nets that it changes.
+rename estimate_parasitics flow_estimate_parasitics
+proc estimate_parasitics {args} {}
 repair_hold_endpoints $hold_margin
+rename estimate_parasitics {}
+rename flow_estimate_parasitics estimate_parasitics
 repair_hold_branches $hold_margin
 detailed_placement
 check_placement -verbose
@@ -46,11 +58,31 @@ foreach inst $locked {
 
 # INCREMENTAL GLOBAL ROUTE
 set changed [changed_nets $cells $nets]
-puts "eco: [dict size [changed_cells $cells]] cells changed, wires destroyed on [destroy_wires $changed] of [llength $changed] nets"
+set destroyed [destroy_wires $changed]
+puts "eco: [dict size [changed_cells $cells]] cells changed, wires destroyed on $destroyed of [llength $changed] nets"
+set list [open $build/reports/10_eco_nets.txt w]
+foreach net $changed {
+  puts $list [$net getName]
+}
+close $list
 global_route -end_incremental -congestion_report_file $build/reports/10_eco_congestion.rpt
 
 # DETAILED ROUTING
+# The router rips up every routed net that has a non-default rule (the clock tree's root nets), and on
+# the tile it left 208 spacing violations around them that it could not clear. Nets that keep their
+# wiring lose the rule for this route and get it back after it.
+set rules {}
+foreach net [$block getNets] {
+  set rule [$net getNonDefaultRule]
+  if {$rule ne "NULL" && [$net getWire] ne "NULL"} {
+    lappend rules $net $rule
+    $net setNonDefaultRule NULL
+  }
+}
 route_eco [list -output_drc $build/reports/10_eco_drc.rpt -droute_end_iter 64 -verbose 1]
+foreach {net rule} $rules {
+  $net setNonDefaultRule $rule
+}
 set violations [drt::detailed_route_num_drvs]
 set unrouted [unrouted_nets]
 puts "eco: $violations router violations, [llength $unrouted] unrouted nets"

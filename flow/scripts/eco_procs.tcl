@@ -24,18 +24,19 @@ proc extract_routed_parasitics {odb spef} {
 proc report_eco_figures {label} {
   global build
   set reports $build/reports
+  set figures [list \
+    [format "setup_wns_ss_ps      %.1f" [sta::worst_slack -max -corner ss]] \
+    [format "setup_tns_ss_ps      %.1f" [sta::total_negative_slack -max -corner ss]] \
+    [format "setup_endpoints_miss %d" [sta::endpoint_violation_count max]] \
+    [format "hold_wns_ff_ps       %.1f" [sta::worst_slack -min -corner ff]] \
+    [format "hold_tns_ff_ps       %.1f" [sta::total_negative_slack -min -corner ff]] \
+    [format "hold_endpoints_miss  %d" [sta::endpoint_violation_count min]] \
+    [format "slew_violations      %d" [sta::max_slew_violation_count]] \
+    [format "cap_violations       %d" [sta::max_capacitance_violation_count]]]
   set summary [open $reports/10_eco_${label}.txt w]
-  puts $summary [format "setup_wns_ss_ps      %.1f" [sta::worst_slack -max -corner ss]]
-  puts $summary [format "setup_tns_ss_ps      %.1f" [sta::total_negative_slack -max -corner ss]]
-  puts $summary [format "setup_endpoints_miss %d" [sta::endpoint_violation_count max]]
-  puts $summary [format "hold_wns_ff_ps       %.1f" [sta::worst_slack -min -corner ff]]
-  puts $summary [format "hold_tns_ff_ps       %.1f" [sta::total_negative_slack -min -corner ff]]
-  puts $summary [format "hold_endpoints_miss  %d" [sta::endpoint_violation_count min]]
-  puts $summary [format "slew_violations      %d" [sta::max_slew_violation_count]]
-  puts $summary [format "cap_violations       %d" [sta::max_capacitance_violation_count]]
+  puts $summary [join $figures \n]
   close $summary
-  puts "ECO figures $label:\n[string trimright [read [set file [open $reports/10_eco_${label}.txt]]]]"
-  close $file
+  puts "ECO figures $label:\n[join $figures \n]"
 
   foreach {corner kind} {ss max ff min} {
     report_checks -path_delay $kind -corner $corner -group_path_count 10 -format full_clock_expanded \
