@@ -80,15 +80,21 @@ build/$(1)/5_global_place.odb: build/$(1)/4_scan_swap.odb build/$(1)/stamps/glob
 build/$(1)/6_scan_stitch.odb: build/$(1)/5_global_place.odb build/$(1)/stamps/scan_stitch.sha
 	$$($(1)_ENV) $(OPENROAD) -log build/$(1)/logs/6_scan_stitch.log $(FLOW_SCRIPTS)/scan_stitch.tcl
 
-build/$(1)/7_place.odb: build/$(1)/6_scan_stitch.odb build/$(1)/stamps/place.sha
+# At a level with hardened blocks, their clock pins leave the clock nets before the tree is built, and
+# the tree stage drives them by chains of their own, balanced against the registers' tree.
+build/$(1)/7_place.odb: build/$(1)/6_scan_stitch.odb build/$(1)/stamps/place.sha \
+                         $(if $(filter scheduler_top,$(1)),build/$(1)/stamps/clock_prep.sha)
 	$$($(1)_ENV) $(OPENROAD) -log build/$(1)/logs/7_place.log $(FLOW_SCRIPTS)/place.tcl
 	$$($(1)_ENV) STAGE=7_place $(OPENROAD) -log build/$(1)/logs/7_report.log $(FLOW_SCRIPTS)/report.tcl
+	$(if $(filter scheduler_top,$(1)),$$($(1)_ENV) $(OPENROAD) -log build/$(1)/logs/7_clock_prep.log $(FLOW_SCRIPTS)/clock_prep.tcl)
 
 build/$(1)/$(1).png: build/$(1)/7_place.odb $(FLOW_SCRIPTS)/picture.tcl
 	$$($(1)_ENV) STAGE=7_place QT_QPA_PLATFORM=offscreen $(OPENROAD) -log build/$(1)/logs/picture.log $(FLOW_SCRIPTS)/picture.tcl
 
-build/$(1)/8_cts.odb: build/$(1)/7_place.odb build/$(1)/stamps/cts.sha build/$(1)/stamps/sdc.sha
+build/$(1)/8_cts.odb: build/$(1)/7_place.odb build/$(1)/stamps/cts.sha build/$(1)/stamps/sdc.sha \
+                       $(if $(filter scheduler_top,$(1)),build/$(1)/stamps/clock_balance.sha $(PARTITION_VIEWS))
 	$$($(1)_ENV) $(OPENROAD) -log build/$(1)/logs/8_cts.log $(FLOW_SCRIPTS)/cts.tcl
+	$(if $(filter scheduler_top,$(1)),$$($(1)_ENV) $(OPENROAD) -log build/$(1)/logs/8_clock_balance.log $(FLOW_SCRIPTS)/clock_balance.tcl)
 	$$($(1)_ENV) STAGE=8_cts $(OPENROAD) -log build/$(1)/logs/8_report.log $(FLOW_SCRIPTS)/report.tcl
 
 build/$(1)/9_global_route.odb: build/$(1)/8_cts.odb build/$(1)/stamps/global_route.sha
