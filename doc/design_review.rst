@@ -87,9 +87,12 @@ plusargs (``+test=NAME``) in ``tb/scheduler_tb.sv``.
      - Two-step write select per half; SRAM placement chosen with a
        written track count at the worst cut.
      - the floorplan's cut count in ``flow/retire_unit/config.tcl``
-       (2,497 tracks at 50 um); the retire unit's global route in the
-       first routed pass had no overflow at 39.7% of resources
-       (``runs/2026-12-23-first-routing.rst``)
+       (1,545 tracks at the worst cut with the banks upright, about 3,100
+       at the middle); the turned banks of the first routed pass (2,497
+       tracks) routed globally but stalled detailed routing at their pins.
+       With the banks upright and less reserve on M4 and M6, the second
+       pass had no overflow at 37.6% of resources and detailed routing
+       ended at 0 violations (``runs/2026-12-23-second-pass.rst``)
    * - R9
      - A 2% and 1% IR split does not close over the SRAM columns.
      - medium

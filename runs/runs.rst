@@ -132,3 +132,25 @@ macros, taps or fill.
      - 3,903 after 10 passes, stopped
      - 28,509
      - ``2026-12-23-first-routing.rst``
+   * - 23 Dec, second pass (bus ports kept)
+     - ``98837f0``
+     - ``queue_tile``
+     - GDS, views and full sign-off
+     - -0.022
+     - -0.022
+     - met
+     - 0
+     - 0
+     - 19,148
+     - ``2026-12-23-second-pass.rst``
+   * - 23 Dec, second pass (bus ports kept)
+     - ``98837f0``
+     - ``retire_unit``
+     - detailed route
+     - +4.9 (global route)
+     - 0
+     - +10.0 (global route)
+     - 0
+     - 0
+     - 26,737
+     - ``2026-12-23-second-pass.rst``
