@@ -9,40 +9,42 @@ issue order. It is one top level (`scheduler_top`) and two hardened
 partitions: `queue_tile`, placed four times (two mirrored), and
 `retire_unit`, with 36 SRAMs in all.
 
-![queue_tile after detailed routing](runs/pictures/queue_tile_routed.png)
+![queue_tile after detailed routing, first pass](runs/pictures/queue_tile_routed.png)
 
-The design is **not signed off**. This is the first full pass: the queue
-tile is routed to GDS with its hand-off views and has had a full
-`signoff run`; the retire unit is globally routed and its detailed routing
-has not converged yet; the top has not been run on the flow since its
-floorplan reads the partitions' routed views.
+The design is **not signed off**. In the second pass (flow at commit
+`98837f0`) synthesis keeps bus ports and every level was rebuilt. The
+queue tile is routed with 0 violations, through GDS, views and a full
+`signoff run`; the retire unit is routed with 0 violations but its final
+stages, views and sign-off did not run; the top has run only as a trial
+through the clock tree, on provisional retire views.
 
 RTL freeze is declared at commit `7cf1fd2`. Later RTL changes need a reason
-from a report, a review or a failing test.
+from a report, a review or a failing test. One has landed since: the retire
+unit's bank select (`87d099a`), for a setup miss at the completion ports
+that repair could not close (see the second-pass run record).
 
 ## Targets and results
 
 Figures from the runs recorded in [runs/](runs/runs.rst): the bench runs of
-`make test` at commit `bd736ac`, the routed tile and the globally routed
-retire unit of [runs/2026-12-23-first-routing.rst](runs/2026-12-23-first-routing.rst)
-(flow at `ecafb3c` and `73a2fd2`), and the tile's full `signoff run` at
-`e5a437b`.
+`make test` at commit `bd736ac`, and the second routed pass of
+[runs/2026-12-23-second-pass.rst](runs/2026-12-23-second-pass.rst) (flow at
+`98837f0`), with the tile's full `signoff run` of that pass.
 
 | target | specification | measured | run |
 |---|---|---|---|
 | sustained rate | 1.0 descriptor per cycle | 1.0000, and 1.0000 over an all-zero stretch | bench `workload` |
 | steal round trip | at most 12 cycles | 11 cycles by design; the 12-cycle bound is asserted | bench `steal` |
-| setup at SS, routed | 0 ps | tile -8.2 ps (3 endpoints, sign-off); retire -29.4 ps at global route | first routed pass |
-| hold at FF, routed | 0 ps | tile -17.1 ps (1 endpoint, sign-off); retire -8.2 ps at global route | first routed pass |
-| slew | Liberty's and the SDC's | tile: 10 port-buffer pins at 0.335 ns against 0.32 ns | tile sign-off |
-| routing | no overflow, no violation | tile 0 and 0; retire 0 overflow, detailed route not converged | first routed pass |
-| SLVT share | at most 28% of cells | tile 0.2% routed, retire 1.9% at global route | flow reports |
+| setup at SS, routed | 0 ps | tile -0.022 ps (1 endpoint, sign-off); retire +4.9 ps at global route | second pass |
+| hold at FF, routed | 0 ps | tile met (sign-off); retire +10.0 ps at global route | second pass |
+| slew | Liberty's and the SDC's | tile: 4 pins up to 0.369 ns against 0.32 ns | tile sign-off, second pass |
+| routing | no overflow, no violation | tile 0 and 0; retire 0 and 0 | second pass |
+| SLVT share | at most 28% of cells | tile 0.2% routed, retire 1.3% at global route | flow reports, second pass |
 | utilization | 54% starting, per partition | tile 57.3 x 140.1 um core, retire 155.5 x 50.2 um, both sized at 54% | floorplans |
 | channels | at most 12 um | 10 um to the edge and between partitions | top floorplan (trial) |
-| clock insertion, skew | 595 ps, 100 ps, flat | not measured flat yet; the tile's own tree is about 340 ps at SS | tile timing view |
-| hold buffers | under 10% of cell area | tile 5.5% (1,413 cells, 143.5 um2); whole design not measured | own check on the routed tile |
-| idle power ratio | at most 15% | tile 5.65% (0.241 of 4.27 mW); whole design not measured | own check on the routed tile |
-| static IR drop | 3% per rail (2.5% top, 0.5% partition) | not run: the power runs could not bind the netlists' split bus ports | tile sign-off |
+| clock insertion, skew | 595 ps, 100 ps, flat | not measured flat; a trial top balanced its registers and partition flops near 570 ps (mean) at SS, and a tile's latest pins would reach about 620 ps | top trial, second pass |
+| hold buffers | under 10% of cell area | tile 5.5% in the first pass; not measured in the second | own check, first pass |
+| idle power ratio | at most 15% | tile 5.65% in the first pass; not measured in the second | own check, first pass |
+| static IR drop | 3% per rail (2.5% top, 0.5% partition) | tile VDD 0.83%, VSS 0.58% (over its 0.5%); retire and top not run | tile sign-off, second pass |
 | mutants | 85% of 30, 70% of 20 in control | top 28/30 and 18/20; tile 28/30 with its port bench (24/30 on the top bench alone); retire 29/30 and 19/20 | mutant runs of `bd736ac` |
 | coverage | 90% of lines and branches | 100% and 100% at every level | coverage runs of `bd736ac` |
 | cells at first synthesis | 20,000 / 18,000 / 15,000 | 13,678 / 16,822 / 18,268 (top at `WINDOW_DEPTH` 4) | first synthesis |
@@ -51,7 +53,8 @@ retire unit of [runs/2026-12-23-first-routing.rst](runs/2026-12-23-first-routing
 
 Closed:
 
-- RTL of all three levels, full size, frozen at `7cf1fd2`.
+- RTL of all three levels, full size, frozen at `7cf1fd2`, with the one
+  later change to the retire unit's bank select (`87d099a`).
 - The self-checking testbench (12 runs) passes at every level, with
   coverage of 100% and the mutant bars met at every level (the tile with
   its port bench `tb/unit/queue_tile_ports_tb.sv`).
@@ -62,7 +65,8 @@ Closed:
   floorplan check, all in CI.
 - The flow from RTL to GDS and views for every level, driven by make
   (`make LEVEL-views`), with clock trees, hold repair, routing, fill,
-  extraction and stream merge. The tile has come through it.
+  extraction and stream merge. The tile has come through it, and the
+  retire unit through detailed routing (both with 0 router violations).
 - Own checks written and seen to fail on bad inputs: scan shift through
   every chain and four-state reset simulation (`doc/own_checks.rst`), and
   the checks on sign-off results (`doc/report_checks.rst`). The flat timing
@@ -71,17 +75,20 @@ Closed:
 
 Open, each with its figure in [signoff/pending](signoff/pending) or above:
 
-- The tile's last violations (setup, hold, slew), for an ECO on the routed
-  database.
-- Gate-level simulation, power and IR drop did not run at the tile: the
-  netlists carry each bus bit as a port of its own (synthesis runs
-  `splitnets -ports`), which the bench cannot bind. Keeping bus ports
-  rebuilds every level.
-- The retire unit's detailed routing, and its setup at the completion
-  ports.
-- The top on the flow: clock tree against the partitions' insertion,
-  routing (review finding R10), GDS and a full `signoff run`; then flat
-  timing, flat clock arrival, IR sum and idle power.
+- The tile's last misses: setup -0.022 ps on one endpoint and 4 slew pins,
+  for the ECO stage (`flow/scripts/eco.tcl`, tried on the first-pass tile,
+  where it cleared every miss; not yet a make stage); IR drop over 0.5% at
+  an SRAM column.
+- Gate-level simulation of the tile: the netlists bind now, but every test
+  stops at the retire unit's `read_pointer_in_range` assertion. Not yet
+  diagnosed.
+- The retire unit after detailed routing: final extraction, GDS, views and
+  its `signoff run`.
+- The top on the flow: the clock scheme of `clock_prep.tcl` and
+  `clock_balance.tcl` ran only on a trial, at about 570 ps mean, over the
+  595 ps limit at a tile's latest pins; routing (review finding R10), GDS,
+  bumps and a full `signoff run`; then flat timing, flat clock arrival, IR
+  sum and idle power on the whole design.
 - `make signoff` has not yet run end to end from a clean checkout.
 - On release, signoff counts the top-level bench alone for the tile's
   mutants (24 of 30, under the 85% bar); the six survivors cannot reach the
