@@ -144,12 +144,12 @@ macros, taps or fill.
      - 19,148
      - ``2026-12-23-second-pass.rst``
    * - 23 Dec, second pass (bus ports kept)
-     - ``98837f0``
+     - ``4e7f7c1``
      - ``retire_unit``
      - detailed route
-     - +4.9 (global route)
+     - +4.9 (global route, with a 30 ps minimum input delay since reverted)
      - 0
-     - +10.0 (global route)
+     - +10.0 (global route, same)
      - 0
      - 0
      - 26,737
