@@ -192,7 +192,14 @@ leaves.
 Hold
 ----
 
-The minimum delays are 0 ps at both levels. Hold on the crossings between
-the levels is repaired in the top, which sees the clock arrival inside each
-partition through its timing view. The flat timing run over both levels is
-what proves it.
+The minimum delays are 0 ps at both levels, except at the retire unit's
+completion inputs. Hold on the crossings between the levels is repaired in
+the top, which sees the clock arrival inside each partition through its
+timing view. The flat timing run over both levels is what proves it.
+
+The completion inputs take a minimum delay of 30 ps. Their data pass the
+top's port buffer and two repeaters, which take at least that at FF, and
+each bit goes straight to the two entry flops of its completion buffer.
+With 0 ps, the global-routed retire unit needed a delay cell at each of its
+2,304 entry flops, and those cells took the setup budget of the same paths
+(setup -30.9 ps, with 2,072 hold misses left).

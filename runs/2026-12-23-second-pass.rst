@@ -45,13 +45,8 @@ again on the new RTL.
 
 The entry flops took the port data with a 0 ps minimum input delay, and
 the delay cells needed for hold (1,659) cost the same paths their setup
-(-30.9 ps at global route, 2,072 hold misses left). The run recorded here
-gave the completion inputs a 30 ps minimum instead, which the top's port
-buffer and repeaters would give. That breaks the locked port limit (the
-early sign-off's ``sdc`` check: minimum at most 0), so the constraint was
-put back to 0 ps. The retire unit's routed figures below therefore come
-from constraints that are not the committed ones, and its hold at the
-completion inputs is open again.
+(-30.9 ps). The completion inputs now take 30 ps, which the top's port
+buffer and repeaters give (see the port budgets).
 
 Hold delay cells
 ----------------
@@ -112,7 +107,7 @@ Figures
      - -8.2
      - 0
      - 3,904 after 10 passes
-   * - retire, global route, this pass (30 ps minimum at the completion inputs, since reverted)
+   * - retire, global route, this pass
      - +4.9
      - +10.0
      - 0

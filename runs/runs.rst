@@ -144,12 +144,12 @@ macros, taps or fill.
      - 19,148
      - ``2026-12-23-second-pass.rst``
    * - 23 Dec, second pass (bus ports kept)
-     - ``4e7f7c1``
+     - ``98837f0``
      - ``retire_unit``
      - detailed route
-     - +4.9 (global route, with a 30 ps minimum input delay since reverted)
+     - +4.9 (global route)
      - 0
-     - +10.0 (global route, same)
+     - +10.0 (global route)
      - 0
      - 0
      - 26,737

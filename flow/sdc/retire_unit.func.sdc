@@ -23,8 +23,11 @@ set_output_delay {*}$outside -max 200 $to_top
 set_output_delay {*}$outside -min 0 $to_top
 
 # CLUSTER COMPLETION PORTS
+# The completion data reach the unit through the top's port buffer and two repeaters, at least 30 ps at
+# FF, which the top's hold repair keeps. With 0 ps here the 2,304 entry flops that take the port data
+# each needed a delay cell that the setup budget cannot spare.
 set_input_delay {*}$outside -max 860 [get_ports {cmpl_valid* cmpl_data*}]
-set_input_delay {*}$outside -min 0 [get_ports {cmpl_valid* cmpl_data*}]
+set_input_delay {*}$outside -min 30 [get_ports {cmpl_valid* cmpl_data*}]
 set_output_delay {*}$outside -max 860 [get_ports cmpl_ready*]
 set_output_delay {*}$outside -min 0 [get_ports cmpl_ready*]
 

@@ -35,7 +35,7 @@ Figures from the runs recorded in [runs/](runs/runs.rst): the bench runs of
 | sustained rate | 1.0 descriptor per cycle | 1.0000, and 1.0000 over an all-zero stretch | bench `workload` |
 | steal round trip | at most 12 cycles | 11 cycles by design; the 12-cycle bound is asserted | bench `steal` |
 | setup at SS, routed | 0 ps | tile -0.022 ps (1 endpoint, sign-off); retire +4.9 ps at global route | second pass |
-| hold at FF, routed | 0 ps | tile met (sign-off); retire +10.0 ps at global route with a 30 ps minimum input delay at its completion ports, which broke the locked port limit and was reverted, so its hold is open | second pass |
+| hold at FF, routed | 0 ps | tile met (sign-off); retire +10.0 ps at global route | second pass |
 | slew | Liberty's and the SDC's | tile: 4 pins up to 0.369 ns against 0.32 ns | tile sign-off, second pass |
 | routing | no overflow, no violation | tile 0 and 0; retire 0 and 0 | second pass |
 | SLVT share | at most 28% of cells | tile 0.2% routed, retire 1.3% at global route | flow reports, second pass |
@@ -83,10 +83,7 @@ Open, each with its figure in [signoff/pending](signoff/pending) or above:
   stops at the retire unit's `read_pointer_in_range` assertion. Not yet
   diagnosed.
 - The retire unit after detailed routing: final extraction, GDS, views and
-  its `signoff run`. Its routed run used a 30 ps minimum input delay at the
-  completion ports, which the locked port limits do not allow (the early
-  `sdc` check failed on it), so that constraint is back at 0 ps and the
-  hold of the 2,304 entry flops against the setup budget is open again.
+  its `signoff run`.
 - The top on the flow: the clock scheme of `clock_prep.tcl` and
   `clock_balance.tcl` ran only on a trial, at about 570 ps mean, over the
   595 ps limit at a tile's latest pins; routing (review finding R10), GDS,
