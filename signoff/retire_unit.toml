@@ -38,7 +38,8 @@ load_ff = 5.0
 [[timing.port]]
 name = ["cmpl_*"]
 modes = ["func"]
-input_ns = [0.0, 0.86]
+# The completion inputs take a 30 ps minimum delay: the top's port buffer and repeaters stand ahead of them.
+input_ns = [0.03, 0.86]
 output_ns = [0.0, 0.86]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 10.0
