@@ -73,6 +73,29 @@ set grid_stripes {
   {-layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3}
   {-layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513}
 }
+
+# Sign-off's IR analysis feeds each SRAM at its centre, and with the regular straps up to 2.3 um away the
+# east column dropped 0.83% (VDD) and 0.58% (VSS) against the 0.5% limit. Each SRAM column gets an
+# extra M5 pair over its centre line.
+proc grid_extra_stripes {} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set core [$block getCoreArea]
+  set centres {}
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    set box [$inst getBBox]
+    lappend centres [expr {(([$box xMin] + [$box xMax]) / 2 - [$core xMin]) / double($dbu)}]
+  }
+  set straps {}
+  foreach centre [lsort -unique -real $centres] {
+    lappend straps [list -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 \
+                      -offset [format %.3f [expr {$centre - 0.156}]] -number_of_straps 1]
+  }
+  return $straps
+}
 set grid_connects {
   {-layers {M1 M2}}
   {-layers {M2 M5}}
