@@ -10,7 +10,7 @@ YOSYS := yosys -q
 PYTHON_EXE ?= python3
 
 FLOW_LEVELS := queue_tile retire_unit scheduler_top
-FLOW_STAGES := synth floorplan pdn scan_swap global_place scan_stitch place cts global_route route final gds views picture
+FLOW_STAGES := synth floorplan pdn scan_swap global_place scan_stitch place cts global_route route eco final gds views picture
 
 export PLATFORM_DIR
 export TMPDIR := /tmp
@@ -104,7 +104,15 @@ build/$(1)/9_global_route.odb: build/$(1)/8_cts.odb build/$(1)/stamps/global_rou
 build/$(1)/10_route.odb: build/$(1)/9_global_route.odb build/$(1)/stamps/route.sha
 	$$($(1)_ENV) $(OPENROAD) -log build/$(1)/logs/10_route.log $(FLOW_SCRIPTS)/route.tcl
 
-build/$(1)/final.odb: build/$(1)/10_route.odb build/$(1)/stamps/final.sha
+# ECO
+# The last setup, hold and slew misses are repaired on the routed database, against its own extracted
+# parasitics, and only the changed nets are routed again.
+build/$(1)/stamps/eco.sha: FORCE
+	$$(call content_stamp,$(FLOW_SCRIPTS)/eco.tcl $(FLOW_SCRIPTS)/eco_procs.tcl $$($(1)_COMMON))
+build/$(1)/10_eco.odb: build/$(1)/10_route.odb build/$(1)/stamps/eco.sha build/$(1)/stamps/sdc.sha
+	$$($(1)_ENV) $(OPENROAD) -log build/$(1)/logs/10_eco.log $(FLOW_SCRIPTS)/eco.tcl
+
+build/$(1)/final.odb: build/$(1)/10_eco.odb build/$(1)/stamps/final.sha
 	$$($(1)_ENV) $(OPENROAD) -log build/$(1)/logs/11_final.log $(FLOW_SCRIPTS)/final.tcl
 	$$($(1)_ENV) STAGE=final $(OPENROAD) -log build/$(1)/logs/11_report.log $(FLOW_SCRIPTS)/report.tcl
 
@@ -152,6 +160,7 @@ $(1)-place: build/$(1)/7_place.odb build/$(1)/$(1).png
 $(1)-cts: build/$(1)/8_cts.odb
 $(1)-global_route: build/$(1)/9_global_route.odb
 $(1)-route: build/$(1)/10_route.odb
+$(1)-eco: build/$(1)/10_eco.odb
 $(1)-final: build/$(1)/final.odb
 $(1)-gds: build/$(1)/final.gds
 $(1)-views: build/$(1)/views/$(1).lef build/$(1)/views/$(1).gds

@@ -1,5 +1,5 @@
 source $::env(SCRIPTS_DIR)/load.tcl
-load_stage 10_route
+load_stage 10_eco
 
 # HAND-OFF FILES
 # The database and DEF are written before extraction, which drops the router's patches.
