@@ -21,48 +21,52 @@ if {$corner eq "ss"} {
 }
 write_timing_model -library_name ${level}_$corner -cell_name $level $build/views/${level}_$corner.lib
 
-# The model writes each bus bit as a pin of its own, with escaped brackets. The bits are grouped into
-# bus groups here, because the top's netlist connects whole buses.
+# From a netlist with split bus ports, the model writes each bus bit as a pin of its own, with escaped
+# brackets. Those bits are grouped into bus groups here, because the top's netlist connects whole buses.
+# A model that already has its bus groups is left as written.
 set view_file $build/views/${level}_$corner.lib
-set lines [split [string map {"\\[" "[" "\\]" "]"} [read [open $view_file]]] \n]
-set buses [dict create]
-set bit_text [dict create]
-set body {}
-set bit_pin ""
-foreach line $lines {
-  if {$bit_pin eq "" && [regexp {^    pin\("(\w+)\[(\d+)\]"\) \{$} $line -> base index]} {
-    set bit_pin $base
-    if {![dict exists $buses $base]} {
-      lappend body "@bus $base"
+set text [read [open $view_file]]
+if {![regexp {\n *bus\(} $text]} {
+  set lines [split [string map {"\\[" "[" "\\]" "]"} $text] \n]
+  set buses [dict create]
+  set bit_text [dict create]
+  set body {}
+  set bit_pin ""
+  foreach line $lines {
+    if {$bit_pin eq "" && [regexp {^    pin\("(\w+)\[(\d+)\]"\) \{$} $line -> base index]} {
+      set bit_pin $base
+      if {![dict exists $buses $base]} {
+        lappend body "@bus $base"
+      }
+      dict lappend buses $base $index
+      dict lappend bit_text $base $line
+      continue
     }
-    dict lappend buses $base $index
-    dict lappend bit_text $base $line
-    continue
-  }
-  if {$bit_pin ne ""} {
-    dict lappend bit_text $bit_pin $line
-    if {$line eq "    \}"} {
-      set bit_pin ""
+    if {$bit_pin ne ""} {
+      dict lappend bit_text $bit_pin $line
+      if {$line eq "    \}"} {
+        set bit_pin ""
+      }
+      continue
     }
-    continue
+    lappend body $line
   }
-  lappend body $line
+  set out [open $view_file w]
+  foreach line $body {
+    if {[regexp {^@bus (\w+)$} $line -> base]} {
+      puts $out "    bus($base) \{"
+      puts $out "      bus_type : ${base}_bus;"
+      puts $out [join [dict get $bit_text $base] \n]
+      puts $out "    \}"
+      continue
+    }
+    puts $out $line
+    if {[regexp {^library \(} $line]} {
+      dict for {base indices} $buses {
+        set width [expr {[tcl::mathfunc::max {*}$indices] + 1}]
+        puts $out "  type (${base}_bus) \{ base_type : array; data_type : bit; bit_width : $width; bit_from : [expr {$width - 1}]; bit_to : 0; downto : true; \}"
+      }
+    }
+  }
+  close $out
 }
-set out [open $view_file w]
-foreach line $body {
-  if {[regexp {^@bus (\w+)$} $line -> base]} {
-    puts $out "    bus($base) \{"
-    puts $out "      bus_type : ${base}_bus;"
-    puts $out [join [dict get $bit_text $base] \n]
-    puts $out "    \}"
-    continue
-  }
-  puts $out $line
-  if {[regexp {^library \(} $line]} {
-    dict for {base indices} $buses {
-      set width [expr {[tcl::mathfunc::max {*}$indices] + 1}]
-      puts $out "  type (${base}_bus) \{ base_type : array; data_type : bit; bit_width : $width; bit_from : [expr {$width - 1}]; bit_to : 0; downto : true; \}"
-    }
-  }
-}
-close $out
