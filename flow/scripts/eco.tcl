@@ -14,93 +14,105 @@ report_eco_figures before
 # the rest. Without a source it takes wire load models (EST-0027), which the kit does not have.
 est::set_parasitics_src placement
 
-remove_fillers
-set cells [cell_snapshot]
-set nets [net_snapshot]
-global_route -start_incremental
+# ROUNDS
+# A round repairs against the routed database's own extraction, routes the changed nets and extracts
+# again. The nets that a round changes are estimated from placement, and on the retire unit one long
+# net read 35 ps better than once routed, so another round follows while a miss is left.
+for {set round 1} {$round <= 3} {incr round} {
+  remove_fillers
+  set cells [cell_snapshot]
+  set nets [net_snapshot]
+  global_route -start_incremental
 
-# ELECTRICAL AND SETUP REPAIR
-# Buffer removal is left out, because the incremental global route stops on a removed buffer's nets
-# (GRT-0703).
-restrict_threshold_flavours {LVT}
-repair_design -slew_margin 15 -cap_margin 10
-repair_timing -setup -skip_last_gasp -skip_buffer_removal -setup_margin 10
-if {[sta::worst_slack -max -corner ss] < 0} {
-  restrict_threshold_flavours {LVT SLVT}
+  # ELECTRICAL AND SETUP REPAIR
+  # Buffer removal is left out, because the incremental global route stops on a removed buffer's nets
+  # (GRT-0703).
+  restrict_threshold_flavours {LVT}
+  repair_design -slew_margin 15 -cap_margin 10
   repair_timing -setup -skip_last_gasp -skip_buffer_removal -setup_margin 10
-}
+  if {[sta::worst_slack -max -corner ss] < 0} {
+    restrict_threshold_flavours {LVT SLVT}
+    repair_timing -setup -skip_last_gasp -skip_buffer_removal -setup_margin 10
+  }
 
-# HOLD REPAIR
-# Hold buffers keep the setup margin too. Without it one shared delay cell took the setup of a
-# neighbouring flop to -2.6 ps once routed, and with it the resizer may leave every endpoint to the
-# delay cells below.
-unset_dont_use [get_lib_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}]
-repair_timing -hold -hold_margin $hold_margin -setup_margin 10 -max_buffer_percent 20 -skip_buffer_removal
+  # HOLD REPAIR
+  # Hold buffers keep the setup margin too. Without it one shared delay cell took the setup of a
+  # neighbouring flop to -2.6 ps once routed, and with it the resizer may leave every endpoint to the
+  # delay cells below.
+  unset_dont_use [get_lib_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}]
+  repair_timing -hold -hold_margin $hold_margin -setup_margin 10 -max_buffer_percent 20 -skip_buffer_removal
 
-# Only new and resized cells may move, so the cells that the repair left alone are locked through
-# every legalization, the one inside repair_hold_endpoints too.
-set locked [lock_unchanged_cells $cells]
+  # Only new and resized cells may move, so the cells that the repair left alone are locked through
+  # every legalization, the one inside repair_hold_endpoints too.
+  set locked [lock_unchanged_cells $cells]
 
-# repair_hold_endpoints estimates every net from global routing after each pass, which would replace
-# the extracted parasitics and stops while the incremental route is open (EST-0005). It runs with that
-# estimate left out, and the resizer keeps updating the nets that it changes.
-rename estimate_parasitics flow_estimate_parasitics
-proc estimate_parasitics {args} {}
-repair_hold_endpoints $hold_margin
-rename estimate_parasitics {}
-rename flow_estimate_parasitics estimate_parasitics
-repair_hold_branches $hold_margin
-detailed_placement
-check_placement -verbose
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
+  # repair_hold_endpoints estimates every net from global routing after each pass, which would replace
+  # the extracted parasitics and stops while the incremental route is open (EST-0005). It runs with that
+  # estimate left out, and the resizer keeps updating the nets that it changes.
+  rename estimate_parasitics flow_estimate_parasitics
+  proc estimate_parasitics {args} {}
+  repair_hold_endpoints $hold_margin
+  rename estimate_parasitics {}
+  rename flow_estimate_parasitics estimate_parasitics
+  repair_hold_branches $hold_margin
+  detailed_placement
+  check_placement -verbose
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
 
-# INCREMENTAL GLOBAL ROUTE
-set changed [changed_nets $cells $nets]
-set destroyed [destroy_wires $changed]
-puts "eco: [dict size [changed_cells $cells]] cells changed, wires destroyed on $destroyed of [llength $changed] nets"
-set list [open $build/reports/10_eco_nets.txt w]
-foreach net $changed {
-  puts $list [$net getName]
-}
-close $list
-global_route -end_incremental -congestion_report_file $build/reports/10_eco_congestion.rpt
+  # INCREMENTAL GLOBAL ROUTE
+  set changed [changed_nets $cells $nets]
+  set destroyed [destroy_wires $changed]
+  puts "eco: [dict size [changed_cells $cells]] cells changed, wires destroyed on $destroyed of [llength $changed] nets"
+  set list [open $build/reports/10_eco_nets.txt w]
+  foreach net $changed {
+    puts $list [$net getName]
+  }
+  close $list
+  global_route -end_incremental -congestion_report_file $build/reports/10_eco_congestion.rpt
 
-# DETAILED ROUTING
-# The router rips up every routed net that has a non-default rule (the clock tree's root nets), and on
-# the tile it left 208 spacing violations around them that it could not clear. Nets that keep their
-# wiring lose the rule for this route and get it back after it.
-set rules {}
-foreach net [$block getNets] {
-  set rule [$net getNonDefaultRule]
-  if {$rule ne "NULL" && [$net getWire] ne "NULL"} {
-    lappend rules $net $rule
-    $net setNonDefaultRule NULL
+  # DETAILED ROUTING
+  # The router rips up every routed net that has a non-default rule (the clock tree's root nets), and on
+  # the tile it left 208 spacing violations around them that it could not clear. Nets that keep their
+  # wiring lose the rule for this route and get it back after it.
+  set rules {}
+  foreach net [$block getNets] {
+    set rule [$net getNonDefaultRule]
+    if {$rule ne "NULL" && [$net getWire] ne "NULL"} {
+      lappend rules $net $rule
+      $net setNonDefaultRule NULL
+    }
+  }
+  route_eco [list -output_drc $build/reports/10_eco_drc.rpt -droute_end_iter 64 -verbose 1]
+  foreach {net rule} $rules {
+    $net setNonDefaultRule $rule
+  }
+  set violations [drt::detailed_route_num_drvs]
+  set unrouted [unrouted_nets]
+  puts "eco: $violations router violations, [llength $unrouted] unrouted nets"
+  if {$violations != 0 || [llength $unrouted] != 0} {
+    write_db $build/10_eco_failed.odb
+    error "ECO routing left $violations violations and [llength $unrouted] unrouted nets ([lrange $unrouted 0 9])"
+  }
+
+  # FILL
+  filler_placement {FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L
+                    FILLERxp5_ASAP7_75t_SL FILLER_ASAP7_75t_SL}
+  global_connect
+  check_placement -verbose
+
+  write_db $build/10_eco_unchecked.odb
+  extract_routed_parasitics $build/10_eco_unchecked.odb $build/10_eco.spef
+  report_eco_figures round$round
+  if {[sta::worst_slack -max -corner ss] >= 0 && [sta::worst_slack -min -corner ff] >= 0
+      && [sta::max_slew_violation_count] == 0 && [sta::max_capacitance_violation_count] == 0} {
+    break
   }
 }
-route_eco [list -output_drc $build/reports/10_eco_drc.rpt -droute_end_iter 64 -verbose 1]
-foreach {net rule} $rules {
-  $net setNonDefaultRule $rule
-}
-set violations [drt::detailed_route_num_drvs]
-set unrouted [unrouted_nets]
-puts "eco: $violations router violations, [llength $unrouted] unrouted nets"
-if {$violations != 0 || [llength $unrouted] != 0} {
-  write_db $build/10_eco_failed.odb
-  error "ECO routing left $violations violations and [llength $unrouted] unrouted nets ([lrange $unrouted 0 9])"
-}
-
-# FILL
-filler_placement {FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L
-                  FILLERxp5_ASAP7_75t_SL FILLER_ASAP7_75t_SL}
-global_connect
-check_placement -verbose
 
 # AFTER THE REPAIR
 # The database goes to its own name only once the figures after the repair are read, so that a stage
 # stopped on the way leaves no 10_eco.odb behind.
-write_db $build/10_eco_unchecked.odb
-extract_routed_parasitics $build/10_eco_unchecked.odb $build/10_eco.spef
 report_eco_figures after
 file rename -force $build/10_eco_unchecked.odb $build/10_eco.odb
