@@ -43,6 +43,9 @@ design_json = $(or $(DESIGN_JSON_$(1)),designs/$(1).json)
 design_files = $(wildcard $(shell python3 -c "import json; print(' '.join(json.load(open('$(call design_json,$(1))'))['files']))" 2>/dev/null))
 flow_sdc = $(or $(SDC_$(1)),$(firstword $(wildcard flow/sdc/$(1).flow.sdc flow/sdc/$(1).func.sdc)),flow/sdc/$(1).flow.sdc)
 sdc_files = $(wildcard flow/sdc/$(1).*.sdc) $(call flow_sdc,$(1))
+# The flow reads its own SDC, which takes the functional and common ones; the other modes' files serve
+# sign-off and the views only.
+flow_sdc_files = $(sort $(call flow_sdc,$(1)) $(wildcard flow/sdc/$(1).func.sdc flow/sdc/$(1).common.sdc))
 
 # PER-LEVEL RULES
 define level_rules
@@ -57,6 +60,8 @@ build/$(1)/stamps/synth.sha: FORCE
 	$$(call content_stamp,$(call design_json,$(1)) $$(call design_files,$(1)) $(FLOW_SCRIPTS)/synth.tcl $$($(1)_COMMON))
 build/$(1)/stamps/sdc.sha: FORCE
 	$$(call content_stamp,$$(call sdc_files,$(1)))
+build/$(1)/stamps/flow_sdc.sha: FORCE
+	$$(call content_stamp,$$(call flow_sdc_files,$(1)))
 build/$(1)/stamps/%.sha: FORCE
 	$$(call content_stamp,$(FLOW_SCRIPTS)/$$*.tcl $$($(1)_COMMON))
 
@@ -64,7 +69,7 @@ build/$(1)/1_synth.v: build/$(1)/stamps/synth.sha $(FLOW_LIB_STAMP)
 	mkdir -p build/$(1)/reports build/$(1)/logs
 	$$($(1)_ENV) $(YOSYS) -l build/$(1)/logs/1_synth.log -c $(FLOW_SCRIPTS)/synth.tcl
 
-build/$(1)/2_floorplan.odb: build/$(1)/1_synth.v build/$(1)/stamps/floorplan.sha build/$(1)/stamps/sdc.sha \
+build/$(1)/2_floorplan.odb: build/$(1)/1_synth.v build/$(1)/stamps/floorplan.sha build/$(1)/stamps/flow_sdc.sha \
                              $(if $(filter scheduler_top,$(1)),$(PARTITION_VIEWS))
 	$$($(1)_ENV) $(OPENROAD) -log build/$(1)/logs/2_floorplan.log $(FLOW_SCRIPTS)/floorplan.tcl
 
@@ -91,7 +96,7 @@ build/$(1)/7_place.odb: build/$(1)/6_scan_stitch.odb build/$(1)/stamps/place.sha
 build/$(1)/$(1).png: build/$(1)/7_place.odb $(FLOW_SCRIPTS)/picture.tcl
 	$$($(1)_ENV) STAGE=7_place QT_QPA_PLATFORM=offscreen $(OPENROAD) -log build/$(1)/logs/picture.log $(FLOW_SCRIPTS)/picture.tcl
 
-build/$(1)/8_cts.odb: build/$(1)/7_place.odb build/$(1)/stamps/cts.sha build/$(1)/stamps/sdc.sha \
+build/$(1)/8_cts.odb: build/$(1)/7_place.odb build/$(1)/stamps/cts.sha build/$(1)/stamps/flow_sdc.sha \
                        $(if $(filter scheduler_top,$(1)),build/$(1)/stamps/clock_balance.sha $(PARTITION_VIEWS))
 	$$($(1)_ENV) $(OPENROAD) -log build/$(1)/logs/8_cts.log $(FLOW_SCRIPTS)/cts.tcl
 	$(if $(filter scheduler_top,$(1)),$$($(1)_ENV) $(OPENROAD) -log build/$(1)/logs/8_clock_balance.log $(FLOW_SCRIPTS)/clock_balance.tcl)
@@ -109,7 +114,7 @@ build/$(1)/10_route.odb: build/$(1)/9_global_route.odb build/$(1)/stamps/route.s
 # parasitics, and only the changed nets are routed again.
 build/$(1)/stamps/eco.sha: FORCE
 	$$(call content_stamp,$(FLOW_SCRIPTS)/eco.tcl $(FLOW_SCRIPTS)/eco_procs.tcl $$($(1)_COMMON))
-build/$(1)/10_eco.odb: build/$(1)/10_route.odb build/$(1)/stamps/eco.sha build/$(1)/stamps/sdc.sha
+build/$(1)/10_eco.odb: build/$(1)/10_route.odb build/$(1)/stamps/eco.sha build/$(1)/stamps/flow_sdc.sha
 	$$($(1)_ENV) $(OPENROAD) -log build/$(1)/logs/10_eco.log $(FLOW_SCRIPTS)/eco.tcl
 
 build/$(1)/final.odb: build/$(1)/10_eco.odb build/$(1)/stamps/final.sha
@@ -139,6 +144,7 @@ build/$(1)/final.gds: build/$(1)/final.odb $(if $(filter scheduler_top,$(1)),$(P
 build/$(1)/views/$(1).lef: build/$(1)/final.odb build/$(1)/stamps/abstract.sha build/$(1)/stamps/sdc.sha
 	mkdir -p build/$(1)/views/sdc
 	for sdc in flow/sdc/$(1).*.sdc; do grep -v set_driving_cell $$$$sdc > build/$(1)/views/sdc/$$$$(basename $$$$sdc); done
+	cp flow/sdc/$(1).*.sdc build/$(1)/views/
 	$$($(1)_ENV) VIEW_CORNER=ss $(OPENROAD) -log build/$(1)/logs/views_ss.log $(FLOW_SCRIPTS)/abstract.tcl
 	$$($(1)_ENV) VIEW_CORNER=ff $(OPENROAD) -log build/$(1)/logs/views_ff.log $(FLOW_SCRIPTS)/abstract.tcl
 	$$($(1)_ENV) VIEW_CORNER=tt $(OPENROAD) -log build/$(1)/logs/views_tt.log $(FLOW_SCRIPTS)/abstract.tcl
@@ -148,7 +154,6 @@ build/$(1)/views/$(1).gds: build/$(1)/final.gds
 	cp build/$(1)/final.gds $$@
 	cp build/$(1)/final.v build/$(1)/views/$(1).v
 	cp build/$(1)/final.spef build/$(1)/views/$(1).spef
-	cp flow/sdc/$(1).*.sdc build/$(1)/views/
 
 $(1)-synth: build/$(1)/1_synth.v
 $(1)-floorplan: build/$(1)/2_floorplan.odb
