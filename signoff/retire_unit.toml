@@ -28,6 +28,14 @@ sdc = ["flow/sdc/retire_unit.shift.sdc"]
 
 # PORT BUDGETS
 [[timing.port]]
+name = ["cmpl_*"]
+modes = ["shift"]
+input_ns = [0.03, 3.5]
+output_ns = [0.0, 3.5]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10.0
+
+[[timing.port]]
 name = "*"
 modes = ["shift"]
 input_ns = [0.0, 3.5]

@@ -16,3 +16,8 @@ set_input_delay {*}$outside -max 3500 $ports_in
 set_input_delay {*}$outside -min 0 $ports_in
 set_output_delay {*}$outside -max 3500 [all_outputs]
 set_output_delay {*}$outside -min 0 [all_outputs]
+
+# COMPLETION PORTS
+# The top's port buffers and repeaters drive the completion inputs in shift as in functional operation,
+# so they keep the 30 ps minimum of their functional budget.
+set_input_delay {*}$outside -min 30 [get_ports {cmpl_valid* cmpl_data*}]
