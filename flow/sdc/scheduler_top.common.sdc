@@ -7,6 +7,12 @@ set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
 set_load 5 [all_outputs]
 set_load 10 [get_ports {cl_disp_valid* cl_disp_desc* cl_cmpl_ready*}]
 
+# SLEW
+# The partitions' timing views put no slew limit on their pins, so the completion wires from the port
+# buffers to the retire unit, about 300 um each, reached its pins at 0.98 ns unrepaired. The kit's limit
+# of 320 ps is set for every pin.
+set_max_transition 320 [current_design]
+
 # DERATES
 set_timing_derate -early -cell_delay 0.95
 set_timing_derate -early -net_delay 0.95
