@@ -1,4 +1,4 @@
-include = "signoff/scheduler_top.limits.toml"
+include = ["signoff/scheduler_top.limits.toml", "signoff/scheduler_top.bumps.toml"]
 design = "designs/scheduler_top.json"
 patience = 3
 
