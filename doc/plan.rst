@@ -257,6 +257,14 @@ see little more than the top's own 15,000 cells. Signoff is fed at bumps
 on a 50 um pitch for each rail, given as several source points spread
 over each bump's pad.
 
+Sign-off's static analysis feeds each SRAM's whole current at the
+macro's centre, and its power run gave each tile SRAM 6.5 mW. With only
+the regular 5.4 um straps, that point lay 1.1 to 2.4 um from the nearest
+M5 strap, and the tile dropped 0.83% on VDD. Each tile SRAM column
+therefore has an extra M5 pair over its centre line. The retire unit's
+banks need the same pair: its drop was 1.23% (VDD) and 1.07% (VSS) at
+bank 2 without it.
+
 Verification
 ------------
 

@@ -203,3 +203,8 @@ each bit goes straight to the two entry flops of its completion buffer.
 With 0 ps, the global-routed retire unit needed a delay cell at each of its
 2,304 entry flops, and those cells took the setup budget of the same paths
 (setup -30.9 ps, with 2,072 hold misses left).
+
+The 30 ps minimum holds in shift mode as well, since the same top wires
+drive the completion inputs there. The retire unit's configuration lists
+the completion inputs ahead of the default port entry in both modes, with a
+minimum of up to 30 ps.
