@@ -153,29 +153,39 @@ detailed_placement
 estimate_parasitics -placement
 
 # BALANCE
-# The top's registers and each partition's flops are brought to the latest of their mean arrivals, by
-# delay buffers ahead of the registers' tree or at the head of a partition's chain.
+# The top's registers and each partition's flops are brought to the latest mean arrival among the
+# partitions whose chains have no delay buffer yet. Taken over all of them, every buffer that overshot
+# raised the target, and the others followed until all stood near 710 ps. A buffer goes in only where
+# it leaves the arrival nearer the target.
 set added 0
+set step 17.0
+set delayed [dict create]
+set target 0.0
 for {set round 0} {$round < 40} {incr round} {
   set top [register_mean core_clk]
-  set target $top
+  set natural {}
   dict for {pin entry} $chains {
-    lassign $entry head insertion
-    set target [expr {max($target, [arrival [get_pins $pin]] + $insertion)}]
+    if {![dict exists $delayed $pin]} {
+      lappend natural [expr {[arrival [get_pins $pin]] + [lindex $entry 1]}]
+    }
   }
-  set line [format "clock balance round %d: top registers %.1f ps" $round $top]
+  if {[llength $natural]} {
+    set target [tcl::mathfunc::max {*}$natural]
+  }
+  set line [format "clock balance round %d: target %.1f ps, top registers %.1f" $round $target $top]
   dict for {pin entry} $chains {
     append line [format ", %s %.1f" $pin [expr {[arrival [get_pins $pin]] + [lindex $entry 1]}]]
   }
   puts $line
   set moves {}
-  if {$target - $top > 10} {
+  if {$target - $top > $step / 2} {
     lappend moves $register_roots
   }
   dict for {pin entry} $chains {
     lassign $entry head insertion
-    if {$target - [arrival [get_pins $pin]] - $insertion > 10} {
+    if {$target - [arrival [get_pins $pin]] - $insertion > $step / 2} {
       lappend moves [list $head]
+      dict set delayed $pin 1
     }
   }
   if {![llength $moves]} {
