@@ -19,3 +19,23 @@ queue_tile,setup_slack_ns,0.009065
 queue_tile,synth_cells,14168
 queue_tile,timed_endpoints,14164
 queue_tile,wire_length_um,198271
+retire_unit,bench_cycles,4372
+retire_unit,bench_descriptors_per_cycle,1
+retire_unit,bench_head_advance_cycles,6
+retire_unit,bench_idle_end_ns,4856.74
+retire_unit,bench_idle_start_ns,4190.14
+retire_unit,bench_load_end_ns,2655.85
+retire_unit,bench_load_start_ns,432.735
+retire_unit,bench_zero_weight_descriptors_per_cycle,1
+retire_unit,cell_area_um2,3783.51
+retire_unit,core_area_um2,7772.25
+retire_unit,die_area_um2,8219.68
+retire_unit,excepted_endpoints,0
+retire_unit,exceptions,2
+retire_unit,hold_slack_ns,0.008911
+retire_unit,period_ns,1.111
+retire_unit,power_mw,33.7694
+retire_unit,setup_slack_ns,0.009736
+retire_unit,synth_cells,21574
+retire_unit,timed_endpoints,18126
+retire_unit,wire_length_um,223653
