@@ -170,6 +170,8 @@ set tap_distance     25
 set hold_margin 10
 
 # ROUTING
-# Global routing keeps a quarter of each layer's tracks for the detailed router.
-set route_adjustment 0.25
+# Global routing keeps a tenth of each layer's tracks for the detailed router. The completion wires
+# and their repeaters fill the 11 um edge channels, and with a quarter kept back the top overflowed in
+# 3,943 gcells beside them; with a tenth it routed without overflow on the same clock-stage database.
+set route_adjustment 0.10
 set route_layer_adjustments {}
