@@ -154,3 +154,36 @@ macros, taps or fill.
      - 0
      - 26,737
      - ``2026-12-23-second-pass.rst``
+   * - 23 Dec, third pass (ECO stage)
+     - ``60d1dc2``
+     - ``queue_tile``
+     - GDS, views, full sign-off (gatesim open)
+     - +9.1
+     - 0
+     - +9.8
+     - 0
+     - 0
+     - 19,214
+     - ``2026-12-23-third-pass.rst``
+   * - 23 Dec, third pass (ECO stage)
+     - ``60d1dc2``
+     - ``retire_unit``
+     - GDS, views, full sign-off (gatesim, IR open)
+     - +9.7
+     - 0
+     - +8.9
+     - 0
+     - 0
+     - 26,795
+     - ``2026-12-23-third-pass.rst``
+   * - 23 Dec, third pass (first top run)
+     - ``60d1dc2``
+     - ``scheduler_top``
+     - global route failed (congestion)
+     - -9.8 (clock stage)
+     - -49.4
+     - +4.9 (clock stage)
+     - 3,943
+     - not routed
+     - 30,741
+     - ``2026-12-23-third-pass.rst``

@@ -9,14 +9,15 @@ issue order. It is one top level (`scheduler_top`) and two hardened
 partitions: `queue_tile`, placed four times (two mirrored), and
 `retire_unit`, with 36 SRAMs in all.
 
-![queue_tile after detailed routing, first pass](runs/pictures/queue_tile_routed.png)
+![queue_tile after the ECO stage, third pass](runs/pictures/queue_tile_routed.png)
 
-The design is **not signed off**. In the second pass (flow at commit
-`98837f0`) synthesis keeps bus ports and every level was rebuilt. The
-queue tile is routed with 0 violations, through GDS, views and a full
-`signoff run`; the retire unit is routed with 0 violations but its final
-stages, views and sign-off did not run; the top has run only as a trial
-through the clock tree, on provisional retire views.
+The design is **not signed off**. In the third pass (figures from the flow and
+sign-off records at commit `60d1dc2`) both partitions went through the
+ECO stage to GDS, views and a full `signoff run`. The tile's only open
+item is gate-level simulation; the retire unit's are gate-level simulation
+and IR drop. The top ran on the flow with the final views for the first
+time and stopped at global routing with congestion (3,943 overflowed
+gcells) in its edge channels.
 
 RTL freeze is declared at commit `7cf1fd2`. Later RTL changes need a reason
 from a report, a review or a failing test. One has landed since: the retire
@@ -26,25 +27,26 @@ that repair could not close (see the second-pass run record).
 ## Targets and results
 
 Figures from the runs recorded in [runs/](runs/runs.rst): the bench runs of
-`make test` at commit `bd736ac`, and the second routed pass of
-[runs/2026-12-23-second-pass.rst](runs/2026-12-23-second-pass.rst) (flow at
-`98837f0`), with the tile's full `signoff run` of that pass.
+`make test` at commit `bd736ac`, and the third pass of
+[runs/2026-12-23-third-pass.rst](runs/2026-12-23-third-pass.rst), with the
+partitions' full `signoff run` (figures in
+[runs/signoff.csv](runs/signoff.csv)).
 
 | target | specification | measured | run |
 |---|---|---|---|
 | sustained rate | 1.0 descriptor per cycle | 1.0000, and 1.0000 over an all-zero stretch | bench `workload` |
 | steal round trip | at most 12 cycles | 11 cycles by design; the 12-cycle bound is asserted | bench `steal` |
-| setup at SS, routed | 0 ps | tile -0.022 ps (1 endpoint, sign-off); retire +4.9 ps at global route | second pass |
-| hold at FF, routed | 0 ps | tile met (sign-off); retire +10.0 ps at global route | second pass |
-| slew | Liberty's and the SDC's | tile: 4 pins up to 0.369 ns against 0.32 ns | tile sign-off, second pass |
-| routing | no overflow, no violation | tile 0 and 0; retire 0 and 0 | second pass |
-| SLVT share | at most 28% of cells | tile 0.2% routed, retire 1.3% at global route | flow reports, second pass |
+| setup at SS, routed | 0 ps | tile +9.1 ps, retire +9.7 ps (sign-off); top not routed | third pass |
+| hold at FF, routed | 0 ps | tile +9.8 ps, retire +8.9 ps (sign-off, every mode and corner); top not routed | third pass |
+| slew | Liberty's and the SDC's | tile and retire met (sign-off) | third pass |
+| routing | no overflow, no violation | tile and retire 0 and 0; top global route 3,943 overflowed gcells | third pass |
+| SLVT share | at most 28% of cells | tile 0.2%, retire 1.3% (final) | flow reports, third pass |
 | utilization | 54% starting, per partition | tile 57.3 x 140.1 um core, retire 155.5 x 50.2 um, both sized at 54% | floorplans |
-| channels | at most 12 um | 10 um to the edge and between partitions | top floorplan (trial) |
-| clock insertion, skew | 595 ps, 100 ps, flat | not measured flat; a trial top balanced its registers and partition flops near 570 ps (mean) at SS, and a tile's latest pins would reach about 620 ps | top trial, second pass |
-| hold buffers | under 10% of cell area | tile 5.5% in the first pass; not measured in the second | own check, first pass |
-| idle power ratio | at most 15% | tile 5.65% in the first pass; not measured in the second | own check, first pass |
-| static IR drop | 3% per rail (2.5% top, 0.5% partition) | tile VDD 0.83%, VSS 0.58% (over its 0.5%); retire and top not run | tile sign-off, second pass |
+| channels | at most 12 um | 10 to 11 um to the edge and between partitions | top floorplan |
+| clock insertion, skew | 595 ps, 100 ps, flat | not measured flat; the top's clock stage balanced its registers and the partitions' flop means at 553 to 567 ps at SS | top clock stage, third pass |
+| hold buffers | under 10% of cell area | tile 5.5% in the first pass; not measured since | own check, first pass |
+| idle power ratio | at most 15% | tile 5.65% in the first pass; not measured since | own check, first pass |
+| static IR drop | 3% per rail (2.5% top, 0.5% partition) | tile 0.41%; retire 1.23% (over its 0.5%); top not run | sign-off, third pass |
 | mutants | 85% of 30, 70% of 20 in control | top 28/30 and 18/20; tile 28/30 with its port bench (24/30 on the top bench alone); retire 29/30 and 19/20 | mutant runs of `bd736ac` |
 | coverage | 90% of lines and branches | 100% and 100% at every level | coverage runs of `bd736ac` |
 | cells at first synthesis | 20,000 / 18,000 / 15,000 | 13,678 / 16,822 / 18,268 (top at `WINDOW_DEPTH` 4) | first synthesis |
@@ -64,9 +66,12 @@ Closed:
 - Constraints by mode, `signoff run --early` on every level, and the
   floorplan check, all in CI.
 - The flow from RTL to GDS and views for every level, driven by make
-  (`make LEVEL-views`), with clock trees, hold repair, routing, fill,
-  extraction and stream merge. The tile has come through it, and the
-  retire unit through detailed routing (both with 0 router violations).
+  (`make LEVEL-views`), with clock trees, hold repair, routing, an ECO
+  stage on the routed database (`flow/scripts/eco.tcl`, in rounds), fill,
+  extraction and stream merge.
+- `queue_tile`: full `signoff run`, 26 checks passed, gate-level
+  simulation open. `retire_unit`: 25 passed, gate-level simulation and IR
+  drop open. Both are recorded in `runs/signoff.csv`.
 - Own checks written and seen to fail on bad inputs: scan shift through
   every chain and four-state reset simulation (`doc/own_checks.rst`), and
   the checks on sign-off results (`doc/report_checks.rst`). The flat timing
@@ -75,20 +80,25 @@ Closed:
 
 Open, each with its figure in [signoff/pending](signoff/pending) or above:
 
-- The tile's last misses: setup -0.022 ps on one endpoint and 4 slew pins,
-  for the ECO stage (`flow/scripts/eco.tcl`, tried on the first-pass tile,
-  where it cleared every miss; not yet a make stage); IR drop over 0.5% at
-  an SRAM column.
-- Gate-level simulation of the tile: the netlists bind now, but every test
-  stops at the retire unit's `read_pointer_in_range` assertion. Not yet
-  diagnosed.
-- The retire unit after detailed routing: final extraction, GDS, views and
-  its `signoff run`.
-- The top on the flow: the clock scheme of `clock_prep.tcl` and
-  `clock_balance.tcl` ran only on a trial, at about 570 ps mean, over the
-  595 ps limit at a tile's latest pins; routing (review finding R10), GDS,
-  bumps and a full `signoff run`; then flat timing, flat clock arrival, IR
-  sum and idle power on the whole design.
+- Gate-level simulation at every level. The cause is found and is not in
+  the netlists: the assertions of the modules that stay RTL in the bench
+  are enabled by `disable iff (!rst_n)` and check random state in the
+  first core cycles from a random start, before the reset has passed the
+  synchronizer and distribution flops. The all-RTL bench fails the same
+  way from a random start. The fix (checks that start only after a real
+  reset) is an RTL change that rebuilds every level, and is not applied.
+- The retire unit's IR drop (1.23% VDD, 1.07% VSS against 0.5%, at a
+  bank): it needs the M5 pair over each bank's centre that the tile has.
+- The top: global routing overflowed beside the edge channels, where the
+  repeaters of the completion wires stand (see the third-pass record).
+  Keeping a tenth of the tracks back instead of a quarter removed the
+  overflow in a global-route trial, and the top's configuration now does
+  so, but the top has not been routed with it. Then detailed routing, GDS
+  and a full `signoff run`; then flat timing,
+  flat clock arrival, IR sum and idle power on the whole design.
+- The retire unit's own clock tree reads 159.8 to 395.3 ps at SS in
+  `report_clock_latency`, with a chain of 17 delay buffers on its
+  free-running branch; the flat 100 ps skew target will not hold with it.
 - `make signoff` has not yet run end to end from a clean checkout.
 - On release, signoff counts the top-level bench alone for the tile's
   mutants (24 of 30, under the 85% bar); the six survivors cannot reach the
