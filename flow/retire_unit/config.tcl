@@ -76,6 +76,29 @@ set grid_stripes {
   {-layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3}
   {-layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513}
 }
+
+# Sign-off's IR analysis feeds each bank's current at its centre, which lay between the regular straps:
+# the unit dropped 1.23% (VDD) and 1.07% (VSS) at bank 2 against the 0.5% limit. Each bank gets an extra
+# M5 pair over its centre line, as the tile's SRAM columns do.
+proc grid_extra_stripes {} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set core [$block getCoreArea]
+  set centres {}
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    set box [$inst getBBox]
+    lappend centres [expr {(([$box xMin] + [$box xMax]) / 2 - [$core xMin]) / double($dbu)}]
+  }
+  set straps {}
+  foreach centre [lsort -unique -real $centres] {
+    lappend straps [list -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 \
+                      -offset [format %.3f [expr {$centre - 0.156}]] -number_of_straps 1]
+  }
+  return $straps
+}
 set grid_connects {
   {-layers {M1 M2}}
   {-layers {M2 M5}}

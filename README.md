@@ -88,7 +88,9 @@ Open, each with its figure in [signoff/pending](signoff/pending) or above:
   way from a random start. The fix (checks that start only after a real
   reset) is an RTL change that rebuilds every level, and is not applied.
 - The retire unit's IR drop (1.23% VDD, 1.07% VSS against 0.5%, at a
-  bank): it needs the M5 pair over each bank's centre that the tile has.
+  bank). Its configuration now adds the M5 pair over each bank's centre
+  that brought the tile from 0.83% to 0.41%, but the unit has not been
+  rebuilt with it, so its figures above come from the grid without it.
 - The top: global routing overflowed beside the edge channels, where the
   repeaters of the completion wires stand (see the third-pass record).
   Keeping a tenth of the tracks back instead of a quarter removed the
