@@ -261,9 +261,10 @@ Sign-off's static analysis feeds each SRAM's whole current at the
 macro's centre, and its power run gave each tile SRAM 6.5 mW. With only
 the regular 5.4 um straps, that point lay 1.1 to 2.4 um from the nearest
 M5 strap, and the tile dropped 0.83% on VDD. Each tile SRAM column
-therefore has an extra M5 pair over its centre line. The retire unit's
-banks need the same pair: its drop was 1.23% (VDD) and 1.07% (VSS) at
-bank 2 without it.
+therefore has an extra M5 pair over its centre line, and its drop fell
+to 0.41%. The retire unit's banks have the same pair in its
+configuration; its drop was 1.23% (VDD) and 1.07% (VSS) at bank 2
+without it.
 
 Verification
 ------------
