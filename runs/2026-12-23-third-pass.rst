@@ -150,8 +150,19 @@ On the same clock-stage database, global routing alone (30 congestion
 iterations) ended with no overflow when a tenth of each layer was kept
 back instead of a quarter (19.8% of resources used), and also with 5% and
 15% on M2 (19.1%). The top's configuration now keeps a tenth. A top run
-from synthesis with it was started at the end of this pass and had not
-finished when this record was written.
+from synthesis with it (partition views as above) repeated the clock
+stage exactly (setup -9.8 ps, hold +4.9 ps), and its global route ended
+with no overflow (19.8% of resources). Timing on the global-routing
+estimates then read::
+
+    0* | ... | -175.961 | -67329.2 | -17081.9 | 491 | u_retire/cmpl_data[737]
+
+so the completion wires from the edge ports to the retire unit miss by
+up to 176 ps once routed around the tiles. Repair was still running at the
+end of this pass, and detailed routing, GDS and sign-off of the top did not
+run. The completion ports' 600 ps budget (the plan's review notes that it
+closes only with large repeaters in the gaps between tiles) is the next
+problem at the top.
 
 Not run or not met
 ------------------

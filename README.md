@@ -17,7 +17,9 @@ ECO stage to GDS, views and a full `signoff run`. The tile's only open
 item is gate-level simulation; the retire unit's are gate-level simulation
 and IR drop. The top ran on the flow with the final views for the first
 time and stopped at global routing with congestion (3,943 overflowed
-gcells) in its edge channels.
+gcells) beside its edge channels; with less track reserve it routed
+globally without overflow but missed setup by up to 176 ps at the
+completion wires.
 
 RTL freeze is declared at commit `7cf1fd2`. Later RTL changes need a reason
 from a report, a review or a failing test. One has landed since: the retire
@@ -94,9 +96,10 @@ Open, each with its figure in [signoff/pending](signoff/pending) or above:
 - The top: global routing overflowed beside the edge channels, where the
   repeaters of the completion wires stand (see the third-pass record).
   Keeping a tenth of the tracks back instead of a quarter removed the
-  overflow in a global-route trial, and the top's configuration now does
-  so, but the top has not been routed with it. Then detailed routing, GDS
-  and a full `signoff run`; then flat timing,
+  overflow, and the top's configuration now does so. On that global route
+  the completion wires to the retire unit missed setup by up to 176 ps
+  (491 endpoints) before repair, which had not ended at the close of the
+  pass. Then detailed routing, GDS and a full `signoff run`; then flat timing,
   flat clock arrival, IR sum and idle power on the whole design.
 - The retire unit's own clock tree reads 159.8 to 395.3 ps at SS in
   `report_clock_latency`, with a chain of 17 delay buffers on its
