@@ -98,8 +98,17 @@ module queue_tile_dispatch_buffer (
   end
 
   // CHECKS
+  // The checks start once rst_n has been low at four clock edges in a row. From a random start the
+  // reset path's three flops (two synchronizer stages and the distribution flop) can show a short low
+  // before the real reset arrives, and state left random must not be checked.
+  logic [2:0] reset_edges = 3'd0;
+  logic       checks_on;
+  always_ff @(posedge clk) begin
+    if (!checks_on) reset_edges <= rst_n ? 3'd0 : reset_edges + 3'd1;
+  end
+  assign checks_on = (reset_edges == 3'd4);
   always @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && checks_on) begin
       assert (!steal_valid || level_filled < 3'd4);
       assert (level_reserved - {2'b00, take} <= 3'd4);
       assert ({1'b0, level} + {1'b0, fill_valid} + {1'b0, steal_valid} <= 3'd3);

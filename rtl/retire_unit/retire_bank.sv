@@ -133,8 +133,17 @@ module retire_bank #(
   assign busy = write_valid;
 
   // CHECKS
-  write_to_clear_flag: assert property (@(posedge clk) disable iff (!rst_n) (set_mask & flag) == 64'd0);
-  set_meets_no_clear: assert property (@(posedge clk) disable iff (!rst_n) (set_mask & clear_mask) == 64'd0);
-  retire_of_set_flag: assert property (@(posedge clk) disable iff (!rst_n) !retire || head_flag);
+  // The checks start once rst_n has been low at four clock edges in a row. From a random start the
+  // reset path's three flops (two synchronizer stages and the distribution flop) can show a short low
+  // before the real reset arrives, and state left random must not be checked.
+  logic [2:0] reset_edges = 3'd0;
+  logic       checks_on;
+  always_ff @(posedge clk) begin
+    if (!checks_on) reset_edges <= rst_n ? 3'd0 : reset_edges + 3'd1;
+  end
+  assign checks_on = (reset_edges == 3'd4);
+  write_to_clear_flag: assert property (@(posedge clk) disable iff (!rst_n || !checks_on) (set_mask & flag) == 64'd0);
+  set_meets_no_clear: assert property (@(posedge clk) disable iff (!rst_n || !checks_on) (set_mask & clear_mask) == 64'd0);
+  retire_of_set_flag: assert property (@(posedge clk) disable iff (!rst_n || !checks_on) !retire || head_flag);
 
 endmodule

@@ -98,8 +98,17 @@ module retire_cmpl_buffer (
   assign head_data  = entry[read_pointer];
 
   // CHECKS
-  push_into_free_entry: assert property (@(posedge clk) disable iff (!rst_n) !push || !entry_valid[write_pointer]);
-  pop_of_valid_entry: assert property (@(posedge clk) disable iff (!rst_n) !pop || head_valid);
-  bank_follows_head: assert property (@(posedge clk) disable iff (!rst_n) head_bank == ({4{head_valid}} & (4'b0001 << head_data[65:64])));
+  // The checks start once rst_n has been low at four clock edges in a row. From a random start the
+  // reset path's three flops (two synchronizer stages and the distribution flop) can show a short low
+  // before the real reset arrives, and state left random must not be checked.
+  logic [2:0] reset_edges = 3'd0;
+  logic       checks_on;
+  always_ff @(posedge clk) begin
+    if (!checks_on) reset_edges <= rst_n ? 3'd0 : reset_edges + 3'd1;
+  end
+  assign checks_on = (reset_edges == 3'd4);
+  push_into_free_entry: assert property (@(posedge clk) disable iff (!rst_n || !checks_on) !push || !entry_valid[write_pointer]);
+  pop_of_valid_entry: assert property (@(posedge clk) disable iff (!rst_n || !checks_on) !pop || head_valid);
+  bank_follows_head: assert property (@(posedge clk) disable iff (!rst_n || !checks_on) head_bank == ({4{head_valid}} & (4'b0001 << head_data[65:64])));
 
 endmodule

@@ -132,7 +132,16 @@ module retire_half (
   assign busy = (|head_valid) | (|slot_valid);
 
   // CHECKS
-  taken_slot_is_valid: assert property (@(posedge clk) disable iff (!rst_n) (slot_taken & ~slot_valid) == 4'h0);
-  claim_of_free_head: assert property (@(posedge clk) disable iff (!rst_n) (picked & claimed) == 8'h00);
+  // The checks start once rst_n has been low at four clock edges in a row. From a random start the
+  // reset path's three flops (two synchronizer stages and the distribution flop) can show a short low
+  // before the real reset arrives, and state left random must not be checked.
+  logic [2:0] reset_edges = 3'd0;
+  logic       checks_on;
+  always_ff @(posedge clk) begin
+    if (!checks_on) reset_edges <= rst_n ? 3'd0 : reset_edges + 3'd1;
+  end
+  assign checks_on = (reset_edges == 3'd4);
+  taken_slot_is_valid: assert property (@(posedge clk) disable iff (!rst_n || !checks_on) (slot_taken & ~slot_valid) == 4'h0);
+  claim_of_free_head: assert property (@(posedge clk) disable iff (!rst_n || !checks_on) (picked & claimed) == 8'h00);
 
 endmodule

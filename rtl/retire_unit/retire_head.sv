@@ -92,7 +92,16 @@ module retire_head (
   assign busy = ret_count != 3'd0;
 
   // CHECKS
-  lanes_match_banks: assert property (@(posedge clk) disable iff (!rst_n) bank_retire == 4'((({lane_retire, lane_retire}) >> (3'd4 - {1'b0, head[1:0]})) & 8'h0F));
-  row_matches_head: assert property (@(posedge clk) disable iff (!rst_n) head_row == (64'd1 << head[7:2]));
+  // The checks start once rst_n has been low at four clock edges in a row. From a random start the
+  // reset path's three flops (two synchronizer stages and the distribution flop) can show a short low
+  // before the real reset arrives, and state left random must not be checked.
+  logic [2:0] reset_edges = 3'd0;
+  logic       checks_on;
+  always_ff @(posedge clk) begin
+    if (!checks_on) reset_edges <= rst_n ? 3'd0 : reset_edges + 3'd1;
+  end
+  assign checks_on = (reset_edges == 3'd4);
+  lanes_match_banks: assert property (@(posedge clk) disable iff (!rst_n || !checks_on) bank_retire == 4'((({lane_retire, lane_retire}) >> (3'd4 - {1'b0, head[1:0]})) & 8'h0F));
+  row_matches_head: assert property (@(posedge clk) disable iff (!rst_n || !checks_on) head_row == (64'd1 << head[7:2]));
 
 endmodule

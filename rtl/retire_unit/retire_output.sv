@@ -96,7 +96,16 @@ module retire_output (
   assign busy = group_valid | (occupancy != 2'd0);
 
   // CHECKS
-  push_into_free_entry: assert property (@(posedge clk) disable iff (!rst_n) !push || (occupancy != 2'd3));
-  read_pointer_in_range: assert property (@(posedge clk) disable iff (!rst_n) read_pointer != 2'd3);
+  // The checks start once rst_n has been low at four clock edges in a row. From a random start the
+  // reset path's three flops (two synchronizer stages and the distribution flop) can show a short low
+  // before the real reset arrives, and state left random must not be checked.
+  logic [2:0] reset_edges = 3'd0;
+  logic       checks_on;
+  always_ff @(posedge clk) begin
+    if (!checks_on) reset_edges <= rst_n ? 3'd0 : reset_edges + 3'd1;
+  end
+  assign checks_on = (reset_edges == 3'd4);
+  push_into_free_entry: assert property (@(posedge clk) disable iff (!rst_n || !checks_on) !push || (occupancy != 2'd3));
+  read_pointer_in_range: assert property (@(posedge clk) disable iff (!rst_n || !checks_on) read_pointer != 2'd3);
 
 endmodule

@@ -172,8 +172,17 @@ module retire_unit (
   );
 
   // CHECKS
-  head_within_tail: assert property (@(posedge core_clk) disable iff (!core_rst_n) 9'(tail - head) <= 9'd256);
-  ready_only_when_clocked: assert property (@(posedge core_clk) disable iff (!core_rst_n) (cmpl_ready == 16'h0000) || active);
-  output_only_when_clocked: assert property (@(posedge core_clk) disable iff (!core_rst_n) (wb_valid == 4'h0) || active);
+  // The checks start once core_rst_n has been low at four clock edges in a row. From a random start the
+  // reset path's three flops (two synchronizer stages and the distribution flop) can show a short low
+  // before the real reset arrives, and state left random must not be checked.
+  logic [2:0] reset_edges = 3'd0;
+  logic       checks_on;
+  always_ff @(posedge core_clk) begin
+    if (!checks_on) reset_edges <= core_rst_n ? 3'd0 : reset_edges + 3'd1;
+  end
+  assign checks_on = (reset_edges == 3'd4);
+  head_within_tail: assert property (@(posedge core_clk) disable iff (!core_rst_n || !checks_on) 9'(tail - head) <= 9'd256);
+  ready_only_when_clocked: assert property (@(posedge core_clk) disable iff (!core_rst_n || !checks_on) (cmpl_ready == 16'h0000) || active);
+  output_only_when_clocked: assert property (@(posedge core_clk) disable iff (!core_rst_n || !checks_on) (wb_valid == 4'h0) || active);
 
 endmodule
