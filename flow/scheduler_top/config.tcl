@@ -174,4 +174,9 @@ set hold_margin 10
 # and their repeaters fill the 11 um edge channels, and with a quarter kept back the top overflowed in
 # 3,943 gcells beside them; with a tenth it routed without overflow on the same clock-stage database.
 set route_adjustment 0.10
+# The completion wires run about 300 um from the edge-channel port buffers to the retire unit. Without
+# resistance-aware layer assignment the router put them on M3 in the channels (M3 32.7% used, M7 7.3%),
+# and timing on the global route read -354 ps before repair; with it, -66 ps on the same clock-stage
+# database, with no overflow.
+set route_flags {-resistance_aware}
 set route_layer_adjustments {}
