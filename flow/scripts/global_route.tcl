@@ -82,20 +82,23 @@ set_global_routing_layer_adjustment [join $signal_layers -] $route_adjustment
 foreach {layer adjustment} $route_layer_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
-# A level may add router flags in its configuration (route_flags), such as -resistance_aware, which
-# puts the timing-critical nets on the less resistive upper layers. They apply to every routing call.
+# A level may add router flags for the first global route in its configuration (route_flags), such as
+# -resistance_aware, which puts the timing-critical nets on the less resistive upper layers. The repairs
+# after it route their new nets incrementally without that flag: on the top, the resistance-aware maze
+# router stopped on a net that repair_design had just made (GRT-0183, heap underflow).
 if {![info exists route_flags]} {
   set route_flags {}
 }
 pin_access
 global_route -congestion_iterations 30 -congestion_report_file $build/reports/9_congestion.rpt -verbose {*}$route_flags
+grt::set_resistance_aware 0
 
 # REPAIR ON ROUTED PARASITICS
 estimate_parasitics -global_routing
 repair_design -slew_margin 15 -cap_margin 10
 global_route -start_incremental
 detailed_placement
-global_route -end_incremental -congestion_report_file $build/reports/9_congestion_repair_design.rpt {*}$route_flags
+global_route -end_incremental -congestion_report_file $build/reports/9_congestion_repair_design.rpt
 
 estimate_parasitics -global_routing
 repair_timing -setup -skip_last_gasp -setup_margin 10
@@ -104,7 +107,7 @@ repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 20
 repair_hold_branches $hold_margin
 global_route -start_incremental
 detailed_placement
-global_route -end_incremental -congestion_report_file $build/reports/9_congestion_repair_timing.rpt {*}$route_flags
+global_route -end_incremental -congestion_report_file $build/reports/9_congestion_repair_timing.rpt
 check_placement -verbose
 global_connect
 
