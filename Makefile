@@ -51,11 +51,15 @@ coverage:
 # Every level from its sources to GDS and views, partitions first, then the command on each level and
 # the project's own checks. A miss in one does not stop the others; the target fails if any missed.
 OWN_CHECKS := check-scan check-four-state check-four-state-gates check-flat-timing check-clock-arrival check-reports
+# The three levels' runs are independent and go side by side; the own checks read their results.
+.PHONY: $(addprefix signoff-,$(LEVELS))
 signoff:
 	$(MAKE) $(addsuffix -views,$(LEVELS))
 	status=0; \
-	for level in $(LEVELS); do \
-	  signoff run signoff/$$level.toml -j $(JOBS) --out build/signoff/$$level || status=1; \
-	done; \
+	$(MAKE) -k -j 3 $(addprefix signoff-,$(LEVELS)) || status=1; \
 	$(MAKE) -k $(OWN_CHECKS) || status=1; \
 	exit $$status
+
+$(addprefix signoff-,$(LEVELS)): signoff-%:
+	signoff run signoff/$*.toml -j $(JOBS) --out build/signoff/$* > build/signoff_$*.out 2>&1; \
+	status=$$?; tail -n 3 build/signoff_$*.out; exit $$status

@@ -179,4 +179,7 @@ set route_adjustment 0.10
 # and timing on the global route read -354 ps before repair; with it, -66 ps on the same clock-stage
 # database, with no overflow.
 set route_flags {-resistance_aware}
+# Repairs after the global route place their cells legally before those are routed: a repeater put
+# across a tile's edge, with its pin in the tile's obstruction, stopped the router (GRT-0183).
+set route_repair_after_legalizing 1
 set route_layer_adjustments {}

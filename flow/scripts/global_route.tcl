@@ -84,8 +84,7 @@ foreach {layer adjustment} $route_layer_adjustments {
 }
 # A level may add router flags for the first global route in its configuration (route_flags), such as
 # -resistance_aware, which puts the timing-critical nets on the less resistive upper layers. The repairs
-# after it route their new nets incrementally without that flag: on the top, the resistance-aware maze
-# router stopped on a net that repair_design had just made (GRT-0183, heap underflow).
+# after it route their changed nets incrementally without that flag.
 if {![info exists route_flags]} {
   set route_flags {}
 }
@@ -94,20 +93,53 @@ global_route -congestion_iterations 30 -congestion_report_file $build/reports/9_
 grt::set_resistance_aware 0
 
 # REPAIR ON ROUTED PARASITICS
-estimate_parasitics -global_routing
-repair_design -slew_margin 15 -cap_margin 10
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental -congestion_report_file $build/reports/9_congestion_repair_design.rpt
+# By default the resizer routes each net that it makes as it goes. A level may set
+# route_repair_after_legalizing: the repairs then keep the global route's parasitics on the nets that
+# they leave alone and estimate the ones that they change from placement, and those are routed only
+# once the new cells are legal. On the top a repeater that repair_design had put across a tile's edge,
+# with its pin inside the tile's obstruction, stopped the router (GRT-0183, heap underflow).
+if {![info exists route_repair_after_legalizing]} {
+  set route_repair_after_legalizing 0
+}
+if {$route_repair_after_legalizing} {
+  estimate_parasitics -global_routing
+  est::set_parasitics_src placement
+  global_route -start_incremental
+  repair_design -slew_margin 15 -cap_margin 10
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $build/reports/9_congestion_repair_design.rpt
 
-estimate_parasitics -global_routing
-repair_timing -setup -skip_last_gasp -setup_margin 10
-unset_dont_use [get_lib_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}]
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 20
-repair_hold_branches $hold_margin
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental -congestion_report_file $build/reports/9_congestion_repair_timing.rpt
+  estimate_parasitics -global_routing
+  est::set_parasitics_src placement
+  global_route -start_incremental
+  repair_timing -setup -skip_last_gasp -setup_margin 10
+  unset_dont_use [get_lib_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}]
+  repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 20
+  # The hold procedure estimates every net from global routing after each pass, which stops while the
+  # incremental route is open (EST-0005); the resizer keeps updating the nets that it changes.
+  rename estimate_parasitics flow_estimate_parasitics
+  proc estimate_parasitics {args} {}
+  repair_hold_branches $hold_margin
+  rename estimate_parasitics {}
+  rename flow_estimate_parasitics estimate_parasitics
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $build/reports/9_congestion_repair_timing.rpt
+} else {
+  estimate_parasitics -global_routing
+  repair_design -slew_margin 15 -cap_margin 10
+  global_route -start_incremental
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $build/reports/9_congestion_repair_design.rpt
+
+  estimate_parasitics -global_routing
+  repair_timing -setup -skip_last_gasp -setup_margin 10
+  unset_dont_use [get_lib_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}]
+  repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 20
+  repair_hold_branches $hold_margin
+  global_route -start_incremental
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $build/reports/9_congestion_repair_timing.rpt
+}
 check_placement -verbose
 global_connect
 
