@@ -112,9 +112,11 @@ if {$route_repair_after_legalizing} {
   estimate_parasitics -global_routing
   est::set_parasitics_src placement
   global_route -start_incremental
-  repair_timing -setup -skip_last_gasp -setup_margin 10
+  # Buffer removal joins two routed nets into one, whose kept segments then no longer connect
+  # (GRT-0267 on the top), so it is left out here, as in the ECO stage.
+  repair_timing -setup -skip_last_gasp -skip_buffer_removal -setup_margin 10
   unset_dont_use [get_lib_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}]
-  repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 20
+  repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 20 -skip_buffer_removal
   # The hold procedure estimates every net from global routing after each pass, which stops while the
   # incremental route is open (EST-0005); the resizer keeps updating the nets that it changes.
   rename estimate_parasitics flow_estimate_parasitics
