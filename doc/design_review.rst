@@ -99,7 +99,9 @@ plusargs (``+test=NAME``) in ``tb/scheduler_tb.sv``.
      - 2.5% for the top and 0.5% per partition, sources spread over each
        bump pad at a 50 um pitch, M9 widened over the SRAM columns.
      - signoff ir at every level, with the per-rail sum, in the first
-       full sign-off pass
+       full sign-off pass. Fourth pass: the tile 0.46% (passes its 0.5%),
+       the retire unit 0.55% VDD and 0.58% VSS (open); the top's figure
+       and the sum are in ``runs/2026-12-24-fourth-pass.rst``
    * - R10
      - M8 straps landed along the tiles' M6 pins would cut every M7 track
        over a tile.
@@ -107,7 +109,12 @@ plusargs (``+test=NAME``) in ``tb/scheduler_tb.sv``.
      - The top lands on partition pins only by via stacks where M9 straps
        cross them.
      - top global route without overflow on M7 in the first routed pass;
-       the M7 track count over a tile in ``plan.rst``
+       the M7 track count over a tile in ``plan.rst``. The fourth pass's
+       top global route (``runs/2026-12-24-fourth-pass.rst``) ended with
+       0 overflow on every layer, M7 at 22.46% of its 661,711 resources,
+       and detailed routing ended with 0 violations. Over a tile (59.45 um
+       wide) M7 has 928 tracks at its 0.064 um pitch, less the top's
+       0.544 um M7 straps every 10.8 um (about 5% of them)
    * - S1
      - A core reset of 4.4 ns can fall between two ``mgmt_clk`` edges, so
        the management side never starts a transfer and the core mask stays

@@ -183,3 +183,11 @@ set route_flags {-resistance_aware}
 # across a tile's edge, with its pin in the tile's obstruction, stopped the router (GRT-0183).
 set route_repair_after_legalizing 1
 set route_layer_adjustments {}
+
+# ECO
+# The routed top missed setup by 361 ps at the completion inputs of the retire unit, on wires that the
+# router took far around the 10 um gap above it (78.5 fF where the pins lie about 85 um apart). The
+# stage's repairs cannot shorten a wire: its first round left -283 ps, and its second setup pass had
+# not ended after 20 minutes, so the stage was stopped. Until the completion pins are placed so that
+# the wires need no long run in that gap, the top's routed database goes on without an ECO.
+set eco_rounds 0

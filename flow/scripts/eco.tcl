@@ -18,7 +18,14 @@ est::set_parasitics_src placement
 # A round repairs against the routed database's own extraction, routes the changed nets and extracts
 # again. The nets that a round changes are estimated from placement, and on the retire unit one long
 # net read 35 ps better than once routed, so another round follows while a miss is left.
-for {set round 1} {$round <= 3} {incr round} {
+# A level may set eco_rounds in its configuration; with 0 the routed database goes on unchanged.
+if {![info exists eco_rounds]} {
+  set eco_rounds 3
+}
+if {$eco_rounds == 0} {
+  write_db $build/10_eco_unchecked.odb
+}
+for {set round 1} {$round <= $eco_rounds} {incr round} {
   remove_fillers
   set cells [cell_snapshot]
   set nets [net_snapshot]

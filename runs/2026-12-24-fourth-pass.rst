@@ -1,0 +1,110 @@
+Fourth pass: checks after a real reset, partition sign-off, top routing
+=======================================================================
+
+Every level was rebuilt from synthesis on a new machine (an empty
+``build/``), after the RTL change below. The partitions ran side by side on
+6 threads each, the top on 12.
+
+Checks after a real reset (RTL)
+-------------------------------
+
+The third pass found why every gate-level test stopped in its first core
+cycles: sign-off starts every flop at random, and the assertions of the
+modules that stay RTL in the bench were enabled by ``rst_n`` alone, which
+is random until the reset has passed the two synchronizer flops and the
+distribution flop. Commit ``a15bac2`` makes each module with checks count
+consecutive low reset edges and check only once it has seen four (from a
+random start the reset path can show at most three random values before
+the held reset arrives). ``make test`` passed at every level (15, 15 and 16
+bench runs), ``make test-mutants`` passed its bars at every level and
+``make coverage`` passed (3 of 3 items each).
+
+Partitions
+----------
+
+Both partitions took the same flow as in the third pass; the retire unit
+now has the M5 pair over each bank's centre line. Figures at SS for setup
+and FF for hold, in ps, from the flow's reports::
+
+    queue_tile   place +22.7 / +8.3   clock stage -5.1 / -20.8   global route +2.7 / +10.0   final +10.1 / +7.8
+    retire_unit  place +20.3 / -6.1   clock stage -0.6 / +9.3    global route -30.7 / +10.0  final +4.9 / +10.0
+
+Detailed routing ended with 0 violations at both (31 and 35 minutes on 6
+threads). The ECO stage took the tile from +7.0 to +10.1 ps setup in one
+round (103 cells changed) and the retire unit from -39.7 to -8.2 and then
++4.9 ps in two rounds.
+
+Sign-off, full ``signoff run`` of each (``--out build/signoff/LEVEL``):
+
+- ``queue_tile``: ``SIGNOFF PASS queue_tile: 28 passed; not applicable:
+  frozen, antenna, rebuilt, levels, goals, faults``. Setup +8.6 ps, hold
+  +9.4 ps, IR drop 0.46% (3.24 mV), clock skew 42.9 ps, clock latency
+  383 ps at SS. Gate-level simulation passes (24 of 24 items in the second
+  run) with the checks above. The first run of this pass failed only because the pending
+  row for gate-level simulation still stood ("nothing fails under the
+  pending row queue_tile:gatesim: remove the row"); the row was removed and
+  the second run passed.
+- ``retire_unit``: the first run read ``SIGNOFF FAIL retire_unit (not
+  signed off): 26 passed; failed: gatesim; open: ir``, where every
+  gate-level test passed and only the stale pending row for them failed
+  ("nothing fails under the pending row retire_unit:gatesim"). With the row
+  removed, the second run read ``SIGNOFF OPEN retire_unit (not signed off):
+  27 passed; open: ir``. IR drop stays open::
+
+      fail drop/VDD: 0.55014 % (at most 0.5), 3.85 mV at g_bank[2].u_bank.u_sram.u_macro (97.492, 26.88)
+      fail drop/VSS: 0.58071 % (at most 0.5), 4.07 mV at clkbuf_leaf_141_g_bank[0].u_bank.clk_regs (90.828, 39.96)
+
+  The M5 pair over each bank's centre took the drop from 1.23% (VDD) and
+  1.07% (VSS) to these figures. Setup +9.2 ps, hold +9.2 ps, clock skew
+  37.3 ps, clock latency 338 ps at SS.
+
+Retire clock tree
+-----------------
+
+The third pass read 159.8 to 395.3 ps from ``report_clock_latency``. Read
+over the register and SRAM clock pins alone (``is_register_clock``) on
+this pass's global-route database, with global-route estimates at SS, the
+4,211 pins arrive between 366.5 and 414.0 ps (median 391.9 ps): the early
+figure came from pins that clock no register. The unit's own spread is
+about 48 ps.
+
+Top: the completion wires
+-------------------------
+
+A trial of the top on views written from the partitions' global-route
+databases (scratch, not kept) showed why the completion wires missed. Its
+global route used M3 for them in the edge channels::
+
+    M3   1257286   410736   32.67%
+    M7    668731    49097    7.34%
+
+and timing on the global route read -354 ps before repair (-57.9 ps after
+it, at ``cl_cmpl_ready[0]``: five repeaters of 40 to 70 ps each over about
+320 um). M7 has a third of M3's resistance (12.5 against 36.3 ohm/um in
+the kit's estimates), and over the tiles only M7 is free. The same
+clock-stage database routed with ``global_route -resistance_aware`` read
+-66 ps before repair, with M7 at 16.5%, and +10.0 ps setup and +10.0 ps
+hold after the stage's repairs, with no overflow. The top's configuration
+now sets ``route_flags {-resistance_aware}`` for its first global route.
+
+With the real views the top's global-route stage then stopped twice in
+repair_design::
+
+    [ERROR GRT-0183] Net net22638: heap underflow during 3D maze routing.
+
+A debugging session on the same clock-stage database showed the net's two
+pins: a BUFx16f at (77.22, 152.28) in the centre column and a BUFx12f at
+(10.04, 204.66), which straddles the west tile's edge at x = 11.0 um with
+its output pin inside the tile's obstruction. The resizer routes each net
+that it makes before the new cells are legal. The top now sets
+``route_repair_after_legalizing``: the repairs keep the global route's
+parasitics on the nets that they leave alone, estimate the changed ones
+from placement, and the changed nets are routed after detailed placement,
+as in the ECO stage. Its first run then stopped at the end of the timing
+repair::
+
+    [ERROR GRT-0267] Net net2192 has disconnected segments.
+
+a wire in the east edge channel whose buffer repair_timing had removed,
+joining two routed nets. Buffer removal is now left out of those repairs,
+as in the ECO stage.

@@ -9,48 +9,51 @@ issue order. It is one top level (`scheduler_top`) and two hardened
 partitions: `queue_tile`, placed four times (two mirrored), and
 `retire_unit`, with 36 SRAMs in all.
 
-![queue_tile after the ECO stage, third pass](runs/pictures/queue_tile_routed.png)
+![queue_tile after the ECO stage, fourth pass](runs/pictures/queue_tile_routed.png)
 
-The design is **not signed off**. In the third pass (figures from the flow and
-sign-off records at commit `60d1dc2`) both partitions went through the
-ECO stage to GDS, views and a full `signoff run`. The tile's only open
-item is gate-level simulation; the retire unit's are gate-level simulation
-and IR drop. The top ran on the flow with the final views for the first
-time and stopped at global routing with congestion (3,943 overflowed
-gcells) beside its edge channels; with less track reserve it routed
-globally without overflow but missed setup by up to 176 ps at the
-completion wires.
+The design is **not signed off**. In the fourth pass (figures from the flow
+and sign-off runs of this pass, at commit `a15bac2` for the partitions and
+the commits named in [runs/2026-12-24-fourth-pass.rst](runs/2026-12-24-fourth-pass.rst)
+for the top) every level was rebuilt from synthesis. `queue_tile` reads
+**SIGNOFF PASS** in a full `signoff run`. `retire_unit` reads SIGNOFF OPEN
+with one open item, its IR drop (0.55% VDD, 0.58% VSS against 0.5%). The
+top is routed with the completion wires on M7 (resistance-aware global
+routing); its timing closure and full sign-off are described in the run
+record and under *What is closed and what is open*.
 
 RTL freeze is declared at commit `7cf1fd2`. Later RTL changes need a reason
-from a report, a review or a failing test. One has landed since: the retire
+from a report, a review or a failing test. Two have landed since: the retire
 unit's bank select (`87d099a`), for a setup miss at the completion ports
-that repair could not close (see the second-pass run record).
+that repair could not close (see the second-pass run record), and the
+checks that start only after a real reset (`a15bac2`), for the failing
+gate-level simulation (see the fourth-pass run record).
 
 ## Targets and results
 
-Figures from the runs recorded in [runs/](runs/runs.rst): the bench runs of
-`make test` at commit `bd736ac`, and the third pass of
-[runs/2026-12-23-third-pass.rst](runs/2026-12-23-third-pass.rst), with the
-partitions' full `signoff run` (figures in
-[runs/signoff.csv](runs/signoff.csv)).
+Figures from the runs recorded in [runs/](runs/runs.rst): the bench,
+mutant and coverage runs of `make test`, `make test-mutants` and
+`make coverage` at commit `a15bac2`, and the fourth pass of
+[runs/2026-12-24-fourth-pass.rst](runs/2026-12-24-fourth-pass.rst), with the
+partitions' full `signoff run` (partition RTL and flow at `a15bac2`; the
+top's flow at the commits that the record names).
 
 | target | specification | measured | run |
 |---|---|---|---|
 | sustained rate | 1.0 descriptor per cycle | 1.0000, and 1.0000 over an all-zero stretch | bench `workload` |
 | steal round trip | at most 12 cycles | 11 cycles by design; the 12-cycle bound is asserted | bench `steal` |
-| setup at SS, routed | 0 ps | tile +9.1 ps, retire +9.7 ps (sign-off); top not routed | third pass |
-| hold at FF, routed | 0 ps | tile +9.8 ps, retire +8.9 ps (sign-off, every mode and corner); top not routed | third pass |
-| slew | Liberty's and the SDC's | tile and retire met (sign-off) | third pass |
-| routing | no overflow, no violation | tile and retire 0 and 0; top global route 3,943 overflowed gcells | third pass |
-| SLVT share | at most 28% of cells | tile 0.2%, retire 1.3% (final) | flow reports, third pass |
+| setup at SS, routed | 0 ps | tile +8.6 ps, retire +9.2 ps (sign-off); top: see below | fourth pass |
+| hold at FF, routed | 0 ps | tile +9.4 ps, retire +9.2 ps (sign-off, every mode and corner); top: see below | fourth pass |
+| slew | Liberty's and the SDC's | tile and retire met (sign-off) | fourth pass |
+| routing | no overflow, no violation | tile, retire and top: 0 overflow, 0 router violations | fourth pass |
+| SLVT share | at most 28% of cells | tile 0.4%, retire 1.1% (final) | flow reports, fourth pass |
 | utilization | 54% starting, per partition | tile 57.3 x 140.1 um core, retire 155.5 x 50.2 um, both sized at 54% | floorplans |
 | channels | at most 12 um | 10 to 11 um to the edge and between partitions | top floorplan |
 | clock insertion, skew | 595 ps, 100 ps, flat | not measured flat; the top's clock stage balanced its registers and the partitions' flop means at 553 to 567 ps at SS | top clock stage, third pass |
 | hold buffers | under 10% of cell area | tile 5.5% in the first pass; not measured since | own check, first pass |
 | idle power ratio | at most 15% | tile 5.65% in the first pass; not measured since | own check, first pass |
-| static IR drop | 3% per rail (2.5% top, 0.5% partition) | tile 0.41%; retire 1.23% (over its 0.5%); top not run | sign-off, third pass |
-| mutants | 85% of 30, 70% of 20 in control | top 28/30 and 18/20; tile 28/30 with its port bench (24/30 on the top bench alone); retire 29/30 and 19/20 | mutant runs of `bd736ac` |
-| coverage | 90% of lines and branches | 100% and 100% at every level | coverage runs of `bd736ac` |
+| static IR drop | 3% per rail (2.5% top, 0.5% partition) | tile 0.46%; retire 0.55% VDD, 0.58% VSS (over its 0.5%); top: see below | sign-off, fourth pass |
+| mutants | 85% of 30, 70% of 20 in control | top 29/30 and 18/20; tile 27/30 and 18/20 with its port bench (23/30 on the top bench alone); retire 29/30 and 19/20 | mutant runs of `a15bac2` |
+| coverage | 90% of lines and branches | every level passes (tile: lines 100%, branches 96.6% by the top bench alone) | coverage runs of `a15bac2` |
 | cells at first synthesis | 20,000 / 18,000 / 15,000 | 13,678 / 16,822 / 18,268 (top at `WINDOW_DEPTH` 4) | first synthesis |
 
 ## What is closed and what is open
