@@ -108,3 +108,99 @@ repair::
 a wire in the east edge channel whose buffer repair_timing had removed,
 joining two routed nets. Buffer removal is now left out of those repairs,
 as in the ECO stage.
+
+Top: routed result
+------------------
+
+With both fixes the stage ran through. Its own repair read::
+
+    repair_timing:  0* ... -412.507 ... 537 | u_retire/cmpl_data[521]
+                    final ... +3.189 ... 2 | u_counters.work[93]
+    hold:           final ... +10.050
+
+but the stage's report, on the global routes of the changed nets, read
+-347.1 ps setup at SS: the repairs had estimated the nets that they changed
+from placement, and the routes of the completion wires detour. Global
+routing ended with no overflow (M7 22.46%, M3 29.16% of resources) and
+detailed routing with 0 violations in 17.5 minutes on 12 threads. The
+routed database read (flow report, SS setup and FF hold)::
+
+    setup_wns_ss_ps  -361.4   setup_tns_ss_ps  -31178.7
+    hold_wns_ff_ps   -16.9    slew_violations  291
+
+An extraction session on the routed database showed the worst input
+path: a BUFx12f at (7.9, 126.6) in the west edge channel drives 78.5 fF
+to ``u_retire/cmpl_data[112]``, whose pin lies about 85 um away, with
+473.8 ps of wire delay and 1.42 ns of slew at the pin. The completion
+wires of clusters 0 to 7 must all turn east in the 10 um gap between the
+lower tile and the retire unit to reach the unit's north-edge pins, and
+the router took them far around it. The ECO stage's first round left
+-282.7 ps (89 endpoints) after its LVT pass, and its SLVT pass had not
+ended after 20 minutes; the stage was stopped, and the top now sets
+``eco_rounds 0``.
+
+Top sign-off
+------------
+
+Full ``signoff run signoff/scheduler_top.toml -j 8`` on the routed GDS
+(``make signoff-scheduler_top``). Passed: lock, size, design, equiv,
+placement, bench (16 of 16), grid, parasitics, corners, gatesim (24 of
+24), coverage, rtl, macros, power, ir, clocks, exceptions, constrained, sdc
+and mutants. Failed::
+
+    fail slew/func/SS: 291 pins over; worst u_retire/cmpl_data[112] 1.424 ns (at most 0.32)
+    fail setup/func/SS: -0.30857 ns (at least 0), cl_cmpl_data[112] to u_retire/cmpl_data[112]; 283 of 8349 endpoints miss
+    fail output_setup/func/SS: -0.352 ns (at least 0), u_retire/cmpl_ready[11] to cl_cmpl_ready[11]; 11 of 2439 endpoints miss
+    fail hold/func/FF: -0.005187 ns (at least 0), cl_disp_ready[14] to u_queue_tile3/disp_ready[2]; 3 of 8327 endpoints miss
+
+and structure (16 constant outputs ``reg_rdata[31:16]`` and 24 unread
+inputs ``ing_desc[127:120]``, ``reg_wdata[31:16]``, all by design) and
+crossings (the netlist names the management flop ``xfer_req`` by its
+output net ``u_core_config.u_request_sync.d`` and the acknowledge by
+``u_core_config.xfer_ack``; the shift-mode entry for the reset pins
+matched nothing, since sign-off does not search shift). The configuration
+now lists the first under ``[[allow]]`` with their reasons, names the
+crossings as the netlist does and drops the shift entry; a run with
+``--only structure,crossings`` then passed both (7 of 7 items each).
+
+Own checks on the routed design
+-------------------------------
+
+- ``make check-scan``: the harness and the netlist adapter connected bus
+  ports bit by bit by escaped names, which the netlists no longer have
+  since synthesis keeps bus ports; every compile failed (999 errors). Both
+  now connect a port that the netlist declares as a vector whole. Then::
+
+      SCAN SHIFT PASS queue_tile: 8 chains, 2853 flops
+      SCAN SHIFT PASS retire_unit: 8 chains, 4207 flops
+      SCAN SHIFT PASS scheduler_top: 49 chains, 18624 flops
+
+  ``make check-scan-cases`` still catches its three bad inputs (a broken
+  chain, a flop off its chain, a clock gate's test enable held low).
+- ``make check-four-state`` (RTL) passes at every level.
+  ``make check-four-state-gates`` passes at both partitions and fails at
+  the top: ``reg_rdata is 0000xxxx`` in cycles 376 to 384, during the
+  register reads, where the RTL run reads known values. Not diagnosed.
+- ``make check-slvt-share`` and ``make check-hold-buffer-area`` pass (hold
+  buffers 3.97% of the standard-cell area). ``make check-utilization``
+  fails on two channels: 16.20 um west and 15.93 um east of the retire
+  unit, against 12 um; every other channel is 9.2 to 11.1 um.
+- ``make check-flat-timing``::
+
+      run          setup_wns   setup_tns   fail  hold_wns   hold_tns   fail
+      func.SS         -558.0   -184122.3   1040      19.9        0.0      0
+      func.FF         -320.7    -42433.4    442      -5.2      -28.9      7
+      shift.SS         881.2         0.0      0      17.3        0.0      0
+      shift.FF         998.8         0.0      0     -10.0      -80.8     16
+
+- ``make check-clock-arrival``::
+
+      run  core_max core_skew  mgmt_max mgmt_skew
+       SS     628.9     103.8     197.3      22.0
+       FF     409.6      96.2     108.2      14.0
+       TT     488.7      98.5     136.9      14.1
+
+  At SS the top's registers arrive at 525.2 to 555.0 ps, the partitions'
+  flops at 540.3 to 608.3 ps, and the tiles' SRAM clock pins at 580.6 to
+  628.9 ps, about 40 ps after their own flops; the south-east tile
+  (``u_queue_tile3``) is latest.

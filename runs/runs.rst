@@ -187,3 +187,47 @@ macros, taps or fill.
      - not routed
      - 30,741
      - ``2026-12-23-third-pass.rst``
+   * - 24 Dec, fourth pass
+     - ``a15bac2``
+     - ``queue_tile``
+     - GDS, views, full sign-off: SIGNOFF PASS
+     - +8.6
+     - 0
+     - +9.4
+     - 0
+     - 0
+     - 19,202
+     - ``2026-12-24-fourth-pass.rst``
+   * - 24 Dec, fourth pass
+     - ``a15bac2``
+     - ``retire_unit``
+     - GDS, views, full sign-off: SIGNOFF OPEN (IR)
+     - +9.2
+     - 0
+     - +9.2
+     - 0
+     - 0
+     - 26,865
+     - ``2026-12-24-fourth-pass.rst``
+   * - 24 Dec, fourth pass (top trial, views from global route)
+     - ``a15bac2``
+     - ``scheduler_top``
+     - global route, without and with resistance-aware routing
+     - -57.9 / +10.0 (global route)
+     - 
+     - -3.0 / +10.0 (global route)
+     - 0
+     - not routed
+     - 31,492
+     - ``2026-12-24-fourth-pass.rst``
+   * - 24 Dec, fourth pass
+     - ``d9144c5``
+     - ``scheduler_top``
+     - routed, GDS, full sign-off (FAIL: slack, electrical)
+     - -308.6 (sign-off)
+     - -31,178.7 (flow)
+     - -5.2 (sign-off)
+     - 0
+     - 0
+     - 31,604
+     - ``2026-12-24-fourth-pass.rst``

@@ -51,14 +51,9 @@ modes = ["func"]
 reason = "both reset pins may change at any time, and each reaches only its own two-flop reset synchronizer"
 
 [[crossing]]
-scheme = "other"
-from = ["core_rst_n", "mgmt_rst_n"]
-modes = ["shift"]
-reason = "in shift the synchronizer flops take their scan inputs, so the reset pins reach no flop that shifts"
-
-[[crossing]]
 scheme = "synchroniser"
-from = ["xfer_req"]
+# The management flop xfer_req goes by its output net, which the netlist names after the synchronizer's input.
+from = ["u_core_config.u_request_sync.d"]
 reason = "register transfer request from the management side, sampled by a two-flop synchronizer on core_clk"
 
 [[crossing]]
@@ -68,13 +63,24 @@ reason = "transfer holding register, stable from the request to the acknowledge;
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["xfer_ack", "config_needed"]
+from = ["u_core_config.xfer_ack", "config_needed"]
 reason = "transfer acknowledge and the core's request for a transfer, each sampled by a two-flop synchronizer on mgmt_clk"
 
 [[crossing]]
 scheme = "synchroniser"
 from = ["core_drained", "core_error"]
 reason = "drained and error flags, each bit sampled by its own two-flop synchronizer on mgmt_clk; a read returns each flag's latest value"
+
+# STRUCTURE
+[[allow]]
+what = "unread_input"
+names = ["ing_desc[120]", "ing_desc[121]", "ing_desc[122]", "ing_desc[123]", "ing_desc[124]", "ing_desc[125]", "ing_desc[126]", "ing_desc[127]", "reg_wdata[16]", "reg_wdata[17]", "reg_wdata[18]", "reg_wdata[19]", "reg_wdata[20]", "reg_wdata[21]", "reg_wdata[22]", "reg_wdata[23]", "reg_wdata[24]", "reg_wdata[25]", "reg_wdata[26]", "reg_wdata[27]", "reg_wdata[28]", "reg_wdata[29]", "reg_wdata[30]", "reg_wdata[31]"]
+reason = "the prefetcher's sequence field ing_desc[127:120] is ignored and the top writes its own sequence there; no register has bits 31:16, so reg_wdata[31:16] is not used"
+
+[[allow]]
+what = "constant_output"
+names = ["reg_rdata[16]", "reg_rdata[17]", "reg_rdata[18]", "reg_rdata[19]", "reg_rdata[20]", "reg_rdata[21]", "reg_rdata[22]", "reg_rdata[23]", "reg_rdata[24]", "reg_rdata[25]", "reg_rdata[26]", "reg_rdata[27]", "reg_rdata[28]", "reg_rdata[29]", "reg_rdata[30]", "reg_rdata[31]"]
+reason = "no register has bits 31:16, and reads return them as 0"
 
 # SCAN
 [[inserted]]

@@ -422,8 +422,14 @@ def adapter(module, inner_name):
     lines.append(");")
     lines.append(f"  {inner_name} u_gates (")
     connections = []
+    # A port that the netlist declares as a vector is connected whole; escaped scalars bit by bit.
+    for base in module.ranges:
+        if base in module.ports or any(bit.startswith(base + "[") for bit in module.directions):
+            connections.append(f"    .{verilog_name(base)}({base})")
     for bit in module.directions:
         match = re.fullmatch(r"(.+)\[(\d+)\]", bit)
+        if match and match.group(1) in module.ranges:
+            continue
         outer = f"{match.group(1)}[{match.group(2)}]" if match else bit
         connections.append(f"    .{verilog_name(bit)}({outer})")
     lines.append(",\n".join(connections))

@@ -362,13 +362,14 @@ def harness(top, count):
         ");",
         f"  {top.name} u_dut (",
     ]
+    # The bench instantiates the adapter, whose ports are vectors named by their base.
     connections = []
-    for bit, direction in top.directions.items():
-        name = netlist.verilog_name(bit)
-        if bit in ("core_clk", "mgmt_clk", "scan_en") or re.fullmatch(r"scan_(in|out)\[\d+\]", bit):
-            connections.append(f"    .{name}({bit})")
+    for base, direction, width in netlist.port_groups(top):
+        name = netlist.verilog_name(base)
+        if base in ("core_clk", "mgmt_clk", "scan_en", "scan_in", "scan_out"):
+            connections.append(f"    .{name}({base})")
         elif direction == "input":
-            connections.append(f"    .{name}(1'bx)")
+            connections.append(f"    .{name}({width or 1}'b" + "x" * (width or 1) + ")")
         else:
             connections.append(f"    .{name}()")
     lines.append(",\n".join(connections))

@@ -60,11 +60,11 @@ top's flow at the commits that the record names).
 
 Closed:
 
-- RTL of all three levels, full size, frozen at `7cf1fd2`, with the one
-  later change to the retire unit's bank select (`87d099a`).
-- The self-checking testbench (12 runs) passes at every level, with
-  coverage of 100% and the mutant bars met at every level (the tile with
-  its port bench `tb/unit/queue_tile_ports_tb.sv`).
+- RTL of all three levels, full size, frozen at `7cf1fd2`, with the two
+  later changes named above.
+- The self-checking testbench passes at every level (15, 15 and 16 runs),
+  with the coverage and mutant bars met at every level (the tile with its
+  port bench `tb/unit/queue_tile_ports_tb.sv`).
 - The Murphi models pass and catch their planted faults (`make model`,
   outside CI); the Python reference model agrees with the bench
   (`make model-check`).
@@ -74,42 +74,50 @@ Closed:
   (`make LEVEL-views`), with clock trees, hold repair, routing, an ECO
   stage on the routed database (`flow/scripts/eco.tcl`, in rounds), fill,
   extraction and stream merge.
-- `queue_tile`: full `signoff run`, 26 checks passed, gate-level
-  simulation open. `retire_unit`: 25 passed, gate-level simulation and IR
-  drop open. Both are recorded in `runs/signoff.csv`.
-- Own checks written and seen to fail on bad inputs: scan shift through
-  every chain and four-state reset simulation (`doc/own_checks.rst`), and
-  the checks on sign-off results (`doc/report_checks.rst`). The flat timing
-  and flat clock arrival checks (`doc/flat_checks.rst`) are written and
-  tried on trial inputs only. None has run on the whole routed design.
+- `queue_tile`: **SIGNOFF PASS** (28 checks passed) in a full
+  `signoff run` of the fourth pass.
+- `retire_unit`: SIGNOFF OPEN, 27 checks passed, IR drop open.
+- Gate-level simulation passes at every level, the top included.
+- Own checks on the routed design of the fourth pass: scan shift through
+  every chain at every level (8, 8 and 49 chains; 2,853, 4,207 and 18,624
+  flops), the four-state reset simulation on RTL at every level and on the
+  partitions' final netlists, SLVT share, hold-buffer area (3.97% of
+  standard-cell area) and partition utilization (54.4% at the floorplan).
 
-Open, each with its figure in [signoff/pending](signoff/pending) or above:
+Open, each with its figure in [signoff/pending](signoff/pending) or in the
+fourth-pass record:
 
-- Gate-level simulation at every level. The cause is found and is not in
-  the netlists: the assertions of the modules that stay RTL in the bench
-  are enabled by `disable iff (!rst_n)` and check random state in the
-  first core cycles from a random start, before the reset has passed the
-  synchronizer and distribution flops. The all-RTL bench fails the same
-  way from a random start. The fix (checks that start only after a real
-  reset) is an RTL change that rebuilds every level, and is not applied.
-- The retire unit's IR drop (1.23% VDD, 1.07% VSS against 0.5%, at a
-  bank). Its configuration now adds the M5 pair over each bank's centre
-  that brought the tile from 0.83% to 0.41%, but the unit has not been
-  rebuilt with it, so its figures above come from the grid without it.
-- The top: global routing overflowed beside the edge channels, where the
-  repeaters of the completion wires stand (see the third-pass record).
-  Keeping a tenth of the tracks back instead of a quarter removed the
-  overflow, and the top's configuration now does so. On that global route
-  the completion wires to the retire unit missed setup by up to 176 ps
-  (491 endpoints) before repair, which had not ended at the close of the
-  pass. Then detailed routing, GDS and a full `signoff run`; then flat timing,
-  flat clock arrival, IR sum and idle power on the whole design.
-- The retire unit's own clock tree reads 159.8 to 395.3 ps at SS in
-  `report_clock_latency`, with a chain of 17 delay buffers on its
-  free-running branch; the flat 100 ps skew target will not hold with it.
-- `make signoff` has not yet run end to end from a clean checkout.
+- The top's timing at the completion ports. Routed, the wires from the
+  edge-channel port buffers to the retire unit's north-edge pins detour
+  around the 10 um gap between the lower tiles and the retire unit (78.5 fF
+  where the pins lie about 85 um apart). Sign-off reads setup -308.6 ps at
+  SS (283 endpoints), -352 ps at the `cl_cmpl_ready` outputs, 291 pins over
+  the 320 ps slew limit (up to 1.42 ns at `u_retire/cmpl_data[112]`), and
+  hold -5.2 ps at FF on three `cl_disp_ready` inputs. The ECO stage could
+  not shorten the wires (its first round left -283 ps, its second setup
+  pass did not end in 20 minutes) and is off for the top
+  (`eco_rounds 0`). The fix lies in the floorplan: completion pins on the
+  retire unit's west and east edges, beside the edge channels, so that the
+  wires need no long run in that gap.
+- Flat timing across the hierarchy (`make check-flat-timing`): setup
+  -558.0 ps at SS in func (1,040 endpoints), hold -5.2 ps at FF in func and
+  -10.0 ps at FF in shift; the same completion wires.
+- Flat clock arrival (`make check-clock-arrival`): 628.9 ps insertion at SS
+  against 595 ps, and 103.8 ps skew against 100 ps. The tiles' SRAM clock
+  pins arrive about 40 ps after their flops, and the south-east tile is
+  latest.
+- The retire unit's IR drop: 0.55% VDD and 0.58% VSS against its 0.5%.
+- Channels beside the retire unit: 16.2 um (west) and 15.9 um (east)
+  against 12 um (`make check-utilization`); the die's width follows from
+  its height, and the retire unit is narrower than the tile columns.
+- The four-state simulation of the top's final netlist reads `reg_rdata`
+  as `0000xxxx` in nine cycles of the register reads (the RTL run reads
+  known values); not diagnosed.
+- `make signoff` has not run end to end from a clean checkout. In this
+  pass every stage ran from an empty `build/` on this machine, one level
+  and stage at a time.
 - On release, signoff counts the top-level bench alone for the tile's
-  mutants (24 of 30, under the 85% bar); the six survivors cannot reach the
+  mutants (23 of 30, under the 85% bar); the survivors cannot reach the
   tile's ports inside the top.
 - The top's own logic is 18,268 cells against a plan of 15,000 at the
   smallest allowed window depth.
