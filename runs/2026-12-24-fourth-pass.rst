@@ -163,6 +163,22 @@ now lists the first under ``[[allow]]`` with their reasons, names the
 crossings as the netlist does and drops the shift entry; a run with
 ``--only structure,crossings`` then passed both (7 of 7 items each).
 
+Detailed routing passed, LVS passed (traced to the partitions' pins) and
+DRC failed one rule::
+
+    fail rule/M7.W.2: 92 of 'Max. horizontal width of M7 : 640nm' at (68.92, 210.03) in scheduler_top, ...
+    note: the deck ran on 152 of the die's 760 windows; --seed draws others
+
+The database holds 2,724 via stacks from the M9 straps down to the
+partitions' M6 pins whose via6_7 and via7_8 arrays (12 to 14 cuts across
+a strap) leave M7 boxes 0.83 to 1.54 um wide on that vertical layer. The
+verdict of this run::
+
+    SIGNOFF FAIL scheduler_top (not signed off): 23 passed; failed: structure, crossings, drc, slack, electrical, record
+
+A second full run with ``--record`` followed, with the configuration
+changes above and the misses in ``signoff/pending``.
+
 Own checks on the routed design
 -------------------------------
 

@@ -17,9 +17,9 @@ the commits named in [runs/2026-12-24-fourth-pass.rst](runs/2026-12-24-fourth-pa
 for the top) every level was rebuilt from synthesis. `queue_tile` reads
 **SIGNOFF PASS** in a full `signoff run`. `retire_unit` reads SIGNOFF OPEN
 with one open item, its IR drop (0.55% VDD, 0.58% VSS against 0.5%). The
-top is routed with the completion wires on M7 (resistance-aware global
-routing); its timing closure and full sign-off are described in the run
-record and under *What is closed and what is open*.
+top is routed (no overflow, no router violation) and its full `signoff run`
+fails on setup, slew and one DRC rule, each listed under *What is closed
+and what is open*.
 
 RTL freeze is declared at commit `7cf1fd2`. Later RTL changes need a reason
 from a report, a review or a failing test. Two have landed since: the retire
@@ -41,15 +41,15 @@ top's flow at the commits that the record names).
 |---|---|---|---|
 | sustained rate | 1.0 descriptor per cycle | 1.0000, and 1.0000 over an all-zero stretch | bench `workload` |
 | steal round trip | at most 12 cycles | 11 cycles by design; the 12-cycle bound is asserted | bench `steal` |
-| setup at SS, routed | 0 ps | tile +8.6 ps, retire +9.2 ps (sign-off); top: see below | fourth pass |
-| hold at FF, routed | 0 ps | tile +9.4 ps, retire +9.2 ps (sign-off, every mode and corner); top: see below | fourth pass |
-| slew | Liberty's and the SDC's | tile and retire met (sign-off) | fourth pass |
+| setup at SS, routed | 0 ps | tile +8.6 ps, retire +9.2 ps; top -308.6 ps at the completion inputs, -352 ps at `cl_cmpl_ready` (sign-off); flat -558.0 ps | fourth pass |
+| hold at FF, routed | 0 ps | tile +9.4 ps, retire +9.2 ps (sign-off, every mode and corner); top -5.2 ps (3 endpoints); flat -10.0 ps in shift | fourth pass |
+| slew | Liberty's and the SDC's | tile and retire met; top 291 pins over, up to 1.42 ns (sign-off) | fourth pass |
 | routing | no overflow, no violation | tile, retire and top: 0 overflow, 0 router violations | fourth pass |
 | SLVT share | at most 28% of cells | tile 0.4%, retire 1.1% (final) | flow reports, fourth pass |
 | utilization | 54% starting, per partition | tile 57.3 x 140.1 um core, retire 155.5 x 50.2 um, both sized at 54% | floorplans |
 | channels | at most 12 um | 10 to 11 um to the edge and between partitions | top floorplan |
-| clock insertion, skew | 595 ps, 100 ps, flat | not measured flat; the top's clock stage balanced its registers and the partitions' flop means at 553 to 567 ps at SS | top clock stage, third pass |
-| hold buffers | under 10% of cell area | tile 5.5% in the first pass; not measured since | own check, first pass |
+| clock insertion, skew | 595 ps, 100 ps, flat | 628.9 ps and 103.8 ps at SS (96.2 ps at FF); flops alone 525.2 to 608.3 ps | own check, fourth pass |
+| hold buffers | under 10% of cell area | 3.97% of the whole design's standard-cell area | own check, fourth pass |
 | idle power ratio | at most 15% | tile 5.65% in the first pass; not measured since | own check, first pass |
 | static IR drop | 3% per rail (2.5% top, 0.5% partition) | tile 0.46%; retire 0.55% VDD, 0.58% VSS (over its 0.5%); top: see below | sign-off, fourth pass |
 | mutants | 85% of 30, 70% of 20 in control | top 29/30 and 18/20; tile 27/30 and 18/20 with its port bench (23/30 on the top bench alone); retire 29/30 and 19/20 | mutant runs of `a15bac2` |
@@ -99,6 +99,11 @@ fourth-pass record:
   (`eco_rounds 0`). The fix lies in the floorplan: completion pins on the
   retire unit's west and east edges, beside the edge channels, so that the
   wires need no long run in that gap.
+- The top's DRC: 92 markers of M7.W.2 (M7 wider than 640 nm across its
+  direction) in the windows that the deck ran. The via stacks from the
+  top's M9 straps down to the partitions' M6 pins (2,724 of them) have M7
+  boxes 0.83 to 1.54 um wide; the macro grid's connect needs a cut-column
+  limit.
 - Flat timing across the hierarchy (`make check-flat-timing`): setup
   -558.0 ps at SS in func (1,040 endpoints), hold -5.2 ps at FF in func and
   -10.0 ps at FF in shift; the same completion wires.
