@@ -99,9 +99,11 @@ plusargs (``+test=NAME``) in ``tb/scheduler_tb.sv``.
      - 2.5% for the top and 0.5% per partition, sources spread over each
        bump pad at a 50 um pitch, M9 widened over the SRAM columns.
      - signoff ir at every level, with the per-rail sum, in the first
-       full sign-off pass. Fourth pass: the tile 0.46% (passes its 0.5%),
-       the retire unit 0.55% VDD and 0.58% VSS (open); the top's figure
-       and the sum are in ``runs/2026-12-24-fourth-pass.rst``
+       full sign-off pass. Fourth pass (``runs/2026-12-24-fourth-pass.rst``):
+       the top 0.80% VDD and 0.88% VSS (passes its 2.5%), the tile 0.42%
+       and 0.46% (passes its 0.5%), the retire unit 0.55% and 0.58%
+       (open); summed per rail with the worse partition, 1.35% VDD and
+       1.46% VSS against 3% (``make check-ir-sum``)
    * - R10
      - M8 straps landed along the tiles' M6 pins would cut every M7 track
        over a tile.

@@ -177,7 +177,17 @@ verdict of this run::
     SIGNOFF FAIL scheduler_top (not signed off): 23 passed; failed: structure, crossings, drc, slack, electrical, record
 
 A second full run with ``--record`` followed, with the configuration
-changes above and the misses in ``signoff/pending``.
+changes above and the misses in ``signoff/pending``::
+
+    SIGNOFF OPEN scheduler_top (not signed off): 25 passed; open: drc, slack, electrical;
+    not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Its IR drop is 0.80% on VDD and 0.88% on VSS, against 2.5%, with the
+sources at the bump points. ``make check-ir-sum`` adds the worse
+partition on each rail::
+
+    VDD ir_sum_pct 1.3527 = scheduler_top 0.8026 + retire_unit 0.5501 (at most 3) pass
+    VSS ir_sum_pct 1.4636 = scheduler_top 0.8829 + retire_unit 0.5807 (at most 3) pass
 
 Own checks on the routed design
 -------------------------------
@@ -201,6 +211,10 @@ Own checks on the routed design
   buffers 3.97% of the standard-cell area). ``make check-utilization``
   fails on two channels: 16.20 um west and 15.93 um east of the retire
   unit, against 12 um; every other channel is 9.2 to 11.1 um.
+- ``make check-idle-power-ratio`` fails without a measurement: its
+  simulated activity annotated 0 of the top's 66,714 and 0 of the retire
+  unit's 71,710 standard-cell inputs (the check wants 95%); the four tiles
+  annotated and read 5.60 to 5.64%.
 - ``make check-flat-timing``::
 
       run          setup_wns   setup_tns   fail  hold_wns   hold_tns   fail

@@ -223,7 +223,7 @@ macros, taps or fill.
    * - 24 Dec, fourth pass
      - ``d9144c5``
      - ``scheduler_top``
-     - routed, GDS, full sign-off (FAIL: slack, electrical)
+     - routed, GDS, full sign-off: SIGNOFF OPEN (drc, slack, electrical)
      - -308.6 (sign-off)
      - -31,178.7 (flow)
      - -5.2 (sign-off)

@@ -39,3 +39,24 @@ retire_unit,setup_slack_ns,0.009736
 retire_unit,synth_cells,21574
 retire_unit,timed_endpoints,18126
 retire_unit,wire_length_um,223653
+scheduler_top,bench_cycles,4372
+scheduler_top,bench_descriptors_per_cycle,1
+scheduler_top,bench_head_advance_cycles,6
+scheduler_top,bench_idle_end_ns,4856.74
+scheduler_top,bench_idle_start_ns,4190.14
+scheduler_top,bench_load_end_ns,2655.85
+scheduler_top,bench_load_start_ns,432.735
+scheduler_top,bench_zero_weight_descriptors_per_cycle,1
+scheduler_top,cell_area_um2,4120.22
+scheduler_top,core_area_um2,71105.6
+scheduler_top,die_area_um2,72332.2
+scheduler_top,excepted_endpoints,188
+scheduler_top,exceptions,8
+scheduler_top,hold_slack_ns,-0.005187
+scheduler_top,max_delays_ns,1.111
+scheduler_top,period_ns,1.111
+scheduler_top,power_mw,10.6511
+scheduler_top,setup_slack_ns,-0.352003
+scheduler_top,synth_cells,18201
+scheduler_top,timed_endpoints,21576
+scheduler_top,wire_length_um,612960

@@ -17,9 +17,9 @@ the commits named in [runs/2026-12-24-fourth-pass.rst](runs/2026-12-24-fourth-pa
 for the top) every level was rebuilt from synthesis. `queue_tile` reads
 **SIGNOFF PASS** in a full `signoff run`. `retire_unit` reads SIGNOFF OPEN
 with one open item, its IR drop (0.55% VDD, 0.58% VSS against 0.5%). The
-top is routed (no overflow, no router violation) and its full `signoff run`
-fails on setup, slew and one DRC rule, each listed under *What is closed
-and what is open*.
+top is routed (no overflow, no router violation) and reads SIGNOFF OPEN
+(25 passed; open: drc, slack, electrical), each listed under *What is
+closed and what is open*.
 
 RTL freeze is declared at commit `7cf1fd2`. Later RTL changes need a reason
 from a report, a review or a failing test. Two have landed since: the retire
@@ -50,8 +50,8 @@ top's flow at the commits that the record names).
 | channels | at most 12 um | 10 to 11 um to the edge and between partitions | top floorplan |
 | clock insertion, skew | 595 ps, 100 ps, flat | 628.9 ps and 103.8 ps at SS (96.2 ps at FF); flops alone 525.2 to 608.3 ps | own check, fourth pass |
 | hold buffers | under 10% of cell area | 3.97% of the whole design's standard-cell area | own check, fourth pass |
-| idle power ratio | at most 15% | tile 5.65% in the first pass; not measured since | own check, first pass |
-| static IR drop | 3% per rail (2.5% top, 0.5% partition) | tile 0.46%; retire 0.55% VDD, 0.58% VSS (over its 0.5%); top: see below | sign-off, fourth pass |
+| idle power ratio | at most 15% | not measured: the activity did not annotate the top's and the retire unit's netlists; the tiles read 5.60 to 5.64% | own check, fourth pass |
+| static IR drop | 3% per rail (2.5% top, 0.5% partition) | top 0.80% VDD, 0.88% VSS; tile 0.42% / 0.46%; retire 0.55% / 0.58% (over its 0.5%); per-rail sum 1.35% VDD, 1.46% VSS | sign-off and `make check-ir-sum`, fourth pass |
 | mutants | 85% of 30, 70% of 20 in control | top 29/30 and 18/20; tile 27/30 and 18/20 with its port bench (23/30 on the top bench alone); retire 29/30 and 19/20 | mutant runs of `a15bac2` |
 | coverage | 90% of lines and branches | every level passes (tile: lines 100%, branches 96.6% by the top bench alone) | coverage runs of `a15bac2` |
 | cells at first synthesis | 20,000 / 18,000 / 15,000 | 13,678 / 16,822 / 18,268 (top at `WINDOW_DEPTH` 4) | first synthesis |
@@ -77,7 +77,13 @@ Closed:
 - `queue_tile`: **SIGNOFF PASS** (28 checks passed) in a full
   `signoff run` of the fourth pass.
 - `retire_unit`: SIGNOFF OPEN, 27 checks passed, IR drop open.
+- `scheduler_top`: SIGNOFF OPEN, 25 checks passed (IR drop, clocks,
+  gate-level simulation, LVS, routing, mutants, coverage among them); drc,
+  slack and electrical open. All three levels are recorded in
+  `runs/signoff.csv`.
 - Gate-level simulation passes at every level, the top included.
+- Static IR drop summed per rail over the top and the worse partition
+  (`make check-ir-sum`): 1.35% VDD and 1.46% VSS against 3%.
 - Own checks on the routed design of the fourth pass: scan shift through
   every chain at every level (8, 8 and 49 chains; 2,853, 4,207 and 18,624
   flops), the four-state reset simulation on RTL at every level and on the
@@ -115,6 +121,9 @@ fourth-pass record:
 - Channels beside the retire unit: 16.2 um (west) and 15.9 um (east)
   against 12 um (`make check-utilization`); the die's width follows from
   its height, and the retire unit is narrower than the tile columns.
+- The idle-power ratio: the check's simulated activity annotated none of
+  the top's and the retire unit's cell inputs, so it did not measure (the
+  tiles read 5.60 to 5.64%).
 - The four-state simulation of the top's final netlist reads `reg_rdata`
   as `0000xxxx` in nine cycles of the register reads (the RTL run reads
   known values); not diagnosed.
@@ -149,6 +158,8 @@ Other targets:
 | `make NAME-place` | the flow of level NAME through detailed placement |
 | `make NAME-views` | the flow of level NAME to GDS and its hand-off views (LEF, Liberty, netlist, SPEF, SDC) |
 | `make signoff` | every level to GDS, the full `signoff run` of each and the project's own checks (outside CI) |
+| `make signoff-LEVEL` | the full `signoff run` of one level, output in `build/signoff_LEVEL.out` |
+| `make check-flat-timing`, `make check-clock-arrival`, `make check-reports` | the own checks across the hierarchy and on sign-off results |
 | `make coverage` | the coverage check of each level |
 | `make check-scan`, `make check-four-state` | scan shift and four-state reset simulations |
 | `make ci-flow` | `queue_tile` through global placement with its checks |
