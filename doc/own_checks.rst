@@ -206,29 +206,55 @@ chain. None is last on its chain. The partitions have none.
 
 The four-state run passed on the RTL of every level, in under 3 s in all.
 The top read ``MASK`` 0xFFFF, ``THRESHOLD`` 8, ``STATUS`` 0 and
-``DRAINED`` 0xFFFF. On the placed netlists both partitions passed. The top
-failed on its synthesized netlist and on the scratch placement alike:
+``DRAINED`` 0xFFFF. Both partitions passed on their placed and final
+netlists. The top failed on its synthesized netlist, on the scratch
+placement and on its final netlist alike, in the ``DRAINED`` read:
 
 ::
 
     read register 3: 0000xxxx
     FOUR-STATE FAIL scheduler_top: 9 unknown values in 388 cycles after reset
 
-The cause is the order in which the two domains leave reset. The core
-leaves reset before the management domain has cleared ``xfer_req``, whose
-synchronizer on the core side has no reset. The core therefore samples an
-unknown request and lands an unknown ``hold_mask`` and
-``hold_threshold``, which clears ``config_needed`` too. In the gate-level
-run ``core_mask`` and ``core_threshold`` are unknown from two cycles after
-the core reset, and the unknown then stays in a loop that the netlist
-cannot resolve (``thief_busy``, ``wake``, the tiles' steal answers and
-back). With ``core_rst_n`` held for 20 cycles, so that the management
-domain is reset first, the same netlist passed. On silicon the loop
-settles, but a power-up 1 in ``xfer_req``, or a reset of both domains
-during a transfer, can land a mask that is not the reset value before the
-management side's own transfer arrives. The RTL run hides this because an
-unknown ``if`` condition takes the else branch. The finding stands for the
-design owner. Neither the RTL nor the check was changed for it.
+The cause is the order in which the two domains leave reset. The
+management reset reaches ``xfer_req`` on the third rising edge of
+``mgmt_clk`` (12.5 ns), but the core leaves reset at 11.7 ns, and the
+core side of the request synchronizer has no reset. In the final netlist
+``request & ~landed`` is therefore unknown at the core edge of 12.8 ns,
+and ``core_mask``, ``core_threshold``, ``config_needed`` and the
+acknowledge delay load unknowns. The transfer that the management side
+starts after its reset lands at 30.6 ns and makes them known again. By
+then ``thief_busy`` and ``victim_busy`` are unknown (from 13.9 ns). They
+are cleared only by a steal answer, and its valid is unknown too, so
+``drained_now`` stays unknown and ``DRAINED`` reads ``0000xxxx`` until
+the end of the run. The RTL run hides all of this because an unknown
+``if`` condition takes the else branch, which leaves the mask at 0.
+
+Nothing else is behind the failure. On the same final netlist the run
+passed, with ``DRAINED`` 0xFFFF, in each of these cases:
+
+* the core side of the crossing forced to 0 until the first management
+  reset edge,
+* the same forced to 1,
+* ``core_rst_n`` held for 20 cycles, so that the management domain is
+  reset first,
+* the crossing driven as ``xfer_req & mgmt_rst_sync_n``, which is 0 from
+  the second ``mgmt_clk`` edge of the reset.
+
+With either forced value the core mask stayed 0 until the management
+side's transfer landed. A request that holds its value gives
+``request & ~landed`` = 0 on silicon, so at this reset timing the failure
+is the netlist's pessimism about a flop that has not yet been reset.
+Silicon can land the unreset ``hold_mask`` only if the management side
+raises ``xfer_req`` before its reset takes effect and late enough that
+the core's first synchronizer stage samples the rise at or after the
+edge before its first active edge. Gating the crossing with
+``mgmt_rst_sync_n`` at the ``u_core_config`` instance in
+``rtl/top/scheduler_top.sv`` would make the request known one management
+cycle earlier. That AND can never pulse, because ``mgmt_rst_sync_n``
+rises only while the reset holds ``xfer_req`` low. Neither the RTL nor
+the check was changed for it. The change waits for a bench case that
+starts ``xfer_req`` at 1 before reset, without which a mutant that drops
+the gate would survive.
 
 Faults
 ------

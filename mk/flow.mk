@@ -1,10 +1,10 @@
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 FLOW_LIB_DIR := build/lib
 FLOW_SCRIPTS := flow/scripts
-# Threads are pinned for each level, so that a run repeats exactly. The top runs alone after the
-# partitions and takes more.
+# Threads are pinned for each level, so that a run repeats exactly. The top runs after the
+# partitions and takes more, but leaves room for a second run beside it.
 export FLOW_THREADS := 6
-FLOW_THREADS_scheduler_top := 12
+FLOW_THREADS_scheduler_top := 8
 OPENROAD := openroad -no_init -exit
 YOSYS := yosys -q
 PYTHON_EXE ?= python3

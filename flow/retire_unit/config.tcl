@@ -40,9 +40,14 @@ proc macro_location {name width height} {
   return [list $x $y R0]
 }
 
-# Pins: completions of clusters 0-7 on the west part of the north edge and 8-15 on the east part, one
-# slot per cluster, clusters 0 and 8 outermost; issue, credits, errors, clock and scan at the middle of
-# the north edge; writeback along the south edge.
+# Pins: completions of clusters 0-3 on the north edge under the lower west tile and those of clusters
+# 4-7 on the west edge, clusters 8-15 mirrored in the east, one slot per cluster. Issue, credits,
+# errors, clock and scan sit at the middle of the north edge, writeback along the south edge.
+# With every completion on the north edge, the top's completion wires of one column (592) all had to
+# turn east in the 10 um gap above the unit, and the router took them far around it (57.8 fF and
+# 229 ps on a repeater's last wire, 117 um from the pin). Now only the wires of the upper tile's
+# clusters turn, in the gap between the tiles, and run south over the lower tile on M7. Those of the
+# lower tile's clusters stay in the edge channel and enter from the side.
 proc pin_location {port} {
   if {[regexp {^cmpl_data\[(\d+)\]$} $port -> bit]} {
     return [cluster_slot [expr {$bit / 72}]]
@@ -59,46 +64,37 @@ proc pin_location {port} {
   return {top 0.44 0.56}
 }
 proc cluster_slot {cluster} {
-  set width [expr {0.42 / 8}]
-  if {$cluster < 8} {
-    set low [expr {$cluster * $width}]
-  } else {
-    set low [expr {1.0 - ($cluster - 7) * $width}]
+  set queue [expr {$cluster % 4}]
+  set north [expr {($cluster % 8) < 4}]
+  if {$north} {
+    set width 0.08
+    set low [expr {0.01 + $queue * $width}]
+    if {$cluster >= 8} {
+      set low [expr {1.0 - $low - $width}]
+    }
+    return [list top $low [expr {$low + $width}]]
   }
-  return [list top $low [expr {$low + $width}]]
+  set width 0.24
+  set high [expr {0.98 - $queue * $width}]
+  set edge [expr {$cluster < 8 ? "left" : "right"}]
+  return [list $edge [expr {$high - $width}] $high]
 }
 set pin_layers {M4 M5}
 
 # POWER GRID
 # Rails on M1 and M2, straps on M5 and M6, and the supply pins on the M6 straps for the top to land on.
 set grid_pin_layers {M6}
+# The M5 pairs stand 2.7 um apart, half the tile's pitch. At 5.4 um, with an extra pair over each
+# bank's centre line (where sign-off's IR analysis feeds the bank's current), the unit still dropped
+# 0.55% (VDD) and 0.58% (VSS) against the 0.5% limit: at the banks' centres, and beside each bank's
+# halo, where the rails were fed from one side only, up to 4 um from the last pair, and the banks'
+# clock buffers sit. At 2.7 um a pair lies within 1.35 um of every bank's centre, so the extra pairs,
+# which would now overlap the regular ones, are gone.
 set grid_stripes {
-  {-layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3}
+  {-layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 0.3}
   {-layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513}
 }
 
-# Sign-off's IR analysis feeds each bank's current at its centre, which lay between the regular straps:
-# the unit dropped 1.23% (VDD) and 1.07% (VSS) at bank 2 against the 0.5% limit. Each bank gets an extra
-# M5 pair over its centre line, as the tile's SRAM columns do.
-proc grid_extra_stripes {} {
-  set block [ord::get_db_block]
-  set dbu [$block getDbUnitsPerMicron]
-  set core [$block getCoreArea]
-  set centres {}
-  foreach inst [$block getInsts] {
-    if {![[$inst getMaster] isBlock]} {
-      continue
-    }
-    set box [$inst getBBox]
-    lappend centres [expr {(([$box xMin] + [$box xMax]) / 2 - [$core xMin]) / double($dbu)}]
-  }
-  set straps {}
-  foreach centre [lsort -unique -real $centres] {
-    lappend straps [list -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 \
-                      -offset [format %.3f [expr {$centre - 0.156}]] -number_of_straps 1]
-  }
-  return $straps
-}
 set grid_connects {
   {-layers {M1 M2}}
   {-layers {M2 M5}}

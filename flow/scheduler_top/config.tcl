@@ -150,8 +150,11 @@ set grid_connects {
   {-layers {M7 M8} -cut_pitch {0.114 0.114}}
   {-layers {M8 M9} -cut_pitch {0.114 0.114}}
 }
+# The via stacks from the M9 straps down to the partitions' M6 pins take at most four cuts across a
+# strap. With the full width of the strap (12 to 14 cuts), their M7 landings were 0.83 to 1.54 um wide
+# on that vertical layer, against the deck's 0.64 um (M7.W.2); four cuts give 0.63 um.
 set macro_grids {
-  partitions {orient {R0 MY} connects {{-layers {M6 M9} -cut_pitch {0.114 0.114}}}}
+  partitions {orient {R0 MY} connects {{-layers {M6 M9} -cut_pitch {0.114 0.114} -max_columns 4}}}
 }
 
 # SCAN
@@ -182,6 +185,11 @@ set route_flags {-resistance_aware}
 # Repairs after the global route place their cells legally before those are routed: a repeater put
 # across a tile's edge, with its pin in the tile's obstruction, stopped the router (GRT-0183).
 set route_repair_after_legalizing 1
+# The repairs' new nets are routed incrementally without that flag, and the completion wires among them
+# went on M2 and M3 around the channels: the stage read +3.2 ps on its estimates and -347 ps on its own
+# report. One more whole route of the repaired design with the flag read -74 ps, so the stage routes
+# the whole design again, repairs what that route shows, and routes it once more before the hold repair.
+set route_fresh_rounds 1
 set route_layer_adjustments {}
 
 # ECO

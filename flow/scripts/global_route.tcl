@@ -126,6 +126,52 @@ if {$route_repair_after_legalizing} {
   rename flow_estimate_parasitics estimate_parasitics
   detailed_placement
   global_route -end_incremental -congestion_report_file $build/reports/9_congestion_repair_timing.rpt
+
+  # FRESH ROUTES
+  # The nets that the repairs changed were routed incrementally without the level's flags. On the top
+  # those completion wires went on M2 and M3 and far around the channels (400 um of wire between
+  # pins 234 um apart), which the placement estimates did not show. A level may set route_fresh_rounds:
+  # the whole design is then routed again with its flags, and what that route misses is repaired once
+  # more, for each round. Slew and hold are repaired last, after one more whole route.
+  if {![info exists route_fresh_rounds]} {
+    set route_fresh_rounds 0
+  }
+  for {set round 1} {$round <= $route_fresh_rounds} {incr round} {
+    global_route -congestion_iterations 30 -congestion_report_file $build/reports/9_congestion_fresh_$round.rpt \
+      {*}$route_flags
+    grt::set_resistance_aware 0
+    estimate_parasitics -global_routing
+    puts "fresh route $round:"
+    report_worst_slack -max
+    report_tns
+    est::set_parasitics_src placement
+    global_route -start_incremental
+    repair_design -slew_margin 15 -cap_margin 10
+    repair_timing -setup -skip_last_gasp -skip_buffer_removal -setup_margin 10
+    detailed_placement
+    global_route -end_incremental
+  }
+  if {$route_fresh_rounds > 0} {
+    global_route -congestion_iterations 30 -congestion_report_file $build/reports/9_congestion_fresh_final.rpt \
+      {*}$route_flags
+    grt::set_resistance_aware 0
+    estimate_parasitics -global_routing
+    puts "fresh route final:"
+    report_worst_slack -max
+    report_worst_slack -min
+    report_tns
+    est::set_parasitics_src placement
+    global_route -start_incremental
+    repair_design -slew_margin 15 -cap_margin 10
+    repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 20 -skip_buffer_removal
+    rename estimate_parasitics flow_estimate_parasitics
+    proc estimate_parasitics {args} {}
+    repair_hold_branches $hold_margin
+    rename estimate_parasitics {}
+    rename flow_estimate_parasitics estimate_parasitics
+    detailed_placement
+    global_route -end_incremental -congestion_report_file $build/reports/9_congestion_fresh_hold.rpt
+  }
 } else {
   estimate_parasitics -global_routing
   repair_design -slew_margin 15 -cap_margin 10

@@ -3,6 +3,3 @@
 // Only the netlists and the macro models are traced. Tracing the bench around the top's netlist
 // stops Verilator 5.046 with an internal error in its localize pass.
 tracing_off -file "*tb/*"
-
-// A netlist inlined into the bench would be traced as the bench's code, that is not at all.
-no_inline -module "*__netlist"

@@ -158,6 +158,12 @@ def check(args):
             sources.append(path)
             scopes[level] = ""
 
+    # Verilator inlines a netlist placed only once (the retire unit) into its parent, and it is then
+    # traced as the parent is, so every netlist is kept as a module of its own.
+    kept = work / "netlists.vlt"
+    modules = [f"{level}__netlist" if scopes[level] else level for level in netlists]
+    kept.write_text("`verilator_config\n" + "".join(f'no_inline -module "{module}"\n' for module in modules))
+
     replaced = set().union(*(defined_modules(path) for path in sources))
     rtl = []
     for pattern in design["files"]:
@@ -179,7 +185,7 @@ def check(args):
                "--timescale", "1ns/1ps", "-j", str(args.jobs), "--top-module", design["bench"]["top"],
                # Smaller groups at -O1, because the default -Os spends tens of minutes on each group file.
                "--output-groups", "16", "-MAKEFLAGS", "OPT_FAST=-O1 OPT_GLOBAL=-O1",
-               "-Mdir", str(work / "obj"), "-o", "bench", str(HERE / "activity_trace.vlt"), str(cells), *map(str, models), *map(str, rtl),
+               "-Mdir", str(work / "obj"), "-o", "bench", str(HERE / "activity_trace.vlt"), str(kept), str(cells), *map(str, models), *map(str, rtl),
                *map(str, sources), *map(str, bench), str(HERE / "activity_dump.sv")]
     # The build is kept while its command and every source are unchanged.
     digest = hashlib.sha256("\0".join(command).encode())

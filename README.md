@@ -125,8 +125,11 @@ fourth-pass record:
   the top's and the retire unit's cell inputs, so it did not measure (the
   tiles read 5.60 to 5.64%).
 - The four-state simulation of the top's final netlist reads `reg_rdata`
-  as `0000xxxx` in nine cycles of the register reads (the RTL run reads
-  known values); not diagnosed.
+  as `0000xxxx` in nine cycles of the `DRAINED` read (the RTL run reads
+  known values). The core samples `xfer_req` before the management reset
+  has reached it; see [doc/own_checks.rst](doc/own_checks.rst). The RTL
+  fix (gating the crossing with `mgmt_rst_sync_n`) needs a bench case that
+  tells the gated crossing from the plain one, and has not been made.
 - `make signoff` has not run end to end from a clean checkout. In this
   pass every stage ran from an empty `build/` on this machine, one level
   and stage at a time.
