@@ -92,7 +92,11 @@ plusargs (``+test=NAME``) in ``tb/scheduler_tb.sv``.
        tracks) routed globally but stalled detailed routing at their pins.
        With the banks upright and less reserve on M4 and M6, the second
        pass had no overflow at 37.6% of resources and detailed routing
-       ended at 0 violations (``runs/2026-12-23-second-pass.rst``)
+       ended at 0 violations (``runs/2026-12-23-second-pass.rst``). With the
+       completion pins of half the clusters moved to the side edges, the
+       fifth pass routed globally without overflow (M2 50.1%, M4 41.4%, M6
+       40.1%) and detailed routing ended at 0 violations
+       (``runs/2026-12-24-fifth-pass.rst``)
    * - R9
      - A 2% and 1% IR split does not close over the SRAM columns.
      - medium
@@ -103,7 +107,9 @@ plusargs (``+test=NAME``) in ``tb/scheduler_tb.sv``.
        the top 0.80% VDD and 0.88% VSS (passes its 2.5%), the tile 0.42%
        and 0.46% (passes its 0.5%), the retire unit 0.55% and 0.58%
        (open); summed per rail with the worse partition, 1.35% VDD and
-       1.46% VSS against 3% (``make check-ir-sum``)
+       1.46% VSS against 3% (``make check-ir-sum``). Fifth pass
+       (``runs/2026-12-24-fifth-pass.rst``): the top 0.71% and 0.57%, the
+       retire unit 0.615% and 0.563% (open), summed 1.32% VDD and 1.13% VSS
    * - R10
      - M8 straps landed along the tiles' M6 pins would cut every M7 track
        over a tile.
@@ -116,7 +122,10 @@ plusargs (``+test=NAME``) in ``tb/scheduler_tb.sv``.
        0 overflow on every layer, M7 at 22.46% of its 661,711 resources,
        and detailed routing ended with 0 violations. Over a tile (59.45 um
        wide) M7 has 928 tracks at its 0.064 um pitch, less the top's
-       0.544 um M7 straps every 10.8 um (about 5% of them)
+       0.544 um M7 straps every 10.8 um (about 5% of them). In the fifth
+       pass, with the retire unit's new completion pins, the first global
+       route used 10.6% of M7's 659,563 resources, with 0 overflow on every
+       layer, and detailed routing ended with 0 violations
    * - S1
      - A core reset of 4.4 ns can fall between two ``mgmt_clk`` edges, so
        the management side never starts a transfer and the core mask stays

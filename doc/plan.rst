@@ -128,10 +128,16 @@ The retire unit was first sized at 40 um tall, which made it 175 um wide
 and too wide for a 2:1 die. At 44 um it was 161 um wide. The completion
 buffer entries then lost their clock gates (see the microarchitecture),
 and their enable multiplexers added about 15% of cell area, so the core is
-now 50 um tall and 155 um wide. Its completion pins
-for clusters 0 to 7 are on the west part of its north edge and those for 8
-to 15 on the east part, so the completion buses come straight down over the
-tile columns on M7.
+now 50 um tall and 155 um wide.
+
+The completion pins of the clusters beside the upper tiles (0 to 3 and 8
+to 11) are on the north edge, under the lower tile of their column. Their
+buses turn in the channel between the two tiles and come straight down
+over the lower tile on M7. The pins of the clusters beside the lower tiles
+(4 to 7 and 12 to 15) are on the west and east edges, so those buses stay
+in the edge channel and enter from the side. With every completion pin on
+the north edge, all 592 buses of a column had to turn in the 10 um
+channel above the unit, and the router took many of them far around it.
 
 Routing capacity
 ~~~~~~~~~~~~~~~~

@@ -231,3 +231,47 @@ macros, taps or fill.
      - 0
      - 31,604
      - ``2026-12-24-fourth-pass.rst``
+   * - 24 Dec, fifth pass (clean checkout, ``make signoff``)
+     - ``398d93d``
+     - all
+     - GDS, views, full sign-off of every level and the own checks
+     - +8.6 / +9.2 / -308.6 (sign-off)
+     - 
+     - +9.4 / +9.2 / -5.2 (sign-off)
+     - 0
+     - 0 / 0 / 92 M7.W.2
+     - as in the fourth pass
+     - ``2026-12-24-fifth-pass.rst``
+   * - 24 Dec, fifth pass (top trial, whole routes after repair)
+     - ``398d93d``
+     - ``scheduler_top``
+     - global route
+     - -127.5 (global route)
+     - -3,502.4
+     - +10.0 (global route)
+     - 0
+     - not routed
+     - 
+     - ``2026-12-24-fifth-pass.rst``
+   * - 24 Dec, fifth pass
+     - ``b9b7fab``
+     - ``retire_unit``
+     - GDS, views, full sign-off: SIGNOFF OPEN (IR)
+     - +0.2 (sign-off)
+     - 0
+     - +2.2 (sign-off)
+     - 0
+     - 0
+     - 26,927
+     - ``2026-12-24-fifth-pass.rst``
+   * - 24 Dec, fifth pass
+     - ``b9b7fab``
+     - ``scheduler_top``
+     - routed, GDS, full sign-off: slack and electrical open
+     - -66.2 (sign-off)
+     - -472.1 (flow)
+     - -29.9 (sign-off)
+     - 0
+     - 0
+     - 31,061
+     - ``2026-12-24-fifth-pass.rst``

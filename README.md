@@ -11,15 +11,16 @@ partitions: `queue_tile`, placed four times (two mirrored), and
 
 ![queue_tile after the ECO stage, fourth pass](runs/pictures/queue_tile_routed.png)
 
-The design is **not signed off**. In the fourth pass (figures from the flow
-and sign-off runs of this pass, at commit `a15bac2` for the partitions and
-the commits named in [runs/2026-12-24-fourth-pass.rst](runs/2026-12-24-fourth-pass.rst)
-for the top) every level was rebuilt from synthesis. `queue_tile` reads
-**SIGNOFF PASS** in a full `signoff run`. `retire_unit` reads SIGNOFF OPEN
-with one open item, its IR drop (0.55% VDD, 0.58% VSS against 0.5%). The
-top is routed (no overflow, no router violation) and reads SIGNOFF OPEN
-(25 passed; open: drc, slack, electrical), each listed under *What is
-closed and what is open*.
+The design is **not signed off**. `queue_tile` reads **SIGNOFF PASS** in a
+full `signoff run` (fourth pass, commit `a15bac2`, repeated exactly by the
+clean-checkout `make signoff` of commit `398d93d`). In the fifth pass
+([runs/2026-12-24-fifth-pass.rst](runs/2026-12-24-fifth-pass.rst), flow at
+commit `b9b7fab`) the retire unit and the top were rebuilt with the retire
+unit's completion pins on its side edges. `retire_unit` reads SIGNOFF OPEN
+with one open item, its IR drop (0.615% VDD, 0.563% VSS against 0.5%). The
+top is routed (no overflow, no router violation), its DRC passes, and
+slack and electrical stay open (setup -44.1 ps, hold -29.9 ps, 90 slew
+pins), each listed under *What is closed and what is open*.
 
 RTL freeze is declared at commit `7cf1fd2`. Later RTL changes need a reason
 from a report, a review or a failing test. Two have landed since: the retire
@@ -32,26 +33,29 @@ gate-level simulation (see the fourth-pass run record).
 
 Figures from the runs recorded in [runs/](runs/runs.rst): the bench,
 mutant and coverage runs of `make test`, `make test-mutants` and
-`make coverage` at commit `a15bac2`, and the fourth pass of
-[runs/2026-12-24-fourth-pass.rst](runs/2026-12-24-fourth-pass.rst), with the
-partitions' full `signoff run` (partition RTL and flow at `a15bac2`; the
-top's flow at the commits that the record names).
+`make coverage` at commit `a15bac2`, the fourth pass of
+[runs/2026-12-24-fourth-pass.rst](runs/2026-12-24-fourth-pass.rst) for the
+tile (RTL and flow at `a15bac2`), and the fifth pass of
+[runs/2026-12-24-fifth-pass.rst](runs/2026-12-24-fifth-pass.rst) for the
+retire unit and the top (flow at `b9b7fab`), each with its full
+`signoff run`.
 
 | target | specification | measured | run |
 |---|---|---|---|
 | sustained rate | 1.0 descriptor per cycle | 1.0000, and 1.0000 over an all-zero stretch | bench `workload` |
 | steal round trip | at most 12 cycles | 11 cycles by design; the 12-cycle bound is asserted | bench `steal` |
-| setup at SS, routed | 0 ps | tile +8.6 ps, retire +9.2 ps; top -308.6 ps at the completion inputs, -352 ps at `cl_cmpl_ready` (sign-off); flat -558.0 ps | fourth pass |
-| hold at FF, routed | 0 ps | tile +9.4 ps, retire +9.2 ps (sign-off, every mode and corner); top -5.2 ps (3 endpoints); flat -10.0 ps in shift | fourth pass |
-| slew | Liberty's and the SDC's | tile and retire met; top 291 pins over, up to 1.42 ns (sign-off) | fourth pass |
-| routing | no overflow, no violation | tile, retire and top: 0 overflow, 0 router violations | fourth pass |
+| setup at SS, routed | 0 ps | tile +8.6 ps (fourth pass); retire +0.2 ps; top -44.1 ps at the completion inputs, -66.2 ps at `scan_out[40]` (sign-off) | fifth pass |
+| hold, routed | 0 ps | tile +9.4 ps (fourth pass); retire +2.2 ps (sign-off, every mode and corner); top -29.9 ps at FF (234 completion inputs), -23.7 ps at SS (`scan_in[7]`) | fifth pass |
+| slew | Liberty's and the SDC's | tile and retire met; top 90 pins over, up to 484 ps (sign-off) | fifth pass |
+| routing | no overflow, no violation | tile, retire and top: 0 overflow, 0 router violations | fifth pass |
+| DRC | no class beyond a stock block's | tile, retire and top pass (sign-off) | fifth pass |
 | SLVT share | at most 28% of cells | tile 0.4%, retire 1.1% (final) | flow reports, fourth pass |
 | utilization | 54% starting, per partition | tile 57.3 x 140.1 um core, retire 155.5 x 50.2 um, both sized at 54% | floorplans |
 | channels | at most 12 um | 10 to 11 um to the edge and between partitions | top floorplan |
 | clock insertion, skew | 595 ps, 100 ps, flat | 628.9 ps and 103.8 ps at SS (96.2 ps at FF); flops alone 525.2 to 608.3 ps | own check, fourth pass |
 | hold buffers | under 10% of cell area | 3.97% of the whole design's standard-cell area | own check, fourth pass |
-| idle power ratio | at most 15% | not measured: the activity did not annotate the top's and the retire unit's netlists; the tiles read 5.60 to 5.64% | own check, fourth pass |
-| static IR drop | 3% per rail (2.5% top, 0.5% partition) | top 0.80% VDD, 0.88% VSS; tile 0.42% / 0.46%; retire 0.55% / 0.58% (over its 0.5%); per-rail sum 1.35% VDD, 1.46% VSS | sign-off and `make check-ir-sum`, fourth pass |
+| idle power ratio | at most 15% | retire 1.80%, tiles 5.60 to 5.64% (fourth-pass netlists); the top's netlist is not annotated, so the whole design is not measured | own check, fifth pass |
+| static IR drop | 3% per rail (2.5% top, 0.5% partition) | tile 0.42% / 0.46% (fourth pass); retire 0.615% / 0.563% (over its 0.5%); top 0.71% / 0.57%; per-rail sum 1.32% VDD, 1.13% VSS | sign-off and `make check-ir-sum`, fifth pass |
 | mutants | 85% of 30, 70% of 20 in control | top 29/30 and 18/20; tile 27/30 and 18/20 with its port bench (23/30 on the top bench alone); retire 29/30 and 19/20 | mutant runs of `a15bac2` |
 | coverage | 90% of lines and branches | every level passes (tile: lines 100%, branches 96.6% by the top bench alone) | coverage runs of `a15bac2` |
 | cells at first synthesis | 20,000 / 18,000 / 15,000 | 13,678 / 16,822 / 18,268 (top at `WINDOW_DEPTH` 4) | first synthesis |
@@ -74,65 +78,58 @@ Closed:
   (`make LEVEL-views`), with clock trees, hold repair, routing, an ECO
   stage on the routed database (`flow/scripts/eco.tcl`, in rounds), fill,
   extraction and stream merge.
+- `make signoff` ran end to end from a clean checkout of `398d93d` (about
+  4.3 hours on this machine) and repeated the fourth pass's figures
+  exactly; its verdicts and misses are in the fifth-pass record.
 - `queue_tile`: **SIGNOFF PASS** (28 checks passed) in a full
-  `signoff run` of the fourth pass.
-- `retire_unit`: SIGNOFF OPEN, 27 checks passed, IR drop open.
-- `scheduler_top`: SIGNOFF OPEN, 25 checks passed (IR drop, clocks,
-  gate-level simulation, LVS, routing, mutants, coverage among them); drc,
-  slack and electrical open. All three levels are recorded in
-  `runs/signoff.csv`.
+  `signoff run` of the fourth pass, repeated by the clean-checkout run.
+- `retire_unit`: SIGNOFF OPEN, 27 checks passed, IR drop open (fifth pass).
+- `scheduler_top`: routed with no overflow and no router violation;
+  SIGNOFF OPEN, 26 checks passed (DRC, IR drop, clocks, gate-level
+  simulation, LVS, routing, mutants and coverage among them), slack and
+  electrical open (fifth pass, recorded in `runs/signoff.csv`).
 - Gate-level simulation passes at every level, the top included.
 - Static IR drop summed per rail over the top and the worse partition
-  (`make check-ir-sum`): 1.35% VDD and 1.46% VSS against 3%.
-- Own checks on the routed design of the fourth pass: scan shift through
-  every chain at every level (8, 8 and 49 chains; 2,853, 4,207 and 18,624
-  flops), the four-state reset simulation on RTL at every level and on the
-  partitions' final netlists, SLVT share, hold-buffer area (3.97% of
-  standard-cell area) and partition utilization (54.4% at the floorplan).
+  (`make check-ir-sum`): 1.32% VDD and 1.13% VSS against 3% (fifth pass).
+- Own checks on the routed design: scan shift through every chain at
+  every level, the four-state reset simulation on RTL at every level and on
+  the partitions' final netlists, SLVT share, hold-buffer area and
+  partition utilization (fourth pass and the clean-checkout run); the
+  fifth pass's runs of them are in its record.
 
 Open, each with its figure in [signoff/pending](signoff/pending) or in the
-fourth-pass record:
+fifth-pass record:
 
-- The top's timing at the completion ports. Routed, the wires from the
-  edge-channel port buffers to the retire unit's north-edge pins detour
-  around the 10 um gap between the lower tiles and the retire unit (78.5 fF
-  where the pins lie about 85 um apart). Sign-off reads setup -308.6 ps at
-  SS (283 endpoints), -352 ps at the `cl_cmpl_ready` outputs, 291 pins over
-  the 320 ps slew limit (up to 1.42 ns at `u_retire/cmpl_data[112]`), and
-  hold -5.2 ps at FF on three `cl_disp_ready` inputs. The ECO stage could
-  not shorten the wires (its first round left -283 ps, its second setup
-  pass did not end in 20 minutes) and is off for the top
-  (`eco_rounds 0`). The fix lies in the floorplan: completion pins on the
-  retire unit's west and east edges, beside the edge channels, so that the
-  wires need no long run in that gap.
-- The top's DRC: 92 markers of M7.W.2 (M7 wider than 640 nm across its
-  direction) in the windows that the deck ran. The via stacks from the
-  top's M9 straps down to the partitions' M6 pins (2,724 of them) have M7
-  boxes 0.83 to 1.54 um wide; the macro grid's connect needs a cut-column
-  limit.
+- The top's timing at its ports. Sign-off reads setup -44.1 ps at SS from
+  `cl_cmpl_data` to the retire unit (26 endpoints), -66.2 ps at the
+  `scan_out[40]` output from `u_queue_tile3`, hold -29.9 ps at FF at 234
+  completion inputs and -23.7 ps at SS from `scan_in[7]`, and 90 pins over
+  the 320 ps slew limit (up to 484 ps). The global route read -14.0 ps and
+  +8.1 ps. The ECO stage, which repairs slew, setup and hold on the
+  extracted route, is off for the top (`eco_rounds 0`); it was left off
+  when its setup pass did not converge on the fourth pass's -300 ps.
+- The retire unit's IR drop: 0.615% VDD and 0.563% VSS against its 0.5%,
+  at bank 2's centre. The 2.7 um M5 pitch cleared the hot spots beside the
+  banks, and dropping the pair over each bank's centre made VDD worse.
 - Flat timing across the hierarchy (`make check-flat-timing`): setup
-  -558.0 ps at SS in func (1,040 endpoints), hold -5.2 ps at FF in func and
-  -10.0 ps at FF in shift; the same completion wires.
-- Flat clock arrival (`make check-clock-arrival`): 628.9 ps insertion at SS
-  against 595 ps, and 103.8 ps skew against 100 ps. The tiles' SRAM clock
-  pins arrive about 40 ps after their flops, and the south-east tile is
-  latest.
-- The retire unit's IR drop: 0.55% VDD and 0.58% VSS against its 0.5%.
+  -174.6 ps at SS in func (923 endpoints), hold -21.3 ps at FF in func and
+  -28.8 ps in shift, at the same completion inputs and scan ports.
+- Flat clock arrival (`make check-clock-arrival`): 642.2 ps insertion at
+  SS against 595 ps, and 112.5 ps skew against 100 ps. The tiles' SRAM
+  clock pins arrive about 40 ps after their flops.
 - Channels beside the retire unit: 16.2 um (west) and 15.9 um (east)
   against 12 um (`make check-utilization`); the die's width follows from
   its height, and the retire unit is narrower than the tile columns.
-- The idle-power ratio: the check's simulated activity annotated none of
-  the top's and the retire unit's cell inputs, so it did not measure (the
-  tiles read 5.60 to 5.64%).
+- The idle-power ratio: the top's netlist is placed from the bench, which
+  the check leaves untraced because tracing it stops Verilator 5.046 with
+  an internal error, so the top's cells are not annotated and the whole
+  design is not measured (retire 1.80%, tiles 5.60 to 5.64%).
 - The four-state simulation of the top's final netlist reads `reg_rdata`
   as `0000xxxx` in nine cycles of the `DRAINED` read (the RTL run reads
   known values). The core samples `xfer_req` before the management reset
   has reached it; see [doc/own_checks.rst](doc/own_checks.rst). The RTL
   fix (gating the crossing with `mgmt_rst_sync_n`) needs a bench case that
   tells the gated crossing from the plain one, and has not been made.
-- `make signoff` has not run end to end from a clean checkout. In this
-  pass every stage ran from an empty `build/` on this machine, one level
-  and stage at a time.
 - On release, signoff counts the top-level bench alone for the tile's
   mutants (23 of 30, under the 85% bar); the survivors cannot reach the
   tile's ports inside the top.
