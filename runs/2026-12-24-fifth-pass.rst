@@ -134,9 +134,10 @@ An ECO trial ran on a copy of the routed top with two rounds allowed
 (scratch, not kept). Its repairs, on the extracted route with placement
 estimates for the changed nets, inserted 207 buffers for slew, resized 77
 cells for setup (-31.5 to +10.0 ps on those estimates) and inserted 220 hold
-buffers. Its detailed route of the changed nets stood at 13 violations
-after 8 iterations, about an hour in, when this record was written, so
-the trial has not given a routed database and the top's ECO stays off.
+buffers. Its detailed route of the changed nets came down from 40 to 13
+violations in eight iterations and rose again to 35 in the ninth, about
+70 minutes in, so the trial was stopped. It gave no routed database, and
+the top's ECO stays off.
 
 Own checks on the fifth pass
 ----------------------------

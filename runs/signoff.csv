@@ -27,18 +27,18 @@ retire_unit,bench_idle_start_ns,4190.14
 retire_unit,bench_load_end_ns,2655.85
 retire_unit,bench_load_start_ns,432.735
 retire_unit,bench_zero_weight_descriptors_per_cycle,1
-retire_unit,cell_area_um2,3783.51
-retire_unit,core_area_um2,7772.25
-retire_unit,die_area_um2,8219.68
+retire_unit,cell_area_um2,3831.03
+retire_unit,core_area_um2,7745.13
+retire_unit,die_area_um2,8191.39
 retire_unit,excepted_endpoints,0
 retire_unit,exceptions,2
-retire_unit,hold_slack_ns,0.008911
+retire_unit,hold_slack_ns,0.00218
 retire_unit,period_ns,1.111
-retire_unit,power_mw,33.7694
-retire_unit,setup_slack_ns,0.009736
-retire_unit,synth_cells,21574
+retire_unit,power_mw,33.8299
+retire_unit,setup_slack_ns,0.000224
+retire_unit,synth_cells,21359
 retire_unit,timed_endpoints,18126
-retire_unit,wire_length_um,223653
+retire_unit,wire_length_um,221960
 scheduler_top,bench_cycles,4372
 scheduler_top,bench_descriptors_per_cycle,1
 scheduler_top,bench_head_advance_cycles,6
