@@ -159,9 +159,12 @@ retire unit's completion entries, through a 60.3 fF last repeater net with
 484 ps of slew at the unit's input buffer. Clock insertion rose from 628.9
 to 642.2 ps. Scan shift passed at every level (8, 8 and 49 chains), and the
 four-state run of the gate netlists failed at the top as before (9 unknown
-values). Of the report checks only the IR sum ran on this pass's databases
-(PASS); SLVT share, hold-buffer area, idle power and utilization were not
-run on them.
+values). On this pass's databases the IR sum passed (above), SLVT share passed
+(1.05% of the design's standard cells, the top 2.58%), hold-buffer area
+passed (4.08% of the standard-cell area) and utilization failed only on
+the channels beside the retire unit, as before (16.20 um west against
+12 um; the partitions sized at 54.4%). The idle-power check was not run
+on them.
 
 Not run in this pass
 --------------------

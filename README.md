@@ -49,11 +49,11 @@ retire unit and the top (flow at `b9b7fab`), each with its full
 | slew | Liberty's and the SDC's | tile and retire met; top 90 pins over, up to 484 ps (sign-off) | fifth pass |
 | routing | no overflow, no violation | tile, retire and top: 0 overflow, 0 router violations | fifth pass |
 | DRC | no class beyond a stock block's | tile, retire and top pass (sign-off) | fifth pass |
-| SLVT share | at most 28% of cells | tile 0.4%, retire 1.1% (final) | flow reports, fourth pass |
+| SLVT share | at most 28% of cells | 1.05% of the design's standard cells (tile 0.37%, retire 1.22%, top 2.58%) | own check, fifth pass |
 | utilization | 54% starting, per partition | tile 57.3 x 140.1 um core, retire 155.5 x 50.2 um, both sized at 54% | floorplans |
 | channels | at most 12 um | 10 to 11 um to the edge and between partitions | top floorplan |
 | clock insertion, skew | 595 ps, 100 ps, flat | 628.9 ps and 103.8 ps at SS (96.2 ps at FF); flops alone 525.2 to 608.3 ps | own check, fourth pass |
-| hold buffers | under 10% of cell area | 3.97% of the whole design's standard-cell area | own check, fourth pass |
+| hold buffers | under 10% of cell area | 4.08% of the whole design's standard-cell area | own check, fifth pass |
 | idle power ratio | at most 15% | retire 1.80%, tiles 5.60 to 5.64% (fourth-pass netlists); the top's netlist is not annotated, so the whole design is not measured | own check, fifth pass |
 | static IR drop | 3% per rail (2.5% top, 0.5% partition) | tile 0.42% / 0.46% (fourth pass); retire 0.615% / 0.563% (over its 0.5%); top 0.71% / 0.57%; per-rail sum 1.32% VDD, 1.13% VSS | sign-off and `make check-ir-sum`, fifth pass |
 | mutants | 85% of 30, 70% of 20 in control | top 29/30 and 18/20; tile 27/30 and 18/20 with its port bench (23/30 on the top bench alone); retire 29/30 and 19/20 | mutant runs of `a15bac2` |
