@@ -54,7 +54,8 @@ reason = "both reset pins may change at any time, and each reaches only its own 
 scheme = "synchroniser"
 # The management flop xfer_req goes by its output net, which the netlist names after the synchronizer's input.
 from = ["u_core_config.u_request_sync.d"]
-reason = "register transfer request from the management side, sampled by a two-flop synchronizer on core_clk"
+gated_by = ["mgmt_rst_sync_n"]
+reason = "register transfer request from the management side, held low while the management side is in reset, sampled by a two-flop synchronizer on core_clk"
 
 [[crossing]]
 scheme = "qualified"

@@ -246,6 +246,7 @@ module scheduler_tb;
   int           head_checks;
   int           head_worst;
   bit           idle_check;
+  bit           issue_barred;                 // no dispatch offer may appear
   longint       measure_from;
   longint       measure_to;
   int           measure_count;
@@ -441,6 +442,7 @@ module scheduler_tb;
     head_checks = 0;
     head_worst = 0;
     idle_check = 1'b0;
+    issue_barred = 1'b0;
     measure_from = -1;
     measure_to = -1;
     measure_count = 0;
@@ -820,6 +822,10 @@ module scheduler_tb;
     if (idle_check && (cl_disp_valid != 0 || wb_valid != 0 || cl_cmpl_ready != 0)) begin
       fail($sformatf("activity while idle: cl_disp_valid %04h wb_valid %01h cl_cmpl_ready %04h", cl_disp_valid, wb_valid,
                      cl_cmpl_ready));
+    end
+    if (issue_barred && cl_disp_valid != 16'h0) begin
+      fail($sformatf("dispatch offer %04h before the management reset was released, after a reset of both domains",
+                     cl_disp_valid));
     end
   endfunction
 
@@ -2149,6 +2155,45 @@ module scheduler_tb;
       end
       issue_follows_mask(kind == 0 ? "after core reset" : kind == 1 ? "after management reset" : "after both resets");
     end
+    if (kind == 2) begin
+      request_in_management_reset();
+    end
+  endtask
+
+  // Both resets, the core released first. The management pin then rises for
+  // one mgmt_clk edge and falls again, so the port starts its transfer on the
+  // edge where the reset synchronizer goes back to reset. The core must not
+  // take that request: with mask 0 from its own reset it offers nothing to
+  // the clusters until the management reset has been released.
+  task automatic request_in_management_reset();
+    wait_drained(3000, "before a request in management reset");
+    set_clusters(READY_ALWAYS);
+    wb_mode = READY_ALWAYS;
+    ingress_gap_percent = 0;
+
+    // both pins low, core first out
+    @(negedge mgmt_clk);
+    mgmt_rst_n <= 1'b0;
+    model_mask = 16'hFFFF;
+    model_threshold = 8'd8;
+    mask_maybe <= 16'hFFFF;
+    core_reset_pulse();
+    repeat (MGMT_RESET_CYCLES) @(negedge mgmt_clk);
+    ingress_budget = 8;
+    issue_barred = 1'b1;
+
+    // one edge out of reset, then held
+    mgmt_rst_n <= 1'b1;
+    @(negedge mgmt_clk);
+    mgmt_rst_n <= 1'b0;
+    repeat (24) @(negedge mgmt_clk);
+
+    // release and first transfer
+    mgmt_rst_n <= 1'b1;
+    issue_barred = 1'b0;
+    wait_drained(2000, "after a request in management reset");
+    expect_register(ADDR_MASK, 32'h0000_FFFF, '1, "MASK after a request in management reset");
+    expect_register(ADDR_STATUS, 32'h0, '1, "STATUS after a request in management reset");
   endtask
 
   // MAIN SEQUENCE

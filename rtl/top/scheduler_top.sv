@@ -284,7 +284,7 @@ module scheduler_top #(
   sched_core_config u_core_config (
     .clk            (core_clk),
     .rst_n          (top_rst_n),
-    .xfer_req       (xfer_req),
+    .xfer_req       (xfer_req & mgmt_rst_sync_n),  // xfer_req itself clears one mgmt_clk edge later
     .hold_mask      (hold_mask),
     .hold_threshold (hold_threshold),
     .hold_clear     (hold_clear),
