@@ -2,9 +2,9 @@ PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 FLOW_LIB_DIR := build/lib
 FLOW_SCRIPTS := flow/scripts
 # Threads are pinned for each level, so that a run repeats exactly. The top runs after the
-# partitions and takes more, but leaves room for a second run beside it.
+# partitions and takes more, leaving room for the partitions' sign-off beside it.
 export FLOW_THREADS := 6
-FLOW_THREADS_scheduler_top := 8
+FLOW_THREADS_scheduler_top := 12
 OPENROAD := openroad -no_init -exit
 YOSYS := yosys -q
 PYTHON_EXE ?= python3

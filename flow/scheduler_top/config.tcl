@@ -193,9 +193,9 @@ set route_fresh_rounds 1
 set route_layer_adjustments {}
 
 # ECO
-# The routed top missed setup by 361 ps at the completion inputs of the retire unit, on wires that the
-# router took far around the 10 um gap above it (78.5 fF where the pins lie about 85 um apart). The
-# stage's repairs cannot shorten a wire: its first round left -283 ps, and its second setup pass had
-# not ended after 20 minutes, so the stage was stopped. Until the completion pins are placed so that
-# the wires need no long run in that gap, the top's routed database goes on without an ECO.
-set eco_rounds 0
+# The routed top misses setup at the completion inputs and the scan outputs, hold where the retire
+# unit's clock chain reads later once extracted, and slew on the completion wires' last repeater nets.
+# An ECO trial with incremental routing repaired all of them on its estimates, but the detailed route of
+# its 450 changed nets in the full edge channels did not converge, so each round routes the whole design.
+set eco_rounds 2
+set eco_route  whole

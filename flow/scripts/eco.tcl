@@ -25,11 +25,20 @@ if {![info exists eco_rounds]} {
 if {$eco_rounds == 0} {
   write_db $build/10_eco_unchecked.odb
 }
+# A level may set eco_route to whole: each round then routes the whole design again, globally and in
+# detail, instead of the changed nets alone. On the top the incremental detailed route of about 450
+# changed nets in the full edge channels went from 40 to 13 and back to 35 violations in nine iterations
+# (70 minutes), while the whole design had routed without a violation in 24 minutes.
+if {![info exists eco_route]} {
+  set eco_route incremental
+}
 for {set round 1} {$round <= $eco_rounds} {incr round} {
   remove_fillers
   set cells [cell_snapshot]
   set nets [net_snapshot]
-  global_route -start_incremental
+  if {$eco_route ne "whole"} {
+    global_route -start_incremental
+  }
 
   # ELECTRICAL AND SETUP REPAIR
   # Buffer removal is left out, because the incremental global route stops on a removed buffer's nets
@@ -68,32 +77,36 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
     $inst setPlacementStatus PLACED
   }
 
-  # INCREMENTAL GLOBAL ROUTE
-  set changed [changed_nets $cells $nets]
-  set destroyed [destroy_wires $changed]
-  puts "eco: [dict size [changed_cells $cells]] cells changed, wires destroyed on $destroyed of [llength $changed] nets"
-  set list [open $build/reports/10_eco_nets.txt w]
-  foreach net $changed {
-    puts $list [$net getName]
-  }
-  close $list
-  global_route -end_incremental -congestion_report_file $build/reports/10_eco_congestion.rpt
-
-  # DETAILED ROUTING
-  # The router rips up every routed net that has a non-default rule (the clock tree's root nets), and on
-  # the tile it left 208 spacing violations around them that it could not clear. Nets that keep their
-  # wiring lose the rule for this route and get it back after it.
-  set rules {}
-  foreach net [$block getNets] {
-    set rule [$net getNonDefaultRule]
-    if {$rule ne "NULL" && [$net getWire] ne "NULL"} {
-      lappend rules $net $rule
-      $net setNonDefaultRule NULL
+  if {$eco_route eq "whole"} {
+    route_whole
+  } else {
+    # INCREMENTAL GLOBAL ROUTE
+    set changed [changed_nets $cells $nets]
+    set destroyed [destroy_wires $changed]
+    puts "eco: [dict size [changed_cells $cells]] cells changed, wires destroyed on $destroyed of [llength $changed] nets"
+    set list [open $build/reports/10_eco_nets.txt w]
+    foreach net $changed {
+      puts $list [$net getName]
     }
-  }
-  route_eco [list -output_drc $build/reports/10_eco_drc.rpt -droute_end_iter 64 -verbose 1]
-  foreach {net rule} $rules {
-    $net setNonDefaultRule $rule
+    close $list
+    global_route -end_incremental -congestion_report_file $build/reports/10_eco_congestion.rpt
+
+    # DETAILED ROUTING
+    # The router rips up every routed net that has a non-default rule (the clock tree's root nets), and on
+    # the tile it left 208 spacing violations around them that it could not clear. Nets that keep their
+    # wiring lose the rule for this route and get it back after it.
+    set rules {}
+    foreach net [$block getNets] {
+      set rule [$net getNonDefaultRule]
+      if {$rule ne "NULL" && [$net getWire] ne "NULL"} {
+        lappend rules $net $rule
+        $net setNonDefaultRule NULL
+      }
+    }
+    route_eco [list -output_drc $build/reports/10_eco_drc.rpt -droute_end_iter 64 -verbose 1]
+    foreach {net rule} $rules {
+      $net setNonDefaultRule $rule
+    }
   }
   set violations [drt::detailed_route_num_drvs]
   set unrouted [unrouted_nets]
@@ -103,17 +116,8 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
     error "ECO routing left $violations violations and [llength $unrouted] unrouted nets ([lrange $unrouted 0 9])"
   }
 
-  # FILL
-  filler_placement {FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L
-                    FILLERxp5_ASAP7_75t_SL FILLER_ASAP7_75t_SL}
-  global_connect
-  check_placement -verbose
-
-  write_db $build/10_eco_unchecked.odb
-  extract_routed_parasitics $build/10_eco_unchecked.odb $build/10_eco.spef
-  report_eco_figures round$round
-  if {[sta::worst_slack -max -corner ss] >= 0 && [sta::worst_slack -min -corner ff] >= 0
-      && [sta::max_slew_violation_count] == 0 && [sta::max_capacitance_violation_count] == 0} {
+  fill_and_extract $round
+  if {[eco_clean]} {
     break
   }
 }

@@ -265,6 +265,48 @@ proc route_eco {arguments} {
   }
 }
 
+# WHOLE ROUTE
+# Every signal wire goes and the design is routed as the route stages did, with the level's layer
+# adjustments and router flags.
+proc route_whole {} {
+  global build signal_layers route_adjustment route_layer_adjustments route_flags
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  set_global_routing_layer_adjustment [join $signal_layers -] $route_adjustment
+  foreach {layer adjustment} $route_layer_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+  }
+  set flags [expr {[info exists route_flags] ? $route_flags : {}}]
+  pin_access
+  global_route -congestion_iterations 30 -congestion_report_file $build/reports/10_eco_congestion.rpt -verbose {*}$flags
+  detailed_route -output_drc $build/reports/10_eco_drc.rpt -droute_end_iter 64 -verbose 1
+}
+
+# FILL AND EXTRACTION
+proc fill_and_extract {round} {
+  global build
+  filler_placement {FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L
+                    FILLERxp5_ASAP7_75t_SL FILLER_ASAP7_75t_SL}
+  global_connect
+  check_placement -verbose
+
+  write_db $build/10_eco_unchecked.odb
+  extract_routed_parasitics $build/10_eco_unchecked.odb $build/10_eco.spef
+  report_eco_figures round$round
+}
+
+proc eco_clean {} {
+  return [expr {[sta::worst_slack -max -corner ss] >= 0 && [sta::worst_slack -min -corner ff] >= 0
+                && [sta::max_slew_violation_count] == 0 && [sta::max_capacitance_violation_count] == 0}]
+}
+
 proc unrouted_nets {} {
   set unrouted {}
   foreach net [[ord::get_db_block] getNets] {
