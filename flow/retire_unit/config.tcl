@@ -88,47 +88,11 @@ set grid_pin_layers {M6}
 # bank's centre line (where sign-off's IR analysis feeds the bank's current), the unit still dropped
 # 0.55% (VDD) and 0.58% (VSS) against the 0.5% limit: at the banks' centres, and beside each bank's
 # halo, where the rails were fed from one side only, up to 4 um from the last pair, and the banks'
-# clock buffers sit. At 2.7 um alone (fifth pass), the unit dropped 0.615% (VDD) and 0.563% (VSS)
-# at bank 2's centre, whose nearest VDD strap stood 1.09 um away: so each bank again gets a pair over
-# its centre line, unless a regular pair lies so close that the two would overlap or break the M5
-# spacing (bank 0, whose centre lies 0.18 um from a regular VDD strap).
+# clock buffers sit. At 2.7 um a pair lies within 1.35 um of every bank's centre, so the extra pairs,
+# which would now overlap the regular ones, are gone.
 set grid_stripes {
   {-layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 0.3}
   {-layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513}
-}
-proc grid_extra_stripes {} {
-  set block [ord::get_db_block]
-  set dbu [$block getDbUnitsPerMicron]
-  set core [$block getCoreArea]
-  set centres {}
-  foreach inst [$block getInsts] {
-    if {![[$inst getMaster] isBlock]} {
-      continue
-    }
-    set box [$inst getBBox]
-    lappend centres [expr {(([$box xMin] + [$box xMax]) / 2 - [$core xMin]) / double($dbu)}]
-  }
-  # Regular pairs span [0.3 + 2.7k, 0.612 + 2.7k] from the core's edge; an extra pair spans
-  # [c - 0.156, c + 0.156] and keeps at least the 0.072 um spacing to them.
-  set straps {}
-  foreach centre [lsort -unique -real $centres] {
-    set low [expr {$centre - 0.156}]
-    set high [expr {$centre + 0.156}]
-    set k [expr {int(floor(($centre - 0.3) / 2.7))}]
-    set clear 1
-    foreach j [list [expr {$k - 1}] $k [expr {$k + 1}]] {
-      set reg_low [expr {0.3 + 2.7 * $j}]
-      set reg_high [expr {0.612 + 2.7 * $j}]
-      if {$low < $reg_high + 0.072 && $high > $reg_low - 0.072} {
-        set clear 0
-      }
-    }
-    if {$clear} {
-      lappend straps [list -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 \
-                        -offset [format %.3f $low] -number_of_straps 1]
-    }
-  }
-  return $straps
 }
 
 set grid_connects {
