@@ -181,7 +181,11 @@ def check(args):
 
     # SIMULATION
     program = work / "obj" / "bench"
-    command = ["verilator", "--binary", "--timing", "--trace-vcd", "--trace-underscore", "-Wno-fatal", "-Wno-lint", "-Wno-style",
+    # Verilator traces nothing of a module placed from an untraced file, and the top's netlist is placed
+    # from the bench. Tracing the bench stopped Verilator 5.046 with an internal error in its localize
+    # pass, which is therefore turned off.
+    command = ["verilator", "--binary", "--timing", "--trace-vcd", "--trace-underscore", "-fno-localize",
+               "-Wno-fatal", "-Wno-lint", "-Wno-style",
                "--timescale", "1ns/1ps", "-j", str(args.jobs), "--top-module", design["bench"]["top"],
                # Smaller groups at -O1, because the default -Os spends tens of minutes on each group file.
                "--output-groups", "16", "-MAKEFLAGS", "OPT_FAST=-O1 OPT_GLOBAL=-O1",
