@@ -123,8 +123,10 @@ earlier run without simulating.
 Verilator 5.046 needs four settings here, in ``activity_trace.vlt`` and on
 the command line:
 
-* The bench is not traced, because tracing it around the top's netlist
-  stops Verilator with an internal error in its localize pass.
+* The bench is traced, because Verilator traces nothing of a module
+  placed from an untraced file, and the top's netlist is placed from the
+  bench. Its localize pass is turned off (``-fno-localize``), because
+  with the bench traced it stopped with an internal error.
 * The netlists are not inlined. An inlined netlist would be traced as
   bench code, that is not at all.
 * ``--trace-underscore`` keeps the net and cell names that begin with an
