@@ -247,14 +247,31 @@ is the netlist's pessimism about a flop that has not yet been reset.
 Silicon can land the unreset ``hold_mask`` only if the management side
 raises ``xfer_req`` before its reset takes effect and late enough that
 the core's first synchronizer stage samples the rise at or after the
-edge before its first active edge. Gating the crossing with
-``mgmt_rst_sync_n`` at the ``u_core_config`` instance in
-``rtl/top/scheduler_top.sv`` would make the request known one management
-cycle earlier. That AND can never pulse, because ``mgmt_rst_sync_n``
-rises only while the reset holds ``xfer_req`` low. Neither the RTL nor
-the check was changed for it. The change waits for a bench case that
-starts ``xfer_req`` at 1 before reset, without which a mutant that drops
-the gate would survive.
+edge before its first active edge.
+
+The request into ``u_core_config`` is now ``xfer_req & mgmt_rst_sync_n``,
+so it is 0 from the second ``mgmt_clk`` edge of a management reset, one
+cycle before ``xfer_req`` itself clears. The bench's ``reset_both`` runs
+end with a case for it: both resets go low, the core leaves reset first,
+and the management reset is released for exactly one ``mgmt_clk`` edge and
+then held for 24 more. A register write that is pending at that edge
+starts a transfer as the reset synchronizer falls again. With the plain
+connection the core lands the mask and offers work while the management
+side is still in reset, and both runs fail::
+
+    BENCH FAIL dispatch offer 0001 before the management reset was released,
+    after a reset of both domains (core cycle 10192, 11323.867 ns)
+
+With the gate the bench passes all 16 runs. On the synthesized top
+netlist, with the partitions' final netlists, the four-state run fails
+without the gate (the same nine unknown values) and passes with it. The
+top's final netlist has not yet been rebuilt with the gate. One weakness
+is left. In that
+case ``mgmt_rst_sync_n`` falls on the same ``mgmt_clk`` edge on which
+``xfer_req`` rises, so the AND can pass a pulse as short as the
+difference of the two flops' clock-to-output delays, which the first
+synchronizer stage may catch. The bench runs without delays and cannot
+show it. Taking the gate from a flop of its own would remove it.
 
 Faults
 ------

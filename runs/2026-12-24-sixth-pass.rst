@@ -1,0 +1,85 @@
+Sixth pass: reset order at the top, bank-centre straps, whole-route ECO
+=====================================================================
+
+This pass ran on a new machine with an empty ``build/``. It rebuilt the
+queue tile and the retire unit, fixed the order in which the top's two
+reset domains reach the register transfer, and tried two flow changes on a
+scratch copy: an M5 pair over the retire banks' centres, and an ECO stage
+for the top that routes the whole design again in each round.
+
+Queue tile
+----------
+
+The tile was rebuilt from synthesis with an unchanged flow (6 threads).
+Its ECO stage went from +7.0 / +2.7 ps to +10.1 / +7.8 ps (SS setup, FF
+hold) in one round, and ``signoff run`` repeated the fourth pass exactly::
+
+    SIGNOFF PASS queue_tile: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
+    figures: ... setup_slack_ns=0.008592 hold_slack_ns=0.0094 ...
+
+Transfer request in the management reset
+----------------------------------------
+
+The four-state run of the top's final netlist had read ``reg_rdata`` as
+``0000xxxx`` in nine cycles, because the core leaves reset before the
+management reset reaches ``xfer_req`` and the core side of its
+synchronizer has no reset. The request into ``u_core_config`` is now
+``xfer_req & mgmt_rst_sync_n`` (commit ``c991ccc``). The bench's
+``reset_both`` runs end with a case that releases the management reset for
+one ``mgmt_clk`` edge after the core's and holds it for 24 more. On the
+plain connection both runs fail::
+
+    fail run/test=reset_both,seed=11: BENCH FAIL dispatch offer 0001 before the management reset
+         was released, after a reset of both domains (core cycle 10192, 11323.867 ns)
+    fail run/test=reset_both,seed=12: BENCH FAIL dispatch offer 0001 before the management reset
+         was released, after a reset of both domains (core cycle 10187, 11318.312 ns)
+
+With the gate ``bench`` passes 16 of 16, ``mutants`` and ``coverage`` pass
+(``signoff run signoff/scheduler_top.toml --only mutants,coverage``), the
+early sign-off passes, and the four-state RTL run passes. The four-state
+run on the synthesized top netlist, with the tile's and a retire unit's
+final netlists, fails without the gate and passes with it::
+
+    plain:  FOUR-STATE FAIL scheduler_top: 9 unknown values in 388 cycles after reset
+    gated:  FOUR-STATE PASS scheduler_top: control outputs known in 388 cycles after reset and four register reads
+
+The top's final netlist was not rebuilt in this pass, so the check on it
+(``make check-four-state-gates``) has not run with the fix. The crossing
+entry now names ``mgmt_rst_sync_n`` under ``gated_by``; sign-off's
+crossings check, which reads the final netlist, has not run on it either.
+
+Retire unit: M5 pairs over the banks' centres
+---------------------------------------------
+
+The fifth pass dropped 0.615% (VDD) at bank 2's centre, 1.09 um from the
+nearest VDD strap. The grid got an M5 pair over the centres of banks 1 to
+3; bank 0's centre lies 0.06 um from a regular VSS strap and got none (commit
+``59157a9``). The unit routed without a violation, in 93 minutes on 6
+threads against 35 before. Its ECO stage then failed. The incremental
+detailed route stopped on a pin without an access point (DRT-1231) about
+five minutes in, and the route that the stage started again after
+destroying that net's wires went from 943 to 336 violations and stayed
+there to the 64th iteration::
+
+    eco: 56 cells changed, wires destroyed on 60 of 115 nets
+    [ERROR DRT-1231] Pin u_west.g_cluster\[3\].u_buffer.write_pointer$_SDFFE_PN0P_/SE does not have access point
+    route: DRT-1231, wires of net2086 destroyed for attempt 2
+    eco: 336 router violations, 0 unrouted nets
+
+The violations (189 shorts, 96 end-of-line keep-outs, and spacing) lie on
+M2 to M4 all over the unit, on nets that the ECO had not changed: the
+first, stopped route had already rerouted part of the design. The grid was
+reverted (commit ``6345428``) and the unit rebuilt with the fifth pass's
+grid.
+
+A scratch copy then took the routed database of the failed run to GDS
+without an ECO, to read its drop::
+
+    OPEN  ir           1 of 2 items passed, 768 s
+          fail drop/VDD: 0.517 % (at most 0.5), 3.62 mV at g_bank[0].u_bank.u_sram.u_macro (20.164, 26.88)
+
+VSS passed and bank 2 no longer binds. Bank 0, whose centre lies 0.06 um
+from a regular VSS strap and 0.25 um from the nearest VDD strap, is now the
+worst.
+A single VDD strap beside that VSS strap would serve it. The ECO's retry
+after DRT-1231 needs a fix before such a grid can go in.

@@ -20,14 +20,23 @@ unit's completion pins on its side edges. `retire_unit` reads SIGNOFF OPEN
 with one open item, its IR drop (0.615% VDD, 0.563% VSS against 0.5%). The
 top is routed (no overflow, no router violation), its DRC passes, and
 slack and electrical stay open (setup -44.1 ps, hold -29.9 ps, 90 slew
-pins), each listed under *What is closed and what is open*.
+pins), each listed under *What is closed and what is open*. The sixth
+pass ([runs/2026-12-24-sixth-pass.rst](runs/2026-12-24-sixth-pass.rst))
+rebuilt the tile on a new machine (SIGNOFF PASS again, same figures),
+fixed the order of the top's two resets at the register transfer, and
+turned the top's ECO stage on with whole routes in each round. The top has
+not been rebuilt in the committed flow since, so its figures are still the
+fifth pass's.
 
 RTL freeze is declared at commit `7cf1fd2`. Later RTL changes need a reason
-from a report, a review or a failing test. Two have landed since: the retire
-unit's bank select (`87d099a`), for a setup miss at the completion ports
-that repair could not close (see the second-pass run record), and the
+from a report, a review or a failing test. Three have landed since: the
+retire unit's bank select (`87d099a`), for a setup miss at the completion
+ports that repair could not close (see the second-pass run record), the
 checks that start only after a real reset (`a15bac2`), for the failing
-gate-level simulation (see the fourth-pass run record).
+gate-level simulation (see the fourth-pass run record), and the transfer
+request held low while the management side is in reset (`c991ccc`), for
+the failing four-state run of the top's netlist (see the sixth-pass run
+record).
 
 ## Targets and results
 
@@ -106,11 +115,16 @@ fifth-pass record:
   completion inputs and -23.7 ps at SS from `scan_in[7]`, and 90 pins over
   the 320 ps slew limit (up to 484 ps). The global route read -14.0 ps and
   +8.1 ps. The ECO stage, which repairs slew, setup and hold on the
-  extracted route, is off for the top (`eco_rounds 0`); it was left off
-  when its setup pass did not converge on the fourth pass's -300 ps.
+  extracted route, is now on for the top with two rounds that each route
+  the whole design again (`eco_route whole`), because the incremental
+  route of its changed nets did not converge in a trial; it has not yet
+  run in the committed flow.
 - The retire unit's IR drop: 0.615% VDD and 0.563% VSS against its 0.5%,
   at bank 2's centre. The 2.7 um M5 pitch cleared the hot spots beside the
-  banks, and dropping the pair over each bank's centre made VDD worse.
+  banks, and dropping the pair over each bank's centre made VDD worse. With
+  a pair over the centres of banks 1 to 3, a scratch build read 0.517% VDD
+  (at bank 0) and passed VSS, but the ECO stage's route then failed after
+  a pin-access retry, so that grid was reverted.
 - Flat timing across the hierarchy (`make check-flat-timing`): setup
   -174.6 ps at SS in func (923 endpoints), hold -21.3 ps at FF in func and
   -28.8 ps in shift, at the same completion inputs and scan ports.
@@ -120,16 +134,21 @@ fifth-pass record:
 - Channels beside the retire unit: 16.2 um (west) and 15.9 um (east)
   against 12 um (`make check-utilization`); the die's width follows from
   its height, and the retire unit is narrower than the tile columns.
-- The idle-power ratio: the top's netlist is placed from the bench, which
-  the check leaves untraced because tracing it stops Verilator 5.046 with
-  an internal error, so the top's cells are not annotated and the whole
-  design is not measured (retire 1.80%, tiles 5.60 to 5.64%).
-- The four-state simulation of the top's final netlist reads `reg_rdata`
-  as `0000xxxx` in nine cycles of the `DRAINED` read (the RTL run reads
-  known values). The core samples `xfer_req` before the management reset
-  has reached it; see [doc/own_checks.rst](doc/own_checks.rst). The RTL
-  fix (gating the crossing with `mgmt_rst_sync_n`) needs a bench case that
-  tells the gated crossing from the plain one, and has not been made.
+- The idle-power ratio: the whole design is not measured. The check now
+  traces the bench with Verilator's localize pass off, and on the
+  synthesized top netlist (scratch run, partitions on RTL) it annotated
+  every one of the top's 47,263 standard-cell inputs, but it has not run on
+  the final netlists (retire 1.80%, tiles 5.60 to 5.64% from the fourth
+  pass).
+- The four-state simulation of the top's final netlist read `reg_rdata`
+  as `0000xxxx` in nine cycles of the `DRAINED` read, because the core
+  sampled `xfer_req` before the management reset had reached it. The
+  request is now gated with `mgmt_rst_sync_n` (`c991ccc`), with a bench
+  case that fails without the gate; on the synthesized top netlist the
+  four-state run fails without the gate and passes with it. The top's
+  final netlist has not been rebuilt with it, so the check stays open, as
+  does sign-off's crossings check on the new gate; see
+  [doc/own_checks.rst](doc/own_checks.rst).
 - On release, signoff counts the top-level bench alone for the tile's
   mutants (23 of 30, under the 85% bar); the survivors cannot reach the
   tile's ports inside the top.
