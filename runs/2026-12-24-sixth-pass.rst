@@ -83,3 +83,29 @@ from a regular VSS strap and 0.25 um from the nearest VDD strap, is now the
 worst.
 A single VDD strap beside that VSS strap would serve it. The ECO's retry
 after DRT-1231 needs a fix before such a grid can go in.
+
+The retire unit was then rebuilt from synthesis with the fifth pass's grid
+(6 threads). Its ECO stage repeated the fifth pass (setup +0.2 ps, hold
++9.0 ps, one round), and ``signoff run`` read the same drop::
+
+    fail drop/VDD: 0.615 % (at most 0.5), 4.31 mV at g_bank[2].u_bank.u_sram.u_macro (97.492, 26.88)
+    fail drop/VSS: 0.563 % (at most 0.5), 3.94 mV at g_bank[2].u_bank.u_sram.u_macro (97.492, 26.88)
+
+Idle-power check on the top
+---------------------------
+
+Verilator traces nothing of a module that is placed from an untraced file,
+and the top's netlist is placed from the bench, which the check had left
+untraced because tracing it stopped Verilator 5.046 in its localize pass.
+The check now traces the bench and turns that pass off (``-fno-localize``).
+A scratch run on the synthesized top netlist, with the partitions on RTL
+and placement estimates, built and ran the workload and annotated every
+input of the top's cells::
+
+    scheduler_top scheduler_top load annotated 47263 of 47263 standard-cell inputs, parasitics estimated from placement
+    scheduler_top scheduler_top idle_power_ratio_pct 34.11
+    idle_power_ratio: FAIL: no power of queue_tile, retire_unit, so the whole design is not measured
+
+The 34.11% is the top's own logic alone (4.25 mW under load, 1.45 mW
+idle), on a netlist before placement repairs and the clock tree; the
+check judges only the whole design, which has not run on final netlists.
