@@ -109,3 +109,30 @@ input of the top's cells::
 The 34.11% is the top's own logic alone (4.25 mW under load, 1.45 mW
 idle), on a netlist before placement repairs and the clock tree; the
 check judges only the whole design, which has not run on final netlists.
+
+Top: trial of the whole-route ECO
+---------------------------------
+
+The top's ECO stage is now on, with two rounds that each destroy every
+signal wire and route the whole design again (``eco_route whole``, commit
+``b1713f9``). The top has not been rebuilt with it in the committed flow.
+A scratch copy ran it on 8 threads, on the tile's views and on views of
+the retire unit made from the centre-pair grid's routed database without
+an ECO (so its figures are not the design's). Its clock stage balanced the
+top's registers at 575.2 ps and the partitions' flop means at 567.3 to
+573.3 ps, its global route read -34.3 ps setup and +8.0 ps hold, and its
+detailed route ended with 0 violations. The ECO stage then read, on the
+extracted route::
+
+    setup_wns_ss_ps      -65.9
+    setup_tns_ss_ps      -572.2
+    hold_wns_ff_ps       -24.7
+    hold_endpoints_miss  190
+    slew_violations      89
+
+Its first round inserted 205 buffers for slew, resized for setup, and
+inserted 227 hold buffers and 118 delay cells. The whole global route that
+followed needed 18 extra congestion iterations and ended with no overflow
+(M3 34.4%, M5 21.7%, M7 7.7%). The whole detailed route started at 8,825
+violations and was still running when the session ended, so the round's
+extracted figures were not read.
