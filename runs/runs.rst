@@ -275,3 +275,47 @@ macros, taps or fill.
      - 0
      - 31,061
      - ``2026-12-24-fifth-pass.rst``
+   * - 24 Dec, sixth pass
+     - ``c991ccc``
+     - ``queue_tile``
+     - GDS, views, full sign-off: SIGNOFF PASS
+     - +8.6 (sign-off)
+     - 0
+     - +9.4 (sign-off)
+     - 0
+     - 0
+     - as in the fourth pass
+     - ``2026-12-24-sixth-pass.rst``
+   * - 24 Dec, sixth pass (M5 pairs over the bank centres)
+     - ``b1713f9``
+     - ``retire_unit``
+     - routed; ECO stage failed (336 router violations)
+     - -41.1 (before the ECO)
+     - -432.6
+     - +7.9
+     - 0
+     - 0 / 336 (ECO)
+     - 
+     - ``2026-12-24-sixth-pass.rst``
+   * - 24 Dec, sixth pass
+     - ``6345428``
+     - ``retire_unit``
+     - GDS, views, full sign-off: SIGNOFF OPEN (IR)
+     - +0.2 (flow)
+     - 0
+     - +9.0 (flow)
+     - 0
+     - 0
+     - as in the fifth pass
+     - ``2026-12-24-sixth-pass.rst``
+   * - 24 Dec, sixth pass (top trial, whole-route ECO)
+     - ``b1713f9``
+     - ``scheduler_top``
+     - routed; ECO round 1 routing at the stop
+     - -65.9 (before the ECO)
+     - -572.2
+     - -24.7 (before the ECO)
+     - 0
+     - 0 (route)
+     - 31,237 (global route)
+     - ``2026-12-24-sixth-pass.rst``
