@@ -22,7 +22,8 @@ top is routed (no overflow, no router violation), its DRC passes, and
 slack and electrical stay open (setup -44.1 ps, hold -29.9 ps, 90 slew
 pins), each listed under *What is closed and what is open*. The sixth
 pass ([runs/2026-12-24-sixth-pass.rst](runs/2026-12-24-sixth-pass.rst))
-rebuilt the tile on a new machine (SIGNOFF PASS again, same figures),
+rebuilt the tile and the retire unit on a new machine with the same
+results (the tile SIGNOFF PASS, the retire unit OPEN on IR drop alone),
 fixed the order of the top's two resets at the register transfer, and
 turned the top's ECO stage on with whole routes in each round. The top has
 not been rebuilt in the committed flow since, so its figures are still the
