@@ -64,7 +64,7 @@ retire unit and the top (flow at `b9b7fab`), each with its full
 | channels | at most 12 um | 10 to 11 um to the edge and between partitions | top floorplan |
 | clock insertion, skew | 595 ps, 100 ps, flat | 628.9 ps and 103.8 ps at SS (96.2 ps at FF); flops alone 525.2 to 608.3 ps | own check, fourth pass |
 | hold buffers | under 10% of cell area | 4.08% of the whole design's standard-cell area | own check, fifth pass |
-| idle power ratio | at most 15% | retire 1.80%, tiles 5.60 to 5.64% (fourth-pass netlists); the top's netlist is not annotated, so the whole design is not measured | own check, fifth pass |
+| idle power ratio | at most 15% | retire 1.80%, tiles 5.60 to 5.64% (fourth-pass netlists); the whole design is not measured (the check now annotates the top's netlist, shown on its synthesized netlist only) | own check, fifth and sixth pass |
 | static IR drop | 3% per rail (2.5% top, 0.5% partition) | tile 0.42% / 0.46% (fourth pass); retire 0.615% / 0.563% (over its 0.5%); top 0.71% / 0.57%; per-rail sum 1.32% VDD, 1.13% VSS | sign-off and `make check-ir-sum`, fifth pass |
 | mutants | 85% of 30, 70% of 20 in control | top 29/30 and 18/20; tile 27/30 and 18/20 with its port bench (23/30 on the top bench alone); retire 29/30 and 19/20 | mutant runs of `a15bac2` |
 | coverage | 90% of lines and branches | every level passes (tile: lines 100%, branches 96.6% by the top bench alone) | coverage runs of `a15bac2` |
