@@ -133,6 +133,24 @@ extracted route::
 Its first round inserted 205 buffers for slew, resized for setup, and
 inserted 227 hold buffers and 118 delay cells. The whole global route that
 followed needed 18 extra congestion iterations and ended with no overflow
-(M3 34.4%, M5 21.7%, M7 7.7%). The whole detailed route started at 8,825
-violations and was still running when the session ended, so the round's
-extracted figures were not read.
+(M3 34.4%, M5 21.7%, M7 7.7%). The whole detailed route went from 8,825
+violations to 0 in 57 minutes on 8 threads, with the machine shared. On
+the round's extraction::
+
+    setup_wns_ss_ps      -58.9     (was -65.9)
+    setup_endpoints_miss 30        (41)
+    hold_wns_ff_ps       -3.6      (-24.7)
+    hold_endpoints_miss  6         (190)
+    slew_violations      21        (89)
+
+Hold and slew mostly cleared, setup barely moved. The worst paths::
+
+    u_queue_tile3 -> scan_out[34] (output port)   -58.9
+    cl_cmpl_data[190] -> u_retire                 -31.2
+    u_retire -> cl_cmpl_ready[0] (output port)    -20.4
+
+and the worst slew is 524 ps at ``u_retire/cmpl_data[150]``. The scan
+outputs in the func mode and the completion wires' last nets are what the
+repairs on the old route did not reach: the new whole route places the
+repaired nets anew, so a round's repairs miss by what the route moves.
+The second round had started when the session ended.

@@ -311,10 +311,10 @@ macros, taps or fill.
    * - 24 Dec, sixth pass (top trial, whole-route ECO)
      - ``b1713f9``
      - ``scheduler_top``
-     - routed; ECO round 1 routing at the stop
-     - -65.9 (before the ECO)
-     - -572.2
-     - -24.7 (before the ECO)
+     - routed; ECO round 1 (round 2 running at the stop)
+     - -58.9 (ECO round 1; -65.9 before)
+     - -315.4
+     - -3.6 (ECO round 1; -24.7 before)
      - 0
      - 0 (route)
      - 31,237 (global route)
