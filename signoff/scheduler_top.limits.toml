@@ -3,7 +3,7 @@ kit = "asap7"
 cells = 30000
 
 [limits]
-ir_drop_pct = 2.5
+ir_drop_pct = 2.0
 
 [routing]
 top_layer = "M7"
@@ -70,3 +70,7 @@ load_ff = 5.0
 [[goal]]
 figure = "bench_descriptors_per_cycle"
 min = 1.0
+
+[[goal]]
+figure = "die_area_um2"
+max = 72400
