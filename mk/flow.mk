@@ -1,10 +1,10 @@
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 FLOW_LIB_DIR := build/lib
 FLOW_SCRIPTS := flow/scripts
-# Threads are pinned for each level, so that a run repeats exactly. The top runs after the
-# partitions and takes more, leaving room for the partitions' sign-off beside it.
+# Threads are pinned for each level, so that a run repeats exactly. The top takes eight, which leaves
+# room for the partitions' sign-off and the simulations beside it.
 export FLOW_THREADS := 6
-FLOW_THREADS_scheduler_top := 12
+FLOW_THREADS_scheduler_top := 8
 OPENROAD := openroad -no_init -exit
 YOSYS := yosys -q
 PYTHON_EXE ?= python3
@@ -114,8 +114,16 @@ build/$(1)/10_route.odb: build/$(1)/9_global_route.odb build/$(1)/stamps/route.s
 # parasitics, and only the changed nets are routed again.
 build/$(1)/stamps/eco.sha: FORCE
 	$$(call content_stamp,$(FLOW_SCRIPTS)/eco.tcl $(FLOW_SCRIPTS)/eco_procs.tcl $$($(1)_COMMON))
+# An attempt that ends with code 3 stopped on a pin without an access point and listed the nets to free;
+# the next starts again from the routed database.
 build/$(1)/10_eco.odb: build/$(1)/10_route.odb build/$(1)/stamps/eco.sha build/$(1)/stamps/flow_sdc.sha
-	$$($(1)_ENV) $(OPENROAD) -log build/$(1)/logs/10_eco.log $(FLOW_SCRIPTS)/eco.tcl
+	rm -f build/$(1)/reports/10_eco_access_nets.txt
+	for attempt in 1 2 3 4; do \
+	  $$($(1)_ENV) $(OPENROAD) -log build/$(1)/logs/10_eco_$$$$attempt.log $(FLOW_SCRIPTS)/eco.tcl; \
+	  status=$$$$?; \
+	  if [ $$$$status -ne 3 ]; then exit $$$$status; fi; \
+	done; \
+	echo "eco: four attempts stopped on pin access"; exit 1
 
 build/$(1)/final.odb: build/$(1)/10_eco.odb build/$(1)/stamps/final.sha
 	$$($(1)_ENV) $(OPENROAD) -log build/$(1)/logs/11_final.log $(FLOW_SCRIPTS)/final.tcl

@@ -56,8 +56,14 @@ proc macro_location {name width height} {
 
 # Pins: cluster c's dispatch and completion pins share one slot of its edge, beside the tile row that
 # serves it (clusters 0-7 west, 8-15 east, clusters 0 and 8 at the north end). Ingress, registers,
-# resets, scan and the clocks are on the north edge with core_clk at its middle, writeback on the south.
+# resets, the top's own scan chains and the clocks are on the north edge with core_clk at its middle,
+# writeback on the south. Each partition's scan pins are on the die edge beside it: the upper tiles'
+# on the north edge beside their inner corners, the lower tiles' on the side edges where the channel
+# between the tile rows meets them, and the retire unit's on the south edge east of writeback.
 proc pin_location {port} {
+  if {[regexp {^scan_(in|out)\[(\d+)\]$} $port -> direction chain] && $chain >= 9} {
+    return [scan_slot [expr {$chain < 41 ? ($chain - 9) / 8 : 4}]]
+  }
   if {[regexp {^cl_disp_desc\[(\d+)\]$} $port -> bit]} {
     return [cluster_slot [expr {$bit / 128}]]
   }
@@ -74,9 +80,23 @@ proc pin_location {port} {
     return {top 0.49 0.51}
   }
   if {[regexp {^(ing_|core_rst_n)} $port]} {
-    return {top 0.10 0.48}
+    return {top 0.10 0.36}
   }
-  return {top 0.52 0.90}
+  return {top 0.66 0.90}
+}
+proc scan_slot {partition} {
+  global core_height core_margin edge_channel partition_channel
+  lassign [partition_size queue_tile] tile_width tile_height
+  set die_height [expr {$core_height + 2 * $core_margin}]
+  set high [expr {$core_margin + $core_height - $edge_channel - $tile_height}]
+  set low  [expr {$high - $partition_channel}]
+  switch $partition {
+    0 { return {top 0.37 0.45} }
+    1 { return [list left [expr {$low / $die_height}] [expr {$high / $die_height}]] }
+    2 { return {top 0.55 0.63} }
+    3 { return [list right [expr {$low / $die_height}] [expr {$high / $die_height}]] }
+    4 { return {bottom 0.82 0.90} }
+  }
 }
 proc cluster_slot {cluster} {
   global core_height core_margin edge_channel partition_channel
@@ -168,6 +188,170 @@ set clock_layers     {M4 M7}
 set place_density    0.60
 set tap_distance     25
 
+# COMPLETION BUSES
+# The completion wires run about 300 um from the cluster ports to the retire unit. Each gets a buffer
+# beside its port and a repeater in every channel that it crosses, placed by rule and fixed for global placement, then legalized and
+# sized with the other cells.
+# The upper tiles' clusters (0-3, 8-11) reach the retire unit's north edge, so their repeaters stand
+# straight above their pins in the channels over and under the tile rows, and the wires between run
+# south on M7, the only layer that the tiles leave free. Clusters 0, 1, 8 and 9 start in the north
+# channel, the others in the channel between the rows. The lower tiles' clusters reach the unit's
+# side edges down the edge channel, with one repeater beside the pin.
+set bus_repeater BUFx4f_ASAP7_75t_R
+proc plan_completion_buses {} {
+  global bus_repeater macro_halo
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set master [[ord::get_db] findMaster $bus_repeater]
+  set width [$master getWidth]
+  set site_width [expr {round(0.054 * $dbu)}]
+  set row [expr {round(0.270 * $dbu)}]
+  set halo [expr {round($macro_halo * $dbu)}]
+  set retire [[$block findInst u_retire] getBBox]
+  set core [$block getCoreArea]
+
+  # Cells already placed (taps and end caps) and the rows, by their lower edge.
+  set taken [dict create]
+  foreach inst [$block getInsts] {
+    if {[$inst isPlaced] && ![[$inst getMaster] isBlock]} {
+      set box [$inst getBBox]
+      dict lappend taken [$box yMin] [list [$box xMin] [$box xMax]]
+    }
+  }
+  set spans [dict create]
+  foreach placement_row [$block getRows] {
+    set box [$placement_row getBBox]
+    dict lappend spans [$box yMin] [list [$box xMin] [$box xMax] [$placement_row getOrient]]
+  }
+
+  set count 0
+  foreach bterm [$block getBTerms] {
+    set port [string map {\\ {}} [$bterm getName]]
+    if {![regexp {^cl_cmpl_(data|valid|ready)\[(\d+)\]$} $port -> kind index]} {
+      continue
+    }
+    set cluster [expr {$kind eq "data" ? $index / 72 : $index}]
+    set net [$bterm getNet]
+    set pin ""
+    foreach iterm [$net getITerms] {
+      if {[[$iterm getInst] getName] eq "u_retire"} {
+        set pin $iterm
+      }
+    }
+    if {$pin eq ""} {
+      error "bus plan: $port does not reach the retire unit"
+    }
+    set box [$pin getBBox]
+    set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
+
+    # SITES
+    # The first repeater is the port's own buffer, in the edge channel beside the pin.
+    set port_box [$bterm getBBox]
+    set port_y [expr {([$port_box yMin] + [$port_box yMax]) / 2}]
+    set inset [expr {round((0.5 + ($index % 4) * 1.5) * $dbu)}]
+    set port_x [expr {$cluster < 8 ? [$core xMin] + $inset : [$core xMax] - $inset - $width}]
+    set sites [list [list $port_x $port_y]]
+    set column [expr {$cluster < 8 ? 0 : 2}]
+    set upper [[$block findInst u_queue_tile$column] getBBox]
+    set lower [[$block findInst u_queue_tile[expr {$column + 1}]] getBBox]
+    if {$cluster % 8 < 4} {
+      set bands {}
+      if {$cluster % 4 < 2} {
+        lappend bands [list [$upper yMax] [$core yMax]]
+      }
+      lappend bands [list [$lower yMax] [$upper yMin]]
+      lappend bands [list [$retire yMax] [$lower yMin]]
+      foreach band $bands {
+        lassign $band low high
+        set rows [expr {($high - $low - 2 * $halo) / $row - 1}]
+        set y [expr {$low + $halo + $row + (($index * 7 + $cluster) % $rows) * $row}]
+        lappend sites [list [expr {$pin_x - $width / 2}] $y]
+      }
+    } else {
+      set offset [expr {$halo + (1 + $index % 6) * 2 * $dbu}]
+      set x [expr {$cluster < 8 ? [$retire xMin] - $offset - $width : [$retire xMax] + $offset}]
+      lappend sites [list $x $pin_y]
+    }
+
+    # LEGAL SITES
+    # A site moves to the row below it and then sideways, one site at a time, past any cell in its way.
+    set legal {}
+    foreach candidate $sites {
+      lassign $candidate target y
+      set y [expr {[$core yMin] + (($y - [$core yMin]) / $row) * $row}]
+      set target [expr {[$core xMin] + (($target - [$core xMin]) / $site_width) * $site_width}]
+      set clear 0
+      for {set step 0} {$step < 800 && !$clear} {incr step} {
+        set x [expr {$target + ($step % 2 ? 1 : -1) * (($step + 1) / 2) * $site_width}]
+        set orient ""
+        foreach span [expr {[dict exists $spans $y] ? [dict get $spans $y] : {}}] {
+          if {$x >= [lindex $span 0] && $x + $width <= [lindex $span 1]} {
+            set orient [lindex $span 2]
+          }
+        }
+        set clear [expr {$orient ne ""}]
+        foreach cell [expr {[dict exists $taken $y] ? [dict get $taken $y] : {}}] {
+          if {$x < [lindex $cell 1] && $x + $width > [lindex $cell 0]} {
+            set clear 0
+          }
+        }
+      }
+      if {!$clear} {
+        error "bus plan: no free site near [expr {$target / double($dbu)}] [expr {$y / double($dbu)}] for $port"
+      }
+      dict lappend taken $y [list $x [expr {$x + $width}]]
+      lappend legal [list $x $y $orient]
+    }
+
+    # CHAIN
+    # The port keeps its own net, and the retire unit's pin moves to the far end of the chain.
+    set output [expr {$kind eq "ready"}]
+    if {$output} {
+      set legal [lreverse $legal]
+    }
+    $pin disconnect
+    if {$output} {
+      set from [odb::dbNet_create $block "bus_${kind}_${index}_0"]
+      $pin connect $from
+    } else {
+      set from $net
+    }
+    set step 0
+    foreach place $legal {
+      lassign $place x y orient
+      set repeater [odb::dbInst_create $block $master "bus_repeater_${kind}_${index}_$step"]
+      $repeater setOrient $orient
+      $repeater setLocation $x $y
+      $repeater setPlacementStatus FIRM
+      [$repeater findITerm A] connect $from
+      incr step
+      set from [odb::dbNet_create $block "bus_${kind}_${index}_$step"]
+      [$repeater findITerm Y] connect $from
+      incr count
+    }
+    if {$output} {
+      [$repeater findITerm Y] disconnect
+      [$repeater findITerm Y] connect $net
+      odb::dbNet_destroy $from
+    } else {
+      $pin connect $from
+    }
+
+    # Placement estimates take every wire at the kit's mean signal resistance, 2.6 times that of M7,
+    # and the repairs before global routing would add repeaters over the tiles, where no row can take
+    # them. The chain's nets are kept from those repairs (global_route.tcl frees them).
+    $net setDoNotTouch 1
+    for {set link 0} {$link <= $step} {incr link} {
+      set chain_net [$block findNet "bus_${kind}_${index}_$link"]
+      if {$chain_net ne "NULL"} {
+        $chain_net setDoNotTouch 1
+      }
+    }
+  }
+  puts "bus plan: $count repeaters on the completion wires"
+}
+
 # CLOCK TREE
 # Hold is repaired with a margin for flat timing across the hierarchy, which reads a few ps worse.
 set hold_margin 10
@@ -193,9 +377,8 @@ set route_fresh_rounds 1
 set route_layer_adjustments {}
 
 # ECO
-# The routed top misses setup at the completion inputs and the scan outputs, hold where the retire
-# unit's clock chain reads later once extracted, and slew on the completion wires' last repeater nets.
-# An ECO trial with incremental routing repaired all of them on its estimates, but the detailed route of
-# its 450 changed nets in the full edge channels did not converge, so each round routes the whole design.
+# Each round repairs against the routed database's own extraction and routes only the nets that it
+# changed. Setup is repaired 25 ps beyond zero: the changed nets are estimated from placement, and in
+# the sixth pass's trial, whose rounds repaired to 10 ps, a round gained 7 of the 66 ps it set out to.
 set eco_rounds 2
-set eco_route  whole
+set eco_setup_margin 25

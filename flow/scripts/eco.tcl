@@ -25,30 +25,35 @@ if {![info exists eco_rounds]} {
 if {$eco_rounds == 0} {
   write_db $build/10_eco_unchecked.odb
 }
-# A level may set eco_route to whole: each round then routes the whole design again, globally and in
-# detail, instead of the changed nets alone. On the top the incremental detailed route of about 450
-# changed nets in the full edge channels went from 40 to 13 and back to 35 violations in nine iterations
-# (70 minutes), while the whole design had routed without a violation in 24 minutes.
-if {![info exists eco_route]} {
-  set eco_route incremental
+# A level may set eco_setup_margin, the slack that setup is repaired to beyond zero.
+if {![info exists eco_setup_margin]} {
+  set eco_setup_margin 10
+}
+
+# A detailed route that stops on a pin without an access point (DRT-1231) ends the stage, which then
+# starts again from the routed database with those nets' wires destroyed as well (route_eco).
+set access_nets {}
+if {[file exists $build/reports/10_eco_access_nets.txt]} {
+  set file [open $build/reports/10_eco_access_nets.txt]
+  set access_nets [split [string trim [read $file]] \n]
+  close $file
+  puts "eco: wires of [llength $access_nets] nets destroyed in every round for pin access"
 }
 for {set round 1} {$round <= $eco_rounds} {incr round} {
   remove_fillers
   set cells [cell_snapshot]
   set nets [net_snapshot]
-  if {$eco_route ne "whole"} {
-    global_route -start_incremental
-  }
+  global_route -start_incremental
 
   # ELECTRICAL AND SETUP REPAIR
   # Buffer removal is left out, because the incremental global route stops on a removed buffer's nets
   # (GRT-0703).
   restrict_threshold_flavours {LVT}
   repair_design -slew_margin 15 -cap_margin 10
-  repair_timing -setup -skip_last_gasp -skip_buffer_removal -setup_margin 10
+  repair_timing -setup -skip_last_gasp -skip_buffer_removal -setup_margin $eco_setup_margin
   if {[sta::worst_slack -max -corner ss] < 0} {
     restrict_threshold_flavours {LVT SLVT}
-    repair_timing -setup -skip_last_gasp -skip_buffer_removal -setup_margin 10
+    repair_timing -setup -skip_last_gasp -skip_buffer_removal -setup_margin $eco_setup_margin
   }
 
   # HOLD REPAIR
@@ -56,7 +61,7 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
   # neighbouring flop to -2.6 ps once routed, and with it the resizer may leave every endpoint to the
   # delay cells below.
   unset_dont_use [get_lib_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}]
-  repair_timing -hold -hold_margin $hold_margin -setup_margin 10 -max_buffer_percent 20 -skip_buffer_removal
+  repair_timing -hold -hold_margin $hold_margin -setup_margin $eco_setup_margin -max_buffer_percent 20 -skip_buffer_removal
 
   # Only new and resized cells may move, so the cells that the repair left alone are locked through
   # every legalization, the one inside repair_hold_endpoints too.
@@ -77,36 +82,38 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
     $inst setPlacementStatus PLACED
   }
 
-  if {$eco_route eq "whole"} {
-    route_whole
-  } else {
-    # INCREMENTAL GLOBAL ROUTE
-    set changed [changed_nets $cells $nets]
-    set destroyed [destroy_wires $changed]
-    puts "eco: [dict size [changed_cells $cells]] cells changed, wires destroyed on $destroyed of [llength $changed] nets"
-    set list [open $build/reports/10_eco_nets.txt w]
-    foreach net $changed {
-      puts $list [$net getName]
+  # INCREMENTAL GLOBAL ROUTE
+  set changed [changed_nets $cells $nets]
+  foreach name $access_nets {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && $net ni $changed} {
+      lappend changed $net
     }
-    close $list
-    global_route -end_incremental -congestion_report_file $build/reports/10_eco_congestion.rpt
+  }
+  set destroyed [destroy_wires $changed]
+  puts "eco: [dict size [changed_cells $cells]] cells changed, wires destroyed on $destroyed of [llength $changed] nets"
+  set list [open $build/reports/10_eco_nets.txt w]
+  foreach net $changed {
+    puts $list [$net getName]
+  }
+  close $list
+  global_route -end_incremental -congestion_report_file $build/reports/10_eco_congestion.rpt
 
-    # DETAILED ROUTING
-    # The router rips up every routed net that has a non-default rule (the clock tree's root nets), and on
-    # the tile it left 208 spacing violations around them that it could not clear. Nets that keep their
-    # wiring lose the rule for this route and get it back after it.
-    set rules {}
-    foreach net [$block getNets] {
-      set rule [$net getNonDefaultRule]
-      if {$rule ne "NULL" && [$net getWire] ne "NULL"} {
-        lappend rules $net $rule
-        $net setNonDefaultRule NULL
-      }
+  # DETAILED ROUTING
+  # The router rips up every routed net that has a non-default rule (the clock tree's root nets), and on
+  # the tile it left 208 spacing violations around them that it could not clear. Nets that keep their
+  # wiring lose the rule for this route and get it back after it.
+  set rules {}
+  foreach net [$block getNets] {
+    set rule [$net getNonDefaultRule]
+    if {$rule ne "NULL" && [$net getWire] ne "NULL"} {
+      lappend rules $net $rule
+      $net setNonDefaultRule NULL
     }
-    route_eco [list -output_drc $build/reports/10_eco_drc.rpt -droute_end_iter 64 -verbose 1]
-    foreach {net rule} $rules {
-      $net setNonDefaultRule $rule
-    }
+  }
+  route_eco [list -output_drc $build/reports/10_eco_drc.rpt -droute_end_iter 64 -verbose 1]
+  foreach {net rule} $rules {
+    $net setNonDefaultRule $rule
   }
   set violations [drt::detailed_route_num_drvs]
   set unrouted [unrouted_nets]

@@ -225,68 +225,58 @@ proc repair_hold_branches {margin} {
 }
 
 # DETAILED ROUTING
-# The router can stop with DRT-1231 on a pin without an access point, on nets that the ECO did not touch.
-# Their wires are destroyed as well and the router runs again.
+# The router can stop with DRT-1231 on a pin without an access point, on nets that the ECO did not touch,
+# after it has already rerouted part of the design. The stage then lists those nets and ends with code
+# 3, and make runs it again from the routed database, destroying their wires as well.
 proc route_eco {arguments} {
+  global build
   set block [ord::get_db_block]
-  set attempts 4
-  for {set attempt 1} {1} {incr attempt} {
-    if {![catch {tee -variable log [list detailed_route {*}$arguments]} message]} {
-      return
+  if {![catch {tee -variable log [list detailed_route {*}$arguments]} message]} {
+    return
+  }
+  if {![string match *DRT-1231* $message]} {
+    error $message
+  }
+  set names {}
+  foreach line [split $log \n] {
+    if {![string match *DRT-1231* $line]} {
+      continue
     }
-    if {![string match *DRT-1231* $message] || $attempt == $attempts} {
-      error $message
-    }
-    set nets [dict create]
-    foreach line [split $log \n] {
-      if {![string match *DRT-1231* $line]} {
-        continue
-      }
-      foreach word [split $line " "] {
-        foreach name [list $word [string trim $word {()[]{},.:;'"}] [string trim $word {(){},.:;'"}]] {
-          set net [$block findNet $name]
-          if {$net eq "NULL"} {
-            set iterm [$block findITerm $name]
-            if {$iterm ne "NULL"} {
-              set net [$iterm getNet]
-            }
+    foreach word [split $line " "] {
+      foreach name [list $word [string trim $word {()[]{},.:;'"}] [string trim $word {(){},.:;'"}]] {
+        set net [$block findNet $name]
+        if {$net eq "NULL"} {
+          set iterm [$block findITerm $name]
+          if {$iterm ne "NULL"} {
+            set net [$iterm getNet]
           }
-          if {$net ne "NULL" && [$net getWire] ne "NULL"} {
-            dict set nets [$net getName] $net
-          }
+        }
+        if {$net ne "NULL" && [$net getName] ni $names} {
+          lappend names [$net getName]
         }
       }
     }
-    if {[dict size $nets] == 0} {
-      error "detailed routing stopped with DRT-1231 on no net that still has wires"
-    }
-    destroy_wires [dict values $nets]
-    puts "route: DRT-1231, wires of [join [dict keys $nets] {, }] destroyed for attempt [expr {$attempt + 1}]"
   }
-}
-
-# WHOLE ROUTE
-# Every signal wire goes and the design is routed as the route stages did, with the level's layer
-# adjustments and router flags.
-proc route_whole {} {
-  global build signal_layers route_adjustment route_layer_adjustments route_flags
-  foreach net [[ord::get_db_block] getNets] {
-    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
-      continue
-    }
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
+  set listed {}
+  if {[file exists $build/reports/10_eco_access_nets.txt]} {
+    set file [open $build/reports/10_eco_access_nets.txt]
+    set listed [split [string trim [read $file]] \n]
+    close $file
+  }
+  set new {}
+  foreach name $names {
+    if {$name ni $listed} {
+      lappend new $name
     }
   }
-  set_global_routing_layer_adjustment [join $signal_layers -] $route_adjustment
-  foreach {layer adjustment} $route_layer_adjustments {
-    set_global_routing_layer_adjustment $layer $adjustment
+  if {[llength $new] == 0} {
+    error "detailed routing stopped with DRT-1231 on no net that a new attempt could free"
   }
-  set flags [expr {[info exists route_flags] ? $route_flags : {}}]
-  pin_access
-  global_route -congestion_iterations 30 -congestion_report_file $build/reports/10_eco_congestion.rpt -verbose {*}$flags
-  detailed_route -output_drc $build/reports/10_eco_drc.rpt -droute_end_iter 64 -verbose 1
+  set file [open $build/reports/10_eco_access_nets.txt a]
+  puts $file [join $new \n]
+  close $file
+  puts "route: DRT-1231 on [join $new {, }]; the stage starts again from the routed database"
+  exit 3
 }
 
 # FILL AND EXTRACTION

@@ -2,6 +2,13 @@ source $::env(SCRIPTS_DIR)/load.tcl
 load_stage 8_cts
 restrict_threshold_flavours {LVT SLVT}
 
+# Nets that a level kept from the repairs on placement estimates are free once they are routed.
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net isDoNotTouch]} {
+    $net setDoNotTouch 0
+  }
+}
+
 # HOLD BY DELAY CELLS
 # repair_timing leaves hold misses on paths from the input ports, whose budgets count from the mean
 # clock arrival, and inserts nothing there (RSZ-0064). Each such path gets a delay cell at the input

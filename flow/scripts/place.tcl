@@ -3,6 +3,12 @@ load_stage 6_scan_stitch
 restrict_threshold_flavours {LVT}
 
 # LEGALIZE
+# Cells that a level placed by rule were fixed for global placement only.
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[$inst getPlacementStatus] eq "FIRM" && ![[$inst getMaster] isBlock]} {
+    $inst setPlacementStatus PLACED
+  }
+}
 detailed_placement
 estimate_parasitics -placement
 
