@@ -19,31 +19,24 @@
     "sync": true
   },
   "bench": {
-    "top": "scheduler_tb",
-    "instance": "dut.u_queue_tile0",
+    "top": "queue_tile_tb",
     "files": [
-      "rtl/lib/reset_sync.sv",
-      "rtl/lib/sync_2ff.sv",
-      "rtl/lib/sram_64x64_1r1w.sv",
-      "rtl/retire_unit/*.sv",
-      "rtl/top/*.sv",
-      "tb/cluster_model.sv",
-      "tb/scheduler_tb.sv"
+      "tb/unit/queue_tile_tb.sv"
     ],
     "inc": [],
     "plusargs": [
       "+test=workload +seed=1",
-      "+test=steal +seed=2",
-      "+test=mask +seed=3",
-      "+test=fill +seed=4",
-      "+test=retire +seed=5",
-      "+test=random +seed=6",
-      "+test=reset_core +seed=7",
-      "+test=reset_core +seed=8",
-      "+test=reset_mgmt +seed=9",
-      "+test=reset_mgmt +seed=10",
-      "+test=reset_both +seed=11",
-      "+test=reset_both +seed=12"
+      "+test=flow +seed=2",
+      "+test=steal +seed=3",
+      "+test=steal +seed=4",
+      "+test=mask +seed=5",
+      "+test=gate +seed=6",
+      "+test=reset +seed=7",
+      "+test=reset +seed=8",
+      "+test=backpressure +seed=9",
+      "+test=random +seed=10",
+      "+test=random +seed=11",
+      "+test=random +seed=12"
     ]
   },
   "spec": "doc/interface.rst",

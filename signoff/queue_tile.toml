@@ -12,19 +12,6 @@ lef = "$FLOW_HOME/platforms/asap7/lef/fakeregfile_128x64.lef"
 lib = { typical = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeregfile_128x64.lib" }
 model = ["rtl/models/fakeregfile_128x64.v"]
 
-# Used only by the top-level bench, which simulates the whole design around this partition.
-[[macro]]
-name = "fakeregfile_64x64"
-model = ["rtl/models/fakeregfile_64x64.v"]
-
-# BLOCK BENCH
-# Drives the tile's own ports, for what the top never does to a tile: wake low after an enqueue, and
-# transfers offered in the last cycles of reset.
-[[extra_bench]]
-top = "queue_tile_ports_tb"
-files = ["tb/unit/queue_tile_ports_tb.sv"]
-plusargs = ["+test=gate", "+test=reset"]
-
 # MODES
 [[mode]]
 name = "func"
