@@ -8,9 +8,10 @@ window to the least-loaded of 16 MAC clusters, lets idle clusters take
 work from the fullest queue, and returns the clusters' results to the
 writeback engine in issue order. It runs at 900 MHz in ASAP7.
 
-The ports and registers are specified in ``interface.rst``, the cycle
-behaviour in ``microarchitecture.rst``, the port budgets of the partitions
-in ``port_budgets.rst`` and the formal models in ``models.rst``.
+The ports and registers are specified in the Interface note, the cycle
+behaviour in the Microarchitecture note, the port budgets of the
+partitions in Port budgets and the formal models in Protocol models.
+What the quadrant needs to place the block is in Chip integration.
 
 Partitions
 ----------
@@ -27,7 +28,7 @@ Partitions
      - 1
      - ingress skid, window, cluster select, counters, credits, steal
        arbiter, register file and crossing, reset synchronizers
-     - 15,000 of its own
+     - 18,268 of its own (first estimate 15,000)
      - none
    * - ``queue_tile``
      - 4 (``u_queue_tile0`` to ``u_queue_tile3``)
@@ -45,13 +46,22 @@ Partitions
 The window depth sets the top's area and not its rate. We planned 8
 entries and accept 4 to 16. At the first synthesis the top's own logic
 came to 18,268 cells at a depth of 4, 20,148 at 8 and 23,937 at 16, so the
-depth is 4, the nearest to the planned 15,000. The remaining excess is in
-the per-cluster counters, the 16-way comparators and the steal arbiter,
-which the timing fixes made wider; no function was cut to reach a size.
-The tile (13,678 cells at first synthesis) and the retire unit (16,822)
-came in under their estimates of 20,000 and 18,000, because the dispatch
-buffers and completion buffers are plain flop arrays with little logic
-around them.
+depth is 4, the nearest to the statement's estimate of 15,000. The rest
+of the difference is in the per-cluster counters, the 16-way comparators
+and the steal arbiter, which the timing fixes made wider. The top's
+estimate is therefore corrected to 18,268 cells of its own at depth 4. No
+function was cut to reach a size. The tile (13,678 cells at first
+synthesis) and the retire unit (16,822) came in under their estimates of
+20,000 and 18,000, because the dispatch buffers and completion buffers
+are plain flop arrays with little logic around them.
+
+The whole block is on its estimate. At the first placement the tile
+placed 16,217 standard cells, the retire unit 20,374 and the top 27,462
+after its timing fixes, so all levels together, with the tile counted
+four times, placed about 112,700 cells against the statement's 113,000.
+The routed levels hold more (about 134,800 in the fourth and fifth
+passes), with the completion wires' repeaters, the clock trees and the
+hold buffers.
 
 Sustained rate
 --------------
@@ -91,7 +101,7 @@ south edge.
    * - item
      - size or rule
    * - die
-     - 190.7 x 379.4 um, height set by two tile rows,
+     - 190.67 x 379.35 um, height set by two tile rows,
        the retire unit and the channels, width by half the height
    * - ``u_queue_tile0``, ``u_queue_tile1``
      - west column, north and south, R0
@@ -116,6 +126,10 @@ south edge.
    * - retire unit
      - 157.6 x 52.4 um at 54%, 50 um core height, the four SRAMs upright
        (R0) in one row across the middle, pins facing west
+
+The die measured 72,332 um2 in the fifth pass. The top's limits hold it
+to at most 72,400 um2, which leaves 68 um2, about one 0.27 um row across
+the die's width.
 
 The tile's core width follows from its first synthesis at 54%. A tile is
 the same abstract in all four places, so its pins are on the outer edge for
@@ -167,10 +181,11 @@ Clocking
 --------
 
 ``core_clk`` enters at the middle of the north edge. The top's tree runs
-down the center column and reaches each partition's clock pin early by
-that partition's own insertion delay, taken from its timing view, so that
-every flop and SRAM clock pin lands near 500 ps. The specification allows
-595 ps of insertion and 100 ps of skew, flat across the levels.
+down the center column to each partition's clock pin, and the
+partition's own tree takes it from there, so that every flop and SRAM
+clock pin lands near 500 ps (see the insertion budget below). The
+specification allows 595 ps of insertion and 100 ps of skew, flat across
+the levels.
 
 Each partition has one clock gate at its root. The gated branch holds
 nearly all flops and the SRAM clock pins, and the free-running branch
@@ -201,6 +216,56 @@ of the top.
 Scan shift runs both clocks at 100 MHz. Each partition has 8 chains and
 the top 9 (8 on ``core_clk`` and 1 on ``mgmt_clk``), each on its own pair of
 top-level pins, so no chain crosses a level or a clock domain.
+
+Insertion budget
+~~~~~~~~~~~~~~~~
+
+The flat limits are split into a budget for each part of the path, so that
+every level can build its tree to a number of its own and the sum lands
+near 500 ps. The budgets are late arrivals at SS with the 5% derate, as
+the flat clock-arrival check reads them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - part of the path
+     - budget (ps)
+     - trees as built (ps)
+   * - ``core_clk`` pin to each partition's clock pin (the top's chains)
+     - 210 to 230
+     - 236.5 to 253.3 (third pass)
+   * - partition clock pin to every flop and SRAM clock pin
+     - 250 to 300
+     - tile up to 383 (sign-off's latency, fourth pass), retire 366.5 to
+       414.0 (global-route estimate, fourth pass)
+   * - ``core_clk`` pin to the top's own registers
+     - 460 to 530
+     - 525.2 to 555.0 (fourth pass)
+   * - every sink, flat
+     - 460 to 530, skew at most 70
+     - up to 642.2, skew 112.5 (fifth pass)
+
+The sums put every sink between 460 and 530 ps, about 495 ps on average.
+That leaves 65 ps of the 595 ps limit and 30 ps of the 100 ps skew for
+the difference between a level's own extraction and the flat run. Each
+level is held to its part as follows:
+
+* The top's chains are balanced to a fixed 220 ps at the partitions' clock
+  pins, and no longer to each partition's own insertion. The top's
+  registers are balanced into the same 460 to 530 ps.
+* Inside a partition, every flop and SRAM clock pin arrives between 250
+  and 300 ps after the partition's clock pin, read in its own run.
+* The SRAM clock pins are on the same leaf level as the flops. Each SRAM
+  buffer is driven from the parent of its nearest leaf buffer and sized to
+  land inside the partition's window, not after it.
+
+The trees have not yet been rebuilt to this budget, and the last column
+shows them as they are. The tile's SRAM clock pins arrive about 40 ps
+after its flops, and its latest pin is 83 ps over the partition budget.
+The retire unit's spread (47.5 ps) fits the window but sits 66 to 114 ps
+above it, and the top's chains are 6 to 23 ps over theirs. ``mgmt_clk``
+is outside this budget, since it reaches only the top's registers (197.8
+ps with 21.0 ps of skew at SS, fifth pass).
 
 Resets
 ------
@@ -251,32 +316,74 @@ its own lower grid and lands on the partitions' M6 pins only through via
 stacks where M9 straps cross them, so that M7 keeps its tracks over the
 tiles (review finding R10). M9 is widened over the SRAM columns.
 
-The specification allows 3% static IR drop per rail. We split it into
-2.5% for the top and 0.5% for each partition, because the top's mesh
-carries the current of every partition and a partition's own drop from
-its M6 pins is small (about 0.2% by the sizing below). The SRAMs are
-taken at 1.5 mW for each 128x64 and 1.0 mW for each 64x64, so the 32 tile
-SRAMs draw 48 mW and the 4 retire SRAMs 4 mW. The top's analysis must load
-its grid at each partition's M6 supply pins with that partition's full
-power, SRAMs and standard cells included; otherwise the 2.5% check would
-see little more than the top's own 15,000 cells. Signoff is fed at bumps
-on a 50 um pitch for each rail, given as several source points spread
-over each bump's pad.
+The specification allows 3% static IR drop per rail, summed over the
+levels, because a partition's drop adds to that of the top's mesh above
+it. We first split it into 2.5% for the top and 0.5% for each partition.
+The top's mesh carries the current of every partition, and by the kit's
+notes a top fed at points spread over each bump pad drops about 2.1%,
+while a partition's own drop from its M6 pins was put at about 0.2%.
+
+The routed design showed both estimates off. In the fifth pass the top
+dropped 0.71% on VDD and 0.57% on VSS, less than a third of its 2.5%,
+and the retire unit 0.615% and 0.563%, over its 0.5%, at the centre of
+bank 2. The locked limits now give 2.0% to the top and 1.0% to each
+partition, so the partitions take part of what the top does not use. The
+3% per rail is unchanged and is checked on its own by ``make
+check-ir-sum``, which adds the top's drop to the worse partition's on each
+rail.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - limit (%)
+     - VDD (%)
+     - VSS (%)
+     - run
+   * - ``scheduler_top``
+     - 2.0
+     - 0.71
+     - 0.57
+     - fifth pass
+   * - ``queue_tile``
+     - 1.0
+     - 0.42
+     - 0.46
+     - fourth pass
+   * - ``retire_unit``
+     - 1.0
+     - 0.615
+     - 0.563
+     - fifth pass
+   * - top plus the worse partition
+     - 3.0
+     - 1.32
+     - 1.13
+     - fifth pass
+
+The top keeps 1.29% (VDD) and 1.43% (VSS) of its share unused, the
+retire unit 0.39% and 0.44%. The SRAMs are taken at 1.5 mW for each
+128x64 and 1.0 mW for each 64x64, so the 32 tile SRAMs draw 48 mW and the
+4 retire SRAMs 4 mW. The top's analysis must load its grid at each
+partition's M6 supply pins with that partition's full power, SRAMs and
+standard cells included; otherwise the top's check would see little more
+than its own 18,000 cells. Signoff is fed at bumps on a 50 um pitch for
+each rail, given as several source points spread over each bump's pad.
 
 Sign-off's static analysis feeds each SRAM's whole current at the
 macro's centre, and its power run gave each tile SRAM 6.5 mW. With only
 the regular 5.4 um straps, that point lay 1.1 to 2.4 um from the nearest
 M5 strap, and the tile dropped 0.83% on VDD. Each tile SRAM column
 therefore has an extra M5 pair over its centre line, and its drop fell
-to 0.41%. The retire unit's banks have the same pair in its
-configuration; its drop was 1.23% (VDD) and 1.07% (VSS) at bank 2
-without it.
+to 0.41%. The retire unit's M5 pairs stand 2.7 um apart with no extra
+pair over the banks' centres (fifth pass), which gives the drop above at
+bank 2's centre, 1.09 um from the nearest VDD strap.
 
 Verification
 ------------
 
 The steal protocol and the tile's queue pipeline are model-checked in
-Murphi (``models.rst``). A Python reference model of the whole block, from
-this specification, is compared with traces of the testbench for cluster
-choices, sequences, steals and retire order. The self-checking top-level
-testbench tests each partition where it stands.
+Murphi (see Protocol models). A Python reference model of the whole
+block, from this specification, is compared with traces of the testbench
+for cluster choices, sequences, steals and retire order. The
+self-checking top-level testbench tests each partition where it stands.

@@ -1,0 +1,377 @@
+Chip integration
+================
+
+Each quadrant of the accelerator places one copy of ``scheduler_top``, so
+the chip holds four. A copy is a hard block with five hardened partitions
+inside (four ``queue_tile`` and one ``retire_unit``), its own logic in the
+center column, and an M8 and M9 power mesh over the whole die. These notes
+give what the quadrant needs to place, clock, supply, constrain and test
+it, with the latest recorded figure for each and the run that made it.
+
+The pin places below are those of the committed floorplan (commit
+``dc16499``), with each partition's scan pins beside it. The top's other
+figures are from the fifth pass until the seventh pass's rebuild lands. The block is not signed off, and the figures that the next
+closure run will move are listed at the end.
+
+Outline
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - value
+   * - die
+     - 190.67 x 379.35 um (72,332 um2 in the fifth pass, goal at most
+       72,400 um2), twice as tall as wide
+   * - core
+     - 1.08 um inside the die on every side
+   * - abstract
+     - ``CLASS BLOCK``, ``SYMMETRY X Y``, every layer that the block uses
+       blocked over its whole area
+   * - orientation
+     - R0, MX, MY or R180. A copy mirrored about its vertical axis (MY)
+       has clusters 0 to 7 on its east edge
+
+The quadrant cannot route over a copy. The block routes signals on M1 to
+M7 (M2 to M7 at the top, clocks on M4 to M7) and its power grid on M1,
+M2 and M5 to M9, with the M8 and M9 mesh over the whole die, so no layer
+is left free above it. Quadrant wires must go around the copies, in the
+channels between them.
+
+Pins
+----
+
+Signal pins are on M4 on the west and east edges and on M5 on the north
+and south edges. Positions are fractions of the edge, from west to east
+or from south to north. There are 3,861 signal pins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - ports
+     - place on the edge
+     - pins
+   * - north
+     - ``ing_valid``, ``ing_ready``, ``ing_desc``, ``core_rst_n``
+     - 0.10 to 0.36
+     - 131
+   * - north
+     - ``scan_in[16:9]``, ``scan_out[16:9]`` (chains of ``u_queue_tile0``)
+     - 0.37 to 0.45
+     - 16
+   * - north
+     - ``core_clk``
+     - 0.49 to 0.51
+     - 1
+   * - north
+     - ``scan_in[32:25]``, ``scan_out[32:25]`` (chains of ``u_queue_tile2``)
+     - 0.55 to 0.63
+     - 16
+   * - north
+     - ``reg_*``, ``mgmt_clk``, ``mgmt_rst_n``, ``scan_en``,
+       ``scan_in[8:0]``, ``scan_out[8:0]``
+     - 0.66 to 0.90
+     - 76
+   * - west
+     - the ``cl_*`` ports of clusters 0 to 7
+     - one slot per cluster
+     - 1,632
+   * - west
+     - ``scan_in[24:17]``, ``scan_out[24:17]`` (chains of ``u_queue_tile1``)
+     - beside the channel between the tile rows
+     - 16
+   * - east
+     - the ``cl_*`` ports of clusters 8 to 15
+     - one slot per cluster
+     - 1,632
+   * - east
+     - ``scan_in[40:33]``, ``scan_out[40:33]`` (chains of ``u_queue_tile3``)
+     - beside the channel between the tile rows
+     - 16
+   * - south
+     - ``wb_valid``, ``wb_ready``, ``wb_data``, ``wb_seq``
+     - 0.20 to 0.80
+     - 293
+   * - south
+     - ``scan_in[48:41]``, ``scan_out[48:41]`` (chains of ``u_retire``)
+     - 0.82 to 0.90
+     - 16
+
+A cluster slot is a quarter of a tile's height (35.6 um) and holds that
+cluster's 204 dispatch and completion pins. The slots follow the tile rows
+from the north end, so cluster 0 is northmost on the west edge and
+cluster 8 on the east edge, and cluster c lies beside the tile that serves
+it (tile ``c / 4``, queue ``c % 4``). The port list and the protocols are in
+the Interface note.
+
+Clocks
+------
+
+``core_clk`` (900 MHz) enters at the middle of the north edge, and
+``mgmt_clk`` (200 MHz, asynchronous to it) among the north edge's other
+pins. Insertion from the pin, with the 5% late derate, as the flat
+clock-arrival check reads it (Flat timing and clock arrival):
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - corner
+     - latest sink (ps)
+     - skew (ps)
+     - run
+   * - ``core_clk``
+     - SS
+     - 642.2
+     - 112.5
+     - fifth pass
+   * - ``core_clk``
+     - TT
+     - 488.7
+     - 98.5
+     - fourth pass
+   * - ``core_clk``
+     - FF
+     - 409.6
+     - 96.2
+     - fourth pass
+   * - ``mgmt_clk``
+     - SS
+     - 197.8
+     - 21.0
+     - fifth pass
+
+Every port budget below counts from the mean ``core_clk`` arrival at the
+top's own registers, not from the pin. The quadrant's tree must therefore
+reach each copy's ``core_clk`` pin earlier than the clusters' and the
+writeback engine's flops by that mean. In the fourth pass the top's
+registers arrived between 525.2 and 555.0 ps at SS. The trees are to be
+rebuilt to the plan's insertion budget, which puts every sink between 460
+and 530 ps at SS, about 495 ps on average, and the quadrant should balance
+against the mean then measured, not against today's.
+
+Scan shift runs both clocks at 100 MHz.
+
+Power
+-----
+
+The supplies are VDD and VSS. Their pins are the M9 straps of the top's
+mesh, which run north to south in VDD and VSS pairs about 10.8 um apart
+(1.6 um wide, 3.2 um over the inner half of each tile, where the SRAMs
+are). Sign-off feeds the block at bumps on a 25 um grid centred on the die,
+VDD where both grid indices are even and VSS where both are odd, so each
+rail has a bump every 50 um. Each 16 um pad is fed at three points on
+every M9 strap of its net under it, 32 VDD and 21 VSS pads in all. The
+quadrant's bump map must put its bumps on those sites over every copy, or
+the drops below do not hold.
+
+The statement allows 3% static IR drop per rail, summed over the levels.
+The locked limits give 2.0% to the top and 1.0% to each partition. What
+the block uses is the top's drop plus the worse partition's (``make
+check-ir-sum``), and the rest is left to the chip's grid and package:
+
+.. list-table::
+   :header-rows: 1
+
+   * - rail
+     - block (%)
+     - left to the chip (%)
+     - run
+   * - VDD
+     - 1.32 (top 0.71, retire unit 0.615)
+     - 1.68
+     - fifth pass
+   * - VSS
+     - 1.13 (top 0.57, retire unit 0.563)
+     - 1.87
+     - fifth pass
+
+Note that the limits allow the block the whole 3%, so the chip's share is
+only what the block leaves as measured, and it moves with every run.
+
+Sign-off's power on the bench workload at 900 MHz is 56.2 mW for a tile
+(third pass), 33.8 mW for the retire unit and 10.3 mW for the top's own
+logic (fifth pass), about 270 mW for a copy.
+
+Port budgets
+------------
+
+The block's constraints give the time that the logic outside it takes at
+each port, counted from the mean arrival of the port's clock at the top's
+own registers. Every minimum delay is 0 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - clock
+     - input (ps)
+     - output (ps)
+     - load (fF)
+   * - ``ing_valid``, ``ing_desc``, ``ing_ready``
+     - ``core_clk``
+     - 450
+     - 450
+     - 5
+   * - ``cl_disp_ready``, ``cl_cmpl_valid``, ``cl_cmpl_data``,
+       ``cl_disp_valid``, ``cl_disp_desc``, ``cl_cmpl_ready``
+     - ``core_clk``
+     - 600
+     - 600
+     - 10
+   * - ``wb_ready``, ``wb_valid``, ``wb_data``, ``wb_seq``
+     - ``core_clk``
+     - 450
+     - 450
+     - 5
+   * - ``reg_*``
+     - ``mgmt_clk``
+     - 2,500
+     - 2,500
+     - 5
+   * - ``scan_en``, ``scan_in``, ``scan_out`` (bit 8 on ``mgmt_clk``)
+     - ``core_clk``
+     - 450
+     - 450
+     - 5
+   * - every port in shift
+     - both at 10 ns
+     - 3,000
+     - 3,000
+     - 5 or 10
+
+Inputs are taken as driven by a ``BUFx2_ASAP7_75t_R``, and every pin is
+held to a 320 ps slew. Setup uncertainty is 30 ps and hold 8 ps, with 5%
+derates. The two reset pins are asynchronous: each goes only to its
+synchronizer, within one ``core_clk`` period, with no hold check. Every
+crossing between the two clocks is bounded to one ``core_clk`` period.
+The partitions' budgets are derived from these in Port budgets.
+
+The block does not yet meet them. The fifth pass's sign-off read setup
+-44.1 ps at SS from ``cl_cmpl_data`` into the retire unit, -66.2 ps at the
+``scan_out[40]`` output, and hold -29.9 ps at FF at 234 completion inputs.
+
+Resets
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - minimum length, clock running
+     - note
+   * - ``core_rst_n``
+     - 8 ``core_clk`` cycles
+     - the clusters must be reset with it
+   * - ``mgmt_rst_n``
+     - 4 ``mgmt_clk`` cycles
+     -
+
+Either reset may be asserted at any time, alone or with the other, and
+each is synchronized in its own domain. After a core reset the core
+issues nothing until a register transfer from the management side lands,
+about 2 ``mgmt_clk`` and 3 ``core_clk`` cycles each way. ``scan_en`` must
+be low in functional operation. What each reset does at the ports is in
+the Interface note (Resets).
+
+Since commit ``c991ccc`` (sixth pass) the transfer request is held low
+while the management reset is asserted, so the core may leave reset
+first. The top's final netlist predates that change. Its four-state run
+read unknown register data after reset, and a bench case that releases
+the management reset after the core's failed without the change. Views
+from the next closure run will carry it.
+
+Scan
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``scan_in`` and ``scan_out`` bits
+     - chains
+     - clock
+     - flops (fourth pass)
+   * - 0 to 7
+     - the top's own
+     - ``core_clk``
+     - 3,005 with bit 8
+   * - 8
+     - the top's own
+     - ``mgmt_clk``
+     -
+   * - ``9+8t`` to ``16+8t``
+     - tile ``t`` (0 to 3)
+     - ``core_clk``
+     - 2,853 per tile
+   * - 41 to 48
+     - the retire unit
+     - ``core_clk``
+     - 4,207
+
+The 49 chains shift with ``scan_en`` high, which is also the test enable
+of every clock gate. Each scan flop inverts the bit that it shifts, so a
+chain's output polarity follows its length. ``make check-scan`` shifted
+every chain at every level in the fourth and fifth passes.
+
+Estimates
+---------
+
+These figures rest on a model that is not final, so they are estimates:
+
+* The two SRAMs (``fakeregfile_128x64`` in the tiles, ``fakeregfile_64x64``
+  in the retire unit) have only a typical Liberty, which every corner
+  reads. Sign-off derates them by 10% each way. Every SS and FF figure of
+  a path into or out of an SRAM, the partitions' and the top's Liberty
+  views, and the SRAM clock pins' arrivals rest on it.
+* The SRAMs have no layout. Their cells in every stream are empty, and the
+  chip's stream must supply them.
+* The SRAMs' power is sign-off's own figure (6.5 mW for each tile SRAM),
+  fed at each macro's centre in the IR analysis.
+* The top is timed by sign-off on the partitions' Liberty views, which are
+  abstracts. Paths across a partition's pins are seen whole only in the
+  flat checks. The top's own Liberty view is written over those
+  abstracts.
+* One SPEF serves every corner, because the kit has one set of extraction
+  rules.
+
+Hand-off views
+--------------
+
+``make views`` runs each level's views stage and gathers the views of all
+three levels into ``build/views``. Each Liberty view is written in a
+session of its own with one corner loaded, on the routed and extracted
+database. The top's netlist holds the partitions as cells, whose
+netlists are their own files, and the top's stream holds the partitions'
+streams. The constraints are the functional and shift files of each
+level and the common file that both of them read. They take the mean
+arrival from the sign-off kit's ``at_mean_arrival`` procedure, so a tool
+without that procedure needs the mean latency entered in its place. The
+target fails if any view is missing, empty or written for another design
+or corner. ``make views-collect VIEWS_FROM=DIR`` gathers the views of
+levels already built in ``DIR`` without building anything, and ``make
+views-table`` writes the table below from the last complete folder.
+
+The table was written from the partitions' views of the sixth pass (the
+tile at commit ``c991ccc``, the retire unit at ``6345428``). The top has no
+views since its rebuild started, so its rows come with the next closure
+run.
+
+.. include:: views_table.rst
+
+Not final
+---------
+
+The next closure run will change these:
+
+* The partitions' scan pins (bits 9 to 48) are being moved next to the
+  partitions that they serve, so every scan pin position and the north
+  edge's ranges above will move.
+* The completion buses are being planned over the tile columns on M7,
+  with repeaters in the channels, so the completion paths' timing and
+  their pin positions are not final.
+* The top's timing at its ports, which its ECO stage now repairs with a
+  whole route in each round, and which has not run in the committed flow.
+* The clock insertion, once the trees are rebuilt to the plan's budget.
+* The IR drops and the chip's share, the die area, and the top's views.
