@@ -54,7 +54,7 @@ $(1)_ENV := FLOW_THREADS=$(or $(FLOW_THREADS_$(1)),$(FLOW_THREADS)) LEVEL=$(1) B
             DESIGN_JSON=$(call design_json,$(1)) SDC_FILE=$(call flow_sdc,$(1))
 $(1)_COMMON := $(FLOW_SCRIPTS)/libraries.tcl $(FLOW_SCRIPTS)/load.tcl flow/$(1)/config.tcl
 
-.PHONY: $(addprefix $(1)-,$(FLOW_STAGES)) $(1)-clean
+.PHONY: $(addprefix $(1)-,$(FLOW_STAGES)) $(1)-clean $(1)-final-picture
 
 build/$(1)/stamps/synth.sha: FORCE
 	$$(call content_stamp,$(call design_json,$(1)) $$(call design_files,$(1)) $(FLOW_SCRIPTS)/synth.tcl $$($(1)_COMMON))
@@ -95,6 +95,9 @@ build/$(1)/7_place.odb: build/$(1)/6_scan_stitch.odb build/$(1)/stamps/place.sha
 
 build/$(1)/$(1).png: build/$(1)/7_place.odb $(FLOW_SCRIPTS)/picture.tcl
 	$$($(1)_ENV) STAGE=7_place QT_QPA_PLATFORM=offscreen $(OPENROAD) -log build/$(1)/logs/picture.log $(FLOW_SCRIPTS)/picture.tcl
+build/$(1)/$(1)_final.png: build/$(1)/final.odb $(FLOW_SCRIPTS)/picture.tcl
+	$$($(1)_ENV) STAGE=final PICTURE_PIXELS=1000 PICTURE_NAME=$(1)_final QT_QPA_PLATFORM=offscreen $(OPENROAD) \
+	  -log build/$(1)/logs/picture_final.log $(FLOW_SCRIPTS)/picture.tcl
 
 build/$(1)/8_cts.odb: build/$(1)/7_place.odb build/$(1)/stamps/cts.sha build/$(1)/stamps/flow_sdc.sha \
                        $(if $(filter scheduler_top,$(1)),build/$(1)/stamps/clock_balance.sha $(PARTITION_VIEWS))
@@ -178,6 +181,7 @@ $(1)-final: build/$(1)/final.odb
 $(1)-gds: build/$(1)/final.gds
 $(1)-views: build/$(1)/views/$(1).lef build/$(1)/views/$(1).gds
 $(1)-picture: build/$(1)/$(1).png
+$(1)-final-picture: build/$(1)/$(1)_final.png
 $(1)-clean:
 	rm -rf build/$(1)
 endef
@@ -201,3 +205,10 @@ ci-flow: build/queue_tile/6_scan_stitch.odb
 bumps: build/scheduler_top/3_pdn.odb
 	LEVEL=scheduler_top BUILD_DIR=build/scheduler_top LIB_DIR=$(FLOW_LIB_DIR) SCRIPTS_DIR=$(FLOW_SCRIPTS) \
 	  BUMPS_FILE=signoff/scheduler_top.bumps.toml $(OPENROAD) -log build/scheduler_top/logs/bumps.log $(FLOW_SCRIPTS)/bumps.tcl
+
+# BUS PICTURE
+# The completion buses alone, their wires by layer and their repeaters, drawn from the top's final DEF.
+build/scheduler_top/scheduler_top_buses.png: build/scheduler_top/final.def flow/scripts/bus_picture.py
+	$(PYTHON_EXE) flow/scripts/bus_picture.py $< $@ 1000
+scheduler_top-buses: build/scheduler_top/scheduler_top_buses.png
+.PHONY: scheduler_top-buses
