@@ -41,6 +41,14 @@ module scheduler_tb;
   localparam int WRITE_ACK_LIMIT    = 10;
   localparam int TRANSFER_QUIET     = 40;     // mgmt_clk cycles without a write or reset before the limit applies
 
+  // A completion dropped at its transfer edge sets the core's error flag
+  // four core_clk edges later.
+  localparam int DROP_TO_ERROR      = 4;
+
+  // A write whose transfer a core reset cuts is acknowledged before its
+  // value lands, and the next transfer lands within four mgmt_clk cycles.
+  localparam int CUT_TRANSFER_WAIT  = 18;     // core_clk cycles
+
   // Ports must be quiet from this many cycles after the pin falls (the minimum
   // length less its margin) until the synchronizer and distribution flop have
   // passed the rising pin on.
@@ -149,6 +157,8 @@ module scheduler_tb;
   logic [15:0]  inject_active;
   logic [71:0]  inject_data;
   bit           inject_done;
+  real          inject_ns;                    // edge of the last injected completion transfer
+  longint       inject_cycle;
 
   for (genvar c = 0; c < CLUSTERS; c++) begin : g_cluster
     cluster_model u_cluster (
@@ -232,6 +242,9 @@ module scheduler_tb;
   longint       transfer_cause;               // last mgmt_clk cycle that may have started a transfer
   int           write_ack_worst;
   int           write_ack_checks;
+  int           ack_wait;                     // mgmt_clk cycles from reg_req to reg_ack of the last access
+  real          request_ns;                   // reg_req rise of the last access
+  real          ack_ns;                       // mgmt_clk edge that raised reg_ack of the last access
   logic [15:0]  disp_waiting;
   logic [127:0] disp_waiting_desc [CLUSTERS];
   logic [3:0]   wb_waiting;
@@ -393,6 +406,8 @@ module scheduler_tb;
     inject_active = '0;
     inject_data = '0;
     inject_done = 1'b0;
+    inject_ns = 0.0;
+    inject_cycle = 0;
     ingress_budget = 0;
     ingress_gap_percent = 0;
     weight_mode = WEIGHT_RANDOM;
@@ -429,6 +444,9 @@ module scheduler_tb;
     transfer_cause = 0;
     write_ack_worst = 0;
     write_ack_checks = 0;
+    ack_wait = 0;
+    request_ns = 0.0;
+    ack_ns = 0.0;
     disp_waiting = '0;
     wb_waiting = '0;
     wb_waiting_data = '0;
@@ -713,6 +731,8 @@ module scheduler_tb;
       if (inject_active[c]) begin
         inject_done = 1'b1;
         total_injected++;
+        inject_ns = $realtime;
+        inject_cycle = cycle;
         continue;
       end
       found = -1;
@@ -971,6 +991,7 @@ module scheduler_tb;
     // A request raised while the reset synchronizer still holds the port is seen later.
     ack_limit = (!mgmt_rst_n || mgmt_low_cycles != 0 || mgmt_since_rise <= MGMT_RESET_TAIL) ? 2 + MGMT_RESET_TAIL + 1 : 2;
     reg_req = 1'b1;
+    request_ns = $realtime;
     reg_write = write;
     reg_addr = address;
     reg_wdata = data;
@@ -986,7 +1007,10 @@ module scheduler_tb;
         register_busy = 1'b0;
         return;
       end
-      if (reg_ack) break;
+      if (reg_ack) begin
+        ack_ns = $realtime - mgmt_period / 2.0;
+        break;
+      end
       if (waited > 300) begin
         fail($sformatf("register %s of address %0d not acknowledged after %0d mgmt_clk cycles",
                        kind, address, waited));
@@ -1004,6 +1028,7 @@ module scheduler_tb;
                        address, waited));
       end
     end
+    ack_wait = waited;
     value = reg_rdata;
     reg_req = 1'b0;
     if (write && address == ADDR_MASK) begin
@@ -1692,6 +1717,358 @@ module scheduler_tb;
     write_register(ADDR_MASK, 32'h0000_FFFF);
   endtask
 
+  // HEAD READ AND BANK WRITE CASES
+  // Releases the held completions of clusters a and b, gap cycles apart.
+  task automatic release_apart(input int a, input int b, input int gap, output longint first);
+    int waited;
+    int seq_a;
+    int seq_b;
+    seq_a = cluster_seq_log[a][$];
+    seq_b = cluster_seq_log[b][$];
+    cmpl_cycle.delete(seq_a);
+    cmpl_cycle.delete(seq_b);
+    cluster_hold_completion[a] = 1'b0;
+    wait_cycles(gap);
+    cluster_hold_completion[b] = 1'b0;
+    waited = 0;
+    while (!cmpl_cycle.exists(seq_a) || !cmpl_cycle.exists(seq_b)) begin
+      step();
+      waited++;
+      if (waited > 20) fail($sformatf("completions of clusters %0d and %0d not taken after release", a, b));
+    end
+    if (cmpl_cycle[seq_b] - cmpl_cycle[seq_a] != gap) begin
+      fail($sformatf("clusters %0d and %0d released %0d cycles apart completed %0d cycles apart", a, b, gap,
+                     cmpl_cycle[seq_b] - cmpl_cycle[seq_a]));
+    end
+    first = cmpl_cycle[seq_a];
+  endtask
+
+  // The head reads sequence X from its bank in the cycle in which X+4, from
+  // the other half, is written to the same bank (gap 1), or one cycle after
+  // (gap 2). X+1 to X+3 wait already. The read and the write go to different
+  // rows, so each result still leaves six cycles after its transfer.
+  task automatic head_read_meets_write(input int bank, input int gap);
+    int seq;
+    int rest;
+    int other;
+    longint c0;
+    start_directed("before head read and write");
+    align_to_bank(bank, 2);
+    cluster_hold_completion[1] = 1'b1;
+    cluster_hold_completion[9] = 1'b1;
+    issue_to(1, 1, seq);
+    issue_to(2, 3, rest);
+    issue_to(9, 1, other);
+    wait_cycles(60);
+    if (completed != dispatched - 2) fail("head read and write setup: the filler completions are missing");
+    release_apart(1, 9, gap, c0);
+    wait_drained(300, "after head read and write");
+    if (wb_cycle[seq] != c0 + HEAD_ADVANCE_LIMIT || wb_cycle[other] != c0 + gap + HEAD_ADVANCE_LIMIT) begin
+      fail($sformatf("bank %0d, write %0d cycles after the head read: writeback of %02h at c0+%0d and %02h at c0+%0d",
+                     bank, gap, seq, wb_cycle[seq] - c0, other, wb_cycle[other] - c0));
+    end
+  endtask
+
+  // A second completion of the head's sequence X arrives lag cycles after X,
+  // from the other half. It meets X in the bank select (0), in the write
+  // register (1), with X's flag set while the head reads X (2), and after X
+  // has left the window (3). Every copy is dropped and X leaves once, on
+  // time. At lag 0 the bank may keep either, so the copy carries the same data.
+  task automatic duplicate_meets_head(input int lag);
+    int seq;
+    int id;
+    logic [63:0] result;
+    start_directed("before duplicate of the head");
+    cluster_hold_completion[3] = 1'b1;
+    issue_to(3, 1, seq);
+    wait_cycles(30);
+    expect_register(ADDR_STATUS, 32'h0, '1, "STATUS before duplicate of the head");
+    id = seq_owner[seq][0];
+    result = result_of(entry_desc[id]);
+    cmpl_cycle.delete(seq);
+    step();
+    cluster_hold_completion[3] = 1'b0;
+    wait_cycles(lag);
+    inject_completion(12, {8'(seq), lag == 0 ? result : ~result});
+    if (!cmpl_cycle.exists(seq) || inject_cycle - cmpl_cycle[seq] != lag) begin
+      fail($sformatf("duplicate of the head: copy taken %0d cycles after the original, expected %0d",
+                     inject_cycle - cmpl_cycle[seq], lag));
+    end
+    wait_drained(300, "after duplicate of the head");
+    if (wb_cycle[seq] != cmpl_cycle[seq] + HEAD_ADVANCE_LIMIT) begin
+      fail($sformatf("duplicate %0d cycles after the head: %02h on wb_* %0d cycles after its completion", lag, seq,
+                     wb_cycle[seq] - cmpl_cycle[seq]));
+    end
+    wait_cycles(20);
+    expect_register(ADDR_STATUS, 32'h1, '1, $sformatf("STATUS after a duplicate %0d cycles after the head", lag));
+    write_register(ADDR_STATUS, 32'h1);
+    expect_register(ADDR_STATUS, 32'h0, '1, "STATUS after clearing");
+  endtask
+
+  // STATUS CASES
+  // The head's completion at cluster c is held so that writeback stays
+  // still, and completions outside the window are injected at cluster c^8.
+  task automatic hold_head(input int c, output int head);
+    start_directed("before STATUS cases");
+    cluster_hold_completion[c] = 1'b1;
+    issue_to(c, 1, head);
+    wait_cycles(20);
+    expect_register(ADDR_STATUS, 32'h0, '1, "STATUS before the drop cases");
+  endtask
+
+  // The error flag rises at edge E, and the first mgmt_clk edge after E
+  // loads the synchronizer. A read acknowledged at the third mgmt_clk edge
+  // after E or later sees the drop, and one acknowledged at the first or
+  // second does not.
+  task automatic read_meets_drop(input int c);
+    int head;
+    int missed;
+    int seen;
+    int edges;
+    logic [31:0] value;
+    hold_head(c, head);
+    missed = 0;
+    seen = 0;
+    for (int lag = 0; lag < 24; lag++) begin
+      inject_completion(c ^ 8, {8'(head + 64 + lag), 64'hDEAD_BEEF_0000_0003});
+      wait_cycles(lag);
+      read_register(ADDR_STATUS, value);
+      edges = int'($ceil((ack_ns - (inject_ns + real'(DROP_TO_ERROR) * core_period)) / mgmt_period));
+      if (value[0] !== (edges >= 3)) begin
+        fail($sformatf("STATUS read acknowledged at the mgmt_clk edge %0d after the error flag rose reads %0d", edges,
+                       value[0]));
+      end
+      missed += value[0] ? 0 : 1;
+      seen += value[0] ? 1 : 0;
+      wait_cycles(10);
+      write_register(ADDR_STATUS, 32'h1);
+      expect_register(ADDR_STATUS, 32'h0, '1, "STATUS after clearing");
+    end
+    $display("bench: STATUS reads around a drop: %0d before it, %0d after it", missed, seen);
+    if (missed == 0 || seen == 0) fail("STATUS read sweep did not straddle the drop");
+    cluster_hold_completion[c] = 1'b0;
+    wait_drained(300, "after STATUS reads around a drop");
+  endtask
+
+  // A drop transferred before the clear's reg_req is cleared, and one
+  // transferred after its reg_ack is kept. The order in between is free.
+  task automatic clear_meets_drop(input int c);
+    int head;
+    int cleared;
+    int kept;
+    int between;
+    real request;
+    real acknowledge;
+    logic [31:0] value;
+    hold_head(c, head);
+    cleared = 0;
+    kept = 0;
+    between = 0;
+    for (int lag = -8; lag <= 48; lag += 4) begin
+      step();
+      fork
+        begin
+          if (lag < 0) wait_cycles(-lag);
+          write_register(ADDR_STATUS, 32'h1);
+          request = request_ns;
+          acknowledge = ack_ns;
+        end
+        begin
+          if (lag > 0) wait_cycles(lag);
+          inject_completion(c ^ 8, {8'(head + 64 + lag), 64'hDEAD_BEEF_0000_0004});
+        end
+      join
+      wait_cycles(30);
+      read_register(ADDR_STATUS, value);
+      if (inject_ns < request) begin
+        if (value[0] !== 1'b0) fail($sformatf("drop %0.3f ns before the clear's request survived it", request - inject_ns));
+        cleared++;
+      end else if (inject_ns > acknowledge) begin
+        if (value[0] !== 1'b1) fail($sformatf("drop %0.3f ns after the clear's acknowledge was lost", inject_ns - acknowledge));
+        kept++;
+      end else begin
+        between++;
+      end
+      if (value[0]) begin
+        write_register(ADDR_STATUS, 32'h1);
+        expect_register(ADDR_STATUS, 32'h0, '1, "STATUS after clearing");
+      end
+    end
+    $display("bench: drops around a STATUS clear: %0d cleared before it, %0d kept after it, %0d during it", cleared, kept,
+             between);
+    if (cleared == 0 || kept == 0 || between == 0) fail("STATUS clear sweep did not straddle the drop");
+    cluster_hold_completion[c] = 1'b0;
+    wait_drained(300, "after drops around a STATUS clear");
+  endtask
+
+  // REGISTER WRITE CASES
+  // A write raised in the cycle after the previous write's handshake ends.
+  // That transfer has returned by then, so the write is acknowledged in the
+  // time of a lone write, and the core holds the second value.
+  task automatic write_after_write(input int first, input int second);
+    logic [31:0] value;
+    bit done;
+    start_directed("before back-to-back writes");
+    write_register(ADDR_MASK, 32'(16'(1) << first));
+    register_access(1'b1, ADDR_MASK, 32'(16'(1) << second), value, done, 1'b1);
+    if (!done) fail("second of two back-to-back writes cut off");
+    if (ack_wait > WRITE_ACK_LIMIT) begin
+      fail($sformatf("write right after another acknowledged after %0d mgmt_clk cycles", ack_wait));
+    end
+    send(16, WEIGHT_RANDOM);
+    wait_drained(1000, "after back-to-back writes");
+    if (cluster_dispatches[second] != 16) begin
+      fail($sformatf("back-to-back MASK writes: cluster %0d got %0d of 16 descriptors", second, cluster_dispatches[second]));
+    end
+    write_register(ADDR_MASK, 32'h0000_FFFF);
+  endtask
+
+  // Cluster c has taken four descriptors, whose completions it holds, and
+  // six more wait in its queue behind a low ready when its MASK bit is
+  // cleared. All ten still go to c and complete there. DRAINED shows c empty
+  // once its queue is taken, although its completions are still owed, and
+  // writeback waits for them.
+  task automatic disable_meets_work(input int c);
+    int first;
+    int retired_before;
+    logic [31:0] value;
+    start_directed("before disable with work");
+    first = next_seq;
+    route_to(c);
+    cluster_hold_completion[c] = 1'b1;
+    send(4, WEIGHT_RANDOM);
+    wait_dispatched("disable with work");
+    cluster_mode[c] = READY_HOLD;
+    send(6, WEIGHT_RANDOM);
+    wait_cycles(40);
+    retired_before = retired;
+    write_register(ADDR_MASK, 32'(~(16'(1) << c) & 16'hFFFF));
+    read_register(ADDR_DRAINED, value);
+    if (value[c] !== 1'b0) fail($sformatf("DRAINED shows disabled cluster %0d empty with six descriptors queued", c));
+
+    send(32, WEIGHT_RANDOM);
+    wait_cycles(100);
+    if (cluster_dispatches[c] != 4) fail($sformatf("disabled cluster %0d took %0d descriptors with ready low", c,
+                                                   cluster_dispatches[c]));
+    if (cl_cmpl_ready[c] !== 1'b1) fail($sformatf("disabled cluster %0d: cl_cmpl_ready low while it owes completions", c));
+    cluster_mode[c] = READY_ALWAYS;
+    wait_cycles(40);
+    if (cluster_dispatches[c] != 10) fail($sformatf("disabled cluster %0d took %0d of its 10 descriptors", c,
+                                                    cluster_dispatches[c]));
+    for (int k = 0; k < 10; k++) begin
+      if (cluster_seq_log[c][k] != ((first + k) & 255)) begin
+        fail($sformatf("disabled cluster %0d took %02h as its %0d-th, expected %02h", c, cluster_seq_log[c][k], k,
+                       (first + k) & 255));
+      end
+    end
+    read_register(ADDR_DRAINED, value);
+    if (value[c] !== 1'b1) fail($sformatf("DRAINED shows disabled cluster %0d busy after its queue was taken", c));
+    if (retired != retired_before) fail("writeback passed a sequence whose completion is held");
+
+    cluster_hold_completion[c] = 1'b0;
+    wait_drained(1000, "after disable with work");
+    if (cluster_dispatches[c] != 10) fail($sformatf("disabled cluster %0d got new work", c));
+    write_register(ADDR_MASK, 32'h0000_FFFF);
+  endtask
+
+  // A write of MASK to one cluster, with one descriptor offered to the idle
+  // block as soon as reg_ack rises. Returns the cycles from its ingress
+  // transfer to its dispatch, which are IDLE_DISPATCH_LATENCY when the core
+  // holds the new mask at reg_ack.
+  task automatic write_and_send(input int target, input bit aligned, input string what, output int delay);
+    logic [31:0] value;
+    bit done;
+    clear_logs();
+    fork
+      begin
+        register_access(1'b1, ADDR_MASK, 32'(16'(1) << target), value, done, aligned);
+        if (!done) fail($sformatf("%s: write cut off", what));
+      end
+      begin
+        @(posedge reg_ack);
+        weight_mode = WEIGHT_RANDOM;
+        ingress_budget = 1;
+      end
+    join
+    wait_drained(300, what);
+    if (cluster_dispatches[target] != 1) fail($sformatf("%s: the descriptor did not go to cluster %0d", what, target));
+    delay = int'(cluster_cycle_log[target][0] - last_accept);
+  endtask
+
+  // A write in the first cycles after a management reset meets the transfer
+  // that the reset starts. It waits for that transfer and then for its own,
+  // so the core holds the new mask at reg_ack.
+  task automatic write_after_mgmt_reset();
+    int target;
+    int delay;
+    for (int lead = 0; lead < 8; lead++) begin
+      wait_drained(3000, "before a write after management reset");
+      set_clusters(READY_ALWAYS);
+      wb_mode = READY_ALWAYS;
+      target = random_below(CLUSTERS);
+      mgmt_reset_pulse(1'b0);
+      repeat (lead) @(negedge mgmt_clk);
+      write_and_send(target, 1'b1, "write after management reset", delay);
+      if (delay != IDLE_DISPATCH_LATENCY) begin
+        fail($sformatf("write %0d mgmt_clk cycles after management reset: dispatch %0d cycles after ingress, expected %0d",
+                       lead, delay, IDLE_DISPATCH_LATENCY));
+      end
+    end
+    write_register(ADDR_MASK, 32'h0000_FFFF);
+  endtask
+
+  // A MASK write swept across a core reset, from before the pin falls to
+  // after the transfer that the reset starts. A write whose transfer is in
+  // flight as the core leaves reset is acknowledged without landing, within
+  // four mgmt_clk cycles of the pin's rise, and its value comes with the
+  // next transfer. A write requested after the core has left reset, three
+  // cycles after the pin at the latest, is acknowledged only once its value
+  // has landed.
+  task automatic write_across_core_reset();
+    int target;
+    int delay;
+    int early;
+    int worst;
+    real pin_rise;
+    early = 0;
+    worst = 0;
+    for (int lag = -12; lag < 36; lag += 2) begin
+      wait_drained(3000, "before a write across a core reset");
+      set_clusters(READY_ALWAYS);
+      wb_mode = READY_ALWAYS;
+      target = random_below(CLUSTERS);
+      pin_rise = 0.0;
+      fork
+        begin
+          if (lag < 0) wait_cycles(-lag);
+          core_reset_pulse();
+          pin_rise = $realtime - 0.001 - core_low;
+        end
+        begin
+          if (lag > 0) wait_cycles(lag);
+          write_and_send(target, 1'b0, "write across a core reset", delay);
+        end
+      join
+      if (pin_rise == 0.0 || ack_ns < pin_rise) fail("write across a core reset acknowledged before the reset ended");
+      if (request_ns > pin_rise + 3.0 * core_period && delay != IDLE_DISPATCH_LATENCY) begin
+        fail($sformatf("write requested %0.3f ns after the core reset pin rose: dispatch %0d cycles after ingress, expected %0d",
+                       request_ns - pin_rise, delay, IDLE_DISPATCH_LATENCY));
+      end
+      if (delay > IDLE_DISPATCH_LATENCY && ack_ns - pin_rise > 4.0 * mgmt_period) begin
+        fail($sformatf("write acknowledged before its value landed, %0.3f ns after the core reset pin rose", ack_ns - pin_rise));
+      end
+      if (delay > IDLE_DISPATCH_LATENCY + CUT_TRANSFER_WAIT) begin
+        fail($sformatf("write %0d cycles from a core reset: dispatch %0d cycles after ingress", lag, delay));
+      end
+      early += delay > IDLE_DISPATCH_LATENCY ? 1 : 0;
+      if (delay - IDLE_DISPATCH_LATENCY > worst) worst = delay - IDLE_DISPATCH_LATENCY;
+    end
+    $display("bench: %0d of 24 writes across a core reset acknowledged before their value landed, dispatch up to %0d cycles late",
+             early, worst);
+    if (early == 0) fail("no write in the core reset sweep had its transfer cut");
+    write_register(ADDR_MASK, 32'h0000_FFFF);
+  endtask
+
   // TESTS
   task automatic test_workload();
     longint load_start;
@@ -1767,6 +2144,11 @@ module scheduler_tb;
         steal_meets_issue(victim, 8 + 2 * victim, offset);
       end
     end
+
+    // and in the grant's cycle on every other queue
+    for (int victim = 4; victim < CLUSTERS; victim++) begin
+      steal_meets_issue(victim, (victim + 5) % CLUSTERS, 0);
+    end
     steal_blocks_thief(6, 13);
 
     // a victim that drains below the floor between the grant and the decision
@@ -1838,6 +2220,15 @@ module scheduler_tb;
     read_register(ADDR_DRAINED, value);
     if (value[15:0] !== 16'hFFFF) fail($sformatf("DRAINED reads %04h after the masked cluster drained", value[15:0]));
     write_register(ADDR_MASK, 32'h0000_FFFF);
+
+    // A write right after another, and a disable that meets queued and taken work
+    one = random_below(CLUSTERS);
+    write_after_write(one, (one + 1 + random_below(CLUSTERS - 1)) % CLUSTERS);
+    disable_meets_work(random_below(CLUSTERS));
+
+    // STATUS reads and clears around a drop
+    read_meets_drop(random_below(CLUSTERS));
+    clear_meets_drop(random_below(CLUSTERS));
 
     random_traffic(10, 1'b1);
   endtask
@@ -2081,6 +2472,15 @@ module scheduler_tb;
     end
     full_window(12);
     full_window(4);
+
+    // The head's bank read meeting a write, and a copy of the head's sequence
+    for (int bank = 0; bank < 4; bank++) begin
+      head_read_meets_write(bank, 1);
+      head_read_meets_write(bank, 2);
+    end
+    for (int lag = 0; lag < 4; lag++) begin
+      duplicate_meets_head(lag);
+    end
     write_register(ADDR_MASK, 32'h0000_FFFF);
   endtask
 
@@ -2155,7 +2555,11 @@ module scheduler_tb;
       end
       issue_follows_mask(kind == 0 ? "after core reset" : kind == 1 ? "after management reset" : "after both resets");
     end
-    if (kind == 2) begin
+    if (kind == 0) begin
+      write_across_core_reset();
+    end else if (kind == 1) begin
+      write_after_mgmt_reset();
+    end else begin
       request_in_management_reset();
     end
   endtask
