@@ -21,8 +21,10 @@ model-ref-unit:
 # BENCH BUILD
 # Same sources as the sign-off bench check: the design's files, the macro
 # models, then the bench, built by Verilator with --binary --timing. The
-# kit's own model of the sequential cells supplies the clock gate cell. The C++ is compiled at light
-# optimization, as the sign-off bench is, because the default took over half an hour.
+# kit's own model of the sequential cells supplies the clock gate cell.
+# The bench's initial block, with its tasks inlined, becomes a single coroutine of about 110,000
+# lines of C++. gcc took 19 minutes over it at -O1 and under one minute at -O0, so the design's C++
+# is compiled at -O0. The six runs then take 35 s instead of 2 s.
 MODEL_REF_CELLS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 MODEL_REF_SOURCES = $(shell python3 -c 'import glob, json; d = json.load(open("$(MODEL_REF_DESIGN)")); \
 	names = d["files"] + ["rtl/models/*.v"] + d["bench"]["files"] + ["tb/*.sv"]; \
@@ -31,23 +33,38 @@ MODEL_REF_SOURCES = $(shell python3 -c 'import glob, json; d = json.load(open("$
 model-ref-bench:
 	mkdir -p $(MODEL_REF_DIR)
 	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps \
-	  -j $(MODEL_REF_THREADS) --top-module scheduler_tb -MAKEFLAGS "OPT_FAST=-O1 OPT_GLOBAL=-O1 OPT_SLOW=-O0" \
+	  -j $(MODEL_REF_THREADS) --top-module scheduler_tb -MAKEFLAGS "OPT_FAST=-O0 OPT_GLOBAL=-O1 OPT_SLOW=-O0" \
 	  -Mdir $(MODEL_REF_DIR)/obj -o scheduler_tb $(MODEL_REF_SOURCES) -v $(MODEL_REF_CELLS) \
 	  > $(MODEL_REF_DIR)/build.log 2>&1 || (tail -20 $(MODEL_REF_DIR)/build.log; exit 1)
 
 # TRACE COMPARISON
 # Every run is compared even after a failure, and the target fails if any run
-# fails, including a run whose bench does not print BENCH PASS.
-model-ref-traces: model-ref-bench
-	@status=0; \
-	for run in $(MODEL_REF_RUNS); do \
-	  name=$$(echo $$run | tr ',=' '__'); \
-	  args=$$(echo $$run | sed 's/^/+/; s/,/ +/g'); \
-	  ./$(MODEL_REF_BENCH) +trace $$args +period_ns=1.111 > $(MODEL_REF_DIR)/$$name.log 2>&1; \
-	  if ! grep -q '^BENCH PASS' $(MODEL_REF_DIR)/$$name.log || grep -q 'BENCH FAIL' $(MODEL_REF_DIR)/$$name.log; then \
-	    echo "$$run: bench did not pass"; status=1; \
+# fails, including a run whose bench does not print BENCH PASS. Under make -j the
+# runs go side by side, each into a report that ends in its status, and the reports
+# are printed in the order of MODEL_REF_RUNS.
+model_ref_comma := ,
+model_ref_name = $(subst $(model_ref_comma),_,$(subst =,_,$(1)))
+MODEL_REF_REPORTS = $(foreach run,$(MODEL_REF_RUNS),$(MODEL_REF_DIR)/$(call model_ref_name,$(run)).report)
+
+define model_ref_run
+$(MODEL_REF_DIR)/$(call model_ref_name,$(1)).report: model-ref-bench
+	@log=$(MODEL_REF_DIR)/$(call model_ref_name,$(1)).log; status=0; \
+	./$(MODEL_REF_BENCH) +trace +$(subst $(model_ref_comma), +,$(1)) +period_ns=1.111 > $$$$log 2>&1; \
+	{ \
+	  if ! grep -q '^BENCH PASS' $$$$log || grep -q 'BENCH FAIL' $$$$log; then \
+	    echo "$(1): bench did not pass"; status=1; \
 	  fi; \
-	  echo "$$run:"; \
-	  python3 model/ref/compare.py $(MODEL_REF_SET) $(MODEL_REF_DIR)/$$name.log || status=1; \
+	  echo "$(1):"; \
+	  python3 model/ref/compare.py $(MODEL_REF_SET) $$$$log 2>&1 || status=1; \
+	  echo "status $$$$status"; \
+	} > $$@
+endef
+$(foreach run,$(MODEL_REF_RUNS),$(eval $(call model_ref_run,$(run))))
+
+model-ref-traces: $(MODEL_REF_REPORTS)
+	@status=0; \
+	for report in $^; do \
+	  sed '$$d' $$report; \
+	  tail -n 1 $$report | grep -qx 'status 0' || status=1; \
 	done; \
 	exit $$status
