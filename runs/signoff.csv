@@ -1,24 +1,19 @@
 name,figure,value
-queue_tile,bench_cycles,4372
-queue_tile,bench_descriptors_per_cycle,1
-queue_tile,bench_head_advance_cycles,6
-queue_tile,bench_idle_end_ns,4856.74
-queue_tile,bench_idle_start_ns,4190.14
-queue_tile,bench_load_end_ns,2655.85
-queue_tile,bench_load_start_ns,432.735
-queue_tile,bench_zero_weight_descriptors_per_cycle,1
-queue_tile,cell_area_um2,2622.36
+queue_tile,bench_cycles,2624
+queue_tile,bench_load_end_ns,2573.08
+queue_tile,bench_load_start_ns,351.076
+queue_tile,cell_area_um2,2629.59
 queue_tile,core_area_um2,8028.61
 queue_tile,die_area_um2,8459.71
 queue_tile,excepted_endpoints,0
 queue_tile,exceptions,2
-queue_tile,hold_slack_ns,0.009824
+queue_tile,hold_slack_ns,0.0094
 queue_tile,period_ns,1.111
-queue_tile,power_mw,56.1565
-queue_tile,setup_slack_ns,0.009065
-queue_tile,synth_cells,14168
+queue_tile,power_mw,57.8109
+queue_tile,setup_slack_ns,0.008592
+queue_tile,synth_cells,14155
 queue_tile,timed_endpoints,14164
-queue_tile,wire_length_um,198271
+queue_tile,wire_length_um,200285
 retire_unit,bench_cycles,4372
 retire_unit,bench_descriptors_per_cycle,1
 retire_unit,bench_head_advance_cycles,6

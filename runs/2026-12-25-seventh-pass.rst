@@ -1,0 +1,118 @@
+Seventh pass: completion buses by plan, scan pins by partition, incremental ECO
+==============================================================================
+
+The locked limits changed before this pass: the static IR budget is now
+2.0% for the top and 1.0% for each partition. The partitions kept their
+sixth-pass databases, the tile got a main bench of its own, and the top
+was rebuilt from its floorplan with three flow changes (commit
+``dc16499``): the completion buses are planned by script, each
+partition's scan pins sit on the die edge beside it, and the ECO stage
+routes only the nets that it changes.
+
+Partitions
+----------
+
+Both partitions were signed off again on their sixth-pass databases, in a
+full ``signoff run`` and in a release run (``--release``, which counts no
+extra bench and allows nothing open). The retire unit's drop now passes
+its 1.0% (full run at ``5a1ad88``, release run at ``7605b74``, both
+alike)::
+
+    pass drop/VDD: 0.615 % (at most 1), 4.31 mV at g_bank[2].u_bank.u_sram.u_macro (97.492, 26.88)
+    pass drop/VSS: 0.563 % (at most 1), 3.94 mV at g_bank[2].u_bank.u_sram.u_macro (97.492, 26.88)
+    SIGNOFF PASS retire_unit: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
+
+The tile's main bench is now ``tb/unit/queue_tile_tb.sv`` (commit
+``de2bac5``), which drives the tile's ports against a model of the tile in
+the bench. A release counts no extra bench, and the top bench alone had
+caught 23 of the tile's 30 mutants. The tile's own bench catches 29 of 30
+and 18 of 20 in control, with 142 of 142 lines and 58 of 58 branches.
+The full run with ``--record`` and the release run read::
+
+    SIGNOFF PASS queue_tile: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+    SIGNOFF PASS queue_tile: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
+
+The first wrote its figures to ``runs/signoff.csv`` (setup +8.592 ps,
+hold +9.4 ps, power 57.81 mW), so it compared none.
+
+The tile bench also checks what the outputs hold between transfers
+(``disp_desc`` while ``disp_valid`` is low, the steal answer's fields
+between answers). Those values are the RTL's, not rules of the port
+tables, and they catch two clock-gate mutants.
+
+Completion buses
+----------------
+
+In the fifth pass the router took the 1,152 completion wires through the
+10 um edge channels and beside the centre column, among the port buffers
+(``runs/pictures/scheduler_top_buses_sixth_pass.png``, drawn from the
+sixth pass's scratch route). The last repeater stood far from the retire
+unit's pins, which read 484 ps of slew, and the incremental ECO route did
+not converge in the full channels.
+
+The top's configuration now places the buses before global placement
+(``plan_completion_buses``). Every completion input, ``cl_cmpl_valid``
+and ``cl_cmpl_ready`` bit gets its own port buffer in the edge channel
+beside its pin. The upper tiles' clusters (0 to 3 and 8 to 11) reach the
+retire unit's north edge, and their pins lie under the tile columns. Their
+repeaters stand straight above those pins in each channel that the wire
+crosses: the north channel for clusters 0, 1, 8 and 9, then the channel
+between the tile rows and the channel above the retire unit. The wires
+between them run south on M7, the only layer that the tiles leave free.
+The lower tiles' clusters run down the edge channel to one repeater beside
+the unit's side pins. That makes 3,256 BUFx4f cells, fixed for global
+placement and legalized with the rest. Their nets are kept from the
+repairs on placement estimates, which take every wire at 32.3 ohm/um
+against M7's 12.5, and are freed at global routing.
+
+At placement, with the same estimates, the completion paths of cluster 0
+read +30.8 ps (data) and +13.1 ps (``cl_cmpl_ready``) at SS, and the
+first global route put 33.7% of M7's capacity to use with no overflow::
+
+    M7              659563        222506           33.74%             0 /  0 /  0
+    Total          5314217       1042355           19.61%             0 /  0 /  0
+
+After the global-route stage's repairs the top read setup -35.4 ps at SS
+(25 endpoints, all at the retire unit's ``cmpl_data`` pins) and hold
++10.0 ps at FF. The worst path shows the weakness of freeing the chains
+at global routing::
+
+    cl_cmpl_data[214] (in)                          7.6  1171.1
+    bus_repeater_data_214_0/Y (BUFx4f)             42.7  1213.8
+    bus_repeater_data_214_1/Y (BUFx4f)            111.4  1325.2
+    wire18563/Y (BUFx16f)                          72.2  1397.4
+    bus_repeater_data_214_2/Y (BUFx4f)             99.4  1496.8
+    u_retire/cmpl_data[214]                                       slack -35.4
+
+``repair_design`` split 92 of the chains' M7 segments with a buffer of
+its own, and the placer could only put it beside the tile column
+(``wire18563`` at x = 72.6 um, between the repeaters at x = 54.7 um), so
+the wire leaves M7 for the centre column and back. The repairs also took
+1,039 of the repeaters to SLVT. Keeping the chains' nets from
+``repair_design`` through the global-route stage would leave them as
+planned; the repeaters would still be sized. That change was not made in
+this pass, because the run that it would have meant to repeat was
+already routing.
+
+Scan ports
+----------
+
+Each partition's scan pins are now on the die edge beside it: the upper
+tiles' on the north edge beside their inner corners, the lower tiles' on
+the side edges where the channel between the tile rows meets them, and
+the retire unit's on the south edge east of writeback. In the fifth pass
+``scan_out[40]`` missed its 450 ps func budget by 66.2 ps on its way from
+``u_queue_tile3`` to the north edge. At placement the same output read
++206.2 ps. The func budgets of the scan ports stay as they were.
+
+ECO stage
+---------
+
+The rounds no longer route the whole design. Each round repairs against
+the routed database's own extraction to 25 ps beyond zero for setup
+(``eco_setup_margin``) and routes only the nets that it changed. A
+detailed route that stops on a pin without an access point (DRT-1231) now
+lists the nets and ends the stage with code 3; make then starts the stage
+again from the routed database, with those nets' wires destroyed as well,
+up to four times. The sixth pass's retry had started from the half-routed
+state of the failed attempt.

@@ -11,23 +11,19 @@ partitions: `queue_tile`, placed four times (two mirrored), and
 
 ![queue_tile after the ECO stage, fourth pass](runs/pictures/queue_tile_routed.png)
 
-The design is **not signed off**. `queue_tile` reads **SIGNOFF PASS** in a
-full `signoff run` (fourth pass, commit `a15bac2`, repeated exactly by the
-clean-checkout `make signoff` of commit `398d93d`). In the fifth pass
-([runs/2026-12-24-fifth-pass.rst](runs/2026-12-24-fifth-pass.rst), flow at
-commit `b9b7fab`) the retire unit and the top were rebuilt with the retire
-unit's completion pins on its side edges. `retire_unit` reads SIGNOFF OPEN
-with one open item, its IR drop (0.615% VDD, 0.563% VSS against 0.5%). The
-top is routed (no overflow, no router violation), its DRC passes, and
-slack and electrical stay open (setup -44.1 ps, hold -29.9 ps, 90 slew
-pins), each listed under *What is closed and what is open*. The sixth
-pass ([runs/2026-12-24-sixth-pass.rst](runs/2026-12-24-sixth-pass.rst))
-rebuilt the tile and the retire unit on a new machine with the same
-results (the tile SIGNOFF PASS, the retire unit OPEN on IR drop alone),
-fixed the order of the top's two resets at the register transfer, and
-turned the top's ECO stage on with whole routes in each round. The top has
-not been rebuilt in the committed flow since, so its figures are still the
-fifth pass's.
+The design is **not signed off**. Both partitions read **SIGNOFF PASS**,
+in a full `signoff run` and in a release run (`signoff run --release`):
+`queue_tile` on its fourth-pass database with its own main bench (release
+run at `7605b74`), and `retire_unit` on its sixth-pass database, whose IR
+drop (0.615% VDD, 0.563% VSS) passes the partitions' new 1.0% budget
+(release run at `7605b74`). The top is being rebuilt in the seventh pass
+([runs/2026-12-25-seventh-pass.rst](runs/2026-12-25-seventh-pass.rst), flow
+at `dc16499`) with its completion buses planned over the tile columns on
+M7, each partition's scan pins beside it and an incremental ECO stage.
+Until that run is signed off, the top's sign-off figures are the fifth
+pass's ([runs/2026-12-24-fifth-pass.rst](runs/2026-12-24-fifth-pass.rst)):
+routed without overflow or router violation, DRC clean, slack and
+electrical open (setup -44.1 ps, hold -29.9 ps, 90 slew pins).
 
 RTL freeze is declared at commit `7cf1fd2`. Later RTL changes need a reason
 from a report, a review or a failing test. Three have landed since: the
@@ -74,7 +70,7 @@ retire unit and the top (flow at `b9b7fab`), each with its full
 
 Closed:
 
-- RTL of all three levels, full size, frozen at `7cf1fd2`, with the two
+- RTL of all three levels, full size, frozen at `7cf1fd2`, with the three
   later changes named above.
 - The self-checking testbench passes at every level (15, 15 and 16 runs),
   with the coverage and mutant bars met at every level. The tile has a
@@ -93,12 +89,14 @@ Closed:
 - `make signoff` ran end to end from a clean checkout of `398d93d` (about
   4.3 hours on this machine) and repeated the fourth pass's figures
   exactly; its verdicts and misses are in the fifth-pass record.
-- `queue_tile`: **SIGNOFF PASS** (28 checks passed) in a full
-  `signoff run` of the fourth pass, repeated by the clean-checkout run.
+- `queue_tile`: **SIGNOFF PASS** in a full `signoff run --record` at
+  `de2bac5` and in `signoff run --release` at `7605b74` (28 checks passed),
+  on the fourth-pass database with its own main bench.
 - `retire_unit`: **SIGNOFF PASS** (28 checks passed) in a full `signoff
-  run` at commit `5a1ad88`, on the fifth pass's database. The locked IR
-  budget is now 2.0% for the top and 1.0% for each partition, and the
-  unit's 0.615% VDD and 0.563% VSS pass it.
+  run` at `5a1ad88` and in `signoff run --release` at `7605b74`, on the
+  sixth pass's database. The locked IR budget is now 2.0% for the top and
+  1.0% for each partition, and the unit's 0.615% VDD and 0.563% VSS pass
+  it.
 - `scheduler_top`: routed with no overflow and no router violation;
   SIGNOFF OPEN, 26 checks passed (DRC, IR drop, clocks, gate-level
   simulation, LVS, routing, mutants and coverage among them), slack and
@@ -115,16 +113,18 @@ Closed:
 Open, each with its figure in [signoff/pending](signoff/pending) or in the
 fifth-pass record:
 
-- The top's timing at its ports. Sign-off reads setup -44.1 ps at SS from
-  `cl_cmpl_data` to the retire unit (26 endpoints), -66.2 ps at the
-  `scan_out[40]` output from `u_queue_tile3`, hold -29.9 ps at FF at 234
-  completion inputs and -23.7 ps at SS from `scan_in[7]`, and 90 pins over
-  the 320 ps slew limit (up to 484 ps). The global route read -14.0 ps and
-  +8.1 ps. The ECO stage, which repairs slew, setup and hold on the
-  extracted route, is now on for the top with two rounds that each route
-  the whole design again (`eco_route whole`), because the incremental
-  route of its changed nets did not converge in a trial; it has not yet
-  run in the committed flow.
+- The top's timing at its ports. The fifth pass's sign-off read setup
+  -44.1 ps at SS from `cl_cmpl_data` to the retire unit (26 endpoints),
+  -66.2 ps at the `scan_out[40]` output from `u_queue_tile3`, hold -29.9 ps
+  at FF at 234 completion inputs and -23.7 ps at SS from `scan_in[7]`, and
+  90 pins over the 320 ps slew limit (up to 484 ps). In the seventh pass
+  the completion buses run over the tile columns on M7 with planned
+  repeaters and the scan pins sit beside their partitions. Its global
+  route read -35.4 ps (25 completion inputs) and +10.0 ps, but the routed,
+  extracted top read -127.7 ps and 218 slew pins before its ECO stage:
+  the bus wires over the tiles carry about 56 fF each against the 27 fF
+  estimated, at minimum spacing, and BUFx4f repeaters are too weak for
+  them. The seventh-pass record gives the rest.
 - Flat timing across the hierarchy (`make check-flat-timing`): setup
   -174.6 ps at SS in func (923 endpoints), hold -21.3 ps at FF in func and
   -28.8 ps in shift, at the same completion inputs and scan ports.
@@ -149,6 +149,16 @@ fifth-pass record:
   final netlist has not been rebuilt with it, so the check stays open, as
   does sign-off's crossings check on the new gate; see
   [doc/own_checks.rst](doc/own_checks.rst).
+- Found by the new bench steps of the Interface note, with the RTL left
+  as it is: when a core reset cuts the transfer that carries a register
+  write, `reg_ack` rises before the core holds the value, which lands with
+  the next transfer about four `mgmt_clk` cycles later (the plan asks that
+  `reg_ack` rise only once the core holds it), and `DRAINED` does not show
+  completions that a cluster still owes. Two of the new steps
+  (`clear_meets_drop`, `write_across_core_reset`) have not been seen to
+  fail on a faulty design.
+- The tile's main bench also checks what its outputs hold between
+  transfers, which the port tables do not specify.
 
 ## Using it
 
