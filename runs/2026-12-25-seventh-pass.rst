@@ -116,3 +116,33 @@ lists the nets and ends the stage with code 3; make then starts the stage
 again from the routed database, with those nets' wires destroyed as well,
 up to four times. The sixth pass's retry had started from the half-routed
 state of the failed attempt.
+
+Routed and extracted
+--------------------
+
+The detailed route ended with no violation. Extracted, the top read much
+worse than its global route::
+
+    ECO figures before:
+    setup_wns_ss_ps      -127.7
+    setup_tns_ss_ps      -9886.1
+    setup_endpoints_miss 288
+    hold_wns_ff_ps       -12.2
+    slew_violations      218
+
+The misses are the completion paths (264 at the retire unit's
+``cmpl_data`` pins, 8 at ``cl_cmpl_ready``, 3 at ``cmpl_valid``) and the
+slew pins are the repeaters' inputs at the far end of the M7 segments
+over the tiles (up to 443.8 ps at ``bus_repeater_data_833_2/A``). A
+segment of 152 um carries 56.6 fF once extracted
+(``bus_data_127_2``: 32 coupling and 10 grounded capacitances), 0.37 fF/um
+against the 0.147 fF/um of M7 alone that the estimates take. The router
+packed the wires at minimum spacing over the 50 um under the retire
+unit's pins, so each one sees its neighbours on both sides. The planned
+BUFx4f then drives each segment in 90 to 185 ps, with 190 ps of slew.
+
+The next plan for the buses follows from this: a routing rule with double
+spacing on M7 for the bus nets (or the wires spread over the whole tile
+width), repeaters of the size that the port budgets assumed (BUFx12f),
+and the chains kept from ``repair_design`` through the global-route
+stage.
