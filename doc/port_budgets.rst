@@ -64,6 +64,33 @@ upper bounds. They must be checked again when the top's floorplan is drawn.
 * The retire unit's south edge lies within 12 um of the writeback pins, so
   its wire adds about 1 ps.
 
+The drawn floorplan (190.67 x 379.35 um, tiles of 59.45 x 142.29 um,
+the retire unit 156.38 x 52.38 um, channels of 10 um) and the planned
+completion buses give these lengths, measured between the planned cells:
+
+.. list-table::
+   :header-rows: 1
+
+   * - completion path
+     - segments
+   * - clusters 0, 1, 8 and 9
+     - port buffer to the north channel (up to 40 um along the edge and
+       60 um across), 152 um over the upper tile, 152 um over the lower
+       tile, then 5 um to the pin
+   * - clusters 2, 3, 10 and 11
+     - port buffer to the channel between the tile rows (up to 76 um along
+       the edge and 60 um across), 152 um over the lower tile, then 5 um
+   * - clusters 4 to 7 and 12 to 15
+     - port buffer down the edge channel to a repeater beside the retire
+       unit's side pin (20 to 165 um)
+
+Extracted in the seventh pass, a 152 um segment over a tile carried
+56.6 fF, or 0.37 fF/um, because the router packed the wires at minimum
+spacing and each couples to its neighbours. The segment delay in the table
+below takes M7's 0.147 fF/um alone and is optimistic for such wires. How
+much of the coupling twice the minimum spacing removes has not been
+measured yet.
+
 Derivation
 ----------
 
