@@ -167,7 +167,8 @@ command; only its SIGNOFF PASS counts as signed off), Yosys with
 `read_slang`, OpenROAD, Verilator, KLayout, Python 3 and make. `make model`
 also needs Debian's `rumur`.
 
-The test command, which CI runs through `.ci/run`:
+The test command, which CI runs through `.ci/run` (there with `-j 3
+--output-sync=target`, beside the flow and mutant steps):
 
     make test
 
@@ -189,6 +190,8 @@ Other targets:
 | `make ci-flow` | `queue_tile` through global placement with its checks |
 | `make early` | `signoff run --early` on every level |
 | `make check-floorplan` | the floorplan and scan targets on the placed tile |
+| `make views` | the hand-off views of all three levels gathered in `build/views` (see [doc/integration.rst](doc/integration.rst)) |
+| `make NAME-final-picture`, `make scheduler_top-buses` | a routed level's picture at 1,000 pixels; the top's completion buses alone |
 
 `build/` holds every result; make it a link to a folder outside the
 checkout (for example under /var/cache) before building.
