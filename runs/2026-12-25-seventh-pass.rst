@@ -146,3 +146,35 @@ spacing on M7 for the bus nets (or the wires spread over the whole tile
 width), repeaters of the size that the port budgets assumed (BUFx12f),
 and the chains kept from ``repair_design`` through the global-route
 stage.
+
+ECO stage on the routed top
+---------------------------
+
+Round 1 repaired 576 slew nets with 393 buffers, resized 835 cells and
+inserted 186 hold buffers, and changed 887 cells and 1,831 nets. Its
+incremental detailed route stopped twice on a pin without an access point,
+each time on a net that the ECO had not touched::
+
+    [ERROR DRT-1231] Pin u_window.store\[3\]\[104\]$_DFF_P_/SE does not have access point
+    route: DRT-1231 on net1848; the stage starts again from the routed database
+    [ERROR DRT-1231] Pin u_window.store\[0\]\[98\]$_DFF_P_/D does not have access point
+    route: DRT-1231 on stage_desc\[98\]; the stage starts again from the routed database
+
+Each new attempt started from ``10_route.odb``, repeated the same repairs
+exactly (887 cells changed in all three) and destroyed the listed nets'
+wires as well. The third attempt's route started at 12,810 violations and
+ended at none. Extracted, the round had cleared hold and most slew pins
+but lost setup::
+
+    ECO figures round1:
+    setup_wns_ss_ps      -159.7
+    setup_tns_ss_ps      -7873.7
+    setup_endpoints_miss 200
+    hold_wns_ff_ps       9.7
+    slew_violations      32
+
+The slew buffers split the M7 segments, and since no row lies over a
+tile, they were legalized into the channels beside the columns, so the
+wires left M7 over the tiles for detours. The repairs work against the
+plan here: the segments need stronger drivers and less coupling, not more
+cells.
