@@ -174,7 +174,10 @@ but lost setup::
     slew_violations      32
 
 The slew buffers split the M7 segments, and since no row lies over a
-tile, they were legalized into the channels beside the columns, so the
-wires left M7 over the tiles for detours. The repairs work against the
+tile, they were legalized beside the columns. After round 1, 477 buffers
+are driven by a planned repeater, and 327 of them stand more than 10 um
+to the side of it (``wire18330`` at x = 116.9 um, after
+``bus_repeater_data_791_1`` at x = 141.1 um, beside the east column's
+inner edge), so those wires leave M7 over the tile for a detour. The repairs work against the
 plan here: the segments need stronger drivers and less coupling, not more
 cells.
