@@ -319,3 +319,47 @@ macros, taps or fill.
      - 0 (route)
      - 31,237 (global route)
      - ``2026-12-24-sixth-pass.rst``
+   * - 24 Dec, seventh pass
+     - ``7605b74``
+     - ``queue_tile``
+     - full sign-off and release run on the fourth-pass database, own main bench: SIGNOFF PASS
+     - +8.6 (sign-off)
+     - 0
+     - +9.4 (sign-off)
+     - 0
+     - 0
+     - as in the fourth pass
+     - ``2026-12-25-seventh-pass.rst``
+   * - 24 Dec, seventh pass
+     - ``7605b74``
+     - ``retire_unit``
+     - full sign-off and release run on the sixth-pass database: SIGNOFF PASS
+     - +0.2 (flow)
+     - 0
+     - +9.0 (flow)
+     - 0
+     - 0
+     - as in the fifth pass
+     - ``2026-12-25-seventh-pass.rst``
+   * - 25 Dec, seventh pass
+     - ``dc16499``
+     - ``scheduler_top``
+     - global route with planned completion buses
+     - -35.4
+     - -258.3
+     - +10.0
+     - 0
+     - 
+     - 40,797 with taps
+     - ``2026-12-25-seventh-pass.rst``
+   * - 25 Dec, seventh pass
+     - ``dc16499``
+     - ``scheduler_top``
+     - routed, extracted; ECO round 1
+     - -159.7 (ECO round 1; -127.7 before)
+     - -7,873.7
+     - +9.7 (ECO round 1; -12.2 before)
+     - 0
+     - 0 (route and ECO route)
+     - 
+     - ``2026-12-25-seventh-pass.rst``
