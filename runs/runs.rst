@@ -350,7 +350,7 @@ macros, taps or fill.
      - +10.0
      - 0
      - 
-     - 40,797 with taps
+     - 32,308
      - ``2026-12-25-seventh-pass.rst``
    * - 25 Dec, seventh pass
      - ``dc16499``
