@@ -181,3 +181,51 @@ to the side of it (``wire18330`` at x = 116.9 um, after
 inner edge), so those wires leave M7 over the tile for a detour. The repairs work against the
 plan here: the segments need stronger drivers and less coupling, not more
 cells.
+
+Round 2 changed 313 cells and 588 nets, routed them from 9,006
+violations to none, and ended the stage::
+
+    ECO figures after:
+    setup_wns_ss_ps      -168.0
+    setup_tns_ss_ps      -6158.1
+    setup_endpoints_miss 172
+    hold_wns_ff_ps       9.9
+    slew_violations      55
+
+The three attempts took 140 minutes on 8 threads.
+
+The picture of the buses alone (``runs/pictures/scheduler_top_buses_seventh_pass.png``,
+``make scheduler_top-buses``) shows where the plan was lost. Over the tiles
+no bus wire is left. The M7 bundles run in the west and east edge
+channels and along the tiles' inner edges, because the repairs' buffers
+stand there. For example ``bus_data_36_2`` leaves
+``bus_repeater_data_36_1`` in the north channel (x = 26.7 um) for
+``wire18896``, a BUFx16f that the global-route stage's ``repair_design``
+put into the west edge channel (x = 7.7 um, y = 340.2 um), and only then
+goes on to the channel between the tile rows. The chains were freed from
+``dont_touch`` at the start of that stage, and ``repair_design`` splits
+every wire longer than its limit, which the 152 um segments exceed at the
+estimated resistance.
+
+What the next pass must change, in order:
+
+* Keep the chains' nets from every repair, at global routing and in the
+  ECO stage, so that only the planned repeaters drive them, and let the
+  repairs resize those.
+* Plan the repeaters at the size that the port budgets assumed (BUFx12f).
+* Give the bus nets a routing rule with twice the minimum spacing on M7.
+
+A scratch copy of the flow with all three was placed (commit-free, in a
+scratch folder), but it was stopped in its clock stage to leave the
+cores to this run, so none of them is measured.
+
+Final netlist checks
+--------------------
+
+The four-state run passed on the final netlists of all three levels
+(``make check-four-state-gates``), the top with the gate on
+``xfer_req``::
+
+    FOUR-STATE PASS queue_tile: control outputs known in 200 cycles after reset, with a wake at cycle 100
+    FOUR-STATE PASS retire_unit: control outputs known in 200 cycles after reset
+    FOUR-STATE PASS scheduler_top: control outputs known in 388 cycles after reset and four register reads
