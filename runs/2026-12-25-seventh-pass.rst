@@ -215,9 +215,9 @@ What the next pass must change, in order:
 * Plan the repeaters at the size that the port budgets assumed (BUFx12f).
 * Give the bus nets a routing rule with twice the minimum spacing on M7.
 
-A scratch copy of the flow with all three was placed (commit-free, in a
-scratch folder), but it was stopped in its clock stage to leave the
-cores to this run, so none of them is measured.
+A scratch copy of the flow with all three changes got as far as its
+clock stage and was then stopped, to leave the cores to this run, so
+none of them is measured.
 
 Final netlist checks
 --------------------

@@ -104,6 +104,9 @@ Closed:
 - Gate-level simulation passes at every level, the top included.
 - Static IR drop summed per rail over the top and the worse partition
   (`make check-ir-sum`): 1.32% VDD and 1.13% VSS against 3% (fifth pass).
+- The four-state reset simulation passes on the final netlists of all
+  three levels, the top's with the gate on `xfer_req` (seventh pass,
+  `make check-four-state-gates`).
 - Own checks on the routed design: scan shift through every chain at
   every level, the four-state reset simulation on RTL at every level and on
   the partitions' final netlists, SLVT share, hold-buffer area and
@@ -140,15 +143,6 @@ fifth-pass record:
   every one of the top's 47,263 standard-cell inputs, but it has not run on
   the final netlists (retire 1.80%, tiles 5.60 to 5.64% from the fourth
   pass).
-- The four-state simulation of the top's final netlist read `reg_rdata`
-  as `0000xxxx` in nine cycles of the `DRAINED` read, because the core
-  sampled `xfer_req` before the management reset had reached it. The
-  request is now gated with `mgmt_rst_sync_n` (`c991ccc`), with a bench
-  case that fails without the gate; on the synthesized top netlist the
-  four-state run fails without the gate and passes with it. The top's
-  final netlist has not been rebuilt with it, so the check stays open, as
-  does sign-off's crossings check on the new gate; see
-  [doc/own_checks.rst](doc/own_checks.rst).
 - Found by the new bench steps of the Interface note, with the RTL left
   as it is: when a core reset cuts the transfer that carries a register
   write, `reg_ack` rises before the core holds the value, which lands with
