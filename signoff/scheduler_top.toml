@@ -52,10 +52,15 @@ reason = "both reset pins may change at any time, and each reaches only its own 
 
 [[crossing]]
 scheme = "synchroniser"
-# The management flop xfer_req goes by its output net, which the netlist names after the synchronizer's input.
-from = ["u_core_config.u_request_sync.d"]
+# The request reaches the synchronizer through an AND with the management side's synchronized reset.
+from = ["u_mgmt_regs.xfer_req"]
 gated_by = ["mgmt_rst_sync_n"]
 reason = "register transfer request from the management side, held low while the management side is in reset, sampled by a two-flop synchronizer on core_clk"
+
+[[crossing]]
+scheme = "reset"
+from = ["mgmt_rst_sync_n"]
+reason = "the management side's synchronized reset reaches the core domain only through the AND that holds the transfer request low, into the request's two-flop synchronizer"
 
 [[crossing]]
 scheme = "qualified"
