@@ -229,3 +229,55 @@ The four-state run passed on the final netlists of all three levels
     FOUR-STATE PASS queue_tile: control outputs known in 200 cycles after reset, with a wake at cycle 100
     FOUR-STATE PASS retire_unit: control outputs known in 200 cycles after reset
     FOUR-STATE PASS scheduler_top: control outputs known in 388 cycles after reset and four register reads
+
+Sign-off of the top
+-------------------
+
+The full ``signoff run`` of the seventh-pass top (configuration at
+``dc16499`` with the partitions' netlists named) left these open::
+
+    FAIL  crossings    4 of 7 items passed
+    OPEN  electrical   7 of 13 items passed   (55 pins over at SS, worst bus_repeater_data_642_2/A 0.4392 ns)
+    OPEN  slack        26 of 30 items passed  (setup -175.5 ps at SS, cl_cmpl_valid[9] to u_retire, 195 endpoints;
+                                                output -38.6 ps at cl_cmpl_ready[8])
+
+Every hold item passed, in both modes and at every corner, and so did the
+scan ports in func (``scan_out[40]`` had missed by 66.2 ps in the fifth
+pass). LVS, routing, grid, gatesim, bench, mutants and coverage passed.
+
+Crossings failed on the configuration. The AND in front of the transfer
+request's synchronizer gave its input net a new name, so the entry that
+named the synchronizer's input matched nothing, and the qualified entry
+behind it lost its synchronizer. With the request named by its flop
+(``u_mgmt_regs.xfer_req``, gated by ``mgmt_rst_sync_n``) and the
+management side's synchronized reset listed as a reset into that
+synchronizer, ``signoff run --only crossings`` passes 8 of 8 on the same
+netlist.
+
+Partition power in the top's drop
+---------------------------------
+
+The top's IR analysis had given every partition instance 0 W::
+
+    "u_queue_tile0" "0.0" ... "u_retire" "0.0"      (ir/VDD.tcl)
+    Percentage drop  : 0.87 %                        (ir/VDD.log)
+
+because the partitions' entries named a netlist, which makes sign-off take
+them as black boxes with Liberty power only. Without the netlist they are
+hardened blocks, and each copy counts with its own run's power
+(``signoff run --only levels,power,ir``)::
+
+    note: each queue_tile counts with the 57.81 mW of its own run
+    note: each retire_unit counts with the 33.83 mW of its own run
+    fail drop/VDD: 9.2544 % (at most 2), 64.8 mV at u_queue_tile3 (149.985, 142.917)
+    fail drop/VSS: 5.3766 % (at most 2), 37.6 mV at u_queue_tile0 (40.743, 295.893)
+    PASS  levels       2 of 2 items passed
+    figures: power_mw=276.23
+
+So every earlier figure of the top's drop, and the per-rail sums of
+``make check-ir-sum`` built on them (1.32% VDD and 1.13% VSS in the fifth
+pass), left out the partitions' 265 mW. The worst points lie inside the tiles. The top's grid reaches each
+partition's M6 pins only through the via stacks under its M9 straps, four
+cuts wide, which is the first thing to examine; the voltage map has not
+been read yet. The configuration now names
+no partition netlist, and the top's drop is open in ``signoff/pending``.

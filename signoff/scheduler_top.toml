@@ -25,14 +25,12 @@ name = "queue_tile"
 lef = "build/queue_tile/views/queue_tile.lef"
 gds = "build/queue_tile/views/queue_tile.gds"
 lib = { slow = "build/queue_tile/views/queue_tile_ss.lib", typical = "build/queue_tile/views/queue_tile_tt.lib", fast = "build/queue_tile/views/queue_tile_ff.lib" }
-netlist = "build/queue_tile/views/queue_tile.v"
 
 [[macro]]
 name = "retire_unit"
 lef = "build/retire_unit/views/retire_unit.lef"
 gds = "build/retire_unit/views/retire_unit.gds"
 lib = { slow = "build/retire_unit/views/retire_unit_ss.lib", typical = "build/retire_unit/views/retire_unit_tt.lib", fast = "build/retire_unit/views/retire_unit_ff.lib" }
-netlist = "build/retire_unit/views/retire_unit.v"
 
 # MODES
 [[mode]]
