@@ -16,14 +16,18 @@ in a full `signoff run` and in a release run (`signoff run --release`):
 `queue_tile` on its fourth-pass database with its own main bench (release
 run at `7605b74`), and `retire_unit` on its sixth-pass database, whose IR
 drop (0.615% VDD, 0.563% VSS) passes the partitions' new 1.0% budget
-(release run at `7605b74`). The top is being rebuilt in the seventh pass
+(release run at `7605b74`). The top was rebuilt in the seventh pass
 ([runs/2026-12-25-seventh-pass.rst](runs/2026-12-25-seventh-pass.rst), flow
-at `dc16499`) with its completion buses planned over the tile columns on
-M7, each partition's scan pins beside it and an incremental ECO stage.
-Until that run is signed off, the top's sign-off figures are the fifth
-pass's ([runs/2026-12-24-fifth-pass.rst](runs/2026-12-24-fifth-pass.rst)):
-routed without overflow or router violation, DRC clean, slack and
-electrical open (setup -44.1 ps, hold -29.9 ps, 90 slew pins).
+at `dc16499`, full sign-off with the configuration of `c0d1dba`)
+with its completion buses planned over the tile columns on M7, each
+partition's scan pins beside it and an incremental ECO stage. Its full
+`signoff run` reads **SIGNOFF OPEN**: setup -175.5 ps at SS on the
+completion paths (195 endpoints), 55 slew pins, and crossings failed on a
+stale entry that is since mended (`signoff run --only crossings` passes).
+Hold, the scan ports, LVS, routing, gate-level simulation and the bench
+pass. Counted with each partition's own run's power, which the earlier
+configuration left out, the top's static drop is 9.25% VDD and 5.38% VSS
+against its 2%.
 
 RTL freeze is declared at commit `7cf1fd2`. Later RTL changes need a reason
 from a report, a review or a failing test. Three have landed since: the
@@ -37,22 +41,22 @@ record).
 
 ## Targets and results
 
-Figures from the runs recorded in [runs/](runs/runs.rst): the bench,
-mutant and coverage runs of `make test`, `make test-mutants` and
-`make coverage` at commit `a15bac2`, the fourth pass of
-[runs/2026-12-24-fourth-pass.rst](runs/2026-12-24-fourth-pass.rst) for the
-tile (RTL and flow at `a15bac2`), and the fifth pass of
-[runs/2026-12-24-fifth-pass.rst](runs/2026-12-24-fifth-pass.rst) for the
-retire unit and the top (flow at `b9b7fab`), each with its full
-`signoff run`.
+Figures from the runs recorded in [runs/](runs/runs.rst), each row naming
+its pass: the fourth pass
+([runs/2026-12-24-fourth-pass.rst](runs/2026-12-24-fourth-pass.rst), RTL and
+flow at `a15bac2`) for the tile's database, the fifth and sixth passes for
+the retire unit's, and the seventh pass
+([runs/2026-12-25-seventh-pass.rst](runs/2026-12-25-seventh-pass.rst), flow
+at `dc16499`) for the top, each with its full `signoff run`. Rows that name
+no later pass are still the fifth pass's.
 
 | target | specification | measured | run |
 |---|---|---|---|
 | sustained rate | 1.0 descriptor per cycle | 1.0000, and 1.0000 over an all-zero stretch | bench `workload` |
 | steal round trip | at most 12 cycles | 11 cycles by design; the 12-cycle bound is asserted | bench `steal` |
-| setup at SS, routed | 0 ps | tile +8.6 ps (fourth pass); retire +0.2 ps; top -44.1 ps at the completion inputs, -66.2 ps at `scan_out[40]` (sign-off) | fifth pass |
-| hold, routed | 0 ps | tile +9.4 ps (fourth pass); retire +2.2 ps (sign-off, every mode and corner); top -29.9 ps at FF (234 completion inputs), -23.7 ps at SS (`scan_in[7]`) | fifth pass |
-| slew | Liberty's and the SDC's | tile and retire met; top 90 pins over, up to 484 ps (sign-off) | fifth pass |
+| setup at SS, routed | 0 ps | tile +8.6 ps (fourth pass); retire +0.2 ps (sixth pass); top -175.5 ps at the completion inputs, scan ports met (sign-off) | seventh pass |
+| hold, routed | 0 ps | tile +9.4 ps (fourth pass); retire +2.2 ps (sign-off, every mode and corner); top met in every mode and corner (sign-off) | seventh pass |
+| slew | Liberty's and the SDC's | tile and retire met; top 55 pins over, up to 439 ps (sign-off) | seventh pass |
 | routing | no overflow, no violation | tile, retire and top: 0 overflow, 0 router violations | fifth pass |
 | DRC | no class beyond a stock block's | tile, retire and top pass (sign-off) | fifth pass |
 | SLVT share | at most 28% of cells | 1.05% of the design's standard cells (tile 0.37%, retire 1.22%, top 2.58%) | own check, fifth pass |
@@ -61,7 +65,7 @@ retire unit and the top (flow at `b9b7fab`), each with its full
 | clock insertion, skew | 595 ps, 100 ps, flat | 628.9 ps and 103.8 ps at SS (96.2 ps at FF); flops alone 525.2 to 608.3 ps | own check, fourth pass |
 | hold buffers | under 10% of cell area | 4.08% of the whole design's standard-cell area | own check, fifth pass |
 | idle power ratio | at most 15% | retire 1.80%, tiles 5.60 to 5.64% (fourth-pass netlists); the whole design is not measured (the check now annotates the top's netlist, shown on its synthesized netlist only) | own check, fifth and sixth pass |
-| static IR drop | 3% per rail (2.0% top, 1.0% partition) | tile 0.42% / 0.46% (fourth pass); retire 0.615% / 0.563% (sign-off at `5a1ad88`); top 0.71% / 0.57%; per-rail sum 1.32% VDD, 1.13% VSS | sign-off and `make check-ir-sum`, fifth pass |
+| static IR drop | 3% per rail (2.0% top, 1.0% partition) | tile 0.42% / 0.46% (fourth pass); retire 0.615% / 0.563% (sign-off at `5a1ad88`); top 9.25% / 5.38% with the partitions' own power (`signoff run --only levels,power,ir`, seventh pass); the per-rail sum is therefore over 3% | sign-off |
 | mutants | 85% of 30, 70% of 20 in control | top 29/30 and 18/20; tile 29/30 and 18/20 on its own main bench (`de2bac5`); retire 29/30 and 19/20 | mutant runs of `a15bac2`; tile's of `de2bac5` |
 | coverage | 90% of lines and branches | every level passes (tile: lines 100%, branches 96.6% by the top bench alone) | coverage runs of `a15bac2` |
 | cells at first synthesis | 20,000 / 18,000 / 15,000 (the top's estimate corrected to 18,268) | 13,678 / 16,822 / 18,268 (top at `WINDOW_DEPTH` 4); all levels placed about 112,700 against 113,000 | first synthesis and placement |
@@ -97,13 +101,11 @@ Closed:
   sixth pass's database. The locked IR budget is now 2.0% for the top and
   1.0% for each partition, and the unit's 0.615% VDD and 0.563% VSS pass
   it.
-- `scheduler_top`: routed with no overflow and no router violation;
-  SIGNOFF OPEN, 26 checks passed (DRC, IR drop, clocks, gate-level
-  simulation, LVS, routing, mutants and coverage among them), slack and
-  electrical open (fifth pass, recorded in `runs/signoff.csv`).
+- `scheduler_top`: routed with no overflow and no router violation,
+  SIGNOFF OPEN (seventh pass): hold, scan ports, LVS, routing, grid,
+  gate-level simulation, bench, mutants and coverage pass; slack,
+  electrical and IR drop open.
 - Gate-level simulation passes at every level, the top included.
-- Static IR drop summed per rail over the top and the worse partition
-  (`make check-ir-sum`): 1.32% VDD and 1.13% VSS against 3% (fifth pass).
 - The four-state reset simulation passes on the final netlists of all
   three levels, the top's with the gate on `xfer_req` (seventh pass,
   `make check-four-state-gates`).
@@ -116,18 +118,20 @@ Closed:
 Open, each with its figure in [signoff/pending](signoff/pending) or in the
 fifth-pass record:
 
-- The top's timing at its ports. The fifth pass's sign-off read setup
-  -44.1 ps at SS from `cl_cmpl_data` to the retire unit (26 endpoints),
-  -66.2 ps at the `scan_out[40]` output from `u_queue_tile3`, hold -29.9 ps
-  at FF at 234 completion inputs and -23.7 ps at SS from `scan_in[7]`, and
-  90 pins over the 320 ps slew limit (up to 484 ps). In the seventh pass
-  the completion buses run over the tile columns on M7 with planned
-  repeaters and the scan pins sit beside their partitions. Its global
-  route read -35.4 ps (25 completion inputs) and +10.0 ps, but the routed,
-  extracted top read -127.7 ps and 218 slew pins before its ECO stage:
-  the bus wires over the tiles carry about 56 fF each against the 27 fF
-  estimated, at minimum spacing, and BUFx4f repeaters are too weak for
-  them. The seventh-pass record gives the rest.
+- The top's timing at its ports: setup -175.5 ps at SS from
+  `cl_cmpl_valid[9]` to the retire unit (195 endpoints, all completion
+  paths), -38.6 ps at `cl_cmpl_ready[8]`, and 55 pins over the 320 ps slew
+  limit (up to 439 ps at the planned repeaters' inputs), seventh pass. The
+  repairs split the planned M7 segments with buffers that could only stand
+  beside the tile columns, so the buses detour through the edge channels
+  (`runs/pictures/scheduler_top_buses_seventh_pass.png`), and the bus wires
+  at minimum spacing carry 0.37 fF/um. The next bus plan keeps the chains
+  from the repairs, plans BUFx12f repeaters and doubles the M7 spacing; it
+  has not run.
+- The top's static IR drop: 9.25% VDD and 5.38% VSS against 2%, with each
+  partition counted with its own run's power. Every earlier top figure,
+  and the per-rail sums of `make check-ir-sum` (1.32% VDD, 1.13% VSS in
+  the fifth pass), gave the partitions 0 W, so the sum is open as well.
 - Flat timing across the hierarchy (`make check-flat-timing`): setup
   -174.6 ps at SS in func (923 endpoints), hold -21.3 ps at FF in func and
   -28.8 ps in shift, at the same completion inputs and scan ports.
