@@ -241,7 +241,17 @@ The full ``signoff run`` of the seventh-pass top (configuration at
     OPEN  slack        26 of 30 items passed  (setup -175.5 ps at SS, cl_cmpl_valid[9] to u_retire, 195 endpoints;
                                                 output -38.6 ps at cl_cmpl_ready[8])
 
-Every hold item passed, in both modes and at every corner, and so did the
+and ended::
+
+    PASS  drc          3 of 3 items passed, 4130 s
+    PASS  goals        2 of 2 items passed, 0 s
+    FAIL  record       18 of 23 items passed, 0 s
+    SIGNOFF FAIL scheduler_top (not signed off): 25 passed; failed: crossings, record; open: slack, electrical
+
+Record compared the new figures with the fifth pass's in
+``runs/signoff.csv`` (setup -0.17552 against -0.066173 ns, and so on); no
+run with ``--record`` has renewed them. Every hold item passed, in both
+modes and at every corner, and so did the
 scan ports in func (``scan_out[40]`` had missed by 66.2 ps in the fifth
 pass). LVS, routing, grid, gatesim, bench, mutants and coverage passed.
 

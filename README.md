@@ -21,9 +21,13 @@ drop (0.615% VDD, 0.563% VSS) passes the partitions' new 1.0% budget
 at `dc16499`, full sign-off with the configuration of `c0d1dba`)
 with its completion buses planned over the tile columns on M7, each
 partition's scan pins beside it and an incremental ECO stage. Its full
-`signoff run` reads **SIGNOFF OPEN**: setup -175.5 ps at SS on the
-completion paths (195 endpoints), 55 slew pins, and crossings failed on a
-stale entry that is since mended (`signoff run --only crossings` passes).
+`signoff run` reads **SIGNOFF FAIL**: slack and electrical are open
+(setup -175.5 ps at SS on the completion paths, 195 endpoints, and 55
+slew pins); crossings failed on a stale entry that is since mended
+(`signoff run --only crossings` passes); and record failed because
+`runs/signoff.csv` still holds the fifth pass's figures, which no run with
+`--record` has renewed. DRC passes, as does the die-area goal (72,332
+um2).
 Hold, the scan ports, LVS, routing, gate-level simulation and the bench
 pass. Counted with each partition's own run's power, which the earlier
 configuration left out, the top's static drop is 9.25% VDD and 5.38% VSS
@@ -101,8 +105,8 @@ Closed:
   sixth pass's database. The locked IR budget is now 2.0% for the top and
   1.0% for each partition, and the unit's 0.615% VDD and 0.563% VSS pass
   it.
-- `scheduler_top`: routed with no overflow and no router violation,
-  SIGNOFF OPEN (seventh pass): hold, scan ports, LVS, routing, grid,
+- `scheduler_top`: routed with no overflow and no router violation; in
+  its seventh-pass sign-off DRC, hold, scan ports, LVS, routing, grid,
   gate-level simulation, bench, mutants and coverage pass; slack,
   electrical and IR drop open.
 - Gate-level simulation passes at every level, the top included.
