@@ -168,28 +168,13 @@ quadrant's bump map must put its bumps on those sites over every copy, or
 the drops below do not hold.
 
 The statement allows 3% static IR drop per rail, summed over the levels.
-The locked limits give 2.0% to the top and 1.0% to each partition. What
-the block uses is the top's drop plus the worse partition's (``make
-check-ir-sum``), and the rest is left to the chip's grid and package:
-
-.. list-table::
-   :header-rows: 1
-
-   * - rail
-     - block (%)
-     - left to the chip (%)
-     - run
-   * - VDD
-     - 1.32 (top 0.71, retire unit 0.615)
-     - 1.68
-     - fifth pass
-   * - VSS
-     - 1.13 (top 0.57, retire unit 0.563)
-     - 1.87
-     - fifth pass
-
-Note that the limits allow the block the whole 3%, so the chip's share is
-only what the block leaves as measured, and it moves with every run.
+The locked limits give 2.0% to the top and 1.0% to each partition. With
+each partition counted with its own run's power, the top alone dropped
+9.25% (VDD, at ``u_queue_tile3``) and 5.38% (VSS, at ``u_queue_tile0``)
+in the seventh pass, against its 2%. The earlier figures of the top's
+drop (0.71% VDD, 0.57% VSS in the fifth pass) gave the partitions no
+current at all. Until the top's grid is mended, the block leaves the chip
+no share of the budget, and the quadrant's grid must not count on one.
 
 Sign-off's power on the bench workload at 900 MHz is 56.2 mW for a tile
 (third pass), 33.8 mW for the retire unit and 10.3 mW for the top's own
