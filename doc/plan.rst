@@ -361,8 +361,13 @@ rail.
      - 1.13
      - fifth pass
 
-The top keeps 1.29% (VDD) and 1.43% (VSS) of its share unused, the
-retire unit 0.39% and 0.44%. The SRAMs are taken at 1.5 mW for each
+The top's row is wrong. Its analysis gave every partition 0 W, because
+sign-off takes a macro whose entry names a netlist as a black box with
+Liberty power only. Counted with each partition's own run's power (57.81
+mW a tile, 33.83 mW the retire unit), the seventh pass's top dropped
+9.25% on VDD at ``u_queue_tile3`` and 5.38% on VSS at ``u_queue_tile0``,
+far over its 2.0%, and the sum is over 3% on both rails. The split above
+stands, but the top's grid into the partitions has to be redrawn for it. The SRAMs are taken at 1.5 mW for each
 128x64 and 1.0 mW for each 64x64, so the 32 tile SRAMs draw 48 mW and the
 4 retire SRAMs 4 mW. The top's analysis must load its grid at each
 partition's M6 supply pins with that partition's full power, SRAMs and
