@@ -145,12 +145,11 @@ fifth-pass record:
 - Channels beside the retire unit: 16.2 um (west) and 15.9 um (east)
   against 12 um (`make check-utilization`); the die's width follows from
   its height, and the retire unit is narrower than the tile columns.
-- The idle-power ratio: the whole design is not measured. The check now
-  traces the bench with Verilator's localize pass off, and on the
-  synthesized top netlist (scratch run, partitions on RTL) it annotated
-  every one of the top's 47,263 standard-cell inputs, but it has not run on
-  the final netlists (retire 1.80%, tiles 5.60 to 5.64% from the fourth
-  pass).
+- The idle-power ratio: the whole design is not measured. On the seventh
+  pass's final netlists of all three levels the check stopped with a
+  Verilator internal fault while building its traced bench (it had built
+  on the synthesized top netlist in the sixth pass); the retire unit read
+  1.80% and the tiles 5.60 to 5.64% on the fourth-pass netlists.
 - Found by the new bench steps of the Interface note, with the RTL left
   as it is: when a core reset cuts the transfer that carries a register
   write, `reg_ack` rises before the core holds the value, which lands with
