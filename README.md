@@ -136,9 +136,10 @@ fifth-pass record:
   partition counted with its own run's power. Every earlier top figure,
   and the per-rail sums of `make check-ir-sum` (1.32% VDD, 1.13% VSS in
   the fifth pass), gave the partitions 0 W, so the sum is open as well.
-- Flat timing across the hierarchy (`make check-flat-timing`): setup
-  -174.6 ps at SS in func (923 endpoints), hold -21.3 ps at FF in func and
-  -28.8 ps in shift, at the same completion inputs and scan ports.
+- Flat timing across the hierarchy (`make check-flat-timing`, seventh
+  pass): setup -216.6 ps at SS and -58.3 ps at FF in func, on the same
+  completion paths; flat hold now passes in both modes and at both
+  corners.
 - Flat clock arrival (`make check-clock-arrival`): 642.2 ps insertion at
   SS against 595 ps, and 112.5 ps skew against 100 ps. The tiles' SRAM
   clock pins arrive about 40 ps after their flops.
