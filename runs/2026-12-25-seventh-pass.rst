@@ -222,6 +222,22 @@ none of them is measured.
 Final netlist checks
 --------------------
 
+Flat timing across the levels (``make check-flat-timing``, on the
+sign-off run's netlists and parasitics)::
+
+    run          setup_wns   setup_tns   fail  hold_wns   hold_tns   fail  unann  uncon
+    func.SS         -216.6    -37108.1    697      25.2        0.0      0      0      0
+    func.FF          -58.3      -495.4     13       6.3        0.0      0      0      0
+    shift.SS         858.2         0.0      0      17.7        0.0      0      0      0
+    shift.FF         992.4         0.0      0       1.7        0.0      0      0      0
+
+Flat hold now passes everywhere (it missed by 21.3 and 28.8 ps in the
+fifth pass); flat setup misses on the completion paths, as the top does.
+
+The idle-power check (``make check-idle-power-ratio``) did not run: on
+the final netlists of all three levels Verilator stopped with an internal
+fault while building the traced bench (exit 2).
+
 The four-state run passed on the final netlists of all three levels
 (``make check-four-state-gates``), the top with the gate on
 ``xfer_req``::
