@@ -234,6 +234,17 @@ sign-off run's netlists and parasitics)::
 Flat hold now passes everywhere (it missed by 21.3 and 28.8 ps in the
 fifth pass); flat setup misses on the completion paths, as the top does.
 
+Flat clock arrival (``make check-clock-arrival``)::
+
+          run  core_max core_skew  mgmt_max mgmt_skew
+           SS     642.0     106.3     212.9      24.4
+           FF     415.8      92.0     111.3      13.0
+           TT     497.1      93.0     146.4      16.7
+
+The tiles' SRAM pins still arrive 40 to 45 ps after their flops (tile 3 at
+SS: flops 437.4 to 478.3 ps, SRAMs 477.2 to 497.1 ps). The trees were not
+rebuilt in this pass.
+
 The idle-power check (``make check-idle-power-ratio``) did not run: on
 the final netlists of all three levels Verilator stopped with an internal
 fault while building the traced bench (exit 2).

@@ -66,7 +66,7 @@ no later pass are still the fifth pass's.
 | SLVT share | at most 28% of cells | 1.05% of the design's standard cells (tile 0.37%, retire 1.22%, top 2.58%) | own check, fifth pass |
 | utilization | 54% starting, per partition | tile 57.3 x 140.1 um core, retire 155.5 x 50.2 um, both sized at 54% | floorplans |
 | channels | at most 12 um | 10 to 11 um to the edge and between partitions | top floorplan |
-| clock insertion, skew | 595 ps, 100 ps, flat | 628.9 ps and 103.8 ps at SS (96.2 ps at FF); flops alone 525.2 to 608.3 ps | own check, fourth pass |
+| clock insertion, skew | 595 ps, 100 ps, flat | 642.0 ps and 106.3 ps at SS (415.8 and 92.0 ps at FF) | own check, seventh pass |
 | hold buffers | under 10% of cell area | 4.08% of the whole design's standard-cell area | own check, fifth pass |
 | idle power ratio | at most 15% | retire 1.80%, tiles 5.60 to 5.64% (fourth-pass netlists); the whole design is not measured (the check now annotates the top's netlist, shown on its synthesized netlist only) | own check, fifth and sixth pass |
 | static IR drop | 3% per rail (2.0% top, 1.0% partition) | tile 0.42% / 0.46% (fourth pass); retire 0.615% / 0.563% (sign-off at `5a1ad88`); top 9.25% / 5.38% with the partitions' own power (`signoff run --only levels,power,ir`, seventh pass); the per-rail sum is therefore over 3% | sign-off |
@@ -140,9 +140,11 @@ fifth-pass record:
   pass): setup -216.6 ps at SS and -58.3 ps at FF in func, on the same
   completion paths; flat hold now passes in both modes and at both
   corners.
-- Flat clock arrival (`make check-clock-arrival`): 642.2 ps insertion at
-  SS against 595 ps, and 112.5 ps skew against 100 ps. The tiles' SRAM
-  clock pins arrive about 40 ps after their flops.
+- Flat clock arrival (`make check-clock-arrival`, seventh pass): 642.0 ps
+  insertion at SS against 595 ps, and 106.3 ps skew against 100 ps (FF
+  415.8 and 92.0 ps). The tiles' SRAM clock pins arrive about 40 ps after
+  their flops. The plan now gives an insertion budget per level; the
+  trees have not been rebuilt to it.
 - Channels beside the retire unit: 16.2 um (west) and 15.9 um (east)
   against 12 um (`make check-utilization`); the die's width follows from
   its height, and the retire unit is narrower than the tile columns.
