@@ -241,8 +241,8 @@ Flat clock arrival (``make check-clock-arrival``)::
            FF     415.8      92.0     111.3      13.0
            TT     497.1      93.0     146.4      16.7
 
-The tiles' SRAM pins still arrive 40 to 45 ps after their flops (tile 3 at
-SS: flops 437.4 to 478.3 ps, SRAMs 477.2 to 497.1 ps). The trees were not
+The tiles' SRAM pins still arrive about 20 to 40 ps after their flops (tile 3 at
+TT: flops 437.4 to 478.3 ps, SRAMs 477.2 to 497.1 ps). The trees were not
 rebuilt in this pass.
 
 The idle-power check (``make check-idle-power-ratio``) did not run: on
