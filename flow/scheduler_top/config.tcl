@@ -116,17 +116,17 @@ set pin_layers {M4 M5}
 # The top's own rails and M5/M6 straps, and an M8/M9 mesh over the whole die. The mesh lands on the
 # partitions' M6 pins only through via stacks where an M9 strap crosses them. Sparse M7 straps join the
 # top's own M6 straps to M8; pdngen cannot keep them out of the tile areas, where they take 0.54 um of
-# every 10.8 um of M7 (5% of the tracks). M9 straps are twice as wide over the inner half of each tile,
-# where the SRAMs draw most of the current.
+# every 10.8 um of M7 (5% of the tracks). M8 and M9 straps are 2.0 um wide, the widest that the kit's
+# rules allow on those layers (M8.W.5, M9.W.5).
 set grid_pin_layers {M9}
 set grid_stripes {
   {-layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3}
   {-layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513}
   {-layer M7 -width 0.544 -spacing 0.48 -pitch 10.8 -offset 2.0}
-  {-layer M8 -width 1.6 -spacing 3.8 -pitch 10.8 -offset 2.0}
+  {-layer M8 -width 2.0 -spacing 3.4 -pitch 10.8 -offset 2.0}
 }
 
-# M9 pairs (VDD and VSS, 7 um) about 10.8 um apart, with the first and last pair inside the west and
+# M9 pairs (VDD and VSS, 7.4 um) about 10.8 um apart, with the first and last pair inside the west and
 # east edge channels: the M6 straps there meet the mesh only where an M9 strap crosses them.
 proc grid_extra_stripes {} {
   set block [ord::get_db_block]
@@ -134,33 +134,10 @@ proc grid_extra_stripes {} {
   set core [$block getCoreArea]
   set width [expr {[$core dx] / double($dbu)}]
   set inset 0.5
-  set pair  7.0
+  set pair  7.4
   set count [expr {int(floor(($width - 2 * $inset - $pair) / 10.8))}]
   set pitch [expr {round(100 * ($width - 2 * $inset - $pair) / $count) / 100.0}]
-  set straps [list [list -layer M9 -width 1.6 -spacing 3.8 -pitch $pitch -offset $inset]]
-
-  # Twice the width over the inner half of each tile, around the same centres.
-  foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] ne "queue_tile"} {
-      continue
-    }
-    set box [$inst getBBox]
-    set middle [expr {([$box xMin] + [$box xMax]) / 2}]
-    if {[$inst getOrient] eq "R0"} {
-      lassign [list $middle [$box xMax]] from to
-    } else {
-      lassign [list [$box xMin] $middle] from to
-    }
-    set from [expr {($from - [$core xMin]) / double($dbu)}]
-    set to   [expr {($to - [$core xMin]) / double($dbu)}]
-    set first [expr {int(ceil(($from - $inset) / $pitch))}]
-    set last  [expr {int(floor(($to - $inset - $pair) / $pitch))}]
-    if {$last >= $first} {
-      lappend straps [list -layer M9 -width 3.2 -spacing 2.2 -pitch $pitch \
-                        -offset [expr {$inset - 0.8 + $first * $pitch}] -number_of_straps [expr {$last - $first + 1}]]
-    }
-  }
-  return [lsort -unique $straps]
+  return [list [list -layer M9 -width 2.0 -spacing 3.4 -pitch $pitch -offset $inset]]
 }
 set grid_connects {
   {-layers {M1 M2}}
@@ -197,7 +174,9 @@ set tap_distance     25
 # south on M7, the only layer that the tiles leave free. Clusters 0, 1, 8 and 9 start in the north
 # channel, the others in the channel between the rows. The lower tiles' clusters reach the unit's
 # side edges down the edge channel, with one repeater beside the pin.
-set bus_repeater BUFx4f_ASAP7_75t_R
+# The repeaters are BUFx12f. In the seventh pass BUFx4f drove the 152 um M7 segments, 56.6 fF each with
+# their neighbours at minimum spacing, and the completion paths missed setup.
+set bus_repeater BUFx12f_ASAP7_75t_R
 proc plan_completion_buses {} {
   global bus_repeater macro_halo
   set block [ord::get_db_block]
@@ -225,6 +204,7 @@ proc plan_completion_buses {} {
   }
 
   set count 0
+  set spaced {}
   foreach bterm [$block getBTerms] {
     set port [string map {\\ {}} [$bterm getName]]
     if {![regexp {^cl_cmpl_(data|valid|ready)\[(\d+)\]$} $port -> kind index]} {
@@ -338,18 +318,29 @@ proc plan_completion_buses {} {
       $pin connect $from
     }
 
-    # Placement estimates take every wire at the kit's mean signal resistance, 2.6 times that of M7,
-    # and the repairs before global routing would add repeaters over the tiles, where no row can take
-    # them. The chain's nets are kept from those repairs (global_route.tcl frees them).
+    # No repair may split a segment: a buffer in it can only stand beside the tile columns, and the
+    # wire then detours there (the seventh pass). The chain's nets stay as planned to the end, and only
+    # the repeaters are sized.
     $net setDoNotTouch 1
     for {set link 0} {$link <= $step} {incr link} {
       set chain_net [$block findNet "bus_${kind}_${index}_$link"]
       if {$chain_net ne "NULL"} {
         $chain_net setDoNotTouch 1
+        if {$cluster % 8 < 4} {
+          lappend spaced [$chain_net getName]
+        }
       }
     }
   }
-  puts "bus plan: $count repeaters on the completion wires"
+
+  # SPACING
+  # The segments over the tiles run side by side on M7. At minimum spacing the seventh pass extracted
+  # 0.37 fF/um on them against the 0.147 fF/um of an isolated wire, so they keep twice the spacing.
+  create_ndr -name bus_spacing -spacing {M1:M6 *1 M7 *2 M8:M9 *1} -width {*1}
+  foreach name $spaced {
+    assign_ndr -ndr bus_spacing -net $name
+  }
+  puts "bus plan: $count repeaters on the completion wires, [llength $spaced] nets at twice the M7 spacing"
 }
 
 # CLOCK TREE
@@ -361,6 +352,8 @@ set hold_margin 10
 # and their repeaters fill the 11 um edge channels, and with a quarter kept back the top overflowed in
 # 3,943 gcells beside them; with a tenth it routed without overflow on the same clock-stage database.
 set route_adjustment 0.10
+# The completion chains stay as the bus plan made them.
+set route_kept_nets {^(bus_|cl_cmpl_)}
 # The completion wires run about 300 um from the edge-channel port buffers to the retire unit. Without
 # resistance-aware layer assignment the router put them on M3 in the channels (M3 32.7% used, M7 7.3%),
 # and timing on the global route read -354 ps before repair; with it, -66 ps on the same clock-stage

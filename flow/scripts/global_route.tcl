@@ -2,9 +2,13 @@ source $::env(SCRIPTS_DIR)/load.tcl
 load_stage 8_cts
 restrict_threshold_flavours {LVT SLVT}
 
-# Nets that a level kept from the repairs on placement estimates are free once they are routed.
+# Nets that a level kept from the repairs on placement estimates are free once they are routed, except
+# those that match its route_kept_nets.
+if {![info exists route_kept_nets]} {
+  set route_kept_nets {^$}
+}
 foreach net [[ord::get_db_block] getNets] {
-  if {[$net isDoNotTouch]} {
+  if {[$net isDoNotTouch] && ![regexp $route_kept_nets [$net getName]]} {
     $net setDoNotTouch 0
   }
 }
