@@ -155,8 +155,11 @@ plusargs (``+test=NAME``) in ``tb/scheduler_tb.sv``.
      - medium
      - The top's grid is loaded at each partition's M6 supply pins with
        that partition's full power, SRAMs included.
-     - planned for the first full sign-off pass; the rule is in the
-       plan's Power section
+     - ``signoff run --only levels,power,ir`` on the seventh pass: "each
+       queue_tile counts with the 57.81 mW of its own run", "each
+       retire_unit counts with the 33.83 mW of its own run", 265.1 of the
+       276.2 mW in the partitions. The drop is then far over the top's
+       2.0% (``scheduler_top:ir``, see R9)
    * - S4
      - All-zero descriptors tie every work total; a fixed-order minimum
        piles them onto one or two clusters and the rate falls to about

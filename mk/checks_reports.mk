@@ -91,3 +91,26 @@ check-reports-cases: $(patsubst $(REPORT_CASES)/%.def,$(REPORT_CASE_DB)/%.odb,$(
 	$(call report_case,idle_missing_database,fail,python3 $(REPORT_CHECKS)/idle_power_ratio.py --stage missing --work $(REPORT_CASE_DB)/idle_power)
 	@if [ -f $(REPORT_CASE_DB)/.missed ]; then echo "check-reports-cases: FAIL"; exit 1; fi
 	@echo "check-reports-cases: PASS"
+
+# PORT SLACK TABLE
+# The slack that the top's final database reads at the partitions' pins in each mode, beside the
+# partitions' own port budgets, for doc/port_budgets.rst. A mode that does not run fails the target.
+PORT_SLACK_TABLE ?= doc/port_slack_table.rst
+PORT_SLACK_WORK  := $(REPORT_WORK)/port_slack
+# The run that built the database, named in the table (for example "eighth pass, flow 41c3dae").
+PORT_SLACK_RUN   ?=
+
+.PHONY: port-slack
+port-slack:
+	@$(MAKE) --no-print-directory flow-libs
+	@mkdir -p $(PORT_SLACK_WORK)
+	@for mode in func shift; do \
+	  echo "port slack $$mode"; \
+	  FLOW_THREADS=$(REPORT_THREADS) LEVEL=scheduler_top BUILD_DIR=build/scheduler_top LIB_DIR=$(FLOW_LIB_DIR) \
+	    SCRIPTS_DIR=$(FLOW_SCRIPTS) PLATFORM_DIR=$(REPORT_PLATFORM) MODE=$$mode OUT=$(PORT_SLACK_WORK)/$$mode.tsv \
+	    openroad -no_init -exit $(REPORT_CHECKS)/port_slack.tcl > $(PORT_SLACK_WORK)/$$mode.log 2>&1 \
+	    || { tail -3 $(PORT_SLACK_WORK)/$$mode.log; exit 1; }; \
+	done
+	python3 $(REPORT_CHECKS)/port_slack_table.py --slack $(PORT_SLACK_WORK)/func.tsv $(PORT_SLACK_WORK)/shift.tsv \
+	  --config queue_tile=signoff/queue_tile.toml retire_unit=signoff/retire_unit.toml \
+	  --run "$(PORT_SLACK_RUN)" --output $(PORT_SLACK_TABLE)
