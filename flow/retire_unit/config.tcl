@@ -118,6 +118,11 @@ set tap_distance     25
 # CLOCK TREE
 # Hold is repaired with a margin for flat timing across the hierarchy, which reads a few ps worse.
 set hold_margin 10
+# The partition's tree has its own budget of 300 ps from the clock pin (doc/plan.rst). The root gate is
+# ICGx4 and the register-enable gates ICGx2, and each SRAM buffer is driven from two levels above its
+# nearest leaf, so that the SRAM clock pins no longer arrive after the flops.
+set clock_gate_cells  {u_clock_gate.* ICGx4_ASAP7_75t_L * ICGx2_ASAP7_75t_L}
+set sram_clock_levels 2
 
 # ROUTING
 # Global routing keeps a quarter of each layer's tracks for the detailed router, but less on M4 and

@@ -4,6 +4,24 @@ restrict_threshold_flavours {LVT}
 
 set block [ord::get_db_block]
 
+# CLOCK GATES
+# Synthesis maps every clock gate to ICGx1. A level may give stronger gates by instance pattern
+# (clock_gate_cells, pattern and master pairs, the first match applies). In the tile ICGx1 took 61 ps at
+# the root and about 40 ps at each register-enable gate.
+if {[info exists clock_gate_cells]} {
+  foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} {
+      continue
+    }
+    foreach {pattern master} $clock_gate_cells {
+      if {[string match $pattern [$inst getName]]} {
+        $inst swapMaster [[ord::get_db] findMaster $master]
+        break
+      }
+    }
+  }
+}
+
 # SRAM CLOCK PINS
 # The tree builder would put the SRAMs on a macro tree of their own, clocked well before the flops.
 # Their clock pins are taken off before the tree is built and hung on the nearest leaf of the register
@@ -49,7 +67,11 @@ proc pin_location {iterm} {
 # Each SRAM gets a buffer of its own beside the nearest leaf buffer of its clock net, driven from the
 # same parent net, because its two clock pins would load a shared leaf with 50 fF and clock that
 # leaf's flops late. A leaf-sized buffer clocked the SRAMs 30 to 45 ps after the flops, so the SRAM
-# buffer is a BUFx16f instead.
+# buffer is a BUFx16f instead. A level may take the buffer's input further up the tree
+# (sram_clock_levels, 1 for the leaf's parent).
+if {![info exists sram_clock_levels]} {
+  set sram_clock_levels 1
+}
 set sram_buffers [dict create]
 set sram_buffer_master [[ord::get_db] findMaster BUFx16f_ASAP7_75t_L]
 foreach entry $sram_clocks {
@@ -83,6 +105,18 @@ foreach entry $sram_clocks {
   }
   set leaf_buffer [$best getInst]
   set parent [[$leaf_buffer findITerm A] getNet]
+  for {set level 1} {$level < $sram_clock_levels} {incr level} {
+    set driver ""
+    foreach iterm [$parent getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || [$driver findITerm A] eq "NULL"} {
+      break
+    }
+    set parent [[$driver findITerm A] getNet]
+  }
   set index [dict size $sram_buffers]
   set buffer [odb::dbInst_create $block $sram_buffer_master sram_clkbuf_$index]
   set buffer_net [odb::dbNet_create $block sram_clknet_$index]
