@@ -167,11 +167,11 @@ set tap_distance     25
 
 # COMPLETION BUSES
 # The completion wires run about 300 um from the cluster ports to the retire unit. Each gets a buffer
-# beside its port and a repeater in every channel that it crosses, placed by rule and fixed for global placement, then legalized and
-# sized with the other cells.
-# The upper tiles' clusters (0-3, 8-11) reach the retire unit's north edge, so their repeaters stand
-# straight above their pins in the channels over and under the tile rows, and the wires between run
-# south on M7, the only layer that the tiles leave free. Clusters 0, 1, 8 and 9 start in the north
+# beside its port and a repeater in every channel that it crosses, placed by rule and fixed for global
+# placement, then legalized and sized with the other cells.
+# The upper tiles' clusters (0-3, 8-11) reach the retire unit's north edge. Their repeaters stand in
+# the channels over and under the tile rows, each wire in a lane of its own across the column, and the
+# wires between run south on M7, the only layer that the tiles leave free. Clusters 0, 1, 8 and 9 start in the north
 # channel, the others in the channel between the rows. The lower tiles' clusters reach the unit's
 # side edges down the edge channel, with one repeater beside the pin.
 # The repeaters are BUFx12f. In the seventh pass BUFx4f drove the 152 um M7 segments, 56.6 fF each with
@@ -203,8 +203,37 @@ proc plan_completion_buses {} {
     dict lappend spans [$box yMin] [list [$box xMin] [$box xMax] [$placement_row getOrient]]
   }
 
+  # LANES
+  # The upper tiles' wires are spread evenly over the width of their tile column, in the order of their
+  # pins on the retire unit, so that neighbours on M7 stand about three tracks apart. Straight above
+  # the pins, a cluster's 73 wires shared 12.6 um, and at twice the M7 spacing the global router could
+  # not fit them (eighth pass, first try).
+  set members [dict create 0 {} 2 {}]
+  foreach bterm [$block getBTerms] {
+    set port [string map {\\ {}} [$bterm getName]]
+    if {![regexp {^cl_cmpl_(data|valid|ready)\[(\d+)\]$} $port -> kind index]} {
+      continue
+    }
+    set cluster [expr {$kind eq "data" ? $index / 72 : $index}]
+    if {$cluster % 8 >= 4} {
+      continue
+    }
+    set box [[bus_retire_pin $bterm] getBBox]
+    dict lappend members [expr {$cluster < 8 ? 0 : 2}] [list [expr {([$box xMin] + [$box xMax]) / 2}] $port]
+  }
+  set lanes [dict create]
+  dict for {column list} $members {
+    set box [[$block findInst u_queue_tile$column] getBBox]
+    set from [expr {[$box xMin] + $dbu}]
+    set span [expr {[$box getDX] - 2 * $dbu}]
+    set rank 0
+    foreach member [lsort -integer -index 0 $list] {
+      dict set lanes [lindex $member 1] [expr {$from + round(($rank + 0.5) * $span / double([llength $list]))}]
+      incr rank
+    }
+  }
+
   set count 0
-  set spaced {}
   foreach bterm [$block getBTerms] {
     set port [string map {\\ {}} [$bterm getName]]
     if {![regexp {^cl_cmpl_(data|valid|ready)\[(\d+)\]$} $port -> kind index]} {
@@ -212,17 +241,8 @@ proc plan_completion_buses {} {
     }
     set cluster [expr {$kind eq "data" ? $index / 72 : $index}]
     set net [$bterm getNet]
-    set pin ""
-    foreach iterm [$net getITerms] {
-      if {[[$iterm getInst] getName] eq "u_retire"} {
-        set pin $iterm
-      }
-    }
-    if {$pin eq ""} {
-      error "bus plan: $port does not reach the retire unit"
-    }
+    set pin [bus_retire_pin $bterm]
     set box [$pin getBBox]
-    set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
     set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
 
     # SITES
@@ -246,7 +266,7 @@ proc plan_completion_buses {} {
         lassign $band low high
         set rows [expr {($high - $low - 2 * $halo) / $row - 1}]
         set y [expr {$low + $halo + $row + (($index * 7 + $cluster) % $rows) * $row}]
-        lappend sites [list [expr {$pin_x - $width / 2}] $y]
+        lappend sites [list [expr {[dict get $lanes $port] - $width / 2}] $y]
       }
     } else {
       set offset [expr {$halo + (1 + $index % 6) * 2 * $dbu}]
@@ -326,21 +346,20 @@ proc plan_completion_buses {} {
       set chain_net [$block findNet "bus_${kind}_${index}_$link"]
       if {$chain_net ne "NULL"} {
         $chain_net setDoNotTouch 1
-        if {$cluster % 8 < 4} {
-          lappend spaced [$chain_net getName]
-        }
       }
     }
   }
+  puts "bus plan: $count repeaters on the completion wires"
+}
 
-  # SPACING
-  # The segments over the tiles run side by side on M7. At minimum spacing the seventh pass extracted
-  # 0.37 fF/um on them against the 0.147 fF/um of an isolated wire, so they keep twice the spacing.
-  create_ndr -name bus_spacing -spacing {M1:M6 *1 M7 *2 M8:M9 *1} -width {*1}
-  foreach name $spaced {
-    assign_ndr -ndr bus_spacing -net $name
+# The retire unit's pin on a completion port's net.
+proc bus_retire_pin {bterm} {
+  foreach iterm [[$bterm getNet] getITerms] {
+    if {[[$iterm getInst] getName] eq "u_retire"} {
+      return $iterm
+    }
   }
-  puts "bus plan: $count repeaters on the completion wires, [llength $spaced] nets at twice the M7 spacing"
+  error "bus plan: [$bterm getName] does not reach the retire unit"
 }
 
 # CLOCK TREE
