@@ -87,8 +87,9 @@ plusargs (``+test=NAME``) in ``tb/scheduler_tb.sv``.
      - Two-step write select per half; SRAM placement chosen with a
        written track count at the worst cut.
      - the floorplan's cut count in ``flow/retire_unit/config.tcl``
-       (1,545 tracks at the worst cut with the banks upright, about 3,100
-       at the middle); the turned banks of the first routed pass (2,497
+       (1,545 tracks at the worst cut with the banks upright and a 50 um
+       core, 1,373 with a 47 um core, about 3,100 at the middle); the
+       turned banks of the first routed pass (2,497
        tracks) routed globally but stalled detailed routing at their pins.
        With the banks upright and less reserve on M4 and M6, the second
        pass had no overflow at 37.6% of resources and detailed routing
@@ -107,15 +108,20 @@ plusargs (``+test=NAME``) in ``tb/scheduler_tb.sv``.
        over each bump pad at a 50 um pitch, M9 widened over the SRAM
        columns. The routed top dropped far less than estimated and the
        retire unit more than 0.5%, so the locked limits are now 2.0% for
-       the top and 1.0% per partition, with 3% per rail unchanged.
+       the top and 1.0% per partition, with 3% per rail unchanged. The
+       widened M9 straps (3.2 um) were over the kit's 2.0 um limit and
+       are 2.0 um since the eighth pass.
      - signoff ir at every level, and ``make check-ir-sum`` for the
        per-rail sum of the top and the worse partition. Fourth pass: the
        top 0.80% VDD and 0.88% VSS, the tile 0.42% and 0.46%, the retire
        unit 0.55% and 0.58%, summed 1.35% and 1.46%. Fifth pass: the top
        0.71% and 0.57% (passes its 2.0%), the retire unit 0.615% and
        0.563% (passes its 1.0%, open against the 0.5% of that run),
-       summed 1.32% VDD and 1.13% VSS against 3%. No sign-off run has
-       read these against the new limits yet
+       summed 1.32% VDD and 1.13% VSS against 3%. Those top figures gave
+       the partitions no power (case S3). With each partition's own
+       run's power the seventh pass's top read 9.25% VDD and 5.38% VSS,
+       so the split does not close at the top, which stays open
+       (``scheduler_top:ir``)
    * - R10
      - M8 straps landed along the tiles' M6 pins would cut every M7 track
        over a tile.

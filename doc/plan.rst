@@ -124,7 +124,7 @@ south edge.
        6 um gap between the columns keeps no rows, because the east
        column's pins face into it and must reach the logic over M5 and M6
    * - retire unit
-     - 157.6 x 52.4 um at 54%, 50 um core height, the four SRAMs upright
+     - about 165.6 x 49.4 um at 54%, 47 um core height, the four SRAMs upright
        (R0) in one row across the middle, pins facing west
 
 The die measured 72,332 um2 in the fifth pass. The top's limits hold it
@@ -141,8 +141,13 @@ faces the center too.
 The retire unit was first sized at 40 um tall, which made it 175 um wide
 and too wide for a 2:1 die. At 44 um it was 161 um wide. The completion
 buffer entries then lost their clock gates (see the microarchitecture),
-and their enable multiplexers added about 15% of cell area, so the core is
-now 50 um tall and 155 um wide.
+and their enable multiplexers added about 15% of cell area, so the core
+became 50 um tall and 155 um wide. That left channels of 16.2 and 15.9 um
+beside the unit, since the die's width follows from its height. At 48 um
+the unit came out 162.8 um wide and would still leave 12.3 um, so the core
+is now 47 um tall (eighth pass). With the tiles and channels unchanged the
+die is then about 189 x 376 um, which leaves about 10.7 um on each side of
+the unit. These are estimates: the top has not yet been built on it.
 
 The completion pins of the clusters beside the upper tiles (0 to 3 and 8
 to 11) are on the north edge, under the lower tile of their column. Their
@@ -157,9 +162,9 @@ Routing capacity
 ~~~~~~~~~~~~~~~~
 
 The retire unit's worst vertical cut runs through a bank and its halos.
-With the banks upright, a bank and its halos block 32 um of the 50 um
-height, which leaves 500 M2 tracks, 375 M4 tracks and 670 M6 tracks (after
-the straps), or 1,545 horizontal tracks at the worst cut. About 1,200
+With the banks upright, a bank and its halos block 32 um of the 47.25 um
+core height, which leaves 423 M2 tracks, 317 M4 tracks and 633 M6 tracks
+(after the straps), or 1,373 horizontal tracks at the worst cut. About 1,200
 completion and read-data wires cross the middle of the unit, where no bank
 stands and the cut has about 3,100 tracks. A cut through bank 1 or bank 2
 carries only the wires of the clusters beyond it (review finding R8).
@@ -314,7 +319,7 @@ The supplies are VDD and VSS. Partitions use M1 and M2 rails and M5 and M6
 straps, with their supply pins on M6. The top adds an M8 and M9 mesh over
 its own lower grid and lands on the partitions' M6 pins only through via
 stacks where M9 straps cross them, so that M7 keeps its tracks over the
-tiles (review finding R10). M9 is widened over the SRAM columns.
+tiles (review finding R10).
 
 The specification allows 3% static IR drop per rail, summed over the
 levels, because a partition's drop adds to that of the top's mesh above
@@ -366,8 +371,20 @@ sign-off takes a macro whose entry names a netlist as a black box with
 Liberty power only. Counted with each partition's own run's power (57.81
 mW a tile, 33.83 mW the retire unit), the seventh pass's top dropped
 9.25% on VDD at ``u_queue_tile3`` and 5.38% on VSS at ``u_queue_tile0``,
-far over its 2.0%, and the sum is over 3% on both rails. The split above
-stands, but the top's grid into the partitions has to be redrawn for it. The SRAMs are taken at 1.5 mW for each
+far over its 2.0%, and the sum is over 3% on both rails.
+
+Sign-off's solver takes a partition's whole current in at the middle of
+each of its pin shapes, as it does an SRAM's at its centre. A tile's 26
+VDD stripes then carry 3.2 mA each from the top's via stacks, the nearest
+3.5 um away along a 0.288 um M6 stripe (about 12 mV), through a stack of
+twelve, twelve and eight cuts (2.2 ohm, about 7 mV), since M7.W.2 allows
+no wider landing than four cuts. Those two alone take 2.7% of the supply
+before any drop in the mesh, so no choice of straps brings the top within
+2.0% under this model. The M8 and M9 straps are 2.0 um wide, the kit's
+limit (the M9 straps over the SRAM columns had been 3.2 um), which took
+the seventh pass's database from 9.25% to 8.62% on VDD and from 5.38% to
+5.10% on VSS in a regridded copy. The eighth pass's run records what
+else was tried. The SRAMs are taken at 1.5 mW for each
 128x64 and 1.0 mW for each 64x64, so the 32 tile SRAMs draw 48 mW and the
 4 retire SRAMs 4 mW. The top's analysis must load its grid at each
 partition's M6 supply pins with that partition's full power, SRAMs and

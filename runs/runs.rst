@@ -363,3 +363,36 @@ macros, taps or fill.
      - 0 (route and ECO route)
      - 
      - ``2026-12-25-seventh-pass.rst``
+   * - 25 Dec, eighth pass, first try
+     - ``41c3dae``
+     - ``scheduler_top``
+     - global route with twice the M7 spacing on the buses; did not converge, stopped
+     - 
+     - 
+     - 
+     - not converged
+     - 
+     - 
+     - ``2026-12-25-eighth-pass.rst``
+   * - 25 Dec, eighth pass
+     - ``d68012c``
+     - ``scheduler_top``
+     - global route with a lane per completion wire
+     - -55.7
+     - -347.3
+     - +10.0
+     - 0
+     - 
+     - 32,237
+     - ``2026-12-25-eighth-pass.rst``
+   * - 25 Dec, eighth pass (copy)
+     - ``3e43bd6``
+     - ``queue_tile``
+     - full sign-off with the rebuilt clock tree: SIGNOFF PASS
+     - +10.7
+     - 0
+     - +10.0
+     - 0
+     - 0
+     - 
+     - ``2026-12-25-eighth-pass.rst``

@@ -13,10 +13,12 @@ set synth_keep_registers {}
 set synth_keep_modules   {retire_bank_select}
 
 # FLOORPLAN
-# The unit spans the south of the top under both tile columns, 50 um tall; its width follows from the
-# netlist's area at the starting utilization.
+# The unit spans the south of the top under both tile columns; its width follows from the netlist's
+# area at the starting utilization. At a 50 um core the unit was 157.6 um wide and left 16 um channels
+# beside it. At 48 um it was 162.8 um wide and left 12.3 um; at 47 um the die, whose width follows
+# from its height, leaves about 10.7 um.
 set utilization  0.54
-set core_height  50.0
+set core_height  47.0
 set core_margin  1.08
 set macro_halo   2.0
 
@@ -25,11 +27,11 @@ set macro_halo   2.0
 # one edge: turned (R270) they faced north in a row, each reached only by a via whose M4 landing broke
 # the end-of-line and spacing rules against its neighbours, and detailed routing stalled at 3,904 M4
 # violations. Upright, each pin takes a horizontal M4 wire on its own track. The worst vertical cut
-# runs through a bank and its halos, which leaves 18 of the 50 um to M2 and M4 and the whole height
-# to M6:
-#   M2  18 / 0.036 = 500 tracks, M4  18 / 0.048 = 375, M6  50 / 0.064 = 781 less 111 under straps = 670
-#   total 1,545 horizontal tracks at the worst cut, against about 1,200 completion and read-data wires
-#   across the middle, which spread over the whole height beside the banks.
+# runs through a bank and its halos, which leaves 15.25 of the 47.25 um core to M2 and M4 and the
+# whole height to M6:
+#   M2  15.25 / 0.036 = 423 tracks, M4  15.25 / 0.048 = 317, M6  47.25 / 0.064 = 738 less 105 under
+#   straps = 633, total 1,373 horizontal tracks at the worst cut, against about 1,200 completion and
+#   read-data wires across the middle, which spread over the whole height beside the banks.
 proc macro_location {name width height} {
   global core_width core_height
   if {![regexp {g_bank\[(\d)\]\.u_bank\.u_sram} $name -> bank]} {

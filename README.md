@@ -14,24 +14,34 @@ partitions: `queue_tile`, placed four times (two mirrored), and
 The design is **not signed off**. Both partitions read **SIGNOFF PASS**,
 in a full `signoff run` and in a release run (`signoff run --release`):
 `queue_tile` on its fourth-pass database with its own main bench (release
-run at `7605b74`), and `retire_unit` on its sixth-pass database, whose IR
-drop (0.615% VDD, 0.563% VSS) passes the partitions' new 1.0% budget
-(release run at `7605b74`). The top was rebuilt in the seventh pass
-([runs/2026-12-25-seventh-pass.rst](runs/2026-12-25-seventh-pass.rst), flow
-at `dc16499`, full sign-off with the configuration of `c0d1dba`)
-with its completion buses planned over the tile columns on M7, each
-partition's scan pins beside it and an incremental ECO stage. Its full
-`signoff run` reads **SIGNOFF FAIL**: slack and electrical are open
-(setup -175.5 ps at SS on the completion paths, 195 endpoints, and 55
-slew pins); crossings failed on a stale entry that is since mended
-(`signoff run --only crossings` passes); and record failed because
-`runs/signoff.csv` still holds the fifth pass's figures, which no run with
-`--record` has renewed. DRC passes, as does the die-area goal (72,332
-um2).
-Hold, the scan ports, LVS, routing, gate-level simulation and the bench
-pass. Counted with each partition's own run's power, which the earlier
-configuration left out, the top's static drop is 9.25% VDD and 5.38% VSS
-against its 2%.
+run at `7605b74`), and `retire_unit` on its sixth-pass database (release
+run at `7605b74`). The top's last full sign-off (seventh pass,
+[runs/2026-12-25-seventh-pass.rst](runs/2026-12-25-seventh-pass.rst))
+reads **SIGNOFF FAIL**: slack, electrical and IR drop are open, and its
+record check failed on stale figures.
+
+The eighth pass
+([runs/2026-12-25-eighth-pass.rst](runs/2026-12-25-eighth-pass.rst)) is
+under way. The top was rebuilt from synthesis at `d68012c` on the
+partitions' views above: its completion chains now stay as planned through
+every repair, with BUFx12f repeaters and each upper-tile wire in a lane of
+its own across its tile column, and its M8 and M9 straps are 2.0 um wide.
+Its global route has no overflow and reads setup -55.7 ps at SS (10
+endpoints, all completion paths) and hold +10.0 ps; it had not finished
+detailed routing when this was written, so it has no sign-off yet. A first
+try with twice the M7 spacing on the bus wires did not converge in global
+routing and was stopped. The partitions' clock trees were rebuilt with
+stronger clock gates and the SRAM buffers higher in the tree (commit
+`3e43bd6`), and the retire unit was reshaped so that the channels beside
+it come within 12 um; in a copy of the repository the tile built with the
+new trees reads **SIGNOFF PASS** (latest clock pin 376.0 ps against 465.7
+ps before). The top has not been built on those partitions.
+
+The top's static drop is far over its 2.0% (9.25% VDD, 5.38% VSS in the
+seventh pass). Sign-off's solver takes each partition's current in at the
+middle of its M6 pins, and the stripe and via stack next to that point
+alone take about 2.7% of the supply, so no choice of straps closes it
+under that model; this is recorded as an open miss with its cause.
 
 RTL freeze is declared at commit `7cf1fd2`. Later RTL changes need a reason
 from a report, a review or a failing test. Three have landed since: the
@@ -52,7 +62,9 @@ flow at `a15bac2`) for the tile's database, the fifth and sixth passes for
 the retire unit's, and the seventh pass
 ([runs/2026-12-25-seventh-pass.rst](runs/2026-12-25-seventh-pass.rst), flow
 at `dc16499`) for the top, each with its full `signoff run`. Rows that name
-no later pass are still the fifth pass's.
+no later pass are still the fifth pass's. Eighth-pass figures come from the
+runs in [runs/2026-12-25-eighth-pass.rst](runs/2026-12-25-eighth-pass.rst)
+(partition trees at `3e43bd6`, top at `d68012c`).
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -65,11 +77,11 @@ no later pass are still the fifth pass's.
 | DRC | no class beyond a stock block's | tile, retire and top pass (sign-off) | fifth pass |
 | SLVT share | at most 28% of cells | 1.05% of the design's standard cells (tile 0.37%, retire 1.22%, top 2.58%) | own check, fifth pass |
 | utilization | 54% starting, per partition | tile 57.3 x 140.1 um core, retire 155.5 x 50.2 um, both sized at 54% | floorplans |
-| channels | at most 12 um | 10 to 11 um to the edge and between partitions | top floorplan |
-| clock insertion, skew | 595 ps, 100 ps, flat | 642.0 ps and 106.3 ps at SS (415.8 and 92.0 ps at FF) | own check, seventh pass |
+| channels | at most 12 um | 16.2 and 15.9 um beside the retire unit (seventh pass); the retire unit is reshaped to a 47 um core, which should leave about 10.7 um, but the top has not been built on it | top floorplan, eighth pass |
+| clock insertion, skew | 595 ps, 100 ps, flat | 642.0 ps and 106.3 ps at SS (415.8 and 92.0 ps at FF), seventh pass; the partitions' trees rebuilt in the eighth pass read 376.0 ps (tile, was 465.7) and 336.6 ps (retire, was 411.1) at their latest pin, flat not yet measured on them | own check, seventh pass; eighth-pass copy |
 | hold buffers | under 10% of cell area | 4.08% of the whole design's standard-cell area | own check, fifth pass |
 | idle power ratio | at most 15% | retire 1.80%, tiles 5.60 to 5.64% (fourth-pass netlists); the whole design is not measured (the check now annotates the top's netlist, shown on its synthesized netlist only) | own check, fifth and sixth pass |
-| static IR drop | 3% per rail (2.0% top, 1.0% partition) | tile 0.42% / 0.46% (fourth pass); retire 0.615% / 0.563% (sign-off at `5a1ad88`); top 9.25% / 5.38% with the partitions' own power (`signoff run --only levels,power,ir`, seventh pass); the per-rail sum is therefore over 3% | sign-off |
+| static IR drop | 3% per rail (2.0% top, 1.0% partition) | tile 0.42% / 0.46% (fourth pass); retire 0.615% / 0.563% (sign-off at `5a1ad88`); top 9.25% / 5.38% with the partitions' own power (`signoff run --only levels,power,ir`, seventh pass), 8.62% / 5.10% with 2.0 um M8 and M9 straps on a regridded copy; the per-rail sum is therefore over 3% | sign-off |
 | mutants | 85% of 30, 70% of 20 in control | top 29/30 and 18/20; tile 29/30 and 18/20 on its own main bench (`de2bac5`); retire 29/30 and 19/20 | mutant runs of `a15bac2`; tile's of `de2bac5` |
 | coverage | 90% of lines and branches | every level passes (tile: lines 100%, branches 96.6% by the top bench alone) | coverage runs of `a15bac2` |
 | cells at first synthesis | 20,000 / 18,000 / 15,000 (the top's estimate corrected to 18,268) | 13,678 / 16,822 / 18,268 (top at `WINDOW_DEPTH` 4); all levels placed about 112,700 against 113,000 | first synthesis and placement |
@@ -125,29 +137,36 @@ fifth-pass record:
 - The top's timing at its ports: setup -175.5 ps at SS from
   `cl_cmpl_valid[9]` to the retire unit (195 endpoints, all completion
   paths), -38.6 ps at `cl_cmpl_ready[8]`, and 55 pins over the 320 ps slew
-  limit (up to 439 ps at the planned repeaters' inputs), seventh pass. The
-  repairs split the planned M7 segments with buffers that could only stand
-  beside the tile columns, so the buses detour through the edge channels
-  (`runs/pictures/scheduler_top_buses_seventh_pass.png`), and the bus wires
-  at minimum spacing carry 0.37 fF/um. The next bus plan keeps the chains
-  from the repairs, plans BUFx12f repeaters and doubles the M7 spacing; it
-  has not run.
+  limit (up to 439 ps), seventh pass. The repairs had split the planned M7
+  segments with buffers beside the tile columns
+  (`runs/pictures/scheduler_top_buses_seventh_pass.png`), and the wires at
+  minimum spacing carried 0.37 fF/um. The eighth pass keeps the chains as
+  planned, with BUFx12f repeaters in a lane per wire; its global route
+  reads -55.7 ps at 10 endpoints, and its routed figures are not yet in.
 - The top's static IR drop: 9.25% VDD and 5.38% VSS against 2%, with each
-  partition counted with its own run's power. Every earlier top figure,
-  and the per-rail sums of `make check-ir-sum` (1.32% VDD, 1.13% VSS in
-  the fifth pass), gave the partitions 0 W, so the sum is open as well.
+  partition counted with its own run's power (seventh pass). Under the
+  solver's model, which takes a partition's current in at the middle of
+  each M6 pin, the pin stripe and the via stack next to that point take
+  about 2.7% before the mesh; 2.0 um M8 and M9 straps (the kit's limit)
+  gave 8.62% and 5.10% on a regridded copy. The per-rail sum of
+  `make check-ir-sum` is over 3% as well.
 - Flat timing across the hierarchy (`make check-flat-timing`, seventh
   pass): setup -216.6 ps at SS and -58.3 ps at FF in func, on the same
   completion paths; flat hold now passes in both modes and at both
   corners.
 - Flat clock arrival (`make check-clock-arrival`, seventh pass): 642.0 ps
   insertion at SS against 595 ps, and 106.3 ps skew against 100 ps (FF
-  415.8 and 92.0 ps). The tiles' SRAM clock pins arrive about 40 ps after
-  their flops. The plan now gives an insertion budget per level; the
-  trees have not been rebuilt to it.
+  415.8 and 92.0 ps). The partitions' trees were rebuilt in the eighth pass
+  (ICGx4 root gates, ICGx2 enable gates, SRAM buffers two levels above
+  their leaf): 376.0 ps at the tile's latest pin (was 465.7) and 336.6 ps at
+  the retire unit's (was 411.1), still over the plan's 300 ps for a
+  partition; the flat check has not run on them, since the top has not been
+  built on them.
 - Channels beside the retire unit: 16.2 um (west) and 15.9 um (east)
-  against 12 um (`make check-utilization`); the die's width follows from
-  its height, and the retire unit is narrower than the tile columns.
+  against 12 um (`make check-utilization`, seventh pass). The unit is
+  reshaped to a 47 um core (eighth pass); at 48 um it signed off (SIGNOFF
+  PASS in a copy, IR 0.561% and 0.538%) but would have left 12.3 um. The
+  channels are estimates until the top is built on it.
 - The idle-power ratio: the whole design is not measured. On the seventh
   pass's final netlists of all three levels the check stopped with a
   Verilator internal fault while building its traced bench (it had built
