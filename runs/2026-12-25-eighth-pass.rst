@@ -97,6 +97,39 @@ in that lane. Neighbours are then about 0.19 um apart, three M7 tracks,
 and the segment from the last repeater to the pin turns in the channel
 above the retire unit.
 
+The global route had no overflow (M7 28.9% used) and read setup -55.7 ps
+at SS (10 endpoints, all completion paths) and hold +10.0 ps. Detailed
+routing ended with no violation. Extracted, before the ECO stage, the top
+reads about what the seventh pass read::
+
+    setup_wns_ss_ps      -121.4
+    setup_tns_ss_ps      -9982.1
+    setup_endpoints_miss 246
+    hold_wns_ff_ps       -6.5
+    slew_violations      159
+
+against -127.7 ps, 288 endpoints and 218 slew pins in the seventh pass.
+The BUFx12f repeaters drive each segment in about 30 ps, but the wires
+are slow::
+
+    bus_repeater_data_589_1/Y (BUFx12f_ASAP7_75t_R)   47.9 fF   53.7  1240.7
+    bus_repeater_data_589_2/Y (BUFx12f_ASAP7_75t_R)   45.2 fF  195.9  1436.6
+    bus_repeater_data_589_3/Y (BUFx12f_ASAP7_75t_R)    2.5 fF  182.2  1618.9
+
+The routed database (written to DEF) shows why. ``bus_data_589_2`` leaves
+its repeater in the lane at x = 167.0 um, runs 14 um east on M4 and then
+147.6 um south on M5 at x = 181.1 um, in the east edge channel, and comes
+back on M6. Over all 1,036 chain nets of the upper tiles' clusters the
+router used 44.5 mm of M7, but also 24.1 mm of M5, 18.3 mm of M3 and
+11.6 mm of M2, so about a third of the long runs went down the edge
+channels on the lower, more resistive layers instead of over the tiles on
+M7. Keeping the chains as planned and spreading them worked as meant; the
+layer assignment did not. The next step is to find why the global router
+prefers the channels (the M7 capacity that it sees over the partitions,
+its congestion map) and to hold these nets to M7 between their
+repeaters. The ECO stage was still running at the end of the session and
+its figures are not recorded.
+
 Partition clock trees
 ---------------------
 
@@ -174,3 +207,8 @@ round. With the tiles and channels unchanged, the top's core would then be
 channels, 12.3 um each, still over 12 um. The core is therefore 47 um
 (47.25 um in rows), which should leave about 10.7 um; its build is
 described below.
+
+At the 47 um core (commit ``2e313ff``) the unit is 166.21 x 49.41 um
+(core 164.05 x 47.25 um). Its global route has no overflow (39.0% of all
+layers) and reads setup +1.3 ps and hold +9.9 ps. The picture
+``runs/pictures/retire_unit_eighth_pass.png`` shows the 48 um build.

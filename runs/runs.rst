@@ -396,3 +396,14 @@ macros, taps or fill.
      - 0
      - 
      - ``2026-12-25-eighth-pass.rst``
+   * - 25 Dec, eighth pass
+     - ``d68012c``
+     - ``scheduler_top``
+     - routed, extracted before the ECO stage
+     - -121.4
+     - -9,982.1
+     - -6.5
+     - 0
+     - 0 (route)
+     - 
+     - ``2026-12-25-eighth-pass.rst``

@@ -27,8 +27,11 @@ partitions' views above: its completion chains now stay as planned through
 every repair, with BUFx12f repeaters and each upper-tile wire in a lane of
 its own across its tile column, and its M8 and M9 straps are 2.0 um wide.
 Its global route has no overflow and reads setup -55.7 ps at SS (10
-endpoints, all completion paths) and hold +10.0 ps; it had not finished
-detailed routing when this was written, so it has no sign-off yet. A first
+endpoints, all completion paths). Routed and extracted, before its ECO
+stage, it reads -121.4 ps (246 endpoints) and 159 slew pins, about as the
+seventh pass did, because about a third of the long bus runs went down
+the edge channels on M5, M3 and M2 instead of over the tiles on M7. It has
+no sign-off. A first
 try with twice the M7 spacing on the bus wires did not converge in global
 routing and was stopped. The partitions' clock trees were rebuilt with
 stronger clock gates and the SRAM buffers higher in the tree (commit
@@ -141,8 +144,10 @@ fifth-pass record:
   segments with buffers beside the tile columns
   (`runs/pictures/scheduler_top_buses_seventh_pass.png`), and the wires at
   minimum spacing carried 0.37 fF/um. The eighth pass keeps the chains as
-  planned, with BUFx12f repeaters in a lane per wire; its global route
-  reads -55.7 ps at 10 endpoints, and its routed figures are not yet in.
+  planned, with BUFx12f repeaters in a lane per wire; routed and
+  extracted it reads -121.4 ps at 246 endpoints before the ECO stage,
+  since the router put about a third of the long runs on M5, M3 and M2 in
+  the edge channels. Holding these nets to M7 over the tiles is next.
 - The top's static IR drop: 9.25% VDD and 5.38% VSS against 2%, with each
   partition counted with its own run's power (seventh pass). Under the
   solver's model, which takes a partition's current in at the middle of
