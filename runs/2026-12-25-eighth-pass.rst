@@ -124,10 +124,18 @@ router used 44.5 mm of M7, but also 24.1 mm of M5, 18.3 mm of M3 and
 11.6 mm of M2, so about a third of the long runs went down the edge
 channels on the lower, more resistive layers instead of over the tiles on
 M7. Keeping the chains as planned and spreading them worked as meant; the
-layer assignment did not. The next step is to find why the global router
-prefers the channels (the M7 capacity that it sees over the partitions,
-its congestion map) and to hold these nets to M7 between their
-repeaters. The ECO stage was still running at the end of the session and
+layer assignment did not. The global route's own guides for
+``bus_data_589_2`` already take it down M5 in the channel (x = 180.69 to
+181.26 um, y = 225.7 to 373.9 um), so the choice is the global router's.
+The tile's abstract obstructs M1 to M6 only. Its gcells are 0.57 um wide,
+and the lane at x = 167.0 um lies beside the column of via stacks under
+the M9 strap at x = 164.9 um, whose 0.63 um M7 landings recur every
+5.4 um down the tile, and the top's M7 straps take 0.54 um of every
+10.8 um. Those gcell columns may have no M7 capacity left, which would
+push the lanes beside them sideways and into the channels. That has not
+been checked. The next step is to read the global router's M7 capacity
+over the tiles, put the lanes only in the M7 stretches that stacks and
+straps leave free, and hold these nets to M7 between their repeaters. The ECO stage was still running at the end of the session and
 its figures are not recorded.
 
 Partition clock trees
