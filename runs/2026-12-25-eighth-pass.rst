@@ -133,7 +133,24 @@ the M9 strap at x = 164.9 um, whose 0.63 um M7 landings recur every
 5.4 um down the tile, and the top's M7 straps take 0.54 um of every
 10.8 um. Those gcell columns may have no M7 capacity left, which would
 push the lanes beside them sideways and into the channels. That has not
-been checked. The next step is to read the global router's M7 capacity
+been checked, and it does not explain the whole pattern. Counted by the
+lane of the segment's driving repeater (over-tile segments of the upper
+tiles' clusters, 438 in all, "on M7" meaning more than 100 um of M7):
+
+==================  =========  ======
+lanes (x, um)        on M7      off
+==================  =========  ======
+10 to 25 (west)       20         48
+25 to 40 (west)       73          4
+40 to 70 (west)       34         40
+120 to 150 (east)     22         54
+150 to 165 (east)     71          5
+165 to 180 (east)     19         48
+==================  =========  ======
+
+The lanes over the middle of each column kept M7, and those over the
+tiles' SRAM halves (x 40 to 70 in the west, 120 to 150 in the east) and
+near the outer edges mostly did not. The next step is to read the global router's M7 capacity
 over the tiles, put the lanes only in the M7 stretches that stacks and
 straps leave free, and hold these nets to M7 between their repeaters. The ECO stage was still running at the end of the session and
 its figures are not recorded.
