@@ -119,11 +119,9 @@ are slow::
 The routed database (written to DEF) shows why. ``bus_data_589_2`` leaves
 its repeater in the lane at x = 167.0 um, runs 14 um east on M4 and then
 147.6 um south on M5 at x = 181.1 um, in the east edge channel, and comes
-back on M6. Over all 1,036 chain nets of the upper tiles' clusters the
-router used 44.5 mm of M7, but also 24.1 mm of M5, 18.3 mm of M3 and
-11.6 mm of M2, so about a third of the long runs went down the edge
-channels on the lower, more resistive layers instead of over the tiles on
-M7. Keeping the chains as planned and spreading them worked as meant; the
+back on M6. Of the 876 over-tile segments of the upper tiles'
+clusters, 416 left M7 for the edge channels on lower, more resistive
+layers (counts below). Keeping the chains as planned and spreading them worked as meant; the
 layer assignment did not. The global route's own guides for
 ``bus_data_589_2`` already take it down M5 in the channel (x = 180.69 to
 181.26 um, y = 225.7 to 373.9 um), so the choice is the global router's.
@@ -134,23 +132,27 @@ the M9 strap at x = 164.9 um, whose 0.63 um M7 landings recur every
 10.8 um. Those gcell columns may have no M7 capacity left, which would
 push the lanes beside them sideways and into the channels. That has not
 been checked, and it does not explain the whole pattern. Counted by the
-lane of the segment's driving repeater (over-tile segments of the upper
-tiles' clusters, 438 in all, "on M7" meaning more than 100 um of M7):
+lane of the segment's driving repeater (the over-tile segments of the
+upper tiles' clusters, 876 in all, "on M7" meaning more than 100 um of
+M7):
 
-==================  =========  ======
-lanes (x, um)        on M7      off
-==================  =========  ======
-10 to 25 (west)       20         48
-25 to 40 (west)       73          4
-40 to 70 (west)       34         40
-120 to 150 (east)     22         54
-150 to 165 (east)     71          5
-165 to 180 (east)     19         48
-==================  =========  ======
+==================  =========  ======  =====================
+lanes (x, um)        on M7      off     clusters
+==================  =========  ======  =====================
+10 to 25 (west)       37         99     0
+25 to 40 (west)      145          9     1
+40 to 70 (west)       68         80     2 and 3
+120 to 150 (east)     39        112     10 and 11
+150 to 165 (east)    138         14     9
+165 to 180 (east)     33        102     8
+==================  =========  ======  =====================
 
-The lanes over the middle of each column kept M7, and those over the
-tiles' SRAM halves (x 40 to 70 in the west, 120 to 150 in the east) and
-near the outer edges mostly did not. The next step is to read the global router's M7 capacity
+Since the lanes follow the order of the pins, a lane range is a cluster.
+Clusters 1 and 9 kept M7 over both tiles (69 of 73 on each segment), and
+the others lost it on half to three quarters of their wires, whether their
+lanes lie over the SRAM halves or near the outer edges. Over all 2,072
+chain nets of these clusters the router used 79.9 mm of M7, 47.0 mm of M5,
+33.1 mm of M3 and 22.0 mm of M2. The next step is to read the global router's M7 capacity
 over the tiles, put the lanes only in the M7 stretches that stacks and
 straps leave free, and hold these nets to M7 between their repeaters. The ECO stage was still running at the end of the session and
 its figures are not recorded.

@@ -29,7 +29,7 @@ its own across its tile column, and its M8 and M9 straps are 2.0 um wide.
 Its global route has no overflow and reads setup -55.7 ps at SS (10
 endpoints, all completion paths). Routed and extracted, before its ECO
 stage, it reads -121.4 ps (246 endpoints) and 159 slew pins, about as the
-seventh pass did, because about a third of the long bus runs went down
+seventh pass did, because 416 of the 876 bus segments over the tiles went down
 the edge channels on M5, M3 and M2 instead of over the tiles on M7. It has
 no sign-off. A first
 try with twice the M7 spacing on the bus wires did not converge in global
@@ -146,7 +146,7 @@ fifth-pass record:
   minimum spacing carried 0.37 fF/um. The eighth pass keeps the chains as
   planned, with BUFx12f repeaters in a lane per wire; routed and
   extracted it reads -121.4 ps at 246 endpoints before the ECO stage,
-  since the router put about a third of the long runs on M5, M3 and M2 in
+  since the router put 416 of the 876 over-tile segments on M5, M3 and M2 in
   the edge channels. Holding these nets to M7 over the tiles is next.
 - The top's static IR drop: 9.25% VDD and 5.38% VSS against 2%, with each
   partition counted with its own run's power (seventh pass). Under the
