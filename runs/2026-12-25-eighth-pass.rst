@@ -152,7 +152,12 @@ Clusters 1 and 9 kept M7 over both tiles (69 of 73 on each segment), and
 the others lost it on half to three quarters of their wires, whether their
 lanes lie over the SRAM halves or near the outer edges. Over all 2,072
 chain nets of these clusters the router used 79.9 mm of M7, 47.0 mm of M5,
-33.1 mm of M3 and 22.0 mm of M2. The next step is to read the global router's M7 capacity
+33.1 mm of M3 and 22.0 mm of M2. A first global route alone on the
+same clock-stage database (``global_route`` with the stage's flags, before
+any repair, guides counted with over 100 um of M7) shows the same split:
+cluster 1 has 144 of 146 over-tile segments on M7 and cluster 9 all 146,
+clusters 0 and 8 about half, and clusters 2, 3, 10 and 11 between 15 of
+73 and 45 of 73. The repairs are therefore not the cause. The next step is to read the global router's M7 capacity
 over the tiles, put the lanes only in the M7 stretches that stacks and
 straps leave free, and hold these nets to M7 between their repeaters. The ECO stage was still running at the end of the session and
 its figures are not recorded.
