@@ -157,7 +157,13 @@ same clock-stage database (``global_route`` with the stage's flags, before
 any repair, guides counted with over 100 um of M7) shows the same split:
 cluster 1 has 144 of 146 over-tile segments on M7 and cluster 9 all 146,
 clusters 0 and 8 about half, and clusters 2, 3, 10 and 11 between 15 of
-73 and 45 of 73. The repairs are therefore not the cause. The next step is to read the global router's M7 capacity
+73 and 45 of 73. The repairs are therefore not the cause. The same route
+with ``-critical_nets_percentage`` 0 or 30 gave the same split (573, 578
+and 581 of 876 segments on M7). Clusters 1 and 9 have the lanes in the
+middle of their columns, and the clusters that lose M7 have theirs near a
+column's edge, next to an edge channel (0 and 8) or the centre column (2,
+3, 10 and 11), so the router seems to leave M7 where a short step sideways
+reaches lower layers outside the tiles. The next step is to read the global router's M7 capacity
 over the tiles, put the lanes only in the M7 stretches that stacks and
 straps leave free, and hold these nets to M7 between their repeaters. The ECO stage was still running at the end of the session and
 its figures are not recorded.
