@@ -248,5 +248,9 @@ described below.
 
 At the 47 um core (commit ``2e313ff``) the unit is 166.21 x 49.41 um
 (core 164.05 x 47.25 um). Its global route has no overflow (39.0% of all
-layers) and reads setup +1.3 ps and hold +9.9 ps. The picture
+layers) and reads setup +1.3 ps and hold +9.9 ps. Detailed routing
+ended with no violation, and extracted before its ECO stage the unit read
+-37.8 ps at 35 endpoints (-29.1 ps at the same count at 48 um). The ECO
+stage was running at the end of the session, so the 47 um unit has no
+sign-off yet. The picture
 ``runs/pictures/retire_unit_eighth_pass.png`` shows the 48 um build.
