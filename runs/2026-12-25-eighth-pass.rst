@@ -163,7 +163,10 @@ and 581 of 876 segments on M7). Clusters 1 and 9 have the lanes in the
 middle of their columns, and the clusters that lose M7 have theirs near a
 column's edge, next to an edge channel (0 and 8) or the centre column (2,
 3, 10 and 11), so the router seems to leave M7 where a short step sideways
-reaches lower layers outside the tiles. The next step is to read the global router's M7 capacity
+reaches lower layers outside the tiles. Taking 80% of M3 and M5 away in
+the channels beside the tiles did not serve as a test: the route
+overflowed there (the port buffers' own wires need them) and was stopped
+after 16 extra iterations. The next step is to read the global router's M7 capacity
 over the tiles, put the lanes only in the M7 stretches that stacks and
 straps leave free, and hold these nets to M7 between their repeaters. The ECO stage was still running at the end of the session and
 its figures are not recorded.
@@ -250,7 +253,7 @@ At the 47 um core (commit ``2e313ff``) the unit is 166.21 x 49.41 um
 (core 164.05 x 47.25 um). Its global route has no overflow (39.0% of all
 layers) and reads setup +1.3 ps and hold +9.9 ps. Detailed routing
 ended with no violation, and extracted before its ECO stage the unit read
--37.8 ps at 35 endpoints (-29.1 ps at the same count at 48 um). The ECO
-stage was running at the end of the session, so the 47 um unit has no
-sign-off yet. The picture
+-37.8 ps at 35 endpoints (-29.1 ps at the same count at 48 um). Its
+first ECO round left -5.2 ps at 2 endpoints, and the second was running
+at the end of the session, so the 47 um unit has no sign-off yet. The picture
 ``runs/pictures/retire_unit_eighth_pass.png`` shows the 48 um build.
