@@ -204,10 +204,12 @@ proc plan_completion_buses {} {
   }
 
   # LANES
-  # The upper tiles' wires are spread evenly over the width of their tile column, in the order of their
-  # pins on the retire unit, so that neighbours on M7 stand about three tracks apart. Straight above
-  # the pins, a cluster's 73 wires shared 12.6 um, and at twice the M7 spacing the global router could
-  # not fit them (eighth pass, first try).
+  # The upper tiles' wires cross the tiles on M7, the only layer that the tiles leave free, and on
+  # M7 over a tile a wire cannot turn: the tiles block M6 and the top does not route on M8. Each wire
+  # therefore gets an M7 track of its own that no power shape crosses over either tile of its column
+  # (the M7 straps, and the landings of the via stacks down to the tiles' M6 pins), chosen evenly from
+  # the free tracks in the order of the wires' pins on the retire unit, so that neighbours stand two to
+  # three tracks apart. The track is kept on the wire's nets (property bus_lane) for their route guides.
   set members [dict create 0 {} 2 {}]
   foreach bterm [$block getBTerms] {
     set port [string map {\\ {}} [$bterm getName]]
@@ -223,15 +225,21 @@ proc plan_completion_buses {} {
   }
   set lanes [dict create]
   dict for {column list} $members {
-    set box [[$block findInst u_queue_tile$column] getBBox]
-    set from [expr {[$box xMin] + $dbu}]
-    set span [expr {[$box getDX] - 2 * $dbu}]
+    set upper_box [[$block findInst u_queue_tile$column] getBBox]
+    set lower_box [[$block findInst u_queue_tile[expr {$column + 1}]] getBBox]
+    set free [free_m7_tracks [$upper_box xMin] [$upper_box xMax] [$lower_box yMin] [$upper_box yMax]]
+    if {[llength $free] < [llength $list]} {
+      error "bus plan: [llength $free] free M7 tracks over tile column $column for [llength $list] wires"
+    }
     set rank 0
     foreach member [lsort -integer -index 0 $list] {
-      dict set lanes [lindex $member 1] [expr {$from + round(($rank + 0.5) * $span / double([llength $list]))}]
+      set track [expr {int(($rank + 0.5) * [llength $free] / double([llength $list]))}]
+      dict set lanes [lindex $member 1] [lindex $free $track]
       incr rank
     }
+    puts "bus plan: tile column $column, [llength $list] wires on [llength $free] free M7 tracks"
   }
+  set lane_repeaters [dict create]
 
   set count 0
   foreach bterm [$block getBTerms] {
@@ -266,7 +274,7 @@ proc plan_completion_buses {} {
         lassign $band low high
         set rows [expr {($high - $low - 2 * $halo) / $row - 1}]
         set y [expr {$low + $halo + $row + (($index * 7 + $cluster) % $rows) * $row}]
-        lappend sites [list [expr {[dict get $lanes $port] - $width / 2}] $y]
+        lappend sites [list [expr {[dict get $lanes $port] - $width / 2}] $y [dict get $lanes $port]]
       }
     } else {
       set offset [expr {$halo + (1 + $index % 6) * 2 * $dbu}]
@@ -278,7 +286,7 @@ proc plan_completion_buses {} {
     # A site moves to the row below it and then sideways, one site at a time, past any cell in its way.
     set legal {}
     foreach candidate $sites {
-      lassign $candidate target y
+      lassign $candidate target y lane
       set y [expr {[$core yMin] + (($y - [$core yMin]) / $row) * $row}]
       set target [expr {[$core xMin] + (($target - [$core xMin]) / $site_width) * $site_width}]
       set clear 0
@@ -301,7 +309,7 @@ proc plan_completion_buses {} {
         error "bus plan: no free site near [expr {$target / double($dbu)}] [expr {$y / double($dbu)}] for $port"
       }
       dict lappend taken $y [list $x [expr {$x + $width}]]
-      lappend legal [list $x $y $orient]
+      lappend legal [list $x $y $orient $lane]
     }
 
     # CHAIN
@@ -318,9 +326,15 @@ proc plan_completion_buses {} {
       set from $net
     }
     set step 0
+    set previous_lane ""
     foreach place $legal {
-      lassign $place x y orient
+      lassign $place x y orient lane
       set repeater [odb::dbInst_create $block $master "bus_repeater_${kind}_${index}_$step"]
+      # A net between two repeaters of one lane crosses a tile.
+      if {$lane ne "" && $previous_lane ne ""} {
+        odb::dbIntProperty_create $from bus_lane $lane
+      }
+      set previous_lane $lane
       $repeater setOrient $orient
       $repeater setLocation $x $y
       $repeater setPlacementStatus FIRM
@@ -350,6 +364,129 @@ proc plan_completion_buses {} {
     }
   }
   puts "bus plan: $count repeaters on the completion wires"
+}
+
+# The M7 tracks between x_low and x_high that no power shape on M7 comes near between y_low and
+# y_high: a shape takes the tracks within its own extent plus twice the layer's spacing and half a
+# wire. A via counts with its M7 box only (a via6_7's M6 box is as wide as the M9 strap above it).
+proc free_m7_tracks {x_low x_high y_low y_high} {
+  set block [ord::get_db_block]
+  set layer [[[ord::get_db] getTech] findLayer M7]
+  set keep [expr {2 * [$layer getSpacing] + [$layer getWidth] / 2}]
+  set taken {}
+  foreach net [$block getNets] {
+    if {![$net isSpecial]} {
+      continue
+    }
+    foreach swire [$net getSWires] {
+      foreach shape [$swire getWires] {
+        set boxes {}
+        if {[$shape isVia]} {
+          set via [$shape getTechVia]
+          if {$via eq "NULL"} {
+            set via [$shape getBlockVia]
+          }
+          set via_box [$via getBBox]
+          set dx [expr {[$shape xMin] - [$via_box xMin]}]
+          set dy [expr {[$shape yMin] - [$via_box yMin]}]
+          foreach box [$via getBoxes] {
+            if {[$box getTechLayer] ne "NULL" && [[$box getTechLayer] getName] eq "M7"} {
+              lappend boxes [list [expr {[$box xMin] + $dx}] [expr {[$box yMin] + $dy}] \
+                               [expr {[$box xMax] + $dx}] [expr {[$box yMax] + $dy}]]
+            }
+          }
+        } elseif {[[$shape getTechLayer] getName] eq "M7"} {
+          lappend boxes [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+        }
+        foreach box $boxes {
+          lassign $box x0 y0 x1 y1
+          if {$y1 < $y_low || $y0 > $y_high || $x1 + $keep < $x_low || $x0 - $keep > $x_high} {
+            continue
+          }
+          lappend taken [list [expr {$x0 - $keep}] [expr {$x1 + $keep}]]
+        }
+      }
+    }
+  }
+  set taken [lsort -integer -index 0 $taken]
+  set free {}
+  foreach x [[$block findTrackGrid $layer] getGridX] {
+    if {$x < $x_low + $keep || $x > $x_high - $keep} {
+      continue
+    }
+    set clear 1
+    foreach span $taken {
+      if {[lindex $span 0] > $x} {
+        break
+      }
+      if {$x < [lindex $span 1]} {
+        set clear 0
+        break
+      }
+    }
+    if {$clear} {
+      lappend free $x
+    }
+  }
+  return $free
+}
+
+# ROUTE GUIDES OF THE LANES
+# The global router takes no track over a partition on any layer, and it sent the wires that cross
+# the tiles round through the edge channels and the centre column (eighth pass). Each net that crosses
+# a tile (property bus_lane) gets guides of its own instead, which the detailed router follows: at
+# each end the pin's gcells and the channel between the pin and the lane on M1 to M7, and between
+# them the lane's gcell column on M7. The global router's parasitics for these nets remain those of
+# its own detour, so the timing that the routing stage reports on them is pessimistic.
+proc guide_completion_lanes {} {
+  set block [ord::get_db_block]
+  set tech [[ord::get_db] getTech]
+  set grid [$block getGCellGrid]
+  set gx [$grid getGridX]
+  set gy [$grid getGridY]
+  set step_x [expr {[lindex $gx 1] - [lindex $gx 0]}]
+  set step_y [expr {[lindex $gy 1] - [lindex $gy 0]}]
+  set layers {}
+  foreach name {M1 M2 M3 M4 M5 M6 M7} {
+    lappend layers [$tech findLayer $name]
+  }
+  set m7 [lindex $layers end]
+  set count 0
+  foreach net [$block getNets] {
+    set property [odb::dbIntProperty_find $net bus_lane]
+    if {$property eq "NULL"} {
+      continue
+    }
+    set lane [$property getValue]
+    set lane_low [expr {[lindex $gx 0] + (($lane - [lindex $gx 0]) / $step_x) * $step_x}]
+    set rows {}
+    $net clearGuides
+    foreach iterm [$net getITerms] {
+      set box [$iterm getBBox]
+      set x [expr {([$box xMin] + [$box xMax]) / 2}]
+      set y [expr {([$box yMin] + [$box yMax]) / 2}]
+      set column [expr {[lindex $gx 0] + (($x - [lindex $gx 0]) / $step_x) * $step_x}]
+      set row [expr {[lindex $gy 0] + (($y - [lindex $gy 0]) / $step_y) * $step_y}]
+      lappend rows $row
+      set end [odb::Rect]
+      $end init [expr {min($column, $lane_low) - $step_x}] [expr {$row - $step_y}] \
+        [expr {max($column, $lane_low) + 2 * $step_x}] [expr {$row + 2 * $step_y}]
+      for {set i 0} {$i < [llength $layers]} {incr i} {
+        set layer [lindex $layers $i]
+        set via [lindex $layers [expr {min($i + 1, [llength $layers] - 1)}]]
+        set guide [odb::dbGuide_create $net $layer $via $end 0]
+        if {$i == 0} {
+          $guide setIsConnectedToTerm 1
+        }
+      }
+    }
+    set trunk [odb::Rect]
+    $trunk init $lane_low [tcl::mathfunc::min {*}$rows] [expr {$lane_low + $step_x}] \
+      [expr {[tcl::mathfunc::max {*}$rows] + $step_y}]
+    odb::dbGuide_create $net $m7 $m7 $trunk 0
+    incr count
+  }
+  puts "bus plan: route guides on $count lane nets"
 }
 
 # The retire unit's pin on a completion port's net.

@@ -98,6 +98,9 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
   }
   close $list
   global_route -end_incremental -congestion_report_file $build/reports/10_eco_congestion.rpt
+  if {[llength [info procs guide_completion_lanes]]} {
+    guide_completion_lanes
+  }
 
   # DETAILED ROUTING
   # The router rips up every routed net that has a non-default rule (the clock tree's root nets), and on

@@ -199,6 +199,10 @@ if {$route_repair_after_legalizing} {
   detailed_placement
   global_route -end_incremental -congestion_report_file $build/reports/9_congestion_repair_timing.rpt
 }
+# A level may replace the guides of some nets with its own (guide_completion_lanes).
+if {[llength [info procs guide_completion_lanes]]} {
+  guide_completion_lanes
+}
 check_placement -verbose
 global_connect
 
