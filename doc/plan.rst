@@ -177,10 +177,24 @@ Detailed routing stalled at 3,904 M4 violations, so the banks now stand
 upright, with each pin on an M4 track of its own.
 
 At the top, M7 runs north-south with a 64 nm pitch, which gives 929 tracks
-over a 59.5 um tile. The top's sparse M7 straps (0.54 um every 10.8 um)
-take about 5% of them, leaving about 880 for the 592 completion wires of
-one side (8 clusters x 74). M8 and M9 land on the tiles' M6 pins only
-through via stacks where M9 crosses them (review finding R10).
+over a 59.5 um tile. The top's M7 straps (0.54 um every 10.8 um) and the
+M7 landings of the via stacks down to the tiles' M6 pins (0.63 um wide,
+two columns every 10.8 um) take the rest, so that 690 tracks over the west
+column and 670 over the east column are free for the whole height of both
+tiles (ninth pass, counted with twice the M7 spacing around each shape).
+They carry the 296 completion wires of the upper tiles' clusters on each
+side. Over a tile a wire cannot leave its track, since the tiles block M6
+and the top does not route on M8, so the bus plan gives each wire a free
+track of its own, two to three tracks from its neighbours. M8 and M9 land
+on the tiles' M6 pins only through the via stacks where M9 crosses them
+(review finding R10).
+
+The global router treats a partition's whole area as blocked on every
+layer, whatever its abstract leaves free, so it cannot place these wires
+over the tiles. It sent them round through the edge channels and the
+centre column instead (eighth pass). The wires that cross a tile therefore
+get route guides from the bus plan (the lane's gcell column on M7), which
+the detailed router follows.
 
 Clocking
 --------

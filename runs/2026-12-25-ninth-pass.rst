@@ -1,0 +1,84 @@
+Ninth pass: partitions with the new clock trees, completion lanes guided over the tiles
+=====================================================================================
+
+Both partitions were finished in the repository's own build folder with
+the clock trees of commit ``3e43bd6`` and the retire unit's 47 um core of
+``2e313ff``, and signed off. The top was then rebuilt from synthesis at
+``f5519fc`` on their views, with the completion wires that cross a tile
+held to M7 tracks of their own.
+
+Partitions
+----------
+
+The tile's database is the one built in a copy of the repository in the
+eighth pass (same flow scripts and configuration, moved into the build
+folder). The retire unit's 47 um database was routed there too and its
+ECO stage was run again here from the routed database. Its second round
+reached setup +10.3 ps and hold +9.1 ps and wrote ``10_eco.odb``; the
+stage then stopped on ``invalid command name "rt_eco_figures"``, because
+``eco.tcl`` was edited while OpenROAD was still reading it. The database
+had already been renamed after its final figures, so the run went on from
+``final.tcl``. The edit (a hook for the top's lane guides, which the
+partitions do not define) and the one in ``global_route.tcl`` leave the
+partitions' stages as they were, so their stamps were brought up to date
+by hand rather than by running the two stages again.
+
+Full sign-off runs in the repository, ``signoff run signoff/LEVEL.toml``::
+
+    SIGNOFF PASS queue_tile: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
+    SIGNOFF PASS retire_unit: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
+
+===============================  ==================  ==================
+figure (sign-off)                 queue_tile          retire_unit
+===============================  ==================  ==================
+die                               59.45 x 142.29 um   166.21 x 49.41 um
+setup, SS, func                   +10.7 ps            +4.7 ps
+hold, FF, func                    +10.0 ps            +9.1 ps
+clock arrival at SS (mean)        315.7 ps            294.2 ps
+clock skew                        28.6 ps             30.7 ps
+static IR drop, VDD / VSS         0.42% / 0.51%       0.62% / 0.57%
+power (workload)                  57.74 mW            33.74 mW
+===============================  ==================  ==================
+
+Before, the tile read 465.7 ps at its latest clock pin and the retire unit
+411.1 ps (seventh pass). The retire unit's figures at 48 um (eighth pass,
+in the copy) were setup +0.1 ps and IR 0.561% / 0.538%.
+
+.. image:: pictures/retire_unit_ninth_pass.png
+
+The tile's picture is that of the eighth pass
+(``pictures/queue_tile_eighth_pass.png``), the same database.
+
+Completion wires over the tiles
+-------------------------------
+
+In the eighth pass 416 of the 876 over-tile bus segments left M7. We read
+the first global route's segments (``write_global_route_segments`` after
+``global_route`` on that pass's clock-stage database) and counted the
+vertical segments that cross the middle of the upper tiles (y = 300 um):
+
+=====================  ==============================================
+layer                  segments over the tiles (x 11-70 and 120-180)
+=====================  ==============================================
+M3, M5, M7             none
+=====================  ==============================================
+
+Every completion wire ran down the edge channels (M7 at 8 of 8 tracks a
+gcell, then M5) or the centre column. ``bus_data_589_2``, whose two
+repeaters stand at x = 166.3 um above and below tile 2, went east on M4
+and M6 to x = 189 um, down the edge channel on M7 and back. The same
+global route on copies of that database without the partitions' M6
+obstruction, without any obstruction or M6 pin, or without any power
+shape on M7 gave identical segments, so the router treats a partition's
+area as blocked on every layer, whatever its abstract leaves free.
+
+The bus plan therefore no longer leaves these wires to the global router.
+It counts the M7 tracks that no power shape comes near over both tiles of
+a column (the M7 straps and the 0.63 um landings of the stacks down to
+the tiles' pins), 690 in the west column and 670 in the east, gives each
+of the 296 wires of a column one of them in pin order, and keeps the track
+on the nets that cross a tile. After the global route, and after each ECO
+route, those 888 nets get their own guides: the pin gcells and the channel
+to the lane on M1 to M7, and the lane's gcell column on M7. The repairs at
+the global-route stage still see the router's detours on these nets, so
+the stage's figures are pessimistic for the completion paths.
