@@ -183,8 +183,10 @@ def check(args):
     program = work / "obj" / "bench"
     # Verilator traces nothing of a module placed from an untraced file, and the top's netlist is placed
     # from the bench. Tracing the bench stopped Verilator 5.046 with an internal error in its localize
-    # pass, which is therefore turned off.
-    command = ["verilator", "--binary", "--timing", "--trace-vcd", "--trace-underscore", "-fno-localize",
+    # pass, which is therefore turned off. On the final netlists it then crashes in its descope pass
+    # unless gate optimization is off as well. That pass only folds buffers and logic into fewer
+    # statements, so the simulated values and the dumped activity are the same without it.
+    command = ["verilator", "--binary", "--timing", "--trace-vcd", "--trace-underscore", "-fno-localize", "-fno-gate",
                "-Wno-fatal", "-Wno-lint", "-Wno-style",
                "--timescale", "1ns/1ps", "-j", str(args.jobs), "--top-module", design["bench"]["top"],
                # Smaller groups at -O1, because the default -Os spends tens of minutes on each group file.
