@@ -82,3 +82,34 @@ route, those 888 nets get their own guides: the pin gcells and the channel
 to the lane on M1 to M7, and the lane's gcell column on M7. The repairs at
 the global-route stage still see the router's detours on these nets, so
 the stage's figures are pessimistic for the completion paths.
+
+Top, routed
+-----------
+
+The top was rebuilt from synthesis at ``f5519fc`` with 8 threads on the
+partitions' views above (die 189.16 x 376.38 um, 71,197 um2). The bus plan
+printed::
+
+    bus plan: tile column 0, 296 wires on 690 free M7 tracks
+    bus plan: tile column 2, 296 wires on 670 free M7 tracks
+    bus plan: route guides on 888 lane nets
+
+The global route had no overflow (M7 27.4% used) and, after the stage's
+repairs on the router's own detours, read +3.5 ps setup and +10.0 ps
+hold. Detailed routing followed the lane guides with no warning, took
+64 minutes and ended with 0 violations. Extracted, before the ECO stage:
+
+=============================  ==================  ==================
+before the ECO stage            eighth pass         ninth pass
+=============================  ==================  ==================
+setup WNS at SS                 -121.4 ps           -24.6 ps
+setup endpoints missed          246                 4
+hold WNS at FF                  -6.5 ps             -8.5 ps (14)
+slew violations                 159                 4
+=============================  ==================  ==================
+
+The worst path, ``cl_cmpl_data[708]`` into the retire unit, now runs its
+two over-tile segments straight on M7 (43.1 and 41.9 fF, 139.7 and
+130.3 ps with the BUFx12f repeaters), where the eighth pass's detours read
+150 to 165 ps. The hold misses are the dispatch-ready inputs of tile 1
+(``cl_disp_ready[4..7]``, -8.5 ps).

@@ -172,9 +172,15 @@ proc repair_hold_branches {margin} {
       set pins {}
       foreach point [lrange [get_property $path points] 1 end] {
         set pin [get_property $point pin]
-        if {[get_property $pin direction] eq "input" && ![get_property $pin is_port]} {
-          lappend pins [get_full_name $pin]
+        if {[get_property $pin direction] ne "input" || [get_property $pin is_port]} {
+          continue
         }
+        # A net kept as planned (the top's completion chains) takes no cell, and insert_buffer stops on it.
+        set iterm [[ord::get_db_block] findITerm [get_full_name $pin]]
+        if {$iterm ne "NULL" && [$iterm getNet] ne "NULL" && [[$iterm getNet] isDoNotTouch]} {
+          continue
+        }
+        lappend pins [get_full_name $pin]
       }
       lappend ends [get_full_name [get_property $path endpoint]] [lreverse $pins]
     }
