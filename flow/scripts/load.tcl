@@ -104,6 +104,12 @@ proc repair_hold_endpoints {margin} {
       if {[dict exists $skipped $name]} {
         continue
       }
+      # A net kept as planned (the top's completion chains) takes no cell, and insert_buffer stops on it.
+      set iterm [[ord::get_db_block] findITerm $name]
+      if {$iterm ne "NULL" && [$iterm getNet] ne "NULL" && [[$iterm getNet] isDoNotTouch]} {
+        dict set skipped $name 1
+        continue
+      }
       set pin [get_pins $name]
       set missing [expr {$margin - $slack}]
       set setup [get_property $pin slack_max]
