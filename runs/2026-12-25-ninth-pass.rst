@@ -113,3 +113,16 @@ two over-tile segments straight on M7 (43.1 and 41.9 fF, 139.7 and
 130.3 ps with the BUFx12f repeaters), where the eighth pass's detours read
 150 to 165 ps. The hold misses are the dispatch-ready inputs of tile 1
 (``cl_disp_ready[4..7]``, -8.5 ps).
+
+The first two ECO attempts stopped in their first round::
+
+    [ERROR RSZ-3017] insertBufferBeforeLoad: Failed to insert buffer before load for load pin 'u_retire/cmpl_data[505]'
+
+The hold procedures put a delay cell in front of an endpoint or a branch
+pin, and this pin's net belongs to a completion chain that is kept as the
+bus plan made it. ``repair_hold_branches`` (``ab2c40d``) and then
+``repair_hold_endpoints`` (``23f102e``) now pass over pins on kept nets.
+No earlier stage had met such a pin, since ``insert_buffer`` would have
+stopped it, and the partitions have no kept net, so the stamps of the
+finished stages were brought up to date by hand rather than rebuilt. The
+third attempt started from the routed database at 17:34.
