@@ -126,3 +126,33 @@ No earlier stage had met such a pin, since ``insert_buffer`` would have
 stopped it, and the partitions have no kept net, so the stamps of the
 finished stages were brought up to date by hand rather than rebuilt. The
 third attempt started from the routed database at 17:34.
+
+The third attempt ran both rounds. Its figures, on the extraction of the
+routed database after each round::
+
+    ECO figures after:
+    setup_wns_ss_ps      8.4
+    setup_endpoints_miss 0
+    hold_wns_ff_ps       -2.9
+    hold_endpoints_miss  6
+    slew_violations      2
+
+=============================  ==============  ==============  ==============
+ECO stage                       before          round 1         round 2
+=============================  ==============  ==============  ==============
+setup WNS at SS                 -24.6 ps (4)    +8.4 ps         +8.4 ps
+hold WNS at FF                  -8.5 ps (14)    -2.9 ps (6)     -2.9 ps (6)
+slew violations                 4               2               2
+cells changed                                   112             4
+=============================  ==============  ==============  ==============
+
+What is left is on the lower tiles' completion chains, which the bus plan
+keeps from the repairs like the others. Six completion-data inputs of the
+retire unit from clusters 7 and 15 (``cl_cmpl_data[505]``, -2.9 ps) miss
+hold at FF, because a chain of a port buffer and one repeater is short,
+and the hold procedures may not put a delay cell on a kept net. The two
+slew pins are the repeaters beside the retire unit's west pins
+(``bus_repeater_data_308_1/A`` 338.6 ps, ``bus_repeater_data_316_1/A``
+331.7 ps against 320 ps), at the end of the port buffer's run down the
+edge channel. The lower clusters' chains need not be kept, since they
+never cross a tile; freeing them in the bus plan is the next change.
