@@ -156,3 +156,10 @@ slew pins are the repeaters beside the retire unit's west pins
 331.7 ps against 320 ps), at the end of the port buffer's run down the
 edge channel. The lower clusters' chains need not be kept, since they
 never cross a tile; freeing them in the bus plan is the next change.
+
+.. image:: pictures/scheduler_top_ninth_pass.png
+
+The completion buses alone (``make scheduler_top-buses``), with the M7
+lanes over the tiles in blue:
+
+.. image:: pictures/scheduler_top_buses_ninth_pass.png

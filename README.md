@@ -9,36 +9,25 @@ issue order. It is one top level (`scheduler_top`) and two hardened
 partitions: `queue_tile`, placed four times (two mirrored), and
 `retire_unit`, with 36 SRAMs in all.
 
-![queue_tile after the ECO stage, fourth pass](runs/pictures/queue_tile_routed.png)
+![scheduler_top after the ECO stage, ninth pass](runs/pictures/scheduler_top_ninth_pass.png)
 
-The design is **not signed off**. Both partitions read **SIGNOFF PASS**,
-in a full `signoff run` and in a release run (`signoff run --release`):
-`queue_tile` on its fourth-pass database with its own main bench (release
-run at `7605b74`), and `retire_unit` on its sixth-pass database (release
-run at `7605b74`). The top's last full sign-off (seventh pass,
+The design is **not signed off**. Both partitions read **SIGNOFF PASS**
+on their ninth-pass databases, with the rebuilt clock trees and the retire
+unit's 47 um core, in a full `signoff run` and in a release run
+(`signoff run --release`), each with 28 checks passed, at `f5519fc`
+([runs/2026-12-25-ninth-pass.rst](runs/2026-12-25-ninth-pass.rst)). The
+top's last full sign-off (seventh pass,
 [runs/2026-12-25-seventh-pass.rst](runs/2026-12-25-seventh-pass.rst))
-reads **SIGNOFF FAIL**: slack, electrical and IR drop are open, and its
-record check failed on stale figures.
+reads **SIGNOFF FAIL**: slack, electrical and IR drop are open.
 
-The eighth pass
-([runs/2026-12-25-eighth-pass.rst](runs/2026-12-25-eighth-pass.rst)) is
-under way. The top was rebuilt from synthesis at `d68012c` on the
-partitions' views above: its completion chains now stay as planned through
-every repair, with BUFx12f repeaters and each upper-tile wire in a lane of
-its own across its tile column, and its M8 and M9 straps are 2.0 um wide.
-Its global route has no overflow and reads setup -55.7 ps at SS (10
-endpoints, all completion paths). Routed and extracted, before its ECO
-stage, it reads -121.4 ps (246 endpoints) and 159 slew pins, about as the
-seventh pass did, because 416 of the 876 bus segments over the tiles went down
-the edge channels on M5, M3 and M2 instead of over the tiles on M7. It has
-no sign-off. A first
-try with twice the M7 spacing on the bus wires did not converge in global
-routing and was stopped. The partitions' clock trees were rebuilt with
-stronger clock gates and the SRAM buffers higher in the tree (commit
-`3e43bd6`), and the retire unit was reshaped so that the channels beside
-it come within 12 um; in a copy of the repository the tile built with the
-new trees reads **SIGNOFF PASS** (latest clock pin 376.0 ps against 465.7
-ps before). The top has not been built on those partitions.
+The ninth pass rebuilt the top from synthesis at `f5519fc` on those
+partitions. The global router treats a partition's whole area as blocked
+on every layer, so in the eighth pass it sent the completion wires round
+the tiles. The bus plan now gives each upper-tile wire a free M7 track of
+its own and route guides along it. Routed and extracted, before its ECO
+stage, the top reads setup -24.6 ps at 4 endpoints, hold -8.5 ps at 14
+and 4 slew pins (eighth pass: -121.4 ps at 246 endpoints and 159 slew
+pins). Its ECO stage ends at +8.4 ps setup, with -2.9 ps hold at six completion inputs and two slew pins on the lower tiles' chains, which the plan keeps from the repairs. Its full sign-off is running.
 
 The top's static drop is far over its 2.0% (9.25% VDD, 5.38% VSS in the
 seventh pass). Sign-off's solver takes each partition's current in at the
