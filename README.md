@@ -67,11 +67,11 @@ runs in [runs/2026-12-25-eighth-pass.rst](runs/2026-12-25-eighth-pass.rst)
 | slew | Liberty's and the SDC's | tile and retire met; top 55 pins over, up to 439 ps (sign-off) | seventh pass |
 | routing | no overflow, no violation | tile, retire and top: 0 overflow, 0 router violations | fifth pass |
 | DRC | no class beyond a stock block's | tile, retire and top pass (sign-off) | fifth pass |
-| SLVT share | at most 28% of cells | 1.05% of the design's standard cells (tile 0.37%, retire 1.22%, top 2.58%) | own check, fifth pass |
-| utilization | 54% starting, per partition | tile 57.3 x 140.1 um core, retire 155.5 x 50.2 um, both sized at 54% | floorplans |
-| channels | at most 12 um | 16.2 and 15.9 um beside the retire unit (seventh pass); the retire unit is reshaped to a 47 um core, which should leave about 10.7 um, but the top has not been built on it | top floorplan, eighth pass |
+| SLVT share | at most 28% of cells | 1.32% of the design's standard cells (tile 0.27%, retire 0.61%, top 4.37%) | own check, ninth pass |
+| utilization | 54% starting, per partition | tile 57.3 x 140.1 um core, retire 164.1 x 47.3 um, both sized at 54% (own check passes, ninth pass) | floorplans |
+| channels | at most 12 um | 10.58 um west and 10.21 um east of the retire unit, 11.07 um between the tile rows, 10.10 um beside the tiles | own check (`make check-utilization`), ninth pass |
 | clock insertion, skew | 595 ps, 100 ps, flat | 642.0 ps and 106.3 ps at SS (415.8 and 92.0 ps at FF), seventh pass; the partitions' trees rebuilt in the eighth pass read 376.0 ps (tile, was 465.7) and 336.6 ps (retire, was 411.1) at their latest pin, flat not yet measured on them | own check, seventh pass; eighth-pass copy |
-| hold buffers | under 10% of cell area | 4.08% of the whole design's standard-cell area | own check, fifth pass |
+| hold buffers | under 10% of cell area | 2.82% of the whole design's standard-cell area (retire 2.27%, top 0.76%) | own check, ninth pass |
 | idle power ratio | at most 15% | retire 1.80%, tiles 5.60 to 5.64% (fourth-pass netlists); the whole design is not measured (the check now annotates the top's netlist, shown on its synthesized netlist only) | own check, fifth and sixth pass |
 | static IR drop | 3% per rail (2.0% top, 1.0% partition) | tile 0.42% / 0.46% (fourth pass); retire 0.615% / 0.563% (sign-off at `5a1ad88`); top 9.25% / 5.38% with the partitions' own power (`signoff run --only levels,power,ir`, seventh pass), 8.62% / 5.10% with 2.0 um M8 and M9 straps on a regridded copy; the per-rail sum is therefore over 3% | sign-off |
 | mutants | 85% of 30, 70% of 20 in control | top 29/30 and 18/20; tile 29/30 and 18/20 on its own main bench (`de2bac5`); retire 29/30 and 19/20 | mutant runs of `a15bac2`; tile's of `de2bac5` |
