@@ -86,10 +86,14 @@ completion buses give these lengths, measured between the planned cells:
 
 Extracted in the seventh pass, a 152 um segment over a tile carried
 56.6 fF, or 0.37 fF/um, because the router packed the wires at minimum
-spacing and each couples to its neighbours. The segment delay in the table
-below takes M7's 0.147 fF/um alone and is optimistic for such wires. How
-much of the coupling twice the minimum spacing removes has not been
-measured yet.
+spacing and each couples to its neighbours. In the ninth pass every
+over-tile wire has an M7 track of its own, two to three tracks from its
+neighbours, and a segment carries about 42 fF (0.28 fF/um). A segment
+with its BUFx12f repeater then takes 130 to 140 ps at SS, against the 91 ps
+of the table below, which takes M7's 0.147 fF/um alone. The completion
+paths of the clusters beside the upper tiles therefore use about 100 ps
+more than their derivation, and the top still met setup on them after its
+ECO stage (+8.4 ps, ninth pass).
 
 Derivation
 ----------
@@ -231,7 +235,23 @@ With 0 ps, the global-routed retire unit needed a delay cell at each of its
 2,304 entry flops, and those cells took the setup budget of the same paths
 (setup -30.9 ps, with 2,072 hold misses left).
 
+The clusters beside the lower tiles reach the retire unit through the port
+buffer and one repeater only, and at FF six of their completion inputs
+missed hold by up to 2.9 ps in the ninth pass, since the bus plan keeps
+their chains from the repairs and no delay cell could go on them. The
+next build frees those chains, which never cross a tile.
+
 The 30 ps minimum holds in shift mode as well, since the same top wires
 drive the completion inputs there. The retire unit's configuration lists
 the completion inputs ahead of the default port entry in both modes, with a
 minimum of up to 30 ps.
+
+Slack at the partitions' pins
+-----------------------------
+
+The slack that the routed and extracted top reads at the partitions' pins,
+beside each partition's own budget for the port. Each figure is the worst
+over the port's bits, over every placement of the partition and over the
+SS and FF corners.
+
+.. include:: port_slack_table.rst
