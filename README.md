@@ -21,16 +21,23 @@ top's last full sign-off (seventh pass,
 reads **SIGNOFF FAIL**: slack, electrical and IR drop are open.
 
 The ninth pass rebuilt the top from synthesis at `f5519fc` on those
-partitions. The global router treats a partition's whole area as blocked
-on every layer, so in the eighth pass it sent the completion wires round
-the tiles. The bus plan now gives each upper-tile wire a free M7 track of
-its own and route guides along it. Routed and extracted, before its ECO
-stage, the top reads setup -24.6 ps at 4 endpoints, hold -8.5 ps at 14
-and 4 slew pins (eighth pass: -121.4 ps at 246 endpoints and 159 slew
-pins). Its ECO stage ends at +8.4 ps setup, with -2.9 ps hold at six completion inputs and two slew pins on the lower tiles' chains, which the plan keeps from the repairs. Its full sign-off is running.
+partitions, with the ECO fixes of `ab2c40d` and `23f102e`. The global
+router treats a partition's whole area as blocked on every layer, so in
+the eighth pass it sent the completion wires round the tiles. The bus plan
+now gives each upper-tile wire a free M7 track of its own and route guides
+along it. Routed and extracted, the top read setup -24.6 ps at 4
+endpoints before its ECO stage (eighth pass: -121.4 ps at 246) and +8.4
+ps after it. Its full sign-off (`signoff run --record` at `79d73a4`,
+which changed no input of the run) meets setup in every mode and corner
+and passes LVS, routing, the grid, the bench, gate-level simulation,
+coverage and mutants. Open are hold at FF (-9.1 ps at 39 completion inputs
+of the clusters beside the lower tiles), two slew pins on the same chains
+(338.6 ps against 320 ps), and the static IR drop. The lower tiles'
+chains are kept from the repairs like the others, although they never
+cross a tile; freeing them is the next change.
 
-The top's static drop is far over its 2.0% (9.25% VDD, 5.38% VSS in the
-seventh pass). Sign-off's solver takes each partition's current in at the
+The top's static drop is far over its 2.0% (8.89% VDD, 4.70% VSS in the
+ninth pass). Sign-off's solver takes each partition's current in at the
 middle of its M6 pins, and the stripe and via stack next to that point
 alone take about 2.7% of the supply, so no choice of straps closes it
 under that model; this is recorded as an open miss with its cause.
@@ -48,32 +55,28 @@ record).
 ## Targets and results
 
 Figures from the runs recorded in [runs/](runs/runs.rst), each row naming
-its pass: the fourth pass
-([runs/2026-12-24-fourth-pass.rst](runs/2026-12-24-fourth-pass.rst), RTL and
-flow at `a15bac2`) for the tile's database, the fifth and sixth passes for
-the retire unit's, and the seventh pass
-([runs/2026-12-25-seventh-pass.rst](runs/2026-12-25-seventh-pass.rst), flow
-at `dc16499`) for the top, each with its full `signoff run`. Rows that name
-no later pass are still the fifth pass's. Eighth-pass figures come from the
-runs in [runs/2026-12-25-eighth-pass.rst](runs/2026-12-25-eighth-pass.rst)
-(partition trees at `3e43bd6`, top at `d68012c`).
+its pass. The ninth pass
+([runs/2026-12-25-ninth-pass.rst](runs/2026-12-25-ninth-pass.rst)) built
+every level: the partitions with their inputs at `f5519fc`, the top with
+its flow at `23f102e`, each with its full `signoff run` (the top's at
+`79d73a4`). Rows that name an earlier pass have not been measured since.
 
 | target | specification | measured | run |
 |---|---|---|---|
 | sustained rate | 1.0 descriptor per cycle | 1.0000, and 1.0000 over an all-zero stretch | bench `workload` |
 | steal round trip | at most 12 cycles | 11 cycles by design; the 12-cycle bound is asserted | bench `steal` |
-| setup at SS, routed | 0 ps | tile +8.6 ps (fourth pass); retire +0.2 ps (sixth pass); top -175.5 ps at the completion inputs, scan ports met (sign-off) | seventh pass |
-| hold, routed | 0 ps | tile +9.4 ps (fourth pass); retire +2.2 ps (sign-off, every mode and corner); top met in every mode and corner (sign-off) | seventh pass |
-| slew | Liberty's and the SDC's | tile and retire met; top 55 pins over, up to 439 ps (sign-off) | seventh pass |
-| routing | no overflow, no violation | tile, retire and top: 0 overflow, 0 router violations | fifth pass |
-| DRC | no class beyond a stock block's | tile, retire and top pass (sign-off) | fifth pass |
+| setup at SS, routed | 0 ps | tile +10.7 ps, retire +4.7 ps, top met in every mode and corner (sign-off) | ninth pass |
+| hold, routed | 0 ps | tile +10.0 ps, retire +9.1 ps (FF); top -9.1 ps at FF at 39 completion inputs of the lower clusters (sign-off) | ninth pass |
+| slew | Liberty's and the SDC's | tile and retire met; top 2 pins over, up to 338.6 ps (sign-off) | ninth pass |
+| routing | no overflow, no violation | tile, retire and top: 0 overflow, 0 router violations | ninth pass |
+| DRC | no class beyond a stock block's | tile and retire pass (ninth pass); top passes (seventh pass), ninth-pass run not finished | sign-off |
 | SLVT share | at most 28% of cells | 1.32% of the design's standard cells (tile 0.27%, retire 0.61%, top 4.37%) | own check, ninth pass |
 | utilization | 54% starting, per partition | tile 57.3 x 140.1 um core, retire 164.1 x 47.3 um, both sized at 54% (own check passes, ninth pass) | floorplans |
 | channels | at most 12 um | 10.58 um west and 10.21 um east of the retire unit, 11.07 um between the tile rows, 10.10 um beside the tiles | own check (`make check-utilization`), ninth pass |
-| clock insertion, skew | 595 ps, 100 ps, flat | 642.0 ps and 106.3 ps at SS (415.8 and 92.0 ps at FF), seventh pass; the partitions' trees rebuilt in the eighth pass read 376.0 ps (tile, was 465.7) and 336.6 ps (retire, was 411.1) at their latest pin, flat not yet measured on them | own check, seventh pass; eighth-pass copy |
+| clock insertion, skew | 595 ps, 100 ps, flat | 642.0 ps and 106.3 ps at SS (415.8 and 92.0 ps at FF), seventh pass; the partitions' rebuilt trees read 315.7 ps (tile) and 294.2 ps (retire) mean arrival at SS, with 28.6 and 30.7 ps skew, in their ninth-pass sign-off; flat not yet measured on the ninth pass | own check, seventh pass; ninth-pass sign-off |
 | hold buffers | under 10% of cell area | 2.82% of the whole design's standard-cell area (retire 2.27%, top 0.76%) | own check, ninth pass |
-| idle power ratio | at most 15% | retire 1.80%, tiles 5.60 to 5.64% (fourth-pass netlists); the whole design is not measured (the check now annotates the top's netlist, shown on its synthesized netlist only) | own check, fifth and sixth pass |
-| static IR drop | 3% per rail (2.0% top, 1.0% partition) | tile 0.42% / 0.46% (fourth pass); retire 0.615% / 0.563% (sign-off at `5a1ad88`); top 9.25% / 5.38% with the partitions' own power (`signoff run --only levels,power,ir`, seventh pass), 8.62% / 5.10% with 2.0 um M8 and M9 straps on a regridded copy; the per-rail sum is therefore over 3% | sign-off |
+| idle power ratio | at most 15% | 14.77% for the whole design (top 42.07%, tiles 5.07 to 5.10%, retire 1.59%) | own check on the ninth-pass final netlists |
+| static IR drop | 3% per rail (2.0% top, 1.0% partition) | tile 0.42% / 0.51%, retire 0.62% / 0.57% (ninth-pass sign-off); top 8.89% / 4.70% with the partitions' own power (`signoff run --only levels,power,ir`, ninth pass); the per-rail sum is therefore over 3% | sign-off |
 | mutants | 85% of 30, 70% of 20 in control | top 29/30 and 18/20; tile 29/30 and 18/20 on its own main bench (`de2bac5`); retire 29/30 and 19/20 | mutant runs of `a15bac2`; tile's of `de2bac5` |
 | coverage | 90% of lines and branches | every level passes (tile: lines 100%, branches 96.6% by the top bench alone) | coverage runs of `a15bac2` |
 | cells at first synthesis | 20,000 / 18,000 / 15,000 (the top's estimate corrected to 18,268) | 13,678 / 16,822 / 18,268 (top at `WINDOW_DEPTH` 4); all levels placed about 112,700 against 113,000 | first synthesis and placement |
@@ -101,18 +104,21 @@ Closed:
 - `make signoff` ran end to end from a clean checkout of `398d93d` (about
   4.3 hours on this machine) and repeated the fourth pass's figures
   exactly; its verdicts and misses are in the fifth-pass record.
-- `queue_tile`: **SIGNOFF PASS** in a full `signoff run --record` at
-  `de2bac5` and in `signoff run --release` at `7605b74` (28 checks passed),
-  on the fourth-pass database with its own main bench.
+- `queue_tile`: **SIGNOFF PASS** (28 checks passed) in a full `signoff
+  run` and in `signoff run --release` at `f5519fc`, on the ninth-pass
+  database (clock trees of `3e43bd6`) with its own main bench.
 - `retire_unit`: **SIGNOFF PASS** (28 checks passed) in a full `signoff
-  run` at `5a1ad88` and in `signoff run --release` at `7605b74`, on the
-  sixth pass's database. The locked IR budget is now 2.0% for the top and
-  1.0% for each partition, and the unit's 0.615% VDD and 0.563% VSS pass
-  it.
+  run` and in `signoff run --release` at `f5519fc`, on the ninth-pass
+  database with its 47 um core (0.62% VDD and 0.57% VSS against its 1.0%).
 - `scheduler_top`: routed with no overflow and no router violation; in
-  its seventh-pass sign-off DRC, hold, scan ports, LVS, routing, grid,
-  gate-level simulation, bench, mutants and coverage pass; slack,
-  electrical and IR drop open.
+  its ninth-pass sign-off setup in every mode and corner, LVS,
+  routing, grid, gate-level simulation, bench, mutants and coverage pass;
+  hold at the lower clusters' completion inputs, two slew pins and IR drop
+  are open.
+- Channels within 12 um beside every partition (10.21 to 11.07 um), the
+  idle-power ratio (14.77% on the ninth-pass final netlists of all three
+  levels), SLVT share and hold-buffer area, each by its own check on the
+  ninth-pass databases.
 - Gate-level simulation passes at every level, the top included.
 - The four-state reset simulation passes on the final netlists of all
   three levels, the top's with the gate on `xfer_req` (seventh pass,
@@ -124,48 +130,29 @@ Closed:
   fifth pass's runs of them are in its record.
 
 Open, each with its figure in [signoff/pending](signoff/pending) or in the
-fifth-pass record:
+ninth-pass record:
 
-- The top's timing at its ports: setup -175.5 ps at SS from
-  `cl_cmpl_valid[9]` to the retire unit (195 endpoints, all completion
-  paths), -38.6 ps at `cl_cmpl_ready[8]`, and 55 pins over the 320 ps slew
-  limit (up to 439 ps), seventh pass. The repairs had split the planned M7
-  segments with buffers beside the tile columns
-  (`runs/pictures/scheduler_top_buses_seventh_pass.png`), and the wires at
-  minimum spacing carried 0.37 fF/um. The eighth pass keeps the chains as
-  planned, with BUFx12f repeaters in a lane per wire; routed and
-  extracted it reads -121.4 ps at 246 endpoints before the ECO stage,
-  since the router put 416 of the 876 over-tile segments on M5, M3 and M2 in
-  the edge channels. Holding these nets to M7 over the tiles is next.
-- The top's static IR drop: 9.25% VDD and 5.38% VSS against 2%, with each
-  partition counted with its own run's power (seventh pass). Under the
+- The top's hold at FF: -9.1 ps in func and shift at 39 completion inputs
+  of the retire unit from the clusters beside the lower tiles
+  (`cl_cmpl_data[505]`), and two slew pins on the same chains
+  (`bus_repeater_data_308_1/A` 338.6 ps, `bus_repeater_data_316_1/A` 331.7
+  ps, against 320 ps), ninth-pass sign-off. Those chains are a port buffer
+  and one repeater down the edge channel, and the bus plan keeps them from
+  the repairs, so no delay cell or buffer may go on them. They never cross
+  a tile, so the next build frees them. Setup is met in every mode and
+  corner.
+- The top's static IR drop: 8.89% VDD and 4.70% VSS against 2%, with each
+  partition counted with its own run's power (ninth pass). Under the
   solver's model, which takes a partition's current in at the middle of
   each M6 pin, the pin stripe and the via stack next to that point take
-  about 2.7% before the mesh; 2.0 um M8 and M9 straps (the kit's limit)
-  gave 8.62% and 5.10% on a regridded copy. The per-rail sum of
+  about 2.7% before the mesh; regridded copies with wider or denser M8
+  and M9 straps (eighth pass) did not come near 2%. The per-rail sum of
   `make check-ir-sum` is over 3% as well.
-- Flat timing across the hierarchy (`make check-flat-timing`, seventh
-  pass): setup -216.6 ps at SS and -58.3 ps at FF in func, on the same
-  completion paths; flat hold now passes in both modes and at both
-  corners.
-- Flat clock arrival (`make check-clock-arrival`, seventh pass): 642.0 ps
-  insertion at SS against 595 ps, and 106.3 ps skew against 100 ps (FF
-  415.8 and 92.0 ps). The partitions' trees were rebuilt in the eighth pass
-  (ICGx4 root gates, ICGx2 enable gates, SRAM buffers two levels above
-  their leaf): 376.0 ps at the tile's latest pin (was 465.7) and 336.6 ps at
-  the retire unit's (was 411.1), still over the plan's 300 ps for a
-  partition; the flat check has not run on them, since the top has not been
-  built on them.
-- Channels beside the retire unit: 16.2 um (west) and 15.9 um (east)
-  against 12 um (`make check-utilization`, seventh pass). The unit is
-  reshaped to a 47 um core (eighth pass); at 48 um it signed off (SIGNOFF
-  PASS in a copy, IR 0.561% and 0.538%) but would have left 12.3 um. The
-  channels are estimates until the top is built on it.
-- The idle-power ratio: the whole design is not measured. On the seventh
-  pass's final netlists of all three levels the check stopped with a
-  Verilator internal fault while building its traced bench (it had built
-  on the synthesized top netlist in the sixth pass); the retire unit read
-  1.80% and the tiles 5.60 to 5.64% on the fourth-pass netlists.
+- Flat timing and flat clock arrival have not been run on the ninth pass
+  yet. In the seventh pass flat setup read -216.6 ps at SS in func, and
+  flat `core_clk` insertion 642.0 ps at SS against 595 ps with 106.3 ps
+  skew against 100 ps. The partitions' rebuilt trees read 315.7 ps (tile)
+  and 294.2 ps (retire) mean arrival at SS in their ninth-pass sign-off.
 - Found by the new bench steps of the Interface note, with the RTL left
   as it is: when a core reset cuts the transfer that carries a register
   write, `reg_ack` rises before the core holds the value, which lands with
