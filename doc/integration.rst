@@ -8,10 +8,11 @@ center column, and an M8 and M9 power mesh over the whole die. These notes
 give what the quadrant needs to place, clock, supply, constrain and test
 it, with the latest recorded figure for each and the run that made it.
 
-The pin places below are those of the committed floorplan (commit
-``dc16499``), with each partition's scan pins beside it. The top's other
-figures are from the fifth pass until the seventh pass's rebuild lands. The block is not signed off, and the figures that the next
-closure run will move are listed at the end.
+The pin places below are those of the committed floorplan, with each
+partition's scan pins beside it. The figures are from the ninth pass
+(top at ``23f102e``) unless a row names another. The block is not signed
+off, and the figures that the next closure run will move are listed at the
+end.
 
 Outline
 -------
@@ -22,7 +23,7 @@ Outline
    * - item
      - value
    * - die
-     - 190.67 x 379.35 um (72,332 um2 in the fifth pass, goal at most
+     - 189.16 x 376.38 um (71,197 um2 in the ninth pass, goal at most
        72,400 um2), twice as tall as wide
    * - core
      - 1.08 um inside the die on every side
@@ -124,33 +125,31 @@ clock-arrival check reads it (Flat timing and clock arrival):
      - run
    * - ``core_clk``
      - SS
-     - 642.2
-     - 112.5
-     - fifth pass
+     - 561.5
+     - 89.4
+     - ninth pass
    * - ``core_clk``
      - TT
-     - 488.7
-     - 98.5
-     - fourth pass
+     - 451.7
+     - 93.7
+     - ninth pass
    * - ``core_clk``
      - FF
-     - 409.6
-     - 96.2
-     - fourth pass
+     - 388.8
+     - 100.0
+     - ninth pass
    * - ``mgmt_clk``
      - SS
-     - 197.8
-     - 21.0
-     - fifth pass
+     - 196.5
+     - 12.8
+     - ninth pass
 
 Every port budget below counts from the mean ``core_clk`` arrival at the
 top's own registers, not from the pin. The quadrant's tree must therefore
 reach each copy's ``core_clk`` pin earlier than the clusters' and the
-writeback engine's flops by that mean. In the fourth pass the top's
-registers arrived between 525.2 and 555.0 ps at SS. The trees are to be
-rebuilt to the plan's insertion budget, which puts every sink between 460
-and 530 ps at SS, about 495 ps on average, and the quadrant should balance
-against the mean then measured, not against today's.
+writeback engine's flops by that mean. In the ninth pass the top's
+registers arrived between 472.0 and 504.1 ps at SS, 486.4 ps on average,
+within the plan's insertion budget.
 
 Scan shift runs both clocks at 100 MHz.
 
@@ -159,8 +158,7 @@ Power
 
 The supplies are VDD and VSS. Their pins are the M9 straps of the top's
 mesh, which run north to south in VDD and VSS pairs about 10.8 um apart
-(1.6 um wide, 3.2 um over the inner half of each tile, where the SRAMs
-are). Sign-off feeds the block at bumps on a 25 um grid centred on the die,
+(2.0 um wide, the kit's limit for M9, over the whole die). Sign-off feeds the block at bumps on a 25 um grid centred on the die,
 VDD where both grid indices are even and VSS where both are odd, so each
 rail has a bump every 50 um. Each 16 um pad is fed at three points on
 every M9 strap of its net under it, 32 VDD and 21 VSS pads in all. The
@@ -170,15 +168,15 @@ the drops below do not hold.
 The statement allows 3% static IR drop per rail, summed over the levels.
 The locked limits give 2.0% to the top and 1.0% to each partition. With
 each partition counted with its own run's power, the top alone dropped
-9.25% (VDD, at ``u_queue_tile3``) and 5.38% (VSS, at ``u_queue_tile0``)
-in the seventh pass, against its 2%. The earlier figures of the top's
+8.89% (VDD, at ``u_queue_tile2``) and 4.70% (VSS, at ``u_queue_tile0``)
+in the ninth pass, against its 2%. The earlier figures of the top's
 drop (0.71% VDD, 0.57% VSS in the fifth pass) gave the partitions no
 current at all. Until the top's grid is mended, the block leaves the chip
 no share of the budget, and the quadrant's grid must not count on one.
 
-Sign-off's power on the bench workload at 900 MHz is 56.2 mW for a tile
-(third pass), 33.8 mW for the retire unit and 10.3 mW for the top's own
-logic (fifth pass), about 270 mW for a copy.
+Sign-off's power on the bench workload at 900 MHz is 57.7 mW for a tile
+and 33.7 mW for the retire unit, and 275.6 mW for a copy with the top's
+own logic (ninth pass).
 
 Port budgets
 ------------
@@ -234,9 +232,9 @@ synchronizer, within one ``core_clk`` period, with no hold check. Every
 crossing between the two clocks is bounded to one ``core_clk`` period.
 The partitions' budgets are derived from these in Port budgets.
 
-The block does not yet meet them. The fifth pass's sign-off read setup
--44.1 ps at SS from ``cl_cmpl_data`` into the retire unit, -66.2 ps at the
-``scan_out[40]`` output, and hold -29.9 ps at FF at 234 completion inputs.
+The block meets setup on them in every mode and corner (ninth-pass
+sign-off), but not yet hold: 39 completion inputs of the clusters beside
+the lower tiles miss by up to 9.1 ps at FF, in both modes.
 
 Resets
 ------
@@ -338,10 +336,9 @@ or corner. ``make views-collect VIEWS_FROM=DIR`` gathers the views of
 levels already built in ``DIR`` without building anything, and ``make
 views-table`` writes the table below from the last complete folder.
 
-The table was written from the partitions' views of the sixth pass (the
-tile at commit ``c991ccc``, the retire unit at ``6345428``). The top has no
-views since its rebuild started, so its rows come with the next closure
-run.
+The table was written by ``make views-collect`` and ``make views-table``
+from the ninth pass's views of all three levels (partitions at
+``f5519fc``, top at ``23f102e``).
 
 .. include:: views_table.rst
 
@@ -350,13 +347,8 @@ Not final
 
 The next closure run will change these:
 
-* The partitions' scan pins (bits 9 to 48) are being moved next to the
-  partitions that they serve, so every scan pin position and the north
-  edge's ranges above will move.
-* The completion buses are being planned over the tile columns on M7,
-  with repeaters in the channels, so the completion paths' timing and
-  their pin positions are not final.
-* The top's timing at its ports, which its ECO stage now repairs with a
-  whole route in each round, and which has not run in the committed flow.
-* The clock insertion, once the trees are rebuilt to the plan's budget.
-* The IR drops and the chip's share, the die area, and the top's views.
+* The top's hold at the lower clusters' completion inputs and two slew
+  pins on the same chains, once the bus plan frees those chains for the
+  repairs. Their cells and wires will change, not their pins.
+* The clock skew at FF (100.0 ps), from the tiles' SRAM clock pins.
+* The IR drops and the chip's share.

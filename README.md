@@ -73,7 +73,7 @@ its flow at `23f102e`, each with its full `signoff run` (the top's at
 | SLVT share | at most 28% of cells | 1.32% of the design's standard cells (tile 0.27%, retire 0.61%, top 4.37%) | own check, ninth pass |
 | utilization | 54% starting, per partition | tile 57.3 x 140.1 um core, retire 164.1 x 47.3 um, both sized at 54% (own check passes, ninth pass) | floorplans |
 | channels | at most 12 um | 10.58 um west and 10.21 um east of the retire unit, 11.07 um between the tile rows, 10.10 um beside the tiles | own check (`make check-utilization`), ninth pass |
-| clock insertion, skew | 595 ps, 100 ps, flat | 642.0 ps and 106.3 ps at SS (415.8 and 92.0 ps at FF), seventh pass; the partitions' rebuilt trees read 315.7 ps (tile) and 294.2 ps (retire) mean arrival at SS, with 28.6 and 30.7 ps skew, in their ninth-pass sign-off; flat not yet measured on the ninth pass | own check, seventh pass; ninth-pass sign-off |
+| clock insertion, skew | 595 ps, 100 ps, flat | 561.5 ps and 89.4 ps at SS, 388.8 ps and 100.0 ps at FF (over by its last digit: the tiles' SRAM clock pins), 451.7 ps and 93.7 ps at TT | own check (`make check-clock-arrival`), ninth pass |
 | hold buffers | under 10% of cell area | 2.82% of the whole design's standard-cell area (retire 2.27%, top 0.76%) | own check, ninth pass |
 | idle power ratio | at most 15% | 14.77% for the whole design (top 42.07%, tiles 5.07 to 5.10%, retire 1.59%) | own check on the ninth-pass final netlists |
 | static IR drop | 3% per rail (2.0% top, 1.0% partition) | tile 0.42% / 0.51%, retire 0.62% / 0.57% (ninth-pass sign-off); top 8.89% / 4.70% with the partitions' own power (`signoff run --only levels,power,ir`, ninth pass); the per-rail sum is therefore over 3% | sign-off |
@@ -148,11 +148,15 @@ ninth-pass record:
   about 2.7% before the mesh; regridded copies with wider or denser M8
   and M9 straps (eighth pass) did not come near 2%. The per-rail sum of
   `make check-ir-sum` is over 3% as well.
-- Flat timing and flat clock arrival have not been run on the ninth pass
-  yet. In the seventh pass flat setup read -216.6 ps at SS in func, and
-  flat `core_clk` insertion 642.0 ps at SS against 595 ps with 106.3 ps
-  skew against 100 ps. The partitions' rebuilt trees read 315.7 ps (tile)
-  and 294.2 ps (retire) mean arrival at SS in their ninth-pass sign-off.
+- Flat clock arrival (`make check-clock-arrival`, ninth pass): insertion
+  561.5 ps and skew 89.4 ps at SS meet 595 ps and 100 ps, but the skew at
+  FF is 100.0 ps, from the top's earliest flop (288.7 ps) to the latest
+  SRAM clock pin of tile 1 (388.8 ps). A tile's SRAM clock pins spread 55
+  ps against 24 ps for its flops (seventh pass: 642.0 ps and 106.3 ps at
+  SS).
+- Flat timing across the hierarchy has not finished on the ninth pass; in
+  the seventh pass it read setup -216.6 ps at SS in func on the completion
+  paths.
 - Found by the new bench steps of the Interface note, with the RTL left
   as it is: when a core reset cuts the transfer that carries a register
   write, `reg_ack` rises before the core holds the value, which lands with
