@@ -163,3 +163,62 @@ The completion buses alone (``make scheduler_top-buses``), with the M7
 lanes over the tiles in blue:
 
 .. image:: pictures/scheduler_top_buses_ninth_pass.png
+
+Sign-off of the top
+-------------------
+
+``signoff run signoff/scheduler_top.toml --record`` at ``79d73a4`` (the
+database above) reads setup met in every mode and corner, and passes the
+bench, gate-level simulation, coverage, mutants, equivalence, crossings,
+LVS, routing, the grid, placement and the constraints checks. Open::
+
+    fail hold/func/FF: -0.009077 ns (at least 0), cl_cmpl_data[505] to u_retire/cmpl_data[505]; 39 of 8327 endpoints miss
+    fail slew/func/SS: 2 pins over; worst bus_repeater_data_308_1/A 0.3386 ns (at most 0.32)
+
+Sign-off reads hold 6 ps worse than the ECO stage's own figure (-2.9 ps),
+on the same completion inputs. Its IR check stopped on the bump file,
+whose sources were placed for the eighth pass's wider die and lay on no
+M9 strap of the ninth-pass grid::
+
+    error drop/VDD: power.sources: ['M9', 175.88, 8.675] lies on no wire of VDD
+
+The bump file was written again from the ninth-pass grid (``make bumps``'s
+script, ``ed0b938``), and ``signoff run --only levels,power,ir`` then read::
+
+    fail drop/VDD: 8.8884 % (at most 2), 62.2 mV at u_queue_tile2 (148.257, 291.957)
+    fail drop/VSS: 4.6971 % (at most 2), 32.9 mV at u_queue_tile0 (40.743, 291.573)
+
+against 9.25% and 5.38% in the seventh pass, with 275.6 mW for the whole
+copy.
+
+Own checks
+----------
+
+================================  ==========================================  =========
+check                              ninth pass                                  verdict
+================================  ==========================================  =========
+channels (check-utilization)       10.21 to 11.07 um against 12 um             pass
+SLVT share                         1.32% of standard cells                     pass
+hold-buffer area                   2.82% of standard-cell area                 pass
+idle-power ratio                   14.77% (top 42.07%, tiles 5.1%, retire      pass
+                                   1.59%), 49 minutes with 4 jobs
+flat clock arrival, SS             561.5 ps insertion, 89.4 ps skew            pass
+flat clock arrival, FF             388.8 ps insertion, 100.0 ps skew           fail
+================================  ==========================================  =========
+
+The FF skew runs from the top's earliest flop (288.7 ps) to the latest
+SRAM clock pin of tile 1 (388.8 ps). Inside a tile the SRAM clock pins
+spread 55 ps and the flops 24 ps, so the SRAM buffers still arrive late
+after the rebuild of the eighth pass (seventh pass: 642.0 ps and 106.3 ps
+at SS). The idle-power check ran on every level's ninth-pass final
+netlist after Verilator's gate optimization was turned off (``da47312``).
+
+Unchecked
+---------
+
+* The partitions' stamps were brought up to date by hand after the flow
+  edits named above; a clean build has not yet repeated these databases.
+* ``make signoff`` from a clean checkout has not been run on this pass.
+* The port slack table (``doc/port_slack_table.rst``) was read on this
+  database; the flat timing check was still running when this record
+  was written.
