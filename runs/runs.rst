@@ -407,3 +407,47 @@ macros, taps or fill.
      - 0 (route)
      - 
      - ``2026-12-25-eighth-pass.rst``
+   * - 25 Dec, ninth pass
+     - ``f5519fc``
+     - ``queue_tile``
+     - full and release sign-off: SIGNOFF PASS
+     - +10.7
+     - 0
+     - +10.0
+     - 0
+     - 0
+     - 
+     - ``2026-12-25-ninth-pass.rst``
+   * - 25 Dec, ninth pass
+     - ``f5519fc``
+     - ``retire_unit``
+     - 47 um core, full and release sign-off: SIGNOFF PASS
+     - +4.7
+     - 0
+     - +9.1
+     - 0
+     - 0
+     - 
+     - ``2026-12-25-ninth-pass.rst``
+   * - 25 Dec, ninth pass
+     - ``f5519fc``
+     - ``scheduler_top``
+     - routed with guided M7 lanes, extracted before the ECO stage
+     - -24.6
+     - -53.8
+     - -8.5
+     - 0
+     - 0 (route)
+     - 
+     - ``2026-12-25-ninth-pass.rst``
+   * - 25 Dec, ninth pass
+     - ``23f102e``
+     - ``scheduler_top``
+     - after the ECO stage; full sign-off: hold, slew and IR open
+     - +8.4
+     - 0
+     - -9.1
+     - 0
+     - 0
+     - 32,277
+     - ``2026-12-25-ninth-pass.rst``
