@@ -170,7 +170,11 @@ Sign-off of the top
 ``signoff run signoff/scheduler_top.toml --record`` at ``79d73a4`` (the
 database above) reads setup met in every mode and corner, and passes the
 bench, gate-level simulation, coverage, mutants, equivalence, crossings,
-LVS, routing, the grid, placement and the constraints checks. Open::
+DRC, LVS, routing, the grid, placement and the constraints checks::
+
+    SIGNOFF OPEN scheduler_top (not signed off): 26 passed; open: ir, slack, electrical
+
+Open::
 
     fail hold/func/FF: -0.009077 ns (at least 0), cl_cmpl_data[505] to u_retire/cmpl_data[505]; 39 of 8327 endpoints miss
     fail slew/func/SS: 2 pins over; worst bus_repeater_data_308_1/A 0.3386 ns (at most 0.32)
@@ -204,7 +208,17 @@ idle-power ratio                   14.77% (top 42.07%, tiles 5.1%, retire      p
                                    1.59%), 49 minutes with 4 jobs
 flat clock arrival, SS             561.5 ps insertion, 89.4 ps skew            pass
 flat clock arrival, FF             388.8 ps insertion, 100.0 ps skew           fail
+flat timing, func SS               setup -39.8 ps (86 endpoints)               fail
+flat timing, func FF               setup +117.3, hold +4.0 ps                  pass
+flat timing, shift SS              setup +855.3, hold +11.8 ps                 pass
+flat timing, shift FF              hold -15.3 ps (175 endpoints)               fail
 ================================  ==========================================  =========
+
+Flat timing misses setup at the completion inputs of the retire unit
+(``cl_cmpl_data[713]``, -39.8 ps) and the tiles' dispatch-ready inputs
+(-26.1 ps into tile 1), where the top's own run with the partitions'
+timing views met them, and hold in shift at the lower clusters' completion
+inputs (-15.3 ps), the chains that also miss in the top's sign-off.
 
 The FF skew runs from the top's earliest flop (288.7 ps) to the latest
 SRAM clock pin of tile 1 (388.8 ps). Inside a tile the SRAM clock pins
@@ -220,5 +234,7 @@ Unchecked
   edits named above; a clean build has not yet repeated these databases.
 * ``make signoff`` from a clean checkout has not been run on this pass.
 * The port slack table (``doc/port_slack_table.rst``) was read on this
-  database; the flat timing check was still running when this record
-  was written.
+  database.
+* The next change, freeing the lower clusters' chains in the bus plan, was
+  run only as far as the bus plan's global placement in a copy of the
+  repository; the top has not been built with it.

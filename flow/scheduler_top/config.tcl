@@ -352,14 +352,17 @@ proc plan_completion_buses {} {
       $pin connect $from
     }
 
-    # No repair may split a segment: a buffer in it can only stand beside the tile columns, and the
-    # wire then detours there (the seventh pass). The chain's nets stay as planned to the end, and only
-    # the repeaters are sized.
-    $net setDoNotTouch 1
-    for {set link 0} {$link <= $step} {incr link} {
-      set chain_net [$block findNet "bus_${kind}_${index}_$link"]
-      if {$chain_net ne "NULL"} {
-        $chain_net setDoNotTouch 1
+    # No repair may split a segment over a tile: a buffer in it can only stand beside the tile columns,
+    # and the wire then detours there (the seventh pass). Those chains stay as planned to the end, and
+    # only their repeaters are sized. The lower tiles' chains cross no tile and stay free, so that hold
+    # cells and buffers can go on them (ninth pass: hold and slew missed there, kept).
+    if {$cluster % 8 < 4} {
+      $net setDoNotTouch 1
+      for {set link 0} {$link <= $step} {incr link} {
+        set chain_net [$block findNet "bus_${kind}_${index}_$link"]
+        if {$chain_net ne "NULL"} {
+          $chain_net setDoNotTouch 1
+        }
       }
     }
   }

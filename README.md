@@ -29,12 +29,15 @@ along it. Routed and extracted, the top read setup -24.6 ps at 4
 endpoints before its ECO stage (eighth pass: -121.4 ps at 246) and +8.4
 ps after it. Its full sign-off (`signoff run --record` at `79d73a4`,
 which changed no input of the run) meets setup in every mode and corner
-and passes LVS, routing, the grid, the bench, gate-level simulation,
-coverage and mutants. Open are hold at FF (-9.1 ps at 39 completion inputs
+and passes DRC, LVS, routing, the grid, the bench, gate-level simulation,
+coverage and mutants (SIGNOFF OPEN, 26 checks passed). Open are hold at FF (-9.1 ps at 39 completion inputs
 of the clusters beside the lower tiles), two slew pins on the same chains
 (338.6 ps against 320 ps), and the static IR drop. The lower tiles'
-chains are kept from the repairs like the others, although they never
-cross a tile; freeing them is the next change.
+chains were kept from the repairs like the others, although they never
+cross a tile. The bus plan now leaves them free (after the ninth pass);
+the top has not been rebuilt with that change, so a `make` of this
+commit builds a top that differs from the one whose figures are given
+here.
 
 The top's static drop is far over its 2.0% (8.89% VDD, 4.70% VSS in the
 ninth pass). Sign-off's solver takes each partition's current in at the
@@ -69,7 +72,7 @@ its flow at `23f102e`, each with its full `signoff run` (the top's at
 | hold, routed | 0 ps | tile +10.0 ps, retire +9.1 ps (FF); top -9.1 ps at FF at 39 completion inputs of the lower clusters (sign-off) | ninth pass |
 | slew | Liberty's and the SDC's | tile and retire met; top 2 pins over, up to 338.6 ps (sign-off) | ninth pass |
 | routing | no overflow, no violation | tile, retire and top: 0 overflow, 0 router violations | ninth pass |
-| DRC | no class beyond a stock block's | tile and retire pass (ninth pass); top passes (seventh pass), ninth-pass run not finished | sign-off |
+| DRC | no class beyond a stock block's | tile, retire and top pass (sign-off) | ninth pass |
 | SLVT share | at most 28% of cells | 1.32% of the design's standard cells (tile 0.27%, retire 0.61%, top 4.37%) | own check, ninth pass |
 | utilization | 54% starting, per partition | tile 57.3 x 140.1 um core, retire 164.1 x 47.3 um, both sized at 54% (own check passes, ninth pass) | floorplans |
 | channels | at most 12 um | 10.58 um west and 10.21 um east of the retire unit, 11.07 um between the tile rows, 10.10 um beside the tiles | own check (`make check-utilization`), ninth pass |
@@ -111,7 +114,7 @@ Closed:
   run` and in `signoff run --release` at `f5519fc`, on the ninth-pass
   database with its 47 um core (0.62% VDD and 0.57% VSS against its 1.0%).
 - `scheduler_top`: routed with no overflow and no router violation; in
-  its ninth-pass sign-off setup in every mode and corner, LVS,
+  its ninth-pass sign-off (SIGNOFF OPEN) setup in every mode and corner, DRC, LVS,
   routing, grid, gate-level simulation, bench, mutants and coverage pass;
   hold at the lower clusters' completion inputs, two slew pins and IR drop
   are open.
@@ -154,9 +157,11 @@ ninth-pass record:
   SRAM clock pin of tile 1 (388.8 ps). A tile's SRAM clock pins spread 55
   ps against 24 ps for its flops (seventh pass: 642.0 ps and 106.3 ps at
   SS).
-- Flat timing across the hierarchy has not finished on the ninth pass; in
-  the seventh pass it read setup -216.6 ps at SS in func on the completion
-  paths.
+- Flat timing across the hierarchy (`make check-flat-timing`, ninth
+  pass): setup -39.8 ps at SS in func (86 endpoints, completion inputs of
+  the retire unit and the tiles' dispatch-ready inputs) and hold -15.3 ps
+  at FF in shift (175 endpoints, the lower clusters' completion inputs);
+  func at FF and shift at SS pass (seventh pass: setup -216.6 ps).
 - Found by the new bench steps of the Interface note, with the RTL left
   as it is: when a core reset cuts the transfer that carries a register
   write, `reg_ack` rises before the core holds the value, which lands with
