@@ -16,9 +16,10 @@ on their ninth-pass databases, with the rebuilt clock trees and the retire
 unit's 47 um core, in a full `signoff run` and in a release run
 (`signoff run --release`), each with 28 checks passed, at `f5519fc`
 ([runs/2026-12-25-ninth-pass.rst](runs/2026-12-25-ninth-pass.rst)). The
-top's last full sign-off (seventh pass,
-[runs/2026-12-25-seventh-pass.rst](runs/2026-12-25-seventh-pass.rst))
-reads **SIGNOFF FAIL**: slack, electrical and IR drop are open.
+top's full sign-off of the same pass reads **SIGNOFF OPEN**: hold, slew
+and IR drop are open, each listed in [signoff/pending](signoff/pending).
+Release 1.0 has not been declared, since the top is not signed off and
+`make signoff` has not been run from a clean checkout of this state.
 
 The ninth pass rebuilt the top from synthesis at `f5519fc` on those
 partitions, with the ECO fixes of `ab2c40d` and `23f102e`. The global
@@ -27,11 +28,11 @@ the eighth pass it sent the completion wires round the tiles. The bus plan
 now gives each upper-tile wire a free M7 track of its own and route guides
 along it. Routed and extracted, the top read setup -24.6 ps at 4
 endpoints before its ECO stage (eighth pass: -121.4 ps at 246) and +8.4
-ps after it. Its full sign-off (`signoff run --record` at `79d73a4`,
-which changed no input of the run) meets setup in every mode and corner
-and passes DRC, LVS, routing, the grid, the bench, gate-level simulation,
-coverage and mutants (SIGNOFF OPEN, 26 checks passed). Open are hold at FF (-9.1 ps at 39 completion inputs
-of the clusters beside the lower tiles), two slew pins on the same chains
+ps after it. Its full sign-off (`signoff run --record` at `79d73a4`)
+meets setup in every mode and corner and passes DRC, LVS, routing, the
+grid, the bench, gate-level simulation, coverage and mutants (26 checks
+passed). Open are hold at FF (-9.1 ps at 39 completion inputs of the
+clusters beside the lower tiles), two slew pins on the same chains
 (338.6 ps against 320 ps), and the static IR drop. The lower tiles'
 chains were kept from the repairs like the others, although they never
 cross a tile. The bus plan now leaves them free (after the ninth pass);
@@ -80,8 +81,8 @@ its flow at `23f102e`, each with its full `signoff run` (the top's at
 | hold buffers | under 10% of cell area | 2.82% of the whole design's standard-cell area (retire 2.27%, top 0.76%) | own check, ninth pass |
 | idle power ratio | at most 15% | 14.77% for the whole design (top 42.07%, tiles 5.07 to 5.10%, retire 1.59%) | own check on the ninth-pass final netlists |
 | static IR drop | 3% per rail (2.0% top, 1.0% partition) | tile 0.42% / 0.51%, retire 0.62% / 0.57% (ninth-pass sign-off); top 8.89% / 4.70% with the partitions' own power (`signoff run --only levels,power,ir`, ninth pass); the per-rail sum is therefore over 3% | sign-off |
-| mutants | 85% of 30, 70% of 20 in control | top 29/30 and 18/20; tile 29/30 and 18/20 on its own main bench (`de2bac5`); retire 29/30 and 19/20 | mutant runs of `a15bac2`; tile's of `de2bac5` |
-| coverage | 90% of lines and branches | every level passes (tile: lines 100%, branches 96.6% by the top bench alone) | coverage runs of `a15bac2` |
+| mutants | 85% of 30, 70% of 20 in control | top 29/30 and 19/20; tile 29/30 and 18/20 on its own main bench; retire 29/30 and 19/20 | ninth-pass sign-off |
+| coverage | 90% of lines and branches | lines 100% at every level; branches tile 100%, retire 93.3%, top 97.2% | ninth-pass sign-off |
 | cells at first synthesis | 20,000 / 18,000 / 15,000 (the top's estimate corrected to 18,268) | 13,678 / 16,822 / 18,268 (top at `WINDOW_DEPTH` 4); all levels placed about 112,700 against 113,000 | first synthesis and placement |
 
 ## What is closed and what is open
