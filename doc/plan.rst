@@ -146,8 +146,8 @@ became 50 um tall and 155 um wide. That left channels of 16.2 and 15.9 um
 beside the unit, since the die's width follows from its height. At 48 um
 the unit came out 162.8 um wide and would still leave 12.3 um, so the core
 is now 47 um tall (eighth pass). With the tiles and channels unchanged the
-die is then about 189 x 376 um, which leaves about 10.7 um on each side of
-the unit. These are estimates: the top has not yet been built on it.
+die is 189.16 x 376.38 um, and the channels beside the unit are 10.58 um
+(west) and 10.21 um (east), as built in the ninth pass.
 
 The completion pins of the clusters beside the upper tiles (0 to 3 and 8
 to 11) are on the north edge, under the lower tile of their column. Their
