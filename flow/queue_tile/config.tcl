@@ -129,3 +129,78 @@ set sram_clock_levels 2
 # Global routing keeps a quarter of each layer's tracks for the detailed router.
 set route_adjustment 0.25
 set route_layer_adjustments {}
+
+# SRAM CLOCK ROUTES
+# Each SRAM's clock buffer drives only its two clock pins, so the router took that net for a signal net
+# and sent it round the SRAM column on M2 and M3: in the eighth and ninth passes the east column's
+# wires reached 50 um and 62 ps at FF, and those clock pins arrived up to 33 ps after the latest flop.
+# The route guides of these nets are replaced by a straight path: up at the buffer, west to east on M6
+# over the SRAM column (whose obstructions end at M4), and down to the pins on M4 in the gap.
+proc guide_sram_clocks {} {
+  set block [ord::get_db_block]
+  set tech [[ord::get_db] getTech]
+  set grid [$block getGCellGrid]
+  set gx [$grid getGridX]
+  set gy [$grid getGridY]
+  set step_x [expr {[lindex $gx 1] - [lindex $gx 0]}]
+  set step_y [expr {[lindex $gy 1] - [lindex $gy 0]}]
+  set layers {}
+  foreach name {M1 M2 M3 M4 M5 M6} {
+    lappend layers [$tech findLayer $name]
+  }
+  set count 0
+  foreach net [$block getNets] {
+    if {![string match sram_clknet_* [$net getName]]} {
+      continue
+    }
+    set ends {}
+    foreach iterm [$net getITerms] {
+      set box [$iterm getBBox]
+      set x [expr {([$box xMin] + [$box xMax]) / 2}]
+      set y [expr {([$box yMin] + [$box yMax]) / 2}]
+      set column [expr {[lindex $gx 0] + (($x - [lindex $gx 0]) / $step_x) * $step_x}]
+      set row [expr {[lindex $gy 0] + (($y - [lindex $gy 0]) / $step_y) * $step_y}]
+      # The buffer's pin is on M1 and the SRAMs' on M4.
+      set first [expr {[$iterm isOutputSignal] ? 0 : 3}]
+      lappend ends [list $column $row $first [$iterm isOutputSignal]]
+    }
+    set driver [lsearch -inline -index 3 $ends 1]
+    set sinks [lsearch -all -inline -index 3 $ends 0]
+    if {$driver eq "" || [llength $sinks] == 0} {
+      error "sram clock guides: [$net getName] has no driver or no SRAM pin"
+    }
+    $net clearGuides
+    foreach end $ends {
+      lassign $end column row first
+      set box [odb::Rect]
+      $box init [expr {$column - $step_x}] [expr {$row - $step_y}] [expr {$column + 2 * $step_x}] [expr {$row + 2 * $step_y}]
+      for {set i $first} {$i < [llength $layers]} {incr i} {
+        set via [lindex $layers [expr {min($i + 1, [llength $layers] - 1)}]]
+        set guide [odb::dbGuide_create $net [lindex $layers $i] $via $box 0]
+        if {$i == $first} {
+          $guide setIsConnectedToTerm 1
+        }
+      }
+    }
+    lassign $driver driver_column driver_row
+    set m5 [lindex $layers 4]
+    set m6 [lindex $layers 5]
+    foreach sink $sinks {
+      lassign $sink column row
+      # M5 north or south at the buffer's column to the pins' row, then M6 to the pins' column.
+      set rise [odb::Rect]
+      $rise init $driver_column [expr {min($row, $driver_row)}] [expr {$driver_column + $step_x}] \
+        [expr {max($row, $driver_row) + $step_y}]
+      odb::dbGuide_create $net $m5 $m6 $rise 0
+      set run [odb::Rect]
+      $run init [expr {min($column, $driver_column)}] $row [expr {max($column, $driver_column) + $step_x}] \
+        [expr {$row + $step_y}]
+      odb::dbGuide_create $net $m6 $m5 $run 0
+    }
+    incr count
+  }
+  puts "sram clock guides: $count nets"
+}
+proc level_route_guides {} {
+  guide_sram_clocks
+}

@@ -492,6 +492,10 @@ proc guide_completion_lanes {} {
   puts "bus plan: route guides on $count lane nets"
 }
 
+proc level_route_guides {} {
+  guide_completion_lanes
+}
+
 # The retire unit's pin on a completion port's net.
 proc bus_retire_pin {bterm} {
   foreach iterm [[$bterm getNet] getITerms] {

@@ -98,8 +98,8 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
   }
   close $list
   global_route -end_incremental -congestion_report_file $build/reports/10_eco_congestion.rpt
-  if {[llength [info procs guide_completion_lanes]]} {
-    guide_completion_lanes
+  if {[llength [info procs level_route_guides]]} {
+    level_route_guides
   }
 
   # DETAILED ROUTING

@@ -199,9 +199,9 @@ if {$route_repair_after_legalizing} {
   detailed_placement
   global_route -end_incremental -congestion_report_file $build/reports/9_congestion_repair_timing.rpt
 }
-# A level may replace the guides of some nets with its own (guide_completion_lanes).
-if {[llength [info procs guide_completion_lanes]]} {
-  guide_completion_lanes
+# A level may replace the guides of some nets with its own (level_route_guides in its config).
+if {[llength [info procs level_route_guides]]} {
+  level_route_guides
 }
 check_placement -verbose
 global_connect
