@@ -1,10 +1,11 @@
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 FLOW_LIB_DIR := build/lib
 FLOW_SCRIPTS := flow/scripts
-# Threads are pinned for each level, so that a run repeats exactly. The top takes eight, which leaves
-# room for the partitions' sign-off and the simulations beside it.
+# Threads are pinned for each level, so that a run repeats exactly. The partitions take six each, as
+# they are built side by side; the top, which is built after them with nothing beside it in
+# `make signoff`, takes twelve.
 export FLOW_THREADS := 6
-FLOW_THREADS_scheduler_top := 8
+FLOW_THREADS_scheduler_top := 12
 OPENROAD := openroad -no_init -exit
 YOSYS := yosys -q
 PYTHON_EXE ?= python3
