@@ -143,7 +143,21 @@ can't run. Each corner writes ``arrival.txt``, a table of count, min, max,
 mean and spread for every instance (the top, each tile, the retire unit),
 for all its sinks, its flops and its SRAM pins apart, and ``sinks.csv``
 with every sink. The session also fails when a tile doesn't have 16 SRAM
-clock pins, the retire unit 8, or an instance no flop.
+clock pins, the retire unit 8, or an instance no flop. It also writes
+``partition_pins.csv``: the arrival where the clock enters each partition,
+read at the leaf input pins that the partition's ``core_clk`` pin drives
+(the first buffer of its tree), and fails when a partition has none. That
+miss has no bad-input case of its own yet.
+
+``make clock-arrival-table CLOCK_TABLE_RUN="..."`` writes
+``doc/clock_arrival_table.rst`` from the last run's SS and FF folders:
+insertion and skew against the limits, the partitions' clock pins and both
+clock pins of all 36 SRAMs. It fails if a file, a partition or an SRAM pin
+is missing; on a copy of the tenth pass's folder with one retire SRAM's
+``rclk`` row taken out of the FF sinks it stopped with "FF: u_retire has
+7 SRAM clock pins, not 8". The table as last written:
+
+.. include:: clock_arrival_table.rst
 
 Running
 -------

@@ -39,6 +39,14 @@ check-clock-arrival:
 	done
 	python3 tests/flat_timing/collect.py clock $(FLAT_OUT)/clock_arrival $(CLOCK_ARRIVAL_RUNS)
 
+# The committed table of arrivals at the partitions' clock pins and every SRAM clock pin, from the last
+# check-clock-arrival (doc/clock_arrival_table.rst). CLOCK_TABLE_RUN names the run that built the databases.
+CLOCK_TABLE_RUN ?=
+.PHONY: clock-arrival-table
+clock-arrival-table:
+	python3 tests/clock_arrival/arrival_table.py $(FLAT_OUT)/clock_arrival --corners SS FF \
+	  --run "$(CLOCK_TABLE_RUN)" --output doc/clock_arrival_table.rst
+
 # BAD INPUTS
 # Each case is made from FLAT_INPUT and must make its check fail for its own reason, at SS in func.
 FLAT_CASES := $(FLAT_OUT)/cases

@@ -79,6 +79,37 @@ if {$unclocked > 10} {
   miss "[expr {$unclocked - 10}] more sinks without exactly one clock"
 }
 
+# PARTITION CLOCK PINS
+# The arrival where the top's clock enters each partition, read at the leaf input pins that its clock pin
+# drives inside the partition (the tree's first buffer), for the table of doc/clock_arrival_table.rst.
+# A partition whose clock pin reaches no such pin is a miss.
+set entries [open $out/partition_pins.csv w]
+puts $entries "instance,pin,clock,early_ps,late_ps"
+dict for {instance module} $partitions {
+  set net [get_nets -quiet $instance/core_clk]
+  set found 0
+  if {$net ne ""} {
+    foreach pin [get_pins -quiet -of_objects $net] {
+      set name [get_full_name $pin]
+      if {![string match $instance/* $name] || [get_property $pin is_hierarchical]
+          || [get_property $pin direction] ne "input"} {
+        continue
+      }
+      lassign [latency $pin max] clock late
+      lassign [latency $pin min] early_clock early
+      if {$clock eq "" || $early_clock ne $clock} {
+        continue
+      }
+      puts $entries [format "%s,%s,%s,%.1f,%.1f" $instance $name $clock $early $late]
+      incr found
+    }
+  }
+  if {!$found} {
+    miss "$instance: no clocked input pin behind its core_clk pin"
+  }
+}
+close $entries
+
 proc figures {values} {
   set low [tcl::mathfunc::min {*}$values]
   set high [tcl::mathfunc::max {*}$values]
