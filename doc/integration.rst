@@ -9,8 +9,9 @@ give what the quadrant needs to place, clock, supply, constrain and test
 it, with the latest recorded figure for each and the run that made it.
 
 The pin places below are those of the committed floorplan, with each
-partition's scan pins beside it. The figures are from the ninth pass
-(top at ``23f102e``) unless a row names another. The block is not signed
+partition's scan pins beside it. The figures are from the tenth pass
+(top built at ``8a8d337`` on the ninth pass's partitions) unless a row
+names another. The block is not signed
 off, and the figures that the next closure run will move are listed at the
 end.
 
@@ -23,7 +24,7 @@ Outline
    * - item
      - value
    * - die
-     - 189.16 x 376.38 um (71,197 um2 in the ninth pass, goal at most
+     - 189.16 x 376.38 um (71,197 um2 in the ninth and tenth pass, goal at most
        72,400 um2), twice as tall as wide
    * - core
      - 1.08 um inside the die on every side
@@ -125,31 +126,34 @@ clock-arrival check reads it (Flat timing and clock arrival):
      - run
    * - ``core_clk``
      - SS
-     - 561.5
-     - 89.4
-     - ninth pass
+     - 562.0
+     - 92.1
+     - tenth pass
    * - ``core_clk``
      - TT
-     - 451.7
-     - 93.7
-     - ninth pass
+     - 452.4
+     - 96.3
+     - tenth pass
    * - ``core_clk``
      - FF
-     - 388.8
-     - 100.0
-     - ninth pass
+     - 389.3
+     - 99.6
+     - tenth pass
    * - ``mgmt_clk``
      - SS
-     - 196.5
-     - 12.8
-     - ninth pass
+     - 199.5
+     - 13.5
+     - tenth pass
 
 Every port budget below counts from the mean ``core_clk`` arrival at the
 top's own registers, not from the pin. The quadrant's tree must therefore
 reach each copy's ``core_clk`` pin earlier than the clusters' and the
-writeback engine's flops by that mean. In the ninth pass the top's
-registers arrived between 472.0 and 504.1 ps at SS, 486.4 ps on average,
-within the plan's insertion budget.
+writeback engine's flops by that mean. In the tenth pass the top's
+registers arrived between 469.8 and 507.1 ps at SS, 487.7 ps on average,
+within the plan's insertion budget. The partitions' flops arrive later,
+510.1 to 527.2 ps on average, so the mean over every register of a copy
+is 515.7 ps; the flat timing check counts from that one (see Not
+final).
 
 Scan shift runs both clocks at 100 MHz.
 
@@ -169,14 +173,14 @@ The statement allows 3% static IR drop per rail, summed over the levels.
 The locked limits give 2.0% to the top and 1.0% to each partition. With
 each partition counted with its own run's power, the top alone dropped
 8.89% (VDD, at ``u_queue_tile2``) and 4.70% (VSS, at ``u_queue_tile0``)
-in the ninth pass, against its 2%. The earlier figures of the top's
+in the ninth and tenth pass, against its 2%. The earlier figures of the top's
 drop (0.71% VDD, 0.57% VSS in the fifth pass) gave the partitions no
 current at all. Until the top's grid is mended, the block leaves the chip
 no share of the budget, and the quadrant's grid must not count on one.
 
 Sign-off's power on the bench workload at 900 MHz is 57.7 mW for a tile
 and 33.7 mW for the retire unit, and 275.6 mW for a copy with the top's
-own logic (ninth pass).
+own logic (ninth and tenth pass).
 
 Port budgets
 ------------
@@ -232,9 +236,8 @@ synchronizer, within one ``core_clk`` period, with no hold check. Every
 crossing between the two clocks is bounded to one ``core_clk`` period.
 The partitions' budgets are derived from these in Port budgets.
 
-The block meets setup on them in every mode and corner (ninth-pass
-sign-off), but not yet hold: 39 completion inputs of the clusters beside
-the lower tiles miss by up to 9.1 ps at FF, in both modes.
+The block meets setup and hold on them in every mode and corner
+(tenth-pass sign-off: +8.1 ps setup at SS, +7.1 ps hold at FF).
 
 Resets
 ------
@@ -337,8 +340,8 @@ levels already built in ``DIR`` without building anything, and ``make
 views-table`` writes the table below from the last complete folder.
 
 The table was written by ``make views-collect`` and ``make views-table``
-from the ninth pass's views of all three levels (partitions at
-``f5519fc``, top at ``23f102e``).
+from the tenth pass's views of all three levels (partitions at
+``f5519fc``, top built at ``8a8d337``).
 
 .. include:: views_table.rst
 
@@ -347,8 +350,13 @@ Not final
 
 The next closure run will change these:
 
-* The top's hold at the lower clusters' completion inputs and two slew
-  pins on the same chains, once the bus plan frees those chains for the
-  repairs. Their cells and wires will change, not their pins.
-* The clock skew at FF (100.0 ps), from the tiles' SRAM clock pins.
+* The clock arrival at the tiles' SRAM clock pins, whose routes the tile
+  now guides over the SRAM column (``45e31f5``): in a copy of the tile the
+  latest came 30.7 ps earlier at FF. The flat skew at FF (99.6 ps) will
+  move with it.
+* The flat setup at the cluster inputs (-36.4 ps at SS), which the top's
+  own sign-off meets: the top's registers arrive 23.8 ps earlier routed
+  than its clock balance placed them, so the top counts its port budgets
+  from an earlier mean than the flat run does. Balancing them on routed
+  parasitics would move the mean that the quadrant balances against.
 * The IR drops and the chip's share.

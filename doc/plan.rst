@@ -226,7 +226,11 @@ give them a macro tree of their own, clocked before the flops, so their
 clock pins are taken off while the tree is built. Each SRAM then gets a
 buffer beside the nearest leaf buffer of its clock net, driven from the
 same parent, because its two clock pins (25 fF each) would make a shared
-leaf late.
+leaf late. A net from such a buffer reaches clock pins only, so the router
+takes it for a signal net and may route it on M2 and M3 round the SRAM
+column; the tile therefore gives these nets route guides of their own,
+straight over the column on M6 to the pins in the gap between the columns
+(``guide_sram_clocks`` in the tile's configuration).
 
 ``mgmt_clk`` clocks only the register file, its side of the transfer
 handshake and the synchronizers of the status flags, all at the north end
@@ -278,8 +282,13 @@ level is held to its part as follows:
   buffer is driven from the parent of its nearest leaf buffer and sized to
   land inside the partition's window, not after it.
 
-The trees have not yet been rebuilt to this budget, and the last column
-shows them as they are. The tile's SRAM clock pins arrive about 40 ps
+The last column shows the trees as they were when the budget was
+written. Flat, in the tenth pass, every ``core_clk`` sink arrived between
+469.8 and 562.0 ps at SS (skew 92.1 ps), the top's registers at 487.7 ps
+on average and the partitions' flops at 510.1 to 527.2 ps; the top's
+registers came out 23.8 ps earlier routed than the clock balance had
+estimated at placement. The rest of this paragraph is the first
+sizing. The tile's SRAM clock pins arrive about 40 ps
 after its flops, and its latest pin is 83 ps over the partition budget.
 The retire unit's spread (47.5 ps) fits the window but sits 66 to 114 ps
 above it, and the top's chains are 6 to 23 ps over theirs. ``mgmt_clk``

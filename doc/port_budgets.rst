@@ -93,7 +93,7 @@ with its BUFx12f repeater then takes 130 to 140 ps at SS, against the 91 ps
 of the table below, which takes M7's 0.147 fF/um alone. The completion
 paths of the clusters beside the upper tiles therefore use about 100 ps
 more than their derivation, and the top still met setup on them after its
-ECO stage (+8.4 ps, ninth pass).
+ECO stage (+8.4 ps in the ninth pass, +8.1 ps in the tenth).
 
 Derivation
 ----------
@@ -237,9 +237,18 @@ With 0 ps, the global-routed retire unit needed a delay cell at each of its
 
 The clusters beside the lower tiles reach the retire unit through the port
 buffer and one repeater only, and at FF six of their completion inputs
-missed hold by up to 2.9 ps in the ninth pass, since the bus plan keeps
-their chains from the repairs and no delay cell could go on them. The
-next build frees those chains, which never cross a tile.
+missed hold by up to 2.9 ps in the ninth pass, since the bus plan kept
+their chains from the repairs and no delay cell could go on them. From
+the tenth pass those chains, which never cross a tile, are free: the ECO
+stage put delay cells on them and the top's sign-off read +7.1 ps hold at
+FF.
+
+The flat run over both levels still misses setup at SS at the tiles'
+dispatch-ready inputs and the retire unit's completion inputs (-36.4 ps,
+tenth pass), where the top meets them. The flat run counts the budget
+from the mean arrival of all registers, the top's run from its own
+registers', which arrive 28 ps earlier; each level also pads hold at
+these inputs for its own reference (see the tenth-pass record).
 
 The 30 ps minimum holds in shift mode as well, since the same top wires
 drive the completion inputs there. The retire unit's configuration lists

@@ -451,3 +451,36 @@ macros, taps or fill.
      - 0
      - 32,277
      - ``2026-12-25-ninth-pass.rst``
+   * - 25 Dec, tenth pass
+     - ``8a8d337``
+     - ``scheduler_top``
+     - lower completion chains free, extracted before the ECO stage
+     - -8.2
+     - -51.2
+     - -12.0
+     - 0
+     - 0 (route)
+     - 
+     - ``2026-12-25-tenth-pass.rst``
+   * - 25 Dec, tenth pass
+     - ``8a8d337``
+     - ``scheduler_top``
+     - after one ECO round; full sign-off: only IR open
+     - +8.1
+     - 0
+     - +7.1
+     - 0
+     - 0
+     - 32,512
+     - ``2026-12-25-tenth-pass.rst``
+   * - 25 Dec, tenth pass
+     - ``45e31f5``
+     - ``queue_tile``
+     - SRAM clock guides, in a copy from the ninth pass's tree; not signed off
+     - +9.0
+     - 0
+     - +10.0
+     - 0
+     - 0
+     - 18,709
+     - ``2026-12-25-tenth-pass.rst``

@@ -42,16 +42,16 @@ scheduler_top,bench_idle_start_ns,4190.14
 scheduler_top,bench_load_end_ns,2655.85
 scheduler_top,bench_load_start_ns,432.735
 scheduler_top,bench_zero_weight_descriptors_per_cycle,1
-scheduler_top,cell_area_um2,4556.25
+scheduler_top,cell_area_um2,4578.32
 scheduler_top,core_area_um2,69979.9
 scheduler_top,die_area_um2,71196.8
 scheduler_top,excepted_endpoints,188
 scheduler_top,exceptions,8
-scheduler_top,hold_slack_ns,-0.009077
+scheduler_top,hold_slack_ns,0.007127
 scheduler_top,max_delays_ns,1.111
 scheduler_top,period_ns,1.111
-scheduler_top,power_mw,275.621
-scheduler_top,setup_slack_ns,0.006914
+scheduler_top,power_mw,275.598
+scheduler_top,setup_slack_ns,0.00814
 scheduler_top,synth_cells,18224
 scheduler_top,timed_endpoints,21576
-scheduler_top,wire_length_um,549451
+scheduler_top,wire_length_um,549914

@@ -9,42 +9,48 @@ issue order. It is one top level (`scheduler_top`) and two hardened
 partitions: `queue_tile`, placed four times (two mirrored), and
 `retire_unit`, with 36 SRAMs in all.
 
-![scheduler_top after the ECO stage, ninth pass](runs/pictures/scheduler_top_ninth_pass.png)
+![scheduler_top after the ECO stage, tenth pass](runs/pictures/scheduler_top_tenth_pass.png)
 
 The design is **not signed off**. Both partitions read **SIGNOFF PASS**
 on their ninth-pass databases, with the rebuilt clock trees and the retire
 unit's 47 um core, in a full `signoff run` and in a release run
 (`signoff run --release`), each with 28 checks passed, at `f5519fc`
 ([runs/2026-12-25-ninth-pass.rst](runs/2026-12-25-ninth-pass.rst)). The
-top's full sign-off of the same pass reads **SIGNOFF OPEN**: hold, slew
-and IR drop are open, each listed in [signoff/pending](signoff/pending).
-Release 1.0 has not been declared, since the top is not signed off and
-`make signoff` has not been run from a clean checkout of this state.
+top, rebuilt on them in the tenth pass, meets setup, hold and slew in
+every mode and corner and passes DRC, LVS and every other check of its
+full sign-off except the static IR drop, which is open with its cause in
+[signoff/pending](signoff/pending)
+([runs/2026-12-25-tenth-pass.rst](runs/2026-12-25-tenth-pass.rst)).
+Release 1.0 has not been declared: the top is not signed off, and the
+`make signoff` of a clean checkout that a release needs was still running
+when these figures were written.
 
-The ninth pass rebuilt the top from synthesis at `f5519fc` on those
-partitions, with the ECO fixes of `ab2c40d` and `23f102e`. The global
-router treats a partition's whole area as blocked on every layer, so in
-the eighth pass it sent the completion wires round the tiles. The bus plan
-now gives each upper-tile wire a free M7 track of its own and route guides
-along it. Routed and extracted, the top read setup -24.6 ps at 4
-endpoints before its ECO stage (eighth pass: -121.4 ps at 246) and +8.4
-ps after it. Its full sign-off (`signoff run --record` at `79d73a4`)
-meets setup in every mode and corner and passes DRC, LVS, routing, the
-grid, the bench, gate-level simulation, coverage and mutants (26 checks
-passed). Open are hold at FF (-9.1 ps at 39 completion inputs of the
-clusters beside the lower tiles), two slew pins on the same chains
-(338.6 ps against 320 ps), and the static IR drop. The lower tiles'
-chains were kept from the repairs like the others, although they never
-cross a tile. The bus plan now leaves them free (after the ninth pass);
-the top has not been rebuilt with that change, so a `make` of this
-commit builds a top that differs from the one whose figures are given
-here.
+The tenth pass rebuilt the top from synthesis at `8a8d337`. The bus plan
+gives each completion wire that crosses an upper tile a free M7 track of
+its own with route guides along it, and keeps only those chains from the
+repairs; the lower clusters' chains, which cross no tile, take delay cells
+and buffers like any other net. Routed and extracted, the top read setup
+-8.2 ps and hold -12.0 ps before its ECO stage, which met both in one
+incremental round (+8.1 ps and +10.0 ps, 217 cells changed, 330 nets
+routed again, no router violation). Its full sign-off (`signoff run
+--record` at `8aa045a`) met setup, hold and slew everywhere (worst +8.1
+ps setup at SS, +7.1 ps hold at FF); it failed only on the two pending
+rows that no longer had a miss under them, which are now removed, and on
+the IR drop.
 
-The top's static drop is far over its 2.0% (8.89% VDD, 4.70% VSS in the
-ninth pass). Sign-off's solver takes each partition's current in at the
-middle of its M6 pins, and the stripe and via stack next to that point
-alone take about 2.7% of the supply, so no choice of straps closes it
-under that model; this is recorded as an open miss with its cause.
+The top's static drop is far over its 2.0% (8.89% VDD, 4.70% VSS, ninth
+and tenth pass). Sign-off's solver takes each partition's current in at
+the middle of its M6 pins, and the stripe and via stack next to that
+point alone take about 2.7% of the supply, so no choice of straps closes
+it under that model; this is recorded as an open miss with its cause.
+
+After the tenth pass the tile's SRAM clock nets got route guides of their
+own (`45e31f5`): the router had taken them for signal nets and sent them
+round the SRAM column on M2, so the latest SRAM clock pin of a tile
+arrived 33 ps after its flops and set the flat skew at FF. The top is now
+routed at twelve threads (`d7bf4d4`). Neither change is in the databases
+whose figures are given here; a `make` of this commit builds a tile and a
+top that differ from them.
 
 RTL freeze is declared at commit `7cf1fd2`. Later RTL changes need a reason
 from a report, a review or a failing test. Three have landed since: the
@@ -61,28 +67,31 @@ record).
 Figures from the runs recorded in [runs/](runs/runs.rst), each row naming
 its pass. The ninth pass
 ([runs/2026-12-25-ninth-pass.rst](runs/2026-12-25-ninth-pass.rst)) built
-every level: the partitions with their inputs at `f5519fc`, the top with
-its flow at `23f102e`, each with its full `signoff run` (the top's at
-`79d73a4`). Rows that name an earlier pass have not been measured since.
+both partitions with their inputs at `f5519fc`, each with its full
+`signoff run`; the tenth pass
+([runs/2026-12-25-tenth-pass.rst](runs/2026-12-25-tenth-pass.rst)) built
+the top on them at `8a8d337`, with its full `signoff run` at `8aa045a`
+and the own checks across all three levels. Rows that name an earlier
+pass have not been measured since.
 
 | target | specification | measured | run |
 |---|---|---|---|
 | sustained rate | 1.0 descriptor per cycle | 1.0000, and 1.0000 over an all-zero stretch | bench `workload` |
 | steal round trip | at most 12 cycles | 11 cycles by design; the 12-cycle bound is asserted | bench `steal` |
-| setup at SS, routed | 0 ps | tile +10.7 ps, retire +4.7 ps, top met in every mode and corner (sign-off) | ninth pass |
-| hold, routed | 0 ps | tile +10.0 ps, retire +9.1 ps (FF); top -9.1 ps at FF at 39 completion inputs of the lower clusters (sign-off) | ninth pass |
-| slew | Liberty's and the SDC's | tile and retire met; top 2 pins over, up to 338.6 ps (sign-off) | ninth pass |
-| routing | no overflow, no violation | tile, retire and top: 0 overflow, 0 router violations | ninth pass |
-| DRC | no class beyond a stock block's | tile, retire and top pass (sign-off) | ninth pass |
-| SLVT share | at most 28% of cells | 1.32% of the design's standard cells (tile 0.27%, retire 0.61%, top 4.37%) | own check, ninth pass |
+| setup at SS, routed | 0 ps | tile +10.7 ps, retire +4.7 ps (ninth pass); top +8.1 ps, met in every mode and corner (tenth pass) | sign-off |
+| hold, routed | 0 ps | tile +10.0 ps, retire +9.1 ps at FF (ninth pass); top +7.1 ps at FF, met in every mode and corner (tenth pass) | sign-off |
+| slew | Liberty's and the SDC's | tile and retire met (ninth pass); top met (tenth pass) | sign-off |
+| routing | no overflow, no violation | tile, retire (ninth pass) and top (tenth pass): 0 overflow, 0 router violations | flow and sign-off |
+| DRC | no class beyond a stock block's | tile, retire (ninth pass) and top (tenth pass) pass | sign-off |
+| SLVT share | at most 28% of cells | 1.20% of the design's standard cells (tile 0.27%, retire 0.61%, top 3.82%) | own check, tenth pass |
 | utilization | 54% starting, per partition | tile 57.3 x 140.1 um core, retire 164.1 x 47.3 um, both sized at 54% (own check passes, ninth pass) | floorplans |
-| channels | at most 12 um | 10.58 um west and 10.21 um east of the retire unit, 11.07 um between the tile rows, 10.10 um beside the tiles | own check (`make check-utilization`), ninth pass |
-| clock insertion, skew | 595 ps, 100 ps, flat | 561.5 ps and 89.4 ps at SS, 388.8 ps and 100.0 ps at FF (over by its last digit: the tiles' SRAM clock pins), 451.7 ps and 93.7 ps at TT | own check (`make check-clock-arrival`), ninth pass |
-| hold buffers | under 10% of cell area | 2.82% of the whole design's standard-cell area (retire 2.27%, top 0.76%) | own check, ninth pass |
-| idle power ratio | at most 15% | 14.77% for the whole design (top 42.07%, tiles 5.07 to 5.10%, retire 1.59%) | own check on the ninth-pass final netlists |
-| static IR drop | 3% per rail (2.0% top, 1.0% partition) | tile 0.42% / 0.51%, retire 0.62% / 0.57% (ninth-pass sign-off); top 8.89% / 4.70% with the partitions' own power (`signoff run --only levels,power,ir`, ninth pass); the per-rail sum is therefore over 3% | sign-off |
-| mutants | 85% of 30, 70% of 20 in control | top 29/30 and 19/20; tile 29/30 and 18/20 on its own main bench; retire 29/30 and 19/20 | ninth-pass sign-off |
-| coverage | 90% of lines and branches | lines 100% at every level; branches tile 100%, retire 93.3%, top 97.2% | ninth-pass sign-off |
+| channels | at most 12 um | 10.58 um west and 10.21 um east of the retire unit, 8.91 to 11.07 um between the tile rows, 9.94 to 10.10 um beside the tiles | own check (`make check-utilization`), tenth pass |
+| clock insertion, skew | 595 ps, 100 ps, flat | 562.0 ps and 92.1 ps at SS, 389.3 ps and 99.6 ps at FF (the latest sink a tile's SRAM clock pin), 452.4 ps and 96.3 ps at TT | own check (`make check-clock-arrival`), tenth pass; by pin in [doc/clock_arrival_table.rst](doc/clock_arrival_table.rst) |
+| hold buffers | under 10% of cell area | 2.91% of the whole design's standard-cell area (tile 3.94%, retire 2.27%, top 1.11%) | own check, tenth pass |
+| idle power ratio | at most 15% | 14.76% for the whole design (top 42.09%, tiles 5.07 to 5.10%, retire 1.59%) | own check on the tenth-pass final netlists |
+| static IR drop | 3% per rail (2.0% top, 1.0% partition) | tile 0.42% / 0.51%, retire 0.62% / 0.57% (ninth-pass sign-off); top 8.89% / 4.70% with the partitions' own power (ninth and tenth pass); the per-rail sum is therefore over 3% | sign-off |
+| mutants | 85% of 30, 70% of 20 in control | top 29/30 and 19/20 (tenth pass); tile 29/30 and 18/20 on its own main bench; retire 29/30 and 19/20 (ninth pass) | sign-off |
+| coverage | 90% of lines and branches | lines 100% at every level; branches tile 100%, retire 93.3%, top 97.2% (ninth pass; the top's check passes again in the tenth) | sign-off |
 | cells at first synthesis | 20,000 / 18,000 / 15,000 (the top's estimate corrected to 18,268) | 13,678 / 16,822 / 18,268 (top at `WINDOW_DEPTH` 4); all levels placed about 112,700 against 113,000 | first synthesis and placement |
 
 ## What is closed and what is open
@@ -114,15 +123,16 @@ Closed:
 - `retire_unit`: **SIGNOFF PASS** (28 checks passed) in a full `signoff
   run` and in `signoff run --release` at `f5519fc`, on the ninth-pass
   database with its 47 um core (0.62% VDD and 0.57% VSS against its 1.0%).
-- `scheduler_top`: routed with no overflow and no router violation; in
-  its ninth-pass sign-off (SIGNOFF OPEN) setup in every mode and corner, DRC, LVS,
-  routing, grid, gate-level simulation, bench, mutants and coverage pass;
-  hold at the lower clusters' completion inputs, two slew pins and IR drop
-  are open.
-- Channels within 12 um beside every partition (10.21 to 11.07 um), the
-  idle-power ratio (14.77% on the ninth-pass final netlists of all three
-  levels), SLVT share and hold-buffer area, each by its own check on the
-  ninth-pass databases.
+- `scheduler_top`: routed with no overflow and no router violation, and
+  an ECO stage that met setup, hold and slew in one incremental round
+  (tenth pass). Its full sign-off passes every check but the IR drop:
+  setup, hold and slew in every mode and corner, DRC, LVS, routing, grid,
+  gate-level simulation, bench, mutants and coverage.
+- Channels within 12 um beside every partition (8.91 to 11.07 um), the
+  idle-power ratio (14.76% on the tenth-pass final netlists of all three
+  levels), SLVT share, hold-buffer area and the flat clock insertion and
+  skew at SS and FF (99.6 ps at FF against 100 ps), each by its own check
+  on the tenth-pass databases.
 - Gate-level simulation passes at every level, the top included.
 - The four-state reset simulation passes on the final netlists of all
   three levels, the top's with the gate on `xfer_req` (seventh pass,
@@ -134,35 +144,29 @@ Closed:
   fifth pass's runs of them are in its record.
 
 Open, each with its figure in [signoff/pending](signoff/pending) or in the
-ninth-pass record:
+tenth-pass record:
 
-- The top's hold at FF: -9.1 ps in func and shift at 39 completion inputs
-  of the retire unit from the clusters beside the lower tiles
-  (`cl_cmpl_data[505]`), and two slew pins on the same chains
-  (`bus_repeater_data_308_1/A` 338.6 ps, `bus_repeater_data_316_1/A` 331.7
-  ps, against 320 ps), ninth-pass sign-off. Those chains are a port buffer
-  and one repeater down the edge channel, and the bus plan keeps them from
-  the repairs, so no delay cell or buffer may go on them. They never cross
-  a tile, so the next build frees them. Setup is met in every mode and
-  corner.
 - The top's static IR drop: 8.89% VDD and 4.70% VSS against 2%, with each
-  partition counted with its own run's power (ninth pass). Under the
+  partition counted with its own run's power (ninth and tenth pass). Under the
   solver's model, which takes a partition's current in at the middle of
   each M6 pin, the pin stripe and the via stack next to that point take
   about 2.7% before the mesh; regridded copies with wider or denser M8
   and M9 straps (eighth pass) did not come near 2%. The per-rail sum of
   `make check-ir-sum` is over 3% as well.
-- Flat clock arrival (`make check-clock-arrival`, ninth pass): insertion
-  561.5 ps and skew 89.4 ps at SS meet 595 ps and 100 ps, but the skew at
-  FF is 100.0 ps, from the top's earliest flop (288.7 ps) to the latest
-  SRAM clock pin of tile 1 (388.8 ps). A tile's SRAM clock pins spread 55
-  ps against 24 ps for its flops (seventh pass: 642.0 ps and 106.3 ps at
-  SS).
-- Flat timing across the hierarchy (`make check-flat-timing`, ninth
-  pass): setup -39.8 ps at SS in func (86 endpoints, completion inputs of
-  the retire unit and the tiles' dispatch-ready inputs) and hold -15.3 ps
-  at FF in shift (175 endpoints, the lower clusters' completion inputs);
-  func at FF and shift at SS pass (seventh pass: setup -216.6 ps).
+- Flat timing across the hierarchy (`make check-flat-timing`, tenth
+  pass): setup -36.4 ps at SS in func (131 endpoints, the tiles'
+  dispatch-ready inputs and the retire unit's completion inputs); func at
+  FF and shift at SS and FF pass (ninth pass: -39.8 ps, and hold -15.3 ps
+  in shift at FF). The flat run counts the port budgets from the mean of
+  all registers (515.7 ps at SS), the top's sign-off from the top's own
+  (487.7 ps), because the top's registers came out 23.8 ps earlier once
+  routed than the clock balance had placed them; each level then pads hold
+  at these inputs on its own. The clock balance on routed parasitics that
+  would mend it has not been written.
+- The flat FF skew passes by 0.4 ps; its latest sink is a tile's SRAM
+  clock pin. The SRAM clock guides of `45e31f5` brought a tile's latest
+  SRAM clock pin from 376.0 to 345.3 ps at FF in a copy of the tile, but
+  no flat run has measured them yet.
 - Found by the new bench steps of the Interface note, with the RTL left
   as it is: when a core reset cuts the transfer that carries a register
   write, `reg_ack` rises before the core holds the value, which lands with
@@ -173,6 +177,9 @@ ninth-pass record:
   fail on a faulty design.
 - The tile's main bench also checks what its outputs hold between
   transfers, which the port tables do not specify.
+- Release 1.0: the `make signoff` of a clean checkout (`d7bf4d4`, with the
+  SRAM clock guides) was started in the tenth pass and has not finished
+  here; no release is declared.
 
 ## Using it
 
@@ -199,6 +206,7 @@ Other targets:
 | `make signoff` | every level to GDS, the full `signoff run` of each and the project's own checks (outside CI) |
 | `make signoff-LEVEL` | the full `signoff run` of one level, output in `build/signoff_LEVEL.out` |
 | `make check-flat-timing`, `make check-clock-arrival`, `make check-reports` | the own checks across the hierarchy and on sign-off results |
+| `make clock-arrival-table` | the flat clock arrival at every partition clock pin and SRAM clock pin, from the last `check-clock-arrival`, into `doc/clock_arrival_table.rst` |
 | `make coverage` | the coverage check of each level |
 | `make check-scan`, `make check-four-state` | scan shift and four-state reset simulations |
 | `make ci-flow` | `queue_tile` through global placement with its checks |
