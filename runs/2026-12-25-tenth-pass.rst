@@ -142,9 +142,14 @@ flat path to ``u_queue_tile2/g_queue[0].u_queue.u_buffer.level[0]``:
   these two cells.
 
 The fix that follows from this is to balance the top's registers against
-the partitions' flops on routed parasitics (after global routing), so
-that both runs count from the same mean and the top's port needs no
-padding of its own. It has not been written or run.
+the partitions' flops on parasitics that hold after routing, so that both
+runs count from the same mean and the top's port needs no padding of its
+own. The global route's estimate is not enough for that: the stage's own
+skew report put the top's latest register (``enq_queue[0]``) at 520.7 ps
+at SS, where extraction of the final database reads 502.2 ps, while the
+partitions' clock pins moved the other way (190.0 to 196.3 ps at the
+earliest). The balance would have to be read on the extracted database,
+in the ECO stage, before its repairs. It has not been written or run.
 
 SRAM clock routes in the tile
 -----------------------------
