@@ -145,10 +145,11 @@ The fix that follows from this is to balance the top's registers against
 the partitions' flops on parasitics that hold after routing, so that both
 runs count from the same mean and the top's port needs no padding of its
 own. The global route's estimate is not enough for that: the stage's own
-skew report put the top's latest register (``enq_queue[0]``) at 520.7 ps
-at SS, where extraction of the final database reads 502.2 ps, while the
-partitions' clock pins moved the other way (190.0 to 196.3 ps at the
-earliest). The balance would have to be read on the extracted database,
+skew report (``report_clock_skew``, worst pair) put the clock of the top's
+register ``enq_queue[0]`` at 520.7 ps, where the same report on the final,
+extracted database reads 502.2 ps, while the partition clock pin at the
+other end of the pair moved the other way (190.0 ps at tile 3, 196.3 ps at
+tile 0 in the final report). The balance would have to be read on the extracted database,
 in the ECO stage, before its repairs. It has not been written or run.
 
 SRAM clock routes in the tile
