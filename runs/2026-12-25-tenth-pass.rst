@@ -150,7 +150,34 @@ register ``enq_queue[0]`` at 520.7 ps, where the same report on the final,
 extracted database reads 502.2 ps, while the partition clock pin at the
 other end of the pair moved the other way (190.0 ps at tile 3, 196.3 ps at
 tile 0 in the final report). The balance would have to be read on the extracted database,
-in the ECO stage, before its repairs. It has not been written or run.
+in the ECO stage, before its repairs.
+
+That was tried on a copy of this pass's routed database (3 threads, so
+not at the pinned count). A hook before the first ECO round compared the
+mean of the top's flops with the partitions' flops as estimated from
+their pins and their slow views' clock tree paths (487.6 against 505.6
+ps) and put one BUFx12f after the last delay buffer of the register
+branch, which moved the top's flops to 518.9 ps (the new net is estimated
+from placement until routed). Routed and extracted after the round::
+
+    ECO figures round1:
+    setup_wns_ss_ps      -16.3
+    setup_endpoints_miss 1
+    hold_wns_ff_ps       10.0
+
+The one miss is ``cl_cmpl_data[713]`` into the retire unit, now counted
+from a register at 508.8 ps instead of about 488 ps: its input budget
+starts 21 ps later, and its chain (four repeaters, two 124 and 108 ps
+segments on M7 over the upper tile) is kept by the bus plan, so the
+repairs may only size it. The second round's setup repair left it at
+-16.264 ps and the resizer then stopped on ``RSZ-0074`` (no tree from
+the global routes for one net). With the top's registers balanced, the
+top's own run therefore reads the miss that the flat run reads: the
+upper clusters' completion paths are short by about 16 to 35 ps of their
+860 ps budget once both count from the same mean, and the remaining cure
+is on those paths (faster over-tile segments, or the relay stage for the
+far clusters that the plan names as the next step, an RTL change). The
+hook was not committed; the flow's clock balance is as before.
 
 SRAM clock routes in the tile
 -----------------------------

@@ -161,8 +161,12 @@ tenth-pass record:
   all registers (515.7 ps at SS), the top's sign-off from the top's own
   (487.7 ps), because the top's registers came out 23.8 ps earlier once
   routed than the clock balance had placed them; each level then pads hold
-  at these inputs on its own. The clock balance on routed parasitics that
-  would mend it has not been written.
+  at these inputs on its own. Balancing the top's registers on the
+  extracted database, tried in a copy, moved the miss into the top's own
+  run (-16.3 ps at `cl_cmpl_data[713]`, a kept upper completion chain), so
+  the upper clusters' completion paths are short of their budget; the
+  plan's relay stage for the far clusters (an RTL change) or faster
+  over-tile segments remain.
 - The flat FF skew passes by 0.4 ps; its latest sink is a tile's SRAM
   clock pin. The SRAM clock guides of `45e31f5` brought a tile's latest
   SRAM clock pin from 376.0 to 345.3 ps at FF in a copy of the tile, but
