@@ -357,6 +357,9 @@ The next closure run will change these:
 * The flat setup at the cluster inputs (-36.4 ps at SS), which the top's
   own sign-off meets: the top's registers arrive 23.8 ps earlier routed
   than its clock balance placed them, so the top counts its port budgets
-  from an earlier mean than the flat run does. Balancing them on routed
-  parasitics would move the mean that the quadrant balances against.
+  from an earlier mean than the flat run does. Balancing them on the
+  extracted database (tried in a copy) moves that mean about 30 ps later,
+  which the quadrant's tree would then balance against, and leaves the
+  upper clusters' completion inputs short by about 16 ps in the top's own
+  run.
 * The IR drops and the chip's share.
