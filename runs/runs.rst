@@ -484,3 +484,25 @@ macros, taps or fill.
      - 0
      - 18,709
      - ``2026-12-25-tenth-pass.rst``
+   * - 26 Dec, release build
+     - ``d7bf4d4``
+     - ``queue_tile``
+     - clean-checkout build; release sign-off: SIGNOFF PASS
+     - +9.0
+     - 0
+     - +10.0
+     - 0
+     - 0
+     - 18,709
+     - ``2026-12-26-release-build.rst``
+   * - 26 Dec, release build
+     - ``d7bf4d4``
+     - ``scheduler_top``
+     - after the ECO stage's first round; stopped in its second (RSZ-0074)
+     - -6.1
+     - -10.0
+     - +10.1
+     - 0
+     - 0 (route)
+     - 
+     - ``2026-12-26-release-build.rst``

@@ -48,12 +48,20 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
   # ELECTRICAL AND SETUP REPAIR
   # Buffer removal is left out, because the incremental global route stops on a removed buffer's nets
   # (GRT-0703).
+  # From the second round on, setup is repaired without new buffers. The rebuffering move builds its
+  # trees from the global routes, and after a round's detailed route some of those no longer reach every
+  # pin of their net: the top's clean-checkout build stopped there in its second round (RSZ-0074, "found
+  # route to 1 pins, expected 4"), after RSZ-0075 warnings on the same kind of net.
+  set setup_flags [list -setup -skip_last_gasp -skip_buffer_removal -setup_margin $eco_setup_margin]
+  if {$round > 1} {
+    lappend setup_flags -skip_buffering
+  }
   restrict_threshold_flavours {LVT}
   repair_design -slew_margin 15 -cap_margin 10
-  repair_timing -setup -skip_last_gasp -skip_buffer_removal -setup_margin $eco_setup_margin
+  repair_timing {*}$setup_flags
   if {[sta::worst_slack -max -corner ss] < 0} {
     restrict_threshold_flavours {LVT SLVT}
-    repair_timing -setup -skip_last_gasp -skip_buffer_removal -setup_margin $eco_setup_margin
+    repair_timing {*}$setup_flags
   }
 
   # HOLD REPAIR

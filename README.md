@@ -22,8 +22,12 @@ full sign-off except the static IR drop, which is open with its cause in
 [signoff/pending](signoff/pending)
 ([runs/2026-12-25-tenth-pass.rst](runs/2026-12-25-tenth-pass.rst)).
 Release 1.0 has not been declared: the top is not signed off, and the
-`make signoff` of a clean checkout that a release needs was still running
-when these figures were written.
+`make signoff` of a clean checkout of `d7bf4d4` stopped in the top's ECO
+stage, on an error of the resizer in its second round
+([runs/2026-12-26-release-build.rst](runs/2026-12-26-release-build.rst));
+from the second round on the ECO stage now repairs setup without new
+buffers. In that build the tile, with the SRAM clock guides, read
+**SIGNOFF PASS** in `signoff run --release`.
 
 The tenth pass rebuilt the top from synthesis at `8a8d337`. The bus plan
 gives each completion wire that crosses an upper tile a free M7 track of
@@ -181,9 +185,11 @@ tenth-pass record:
   fail on a faulty design.
 - The tile's main bench also checks what its outputs hold between
   transfers, which the port tables do not specify.
-- Release 1.0: the `make signoff` of a clean checkout (`d7bf4d4`, with the
-  SRAM clock guides) was started in the tenth pass and has not finished
-  here; no release is declared.
+- Release 1.0: the `make signoff` of a clean checkout of `d7bf4d4` built
+  both partitions and routed the top, then stopped in the top's ECO stage
+  (`RSZ-0074` in the second round, after -6.1 ps setup was left by the
+  first at `cl_cmpl_data[713]`). The ECO change that follows has not yet
+  been through a clean-checkout build; no release is declared.
 
 ## Using it
 
