@@ -22,13 +22,15 @@ retire unit's result.
 both databases, outside ``make signoff`` and while the top was built::
 
     SIGNOFF PASS queue_tile: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, goals, faults
+    SIGNOFF PASS retire_unit: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, goals, faults
 
 The tile's release run read setup +9.0 ps and hold +10.0 ps, IR within
 its share, 57.7 mW, and 27 of 30 mutants caught with the main bench (the
 survivors are listed by the run; two are in control logic). The lock
 check is "not applicable" in a clone, since no locked limits lie beside
 its folder (as in the fifth pass); in the repository it passes. The
-retire unit's release run had not finished when this record was written.
+retire unit's release run read setup +4.7 ps, hold +9.1 ps and 33.7 mW,
+as in the ninth pass.
 
 Top
 ---
@@ -71,6 +73,9 @@ only be sized in any case.
 Unchecked
 ---------
 
-* The ECO change was started on a copy of this build's routed top at 12
-  threads; its outcome is not part of this record.
+* The ECO change was run on a copy of this build's routed top at 12
+  threads. Its first round repeated this build's figures exactly (-6.1 ps
+  setup, +10.1 ps hold); its second round resized 3 cells without
+  rebuffering and went on to detailed routing, where it was still running
+  when this record was written.
 * Neither the top's sign-off nor the own checks ran on this build.

@@ -506,3 +506,14 @@ macros, taps or fill.
      - 0 (route)
      - 
      - ``2026-12-26-release-build.rst``
+   * - 26 Dec, release build
+     - ``d7bf4d4``
+     - ``retire_unit``
+     - clean-checkout build; release sign-off: SIGNOFF PASS
+     - +4.7
+     - 0
+     - +9.1
+     - 0
+     - 0
+     - 
+     - ``2026-12-26-release-build.rst``

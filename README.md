@@ -26,8 +26,8 @@ Release 1.0 has not been declared: the top is not signed off, and the
 stage, on an error of the resizer in its second round
 ([runs/2026-12-26-release-build.rst](runs/2026-12-26-release-build.rst));
 from the second round on the ECO stage now repairs setup without new
-buffers. In that build the tile, with the SRAM clock guides, read
-**SIGNOFF PASS** in `signoff run --release`.
+buffers. In that build both partitions, the tile with the SRAM clock
+guides, read **SIGNOFF PASS** in `signoff run --release`.
 
 The tenth pass rebuilt the top from synthesis at `8a8d337`. The bus plan
 gives each completion wire that crosses an upper tile a free M7 track of
