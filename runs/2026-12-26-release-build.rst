@@ -74,8 +74,22 @@ Unchecked
 ---------
 
 * The ECO change was run on a copy of this build's routed top at 12
-  threads. Its first round repeated this build's figures exactly (-6.1 ps
-  setup, +10.1 ps hold); its second round resized 3 cells without
-  rebuffering and went on to detailed routing, where it was still running
-  when this record was written.
+  threads, through ``final.tcl``. Its first round repeated this build's
+  figures exactly (-6.1 ps setup, +10.1 ps hold); its second round resized
+  3 cells without rebuffering, routed with 0 violations, and the stage
+  ended without error::
+
+      ECO figures after:
+      setup_wns_ss_ps      -4.9
+      setup_endpoints_miss 1
+      hold_wns_ff_ps       10.1
+      slew_violations      0
+
+  The one miss is ``cl_cmpl_data[713]`` into the retire unit, the kept
+  upper completion chain that the repairs may only size; built at twelve
+  threads, the top's routes leave that path 13 ps worse than the tenth
+  pass's at eight. A clean-checkout build of the ECO change will
+  therefore most likely read a setup miss of about 5 ps there in the
+  top's sign-off. The cure is on the upper completion paths (see the
+  tenth-pass record), not in the ECO stage. This copy was not signed off.
 * Neither the top's sign-off nor the own checks ran on this build.

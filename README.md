@@ -188,8 +188,10 @@ tenth-pass record:
 - Release 1.0: the `make signoff` of a clean checkout of `d7bf4d4` built
   both partitions and routed the top, then stopped in the top's ECO stage
   (`RSZ-0074` in the second round, after -6.1 ps setup was left by the
-  first at `cl_cmpl_data[713]`). The ECO change that follows has not yet
-  been through a clean-checkout build; no release is declared.
+  first at `cl_cmpl_data[713]`). With the ECO change that follows, a copy
+  of that routed top finished its ECO stage at -4.9 ps setup on that one
+  kept completion input. No clean-checkout build of the change has run;
+  no release is declared.
 
 ## Using it
 
