@@ -87,7 +87,7 @@ Unchecked
 
   The one miss is ``cl_cmpl_data[713]`` into the retire unit, the kept
   upper completion chain that the repairs may only size; built at twelve
-  threads, the top's routes leave that path 13 ps worse than the tenth
+  threads, the top's routes leave that path at least 13 ps worse than the tenth
   pass's at eight. A clean-checkout build of the ECO change will
   therefore most likely read a setup miss of about 5 ps there in the
   top's sign-off. The cure is on the upper completion paths (see the
