@@ -490,6 +490,51 @@ proc guide_completion_lanes {} {
     incr count
   }
   puts "bus plan: route guides on $count lane nets"
+  block_lane_neighbours
+}
+
+# LANE SPACING
+# A lane's guide is a whole gcell column, inside which the detailed router packed the wires onto
+# neighbouring tracks. In the release build at d7bf4d4 the kept chain into cmpl_data[713] had a wire
+# on each side along both 153 um segments over the tiles, and each segment carried 40 fF: about 18.5 fF
+# of coupling to each neighbour and 3.5 fF to ground. The lanes were chosen two to three tracks apart
+# (296 wires on 690 and 670 free tracks), so a routing blockage on M7 over each tile on every free track
+# that is not a lane leaves the wires on their own tracks with a free track beside each. The kit's
+# extraction rules give an M7 wire 7.8 fF of coupling over 153 um to a neighbour two tracks away,
+# against 18.8 fF at the next track. A blockage is one track wide, so that two never merge into a wide
+# shape, whose spacing rule would take the lane beside it. Nothing else crosses the tiles on M7, and
+# the blockages stay in the database.
+proc block_lane_neighbours {} {
+  set block [ord::get_db_block]
+  if {[odb::dbIntProperty_find $block lane_blockages] ne "NULL"} {
+    return
+  }
+  set layer [[[ord::get_db] getTech] findLayer M7]
+  set half [expr {[$layer getWidth] / 2}]
+  set lanes [dict create]
+  foreach net [$block getNets] {
+    set property [odb::dbIntProperty_find $net bus_lane]
+    if {$property ne "NULL"} {
+      dict set lanes [$property getValue] 1
+    }
+  }
+  set count 0
+  foreach column {0 2} {
+    set upper_box [[$block findInst u_queue_tile$column] getBBox]
+    set lower_box [[$block findInst u_queue_tile[expr {$column + 1}]] getBBox]
+    set free [free_m7_tracks [$upper_box xMin] [$upper_box xMax] [$lower_box yMin] [$upper_box yMax]]
+    foreach x $free {
+      if {[dict exists $lanes $x]} {
+        continue
+      }
+      foreach box [list $upper_box $lower_box] {
+        odb::dbObstruction_create $block $layer [expr {$x - $half}] [$box yMin] [expr {$x + $half}] [$box yMax]
+        incr count
+      }
+    }
+  }
+  odb::dbIntProperty_create $block lane_blockages $count
+  puts "bus plan: $count M7 blockages beside the lanes over the tiles"
 }
 
 proc level_route_guides {} {
