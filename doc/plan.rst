@@ -194,7 +194,11 @@ layer, whatever its abstract leaves free, so it cannot place these wires
 over the tiles. It sent them round through the edge channels and the
 centre column instead (eighth pass). The wires that cross a tile therefore
 get route guides from the bus plan (the lane's gcell column on M7), which
-the detailed router follows.
+the detailed router follows. Inside a gcell column the router packed the
+wires onto neighbouring tracks, where each coupled to two neighbours along
+its whole length; a one-track routing blockage on M7 over each tile, on
+every free track that is not a lane, now keeps a free track beside each
+wire (see the port budgets for the figures).
 
 Clocking
 --------

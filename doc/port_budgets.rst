@@ -86,14 +86,27 @@ completion buses give these lengths, measured between the planned cells:
 
 Extracted in the seventh pass, a 152 um segment over a tile carried
 56.6 fF, or 0.37 fF/um, because the router packed the wires at minimum
-spacing and each couples to its neighbours. In the ninth pass every
-over-tile wire has an M7 track of its own, two to three tracks from its
-neighbours, and a segment carries about 42 fF (0.28 fF/um). A segment
-with its BUFx12f repeater then takes 130 to 140 ps at SS, against the 91 ps
-of the table below, which takes M7's 0.147 fF/um alone. The completion
-paths of the clusters beside the upper tiles therefore use about 100 ps
-more than their derivation, and the top still met setup on them after its
-ECO stage (+8.4 ps in the ninth pass, +8.1 ps in the tenth).
+spacing and each couples to its neighbours. From the ninth pass the bus
+plan chose a free M7 track for each over-tile wire, two to three tracks
+from its neighbours, but guided the wire only to that track's gcell
+column, and the detailed router again put most wires next to each other
+inside it: in the release build at ``d7bf4d4`` 414 of the 888 lane nets
+lay on a lane track, and a lane net carried 27.7 fF at the median and up
+to 42.0 fF (the segments into ``cmpl_data[713]``: 18.5 fF of coupling to
+each neighbour and 3.5 fF to ground). A segment with its BUFx12f repeater
+then took 130 to 140 ps at SS, against the 91 ps of the table below, which
+takes M7's 0.147 fF/um alone, and the top met setup on these paths only
+after its ECO stage (+8.4 ps in the ninth pass, +8.1 ps in the tenth) or
+missed it (-4.9 ps on a copy of the release build).
+
+Since ``6755f3e`` every free M7 track over the tiles that is not a lane
+carries a one-track routing blockage, so that each wire keeps a free track
+on either side. On a copy of the release build's global route (8
+threads), 879 of the 888 lane nets then lay on a lane track, a lane net
+carried 17.9 fF at the median and 20.2 fF at most, and the worst upper
+completion input read +73.3 ps before the ECO stage, against -33.5 ps
+without the blockages on the same global route. The figures of the
+release build itself are in its run record.
 
 Derivation
 ----------
