@@ -51,12 +51,17 @@ coverage:
 # Every level from its sources to GDS and views, partitions first, then the command on each level and
 # the project's own checks. A miss in one does not stop the others; the target fails if any missed.
 OWN_CHECKS := check-scan check-four-state check-four-state-gates check-flat-timing check-clock-arrival check-reports
-# The three levels' runs are independent and go side by side; the own checks read their results.
+# The partitions' runs go side by side, and the top's follows them: its power and IR drop count each
+# partition with the power of that partition's own run, which must have ended with PASS under
+# build/signoff. Run beside them at 6755f3e, the top's run counted none of them: its IR analysis drew
+# 10.7 mW in all, against 275.4 mW with them.
+# The own checks read all three runs' results.
 .PHONY: $(addprefix signoff-,$(LEVELS))
 signoff:
 	$(MAKE) $(addsuffix -views,$(LEVELS))
 	status=0; \
-	$(MAKE) -k -j 3 $(addprefix signoff-,$(LEVELS)) || status=1; \
+	$(MAKE) -k -j 2 $(addprefix signoff-,$(PARTITIONS)) || status=1; \
+	$(MAKE) -k signoff-scheduler_top || status=1; \
 	$(MAKE) -k $(OWN_CHECKS) || status=1; \
 	exit $$status
 
