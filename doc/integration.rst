@@ -340,8 +340,8 @@ levels already built in ``DIR`` without building anything, and ``make
 views-table`` writes the table below from the last complete folder.
 
 The table was written by ``make views-collect`` and ``make views-table``
-from the tenth pass's views of all three levels (partitions at
-``f5519fc``, top built at ``8a8d337``).
+from the views of release 1.0, which the clean-checkout ``make signoff``
+of ``6755f3e`` built for all three levels.
 
 .. include:: views_table.rst
 

@@ -25,8 +25,9 @@ both databases, outside ``make signoff`` and while the top was built::
     SIGNOFF PASS retire_unit: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, goals, faults
 
 The tile's release run read setup +9.0 ps and hold +10.0 ps, IR within
-its share, 57.7 mW, and 27 of 30 mutants caught with the main bench (the
-survivors are listed by the run; two are in control logic). The lock
+its share, 57.7 mW, and with the main bench 29 of 30 mutants caught in
+the full draw and 18 of 20 in control logic (the run's ``mutants.csv``;
+this record first read the three survivors as 27 of 30). The lock
 check is "not applicable" in a clone, since no locked limits lie beside
 its folder (as in the fifth pass); in the repository it passes. The
 retire unit's release run read setup +4.7 ps, hold +9.1 ps and 33.7 mW,

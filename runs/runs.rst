@@ -517,3 +517,36 @@ macros, taps or fill.
      - 0
      - 
      - ``2026-12-26-release-build.rst``
+   * - 26 Dec, eleventh pass (release 1.0)
+     - ``6755f3e``
+     - ``queue_tile``
+     - clean-checkout build; full and release sign-off: SIGNOFF PASS
+     - +9.0
+     - 0
+     - +10.0
+     - 0
+     - 0
+     - 18,709
+     - ``2026-12-26-release-1.0.rst``
+   * - 26 Dec, eleventh pass (release 1.0)
+     - ``6755f3e``
+     - ``retire_unit``
+     - clean-checkout build; full and release sign-off: SIGNOFF PASS
+     - +4.7
+     - 0
+     - +9.1
+     - 0
+     - 0
+     - 
+     - ``2026-12-26-release-1.0.rst``
+   * - 26 Dec, eleventh pass (release 1.0)
+     - ``6755f3e``
+     - ``scheduler_top``
+     - lane blockages; after one ECO round; sign-off: only IR open
+     - +0.9
+     - 0
+     - +6.7
+     - 0
+     - 0
+     - 32,534
+     - ``2026-12-26-release-1.0.rst``
