@@ -9,11 +9,10 @@ give what the quadrant needs to place, clock, supply, constrain and test
 it, with the latest recorded figure for each and the run that made it.
 
 The pin places below are those of the committed floorplan, with each
-partition's scan pins beside it. The figures are from the tenth pass
-(top built at ``8a8d337`` on the ninth pass's partitions) unless a row
-names another. The block is not signed
-off, and the figures that the next closure run will move are listed at the
-end.
+partition's scan pins beside it. The figures are from release 1.0, the
+clean-checkout ``make signoff`` of ``6755f3e``, unless a row names
+another. The block is not signed off (its static IR drop is open), and
+what the next closure run may move is listed at the end.
 
 Outline
 -------
@@ -24,7 +23,7 @@ Outline
    * - item
      - value
    * - die
-     - 189.16 x 376.38 um (71,197 um2 in the ninth and tenth pass, goal at most
+     - 189.16 x 376.38 um (71,197 um2 in the ninth and tenth pass and release 1.0, goal at most
        72,400 um2), twice as tall as wide
    * - core
      - 1.08 um inside the die on every side
@@ -126,34 +125,35 @@ clock-arrival check reads it (Flat timing and clock arrival):
      - run
    * - ``core_clk``
      - SS
-     - 562.0
-     - 92.1
-     - tenth pass
+     - 547.7
+     - 78.9
+     - release 1.0
    * - ``core_clk``
      - TT
-     - 452.4
-     - 96.3
-     - tenth pass
+     - 426.7
+     - 71.7
+     - release 1.0
    * - ``core_clk``
      - FF
-     - 389.3
-     - 99.6
-     - tenth pass
+     - 357.2
+     - 72.8
+     - release 1.0
    * - ``mgmt_clk``
      - SS
-     - 199.5
-     - 13.5
-     - tenth pass
+     - 199.2
+     - 13.6
+     - release 1.0
 
 Every port budget below counts from the mean ``core_clk`` arrival at the
 top's own registers, not from the pin. The quadrant's tree must therefore
 reach each copy's ``core_clk`` pin earlier than the clusters' and the
-writeback engine's flops by that mean. In the tenth pass the top's
-registers arrived between 469.8 and 507.1 ps at SS, 487.7 ps on average,
+writeback engine's flops by that mean. In release 1.0 the top's
+registers arrive between 468.8 and 504.9 ps at SS, 481.7 ps on average,
 within the plan's insertion budget. The partitions' flops arrive later,
-510.1 to 527.2 ps on average, so the mean over every register of a copy
-is 515.7 ps; the flat timing check counts from that one (see Not
-final).
+518.8 to 527.9 ps on average by partition, so the mean over every flop of
+a copy is about 517.5 ps (weighted by count from the clock-arrival
+check's table); the flat timing check counts from the register nearest the
+mean over all registers (see Not final).
 
 Scan shift runs both clocks at 100 MHz.
 
@@ -173,14 +173,14 @@ The statement allows 3% static IR drop per rail, summed over the levels.
 The locked limits give 2.0% to the top and 1.0% to each partition. With
 each partition counted with its own run's power, the top alone dropped
 8.89% (VDD, at ``u_queue_tile2``) and 4.70% (VSS, at ``u_queue_tile0``)
-in the ninth and tenth pass, against its 2%. The earlier figures of the top's
+in the ninth and tenth pass and in release 1.0, against its 2%. The earlier figures of the top's
 drop (0.71% VDD, 0.57% VSS in the fifth pass) gave the partitions no
 current at all. Until the top's grid is mended, the block leaves the chip
 no share of the budget, and the quadrant's grid must not count on one.
 
 Sign-off's power on the bench workload at 900 MHz is 57.7 mW for a tile
-and 33.7 mW for the retire unit, and 275.6 mW for a copy with the top's
-own logic (ninth and tenth pass).
+and 33.7 mW for the retire unit, and 275.4 mW for a copy with the top's
+own logic (release 1.0; 275.6 mW in the tenth pass).
 
 Port budgets
 ------------
@@ -237,7 +237,8 @@ crossing between the two clocks is bounded to one ``core_clk`` period.
 The partitions' budgets are derived from these in Port budgets.
 
 The block meets setup and hold on them in every mode and corner
-(tenth-pass sign-off: +8.1 ps setup at SS, +7.1 ps hold at FF).
+(release 1.0 sign-off: +0.9 ps setup at SS, on a path inside the top,
+and +6.7 ps hold at FF).
 
 Resets
 ------
@@ -348,18 +349,12 @@ of ``6755f3e`` built for all three levels.
 Not final
 ---------
 
-The next closure run will change these:
+The next closure run may change these:
 
-* The clock arrival at the tiles' SRAM clock pins, whose routes the tile
-  now guides over the SRAM column (``45e31f5``): in a copy of the tile the
-  latest came 30.7 ps earlier at FF. The flat skew at FF (99.6 ps) will
-  move with it.
-* The flat setup at the cluster inputs (-36.4 ps at SS), which the top's
-  own sign-off meets: the top's registers arrive 23.8 ps earlier routed
-  than its clock balance placed them, so the top counts its port budgets
-  from an earlier mean than the flat run does. Balancing them on the
-  extracted database (tried in a copy) moves that mean about 30 ps later,
-  which the quadrant's tree would then balance against, and leaves the
-  upper clusters' completion inputs short by about 16 ps in the top's own
-  run.
+* The flat setup at the tiles' dispatch-ready inputs (-42.1 ps at SS in
+  release 1.0), which the top's own sign-off meets: the top's registers
+  arrive earlier routed than its clock balance placed them, so the top
+  counts its port budgets from an earlier mean than the flat run does.
+  Balancing them in the ECO stage (tried on a copy) moves that mean about
+  30 ps later, which the quadrant's tree would then balance against.
 * The IR drops and the chip's share.
