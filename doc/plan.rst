@@ -291,7 +291,12 @@ written. Flat, in the tenth pass, every ``core_clk`` sink arrived between
 469.8 and 562.0 ps at SS (skew 92.1 ps), the top's registers at 487.7 ps
 on average and the partitions' flops at 510.1 to 527.2 ps; the top's
 registers came out 23.8 ps earlier routed than the clock balance had
-estimated at placement. The rest of this paragraph is the first
+estimated at placement. In release 1.0 (``6755f3e``) every sink arrived
+between 468.8 and 547.7 ps at SS (skew 78.9 ps), the top's registers at
+481.7 ps on average and the partitions' flops at 518.8 to 527.9 ps, and a
+tile's SRAM clock pins, guided since ``45e31f5``, arrive before its flops
+(tile 0: 510.5 to 529.8 ps against 516.3 to 546.9 ps). The rest of this
+paragraph is the first
 sizing. The tile's SRAM clock pins arrive about 40 ps
 after its flops, and its latest pin is 83 ps over the partition budget.
 The retire unit's spread (47.5 ps) fits the window but sits 66 to 114 ps

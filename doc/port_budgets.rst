@@ -256,12 +256,15 @@ the tenth pass those chains, which never cross a tile, are free: the ECO
 stage put delay cells on them and the top's sign-off read +7.1 ps hold at
 FF.
 
-The flat run over both levels still misses setup at SS at the tiles'
+The flat run over both levels missed setup at SS at the tiles'
 dispatch-ready inputs and the retire unit's completion inputs (-36.4 ps,
-tenth pass), where the top meets them. The flat run counts the budget
-from the mean arrival of all registers, the top's run from its own
-registers', which arrive 28 ps earlier; each level also pads hold at
-these inputs for its own reference (see the tenth-pass record).
+tenth pass), where the top meets them. With the lane blockages the retire
+unit's inputs pass flat (+14.1 ps, release 1.0), and the misses left are
+at the tiles' dispatch-ready inputs (-42.1 ps). The flat run counts the
+budget from the mean arrival of all registers, the top's run from its own
+registers', which arrive earlier; each level also pads hold at these
+inputs for its own reference (see the tenth-pass and release 1.0
+records).
 
 The 30 ps minimum holds in shift mode as well, since the same top wires
 drive the completion inputs there. The retire unit's configuration lists
