@@ -33,7 +33,8 @@ them with scripts of our own in ``tests/report_checks``:
    * - IR sum
      - ``check-ir-sum``
      - ``report.json`` of each level's sign-off run
-     - top plus worst partition at most 3% per rail
+     - top plus worst partition at most 3% per rail, from a top run whose
+       check ``levels`` passed
 
 ``make check-reports`` runs all five and fails if any of them misses.
 Every script prints its figures one per line and exits non-zero on a
@@ -221,6 +222,10 @@ the kit's cells and three blocks of the cases' own LEF.
      - fail
    * - ``ir_missing_report``
      - retire report absent
+     - fail
+   * - ``ir_levels_failed``
+     - top report whose check ``levels`` failed, so that its drop leaves
+       out the partitions' power
      - fail
    * - ``idle_ratio_over``
      - power reports with idle at 18% of load

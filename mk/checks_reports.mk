@@ -83,6 +83,7 @@ check-reports-cases: $(patsubst $(REPORT_CASES)/%.def,$(REPORT_CASE_DB)/%.odb,$(
 	$(call report_case,ir_unparsed_item,fail,python3 $(REPORT_CHECKS)/ir_sum.py $(call case_ir,scheduler_top_unparsed,queue_tile,retire_unit))
 	$(call report_case,ir_no_check,fail,python3 $(REPORT_CHECKS)/ir_sum.py $(call case_ir,scheduler_top_no_ir,queue_tile,retire_unit))
 	$(call report_case,ir_missing_report,fail,python3 $(REPORT_CHECKS)/ir_sum.py $(call case_ir,scheduler_top,queue_tile,missing))
+	$(call report_case,ir_levels_failed,fail,python3 $(REPORT_CHECKS)/ir_sum.py $(call case_ir,scheduler_top_levels_failed,queue_tile,retire_unit))
 	$(call report_case,idle_good,pass,python3 $(REPORT_CHECKS)/idle_power_ratio.py --reports $(REPORT_CASES)/power/good)
 	$(call report_case,idle_ratio_over,fail,python3 $(REPORT_CHECKS)/idle_power_ratio.py --reports $(REPORT_CASES)/power/ratio_over)
 	$(call report_case,idle_group_missing,fail,python3 $(REPORT_CHECKS)/idle_power_ratio.py --reports $(REPORT_CASES)/power/group_missing)

@@ -67,10 +67,19 @@ def main():
     levels = [args.top] + (args.partition or ["queue_tile", "retire_unit"])
     drops = {}
     try:
-        for level in levels:
+        for index, level in enumerate(levels):
             name, _, path = level.partition("=")
             path = path or f"build/signoff/{name}/report.json"
-            drops[name] = rail_drops(name, path, level_report(name, path))
+            report = level_report(name, path)
+            # The top's drop counts the partitions' current only when its run's check levels passed,
+            # that is when each partition's own run had passed before it. A top run beside its
+            # partitions' runs read 0.84% without them, against 8.89% with them (release 1.0).
+            if index == 0:
+                status = report.get("checks", {}).get("levels", {}).get("status")
+                if status != "pass":
+                    raise Miss(f"{name}: the check levels of {path} is {status!r}, not 'pass', so its drop "
+                               f"leaves out the partitions' power")
+            drops[name] = rail_drops(name, path, report)
     except Miss as miss:
         print(f"ir_sum: FAIL: {miss}")
         return 1
