@@ -245,7 +245,12 @@ flat timing, func SS               setup -42.1 ps (66 endpoints)               f
 flat timing, func FF               setup +176.4, hold +9.1 ps                  pass
 flat timing, shift SS              setup +872.4, hold +20.3 ps                 pass
 flat timing, shift FF              setup +991.2, hold +1.3 ps                  pass
-idle power, channels, IR sum        not ended when this was written             
+idle-power ratio                   14.80% (top 42.64%, tiles 5.07 to 5.10%,    pass
+                                   retire 1.59%)
+utilization and channels           tile 54.42%, retire 54.33% at floorplan;    pass
+                                   channels 8.91 to 11.07 um
+IR sum (check-ir-sum)              1.46% VDD, 1.26% VSS from the full run's    not valid
+                                   report, which left out the partitions
 ================================  ==========================================  =========
 
 The flat clock skew fell from 99.6 to 72.8 ps at FF with the tile's SRAM
@@ -259,6 +264,14 @@ which missed by 34.1 ps in the tenth pass, read +14.1 ps
 at SS and the tiles' flops at 521.9 to 527.9 ps: the cause is that of the
 tenth-pass record, and the clock-balance trial above shows how far moving
 the top's registers alone goes.
+
+``make check-ir-sum`` passed on the top's full-run report, whose drop
+(0.84% VDD) left out the partitions' power; that pass does not stand. From
+the ``--only levels,power,ir`` run's report the sum is 9.50% VDD and 5.27%
+VSS against 3%, a miss, as the top's own drop already is. The check now
+fails on a top report whose check ``levels`` did not pass (``ee12358``,
+with a bad input of its own), and reads the figures above on the two
+reports.
 
 The port slack table (``make port-slack``), the clock arrival table
 (``make clock-arrival-table``) and the views table (``make views-collect``

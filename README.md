@@ -36,12 +36,14 @@ sign-off state:
 The project's own checks ran in the same `make signoff`, on the release
 databases. Scan shift through every chain, the four-state reset
 simulation on RTL and on the final netlists, the SLVT share (1.08%), the
-hold-buffer area (2.96%) and the flat clock insertion and skew (547.7 ps
-and 78.9 ps at SS, 357.2 ps and 72.8 ps at FF) pass. Flat timing fails at
-SS in func (-42.1 ps, 66 endpoints, all at the tiles' dispatch-ready
-inputs); its other three runs pass. The idle-power, channel and IR-sum
-checks had not ended when this was written; they are in the record once
-they have.
+hold-buffer area (2.96%), the idle-power ratio (14.80%), utilization and
+channels (8.91 to 11.07 um) and the flat clock insertion and skew (547.7
+ps and 78.9 ps at SS, 357.2 ps and 72.8 ps at FF) pass. Flat timing fails
+at SS in func (-42.1 ps, 66 endpoints, all at the tiles' dispatch-ready
+inputs); its other three runs pass. `make check-ir-sum` passed on the
+top's full-run report, which left out the partitions' power, so that pass
+does not stand: with them the sum is 9.50% VDD and 5.27% VSS against 3%.
+The check now refuses such a report (`ee12358`).
 
 The commits after `6755f3e` change documents and the order of the
 sign-off runs in `make signoff` (`ed26285`), not the design or its flow.
@@ -86,11 +88,11 @@ Rows that name an earlier pass have not been measured since.
 | routing | no overflow, no violation | 0 overflow and 0 router violations at every level (release 1.0) | flow and sign-off |
 | DRC | no class beyond a stock block's | passes at every level (release 1.0) | sign-off |
 | SLVT share | at most 28% of cells | 1.08% of the design's standard cells (tile 0.27%, retire 0.61%, top 3.32%) | own check, release 1.0 |
-| utilization | 54% starting, per partition | tile 57.3 x 140.1 um core, retire 164.1 x 47.3 um, both sized at 54% (own check passes, ninth pass) | floorplans |
-| channels | at most 12 um | 10.58 um west and 10.21 um east of the retire unit, 8.91 to 11.07 um between the tile rows, 9.94 to 10.10 um beside the tiles | own check (`make check-utilization`), tenth pass |
+| utilization | 54% starting, per partition | tile 57.3 x 140.1 um core at 54.42%, retire 164.1 x 47.3 um at 54.33% (own check, release 1.0) | floorplans |
+| channels | at most 12 um | 10.58 um west and 10.21 um east of the retire unit, 8.91 to 11.07 um between the tile rows, 9.94 to 10.10 um beside the tiles | own check (`make check-utilization`), release 1.0 |
 | clock insertion, skew | 595 ps, 100 ps, flat | 547.7 ps and 78.9 ps at SS, 357.2 ps and 72.8 ps at FF, 426.7 ps and 71.7 ps at TT | own check (`make check-clock-arrival`), release 1.0; by pin in [doc/clock_arrival_table.rst](doc/clock_arrival_table.rst) |
 | hold buffers | under 10% of cell area | 2.96% of the whole design's standard-cell area (tile 3.94%, retire 2.27%, top 1.32%) | own check, release 1.0 |
-| idle power ratio | at most 15% | 14.76% for the whole design (top 42.09%, tiles 5.07 to 5.10%, retire 1.59%) | own check on the tenth-pass final netlists |
+| idle power ratio | at most 15% | 14.80% for the whole design (top 42.64%, tiles 5.07 to 5.10%, retire 1.59%) | own check on the release 1.0 final netlists |
 | static IR drop | 3% per rail (2.0% top, 1.0% partition) | tile 0.42% / 0.51%, retire 0.62% / 0.57%, top 8.89% / 4.70% with the partitions' own power (release 1.0; the top's figure from `--only levels,power,ir` after the partitions' runs); the per-rail sum is therefore over 3% | sign-off |
 | mutants | 85% of 30, 70% of 20 in control | top 29/30 and 19/20; tile 29/30 and 18/20 on its own main bench; retire 29/30 and 19/20 (release 1.0) | sign-off |
 | coverage | 90% of lines and branches | lines 100% at every level; branches tile 100%, retire 93.3%, top 97.2% (ninth pass; the check passes again at every level in release 1.0) | sign-off |
@@ -137,9 +139,10 @@ Closed:
   SS, 357.2 ps and 72.8 ps at FF), by its own check on the release 1.0
   databases; the tile's SRAM clock guides brought the FF skew down from
   99.6 ps.
-- SLVT share (1.08% of the design's standard cells, top 3.32%) and
-  hold-buffer area (2.96%, top 1.32%), by their own checks on the release
-  1.0 databases.
+- SLVT share (1.08% of the design's standard cells, top 3.32%),
+  hold-buffer area (2.96%, top 1.32%), the idle-power ratio (14.80%) and
+  channels within 12 um beside every partition (8.91 to 11.07 um), by their
+  own checks on the release 1.0 databases.
 - Gate-level simulation passes at every level, the top included.
 - The four-state reset simulation passes on the final netlists of all
   three levels, the top's with the gate on `xfer_req` (seventh pass,
@@ -159,7 +162,8 @@ release 1.0 record:
   current in at the middle of each M6 pin, the pin stripe and the via
   stack next to that point take about 2.7% before the mesh; regridded
   copies with wider or denser M8 and M9 straps (eighth pass) did not come
-  near 2%. The per-rail sum of `make check-ir-sum` is over 3% as well.
+  near 2%. The per-rail sum of `make check-ir-sum` is over 3% as well
+  (9.50% VDD, 5.27% VSS).
 - Flat timing across the hierarchy (`make check-flat-timing`, release
   1.0): setup -42.1 ps at SS in func, 66 endpoints, all at the tiles'
   dispatch-ready inputs (`cl_disp_ready[12]` into tile 3); func at FF and
