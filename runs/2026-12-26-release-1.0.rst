@@ -220,9 +220,24 @@ The static drop is that of the ninth and tenth pass, with its cause in
 ``signoff/pending``.
 
 ``signoff run signoff/scheduler_top.toml --release`` was started at 09:50,
-after the partitions' runs had passed; when this was written it had passed every check up to gate-level
-simulation (slack, electrical, power, LVS among them) and was still
-running.
+after the partitions' runs had passed, and ended at 12:05::
+
+    FAIL  ir           0 of 2 items passed, 2272 s
+            fail drop/VDD: 8.8879 % (at most 2), 62.2 mV at u_queue_tile2 (148.257, 291.957) [open: ...]
+            fail drop/VSS: 4.6956 % (at most 2), 32.9 mV at u_queue_tile0 (40.743, 291.573) [open: ...]
+    PASS  drc          3 of 3 items passed, 7638 s
+    PASS  levels       2 of 2 items passed, 0 s
+    PASS  record       23 of 23 items passed, 0 s
+    figures: ... power_mw=275.42 period_ns=1.111 setup_slack_ns=0.000899 hold_slack_ns=0.006692 ...
+    SIGNOFF FAIL scheduler_top (not signed off): 28 passed; failed: ir; not applicable: lock, frozen, antenna, rebuilt, faults
+
+A release run does not take pending rows as open, so the static drop
+fails it; every other check passes, among them slack, electrical, DRC,
+LVS, levels, mutants (29 of 30, 19 of 20 in control) and record. This is
+the top's sign-off state in release 1.0: not signed off, with the static
+IR drop as its only miss.
+
+
 
 Own checks
 ~~~~~~~~~~
@@ -285,4 +300,5 @@ Unchecked
 * No ``make signoff`` with the top's run after its partitions'
   (``ed26285``) has run; the top's verdicts above come from the full run
   inside this build's ``make signoff``, the ``--only levels,power,ir`` run
-  and the release run.
+  and the release run, the last two run by hand in the clone after the
+  partitions' runs.

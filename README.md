@@ -26,7 +26,9 @@ sign-off state:
   in every mode and corner (+0.9 ps setup at SS, +6.7 ps hold at FF) and
   passes DRC, LVS and every other check of sign-off except the static IR
   drop: 8.89% VDD and 4.70% VSS against its 2.0%, open with its cause in
-  [signoff/pending](signoff/pending). The top's full run inside `make signoff` read
+  [signoff/pending](signoff/pending). Its release run (`signoff run
+  --release`, after the partitions' runs) reads SIGNOFF FAIL on `ir` alone,
+  with 28 checks passed. The top's full run inside `make signoff` read
   SIGNOFF FAIL on `ir`, `levels` and `record`, because it ran beside its
   partitions' runs and counted none of their power; run after them, the
   same databases read the drop above (`signoff run --only
@@ -45,8 +47,9 @@ top's full-run report, which left out the partitions' power, so that pass
 does not stand: with them the sum is 9.50% VDD and 5.27% VSS against 3%.
 The check now refuses such a report (`ee12358`).
 
-The commits after `6755f3e` change documents and the order of the
-sign-off runs in `make signoff` (`ed26285`), not the design or its flow.
+The commits after `6755f3e` change documents, the order of the sign-off
+runs in `make signoff` (`ed26285`) and the IR-sum check (`ee12358`), not
+the design or its flow.
 
 This pass's change is in the bus plan. The completion wires that cross the
 upper tiles each had a free M7 track of their own, but the detailed router
@@ -190,8 +193,9 @@ release 1.0 record:
   partitions' runs and it therefore counted none of their power (10.7 mW
   in all): its IR row had no miss under it. `ed26285` runs the top after
   its partitions; no `make signoff` of that order has run yet.
-- `signoff run --release` of the top had not ended when this was written
-  (every check up to gate-level simulation had passed).
+- `signoff run --release` of the top, run after its partitions' runs:
+  SIGNOFF FAIL on `ir` alone (28 checks passed), since a release run does
+  not take the pending IR row as open.
 
 ## Using it
 
