@@ -454,7 +454,8 @@ Steal arbiter
   cycle and could never steal.
 * The victim is the cluster with the most ``entries`` (lowest index among
   equals) that has no steal in flight as a victim, if its count is at least
-  the steal threshold and the threshold is nonzero. Masked clusters can be
+  ``max(threshold, 2)``, the victim tile's own rule, and the threshold is
+  nonzero. Masked clusters can be
   victims, which helps drain them.
 * At most one grant per cycle, given to the lowest-numbered thief after a
   rotating start. The thief takes no issue from the grant until its stolen

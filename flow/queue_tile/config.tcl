@@ -108,7 +108,7 @@ set macro_grids {
 # SCAN
 # Chains by clock, each with its scan_in and scan_out bits.
 set scan_chains      {core_clk {0 1 2 3 4 5 6 7}}
-set sync_first_stage {\.meta\$}
+set sync_first_stage {\.meta$}
 
 # PLACEMENT
 set signal_layers    {M2 M6}

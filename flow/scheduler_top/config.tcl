@@ -157,7 +157,7 @@ set macro_grids {
 # SCAN
 # The top's own chains: eight on core_clk and one on mgmt_clk. The partitions' chains are their own.
 set scan_chains      {core_clk {0 1 2 3 4 5 6 7} mgmt_clk {8}}
-set sync_first_stage {\.meta\$}
+set sync_first_stage {\.meta$}
 
 # PLACEMENT
 set signal_layers    {M2 M7}

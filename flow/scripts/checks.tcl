@@ -23,11 +23,9 @@ utl::redirectStringBegin
 check_setup -verbose -unconstrained_endpoints -no_clock -multiple_clock -loops
 set setup_messages [utl::redirectStringEnd]
 puts -nonewline $setup_messages
-# Scan enable pins are left out: the flow constraints cut scan_en by a false path, and the shift mode
-# times them.
 foreach line [split $setup_messages \n] {
   set line [string trim $line]
-  if {$line eq "" || [string match "Warning: There * unconstrained endpoints." $line] || [string match */SE $line]} {
+  if {$line eq "" || [string match "Warning: There * unconstrained endpoints." $line]} {
     continue
   }
   lappend failures "timing: $line"

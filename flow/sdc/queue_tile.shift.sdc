@@ -1,9 +1,10 @@
 # CLOCKS
 create_clock -name core_clk -period 10000 [get_ports core_clk]
 
-# CASE ANALYSIS
-# Scan shift holds the scan enable high, so every flop takes its scan input.
-set_case_analysis 1 [get_ports scan_en]
+# SCAN ENABLE
+# The scan enable is left free: it rises for shift and falls before capture, so this mode times its tree,
+# setup and hold, with the input budget of every port. The flops' scan and functional inputs are both
+# timed at the shift period.
 
 source [file join [file dirname [info script]] queue_tile.common.sdc]
 

@@ -2,9 +2,10 @@
 create_clock -name core_clk -period 10000 [get_ports core_clk]
 create_clock -name mgmt_clk -period 10000 [get_ports mgmt_clk]
 
-# CASE ANALYSIS
-# Scan shift holds the scan enable high, so every flop takes its scan input.
-set_case_analysis 1 [get_ports scan_en]
+# SCAN ENABLE
+# The scan enable is left free: it rises for shift and falls before capture, so this mode times its tree,
+# setup and hold, with the input budget of every port. The flops' scan and functional inputs are both
+# timed at the shift period.
 
 source [file join [file dirname [info script]] scheduler_top.common.sdc]
 
@@ -32,3 +33,12 @@ set_input_delay {*}$management -max 3000 $management_in
 set_input_delay {*}$management -min 0 $management_in
 set_output_delay {*}$management -max 3000 $management_out
 set_output_delay {*}$management -min 0 $management_out
+
+# SCAN ENABLE
+# The management chain's flops take the scan enable too, and time it against mgmt_clk with the same
+# budget. Neither clock times it at the other's flops, since each domain's flops see the one port against
+# their own clock.
+set_input_delay {*}$management -add_delay -max 3000 [get_ports scan_en]
+set_input_delay {*}$management -add_delay -min 0 [get_ports scan_en]
+set_false_path -from [get_clocks core_clk] -through [get_ports scan_en] -to [get_clocks mgmt_clk]
+set_false_path -from [get_clocks mgmt_clk] -through [get_ports scan_en] -to [get_clocks core_clk]

@@ -53,6 +53,7 @@ module sched_steal_arbiter (
   logic [3:0]  second_beats [4];
   logic [3:0]  group_short;
   logic        victim_found;
+  logic [7:0]  victim_floor;
   logic [3:0]  second_win;
   logic [1:0]  victim_queue;
   logic [15:0] victim;                   // one-hot
@@ -123,9 +124,13 @@ module sched_steal_arbiter (
 
   // VICTIM
   // Most entries, lowest index among equals, over two rounds of four. The
-  // rounds run over every cluster without a steal in flight, and the threshold
+  // rounds run over every cluster without a steal in flight, and the floor
   // is checked on the group winners, because the most loaded of those clusters
-  // passes the threshold exactly when any of them does.
+  // passes the floor exactly when any of them does. The floor is
+  // max(threshold, 2), the rule by which the victim tile grants, so that a
+  // queue that the tile would refuse is never chosen.
+  assign victim_floor = (threshold[7:1] == 7'd0) ? 8'd2 : threshold;
+
   for (genvar g = 0; g < 4; g++) begin : g_first_round
     for (genvar i = 0; i < 4; i++) begin : g_first
       for (genvar j = i + 1; j < 4; j++) begin : g_second
@@ -170,7 +175,7 @@ module sched_steal_arbiter (
       .WIDTH (8)
     ) u_threshold (
       .a     (group_entries[g]),
-      .b     (threshold),
+      .b     (victim_floor),
       .less  (group_short[g]),
       .equal (group_at[g])
     );

@@ -290,22 +290,3 @@ foreach sram $srams {
   set_timing_derate -late -cell_delay 1.10 [get_lib_cells */$sram]
 }
 
-# In shift, scan_en is held high, and OpenSTA passes no clock edge through an ICG whose test enable is
-# constant high, which would leave every gated flop unclocked. The constant is moved from the port to
-# the scan flops' SE pins, so the gates' test enables are left free (the gates then pass the clock,
-# as they do in silicon with scan_en high). Paths to those test enables are false, since in shift they
-# never change; otherwise scan_en would be timed into the gates of both clocks.
-if {$mode eq "shift"} {
-  unset_case_analysis [get_ports scan_en]
-  set scan_flops [get_cells -hierarchical * -filter "ref_name =~ SDF*"]
-  set scan_enables [get_pins -of_objects $scan_flops -filter "lib_pin_name == SE"]
-  if {[llength $scan_enables] != [llength $scan_flops]} {
-    error "shift: [llength $scan_flops] scan flops, but [llength $scan_enables] SE pins"
-  }
-  set_case_analysis 1 $scan_enables
-  set gates [get_cells -hierarchical * -filter "ref_name =~ ICG*"]
-  set gate_enables [get_pins -of_objects $gates -filter "lib_pin_name == SE"]
-  set_false_path -to $gate_enables
-  puts "shift: scan_en held at 1 on [llength $scan_enables] scan flop SE pins instead of the port,\
-        paths to [llength $gate_enables] clock gate test enables false"
-}
