@@ -440,9 +440,12 @@ Queues and stealing
        the same cycle
      - The steal reads and the head refill waits one cycle. The dispatch
        buffer still has its remaining entries, so the victim's port shows
-       no gap while the buffer holds two or more.
-     - ``steal``, ``steal_refused``: the victim dispatches its backlog
-       without a gap
+       no gap while the buffer holds two or more. With one entry in the
+       buffer, as in a cluster that takes every cycle, each steal read
+       leaves one empty cycle at the victim's port.
+     - ``steal``, ``steal_refused``: a victim released with a backlog
+       sends its first 12 descriptors in 12 consecutive cycles while the
+       thief's steals read its queue
    * - An issue to a queue and a steal from it reach the queue in the same
        cycle (the issue was made in the grant's cycle)
      - The steal takes the descriptor being enqueued, which is the newest,
@@ -495,7 +498,8 @@ row only while its flag is set.
    * - Two clusters complete sequences of the same bank in one cycle
      - The bank takes one per cycle, and the other waits in its half's
        slot and its cluster's buffer, whose ``cl_cmpl_ready`` may fall.
-       Between the halves a tie alternates, and within a half the pick is
+       Each bank alternates between the halves from one tie to the next.
+       A grant without a tie keeps the turn. Within a half the pick is
        round-robin from the cluster after the last one granted. The
        second is written one cycle later from the other half and two
        cycles later from the same half. A cluster alone completes at most
@@ -505,6 +509,7 @@ row only while its flag is set.
    * - A second completion of sequence ``X`` arrives while the first is in
        the bank select, in the bank's write register, has its flag set
        (also in the cycle in which the head reads ``X``), or has retired
+       while ``X+256`` is not yet issued
      - The second is dropped, ``STATUS.DROP_ERROR`` is set and ``X`` leaves
        once, at ``c0+6``. When both are transferred in one cycle, the bank
        keeps the one that the pick above takes first, so which copy's
@@ -530,7 +535,8 @@ Registers
      - checked by
    * - A register request during ``mgmt_rst_n``
      - Not taken. ``reg_ack`` stays low until the management domain leaves
-       reset, after which the host must repeat the request.
+       reset. A request still high when the management domain leaves reset
+       is taken then.
      - ``reset_mgmt`` and ``reset_both``, a ``MASK`` write swept over the
        reset
    * - A write right after the previous write's handshake, or a write
@@ -562,7 +568,11 @@ Registers
        within 4 ``mgmt_clk`` cycles after ``core_rst_n`` rises, before the
        value has landed. The core still asks for a transfer, which starts
        after ``reg_ack`` and lands the value within 4 ``mgmt_clk`` cycles
-       of it. Until then the core holds mask 0 and issues nothing.
+       of it. Until then the core holds mask 0 and issues nothing. This
+       holds for a write whose ``reg_req`` rises between 5 ``mgmt_clk``
+       cycles before ``core_rst_n`` falls and 3 cycles before it rises.
+       Nearer the rise the order is free, and the write is either cut or
+       landed as a lone write.
      - ``reset_core``, ``write_across_core_reset``: writes from 12 cycles
        before the pin falls, a descriptor offered at ``reg_ack`` reaches
        the new cluster at most 18 cycles late, and some write in the sweep

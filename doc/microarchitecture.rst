@@ -281,8 +281,9 @@ Retire pipeline
 * Bank write select. Bank ``b = s[1:0]`` holds sequence ``s`` at index
   ``s[7:2]``. In the first step each half (clusters 0 to 7, clusters 8 to
   15) picks one candidate per bank round-robin, in a registered stage. In
-  the second step each bank takes the west or the east candidate,
-  alternating on a tie, checks it against the window and the valid flags,
+  the second step each bank takes the west or the east candidate, with
+  one turn per bank that changes at each tie only, checks it against the
+  window and the valid flags,
   and registers it in the bank's write register. In the next cycle the
   write register writes the result to the bank's ``sram_64x64_1r1w`` and
   sets the valid flag. A candidate that loses stays in its half. The write
