@@ -108,7 +108,8 @@ set macro_grids {
 # SCAN
 # Chains by clock, each with its scan_in and scan_out bits.
 set scan_chains      {core_clk {0 1 2 3 4 5 6 7}}
-set sync_first_stage {\.meta$}
+# Synthesis names each flop after its register with the cell's suffix ($_DFF_P_).
+set sync_first_stage {\.meta(\$_DFF_P_)?$}
 
 # PLACEMENT
 set signal_layers    {M2 M6}

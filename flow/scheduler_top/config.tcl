@@ -157,7 +157,8 @@ set macro_grids {
 # SCAN
 # The top's own chains: eight on core_clk and one on mgmt_clk. The partitions' chains are their own.
 set scan_chains      {core_clk {0 1 2 3 4 5 6 7} mgmt_clk {8}}
-set sync_first_stage {\.meta$}
+# Synthesis names each flop after its register with the cell's suffix ($_DFF_P_).
+set sync_first_stage {\.meta(\$_DFF_P_)?$}
 
 # PLACEMENT
 set signal_layers    {M2 M7}
