@@ -466,8 +466,14 @@ Queues and stealing
      - ``steal``, ``steal_case`` with two and three thieves
    * - ``THRESHOLD`` is lowered to 1
      - A victim still refuses below 2 entries, so a queue's last entry is
-       never stolen.
-     - ``mask``, ``steal_case`` at thresholds 0, 1, 2 and 255
+       never stolen. Such a queue is never chosen as a victim, so an idle
+       cluster takes issues beside it.
+     - ``mask``, ``steal_case`` at thresholds 0, 1, 2 and 255, and the
+       floor cases: an idle cluster beside a victim held on one queued
+       entry takes 8 issues, each offered as from an idle block, and bursts of
+       100 descriptors with 1, 2, 4 and 15 other clusters enabled, at
+       thresholds 1 and 2, issue their last descriptor by 107 cycles after
+       the first transfer
 
 Reorder banks
 ~~~~~~~~~~~~~

@@ -108,19 +108,19 @@ Run with rumur 2025.02.02, the generated C compiled with ``cc -O2 -mcx16``,
      - time
    * - steal protocol
      - 3 clusters, 2 tiles, 4 descriptors, ring 2, buffer 2, 2 messages per
-       link, threshold 1
-     - 1,247,058
-     - 7,579,544
-     - 129 s
+       link, victim floor 2
+     - 770,876
+     - 4,625,910
+     - 59 s
    * - queue pipeline
-     - 10 descriptors, ring 4, buffer 4, threshold 1
-     - 493,905
-     - 2,485,698
-     - 54 s
+     - 10 descriptors, ring 4, buffer 4, victim floor 2
+     - 400,706
+     - 1,952,783
+     - 32 s
 
 Neither model finds an error in the contract as written, with the readings
 listed under Decisions. With 3 messages per link the protocol model reaches
-1,904,380 states in 180 s without error. It is kept at 2 so that a loaded
+1,171,628 states in 96 s without error. It is kept at 2 so that a loaded
 machine stays inside the limit.
 
 What the models leave out:
@@ -128,7 +128,8 @@ What the models leave out:
 * the weights, the least-key order and the rotation, which the protocol
   model replaces by any legal pick
 * the window, credits, the retire unit, the mask and the register transfer
-  (every cluster is enabled and the threshold is fixed at 1)
+  (every cluster is enabled, and the arbiter and the victim use the floor
+  of 2 that ``THRESHOLD`` 1 or 2 gives)
 * the ring depth of 128 and the 8-bit counters; the protocol model holds 4
   descriptors, so it cannot fill a ring plus a buffer and does not reach
   the full-ring case, which the pipeline model covers with 10
@@ -136,7 +137,8 @@ What the models leave out:
   answer, and holds at most one steal as victim and one as thief
 * the root clock gate, ``wake`` and reset
 * liveness is checked as reachability, without fairness, so a refused thief
-  that is granted again forever is not reported
+  that is granted again forever is not reported (the bench's floor cases
+  cover that loop)
 
 Faults
 ------
@@ -156,47 +158,47 @@ search.
    * - protocol
      - thief keeps taking issues while its steal is in flight
      - stolen descriptor meets a busy thief
-     - 42,400
+     - 58,720
    * - protocol
      - the same, with only the full-buffer check
      - stolen descriptor meets a full dispatch buffer
-     - 685,409
+     - 392,031
    * - protocol
      - thief test ignores the pick that S1 makes in the same cycle
      - stolen descriptor meets a busy thief
-     - 38,511
+     - 38,138
    * - pipeline
      - no bypass: the steal reads the old tail while the enqueue writes
      - every descriptor has exactly one owner
-     - 13,188
+     - 13,498
    * - pipeline
      - head read not held off by a steal read
      - two reads on one SRAM port
-     - 15,539
+     - 6,945
    * - pipeline
      - count rises in the write cycle
      - head read of the entry being written
-     - 16
+     - 12
    * - pipeline
      - S1 space test ignores the pick held in S2
      - enqueue into a full queue
-     - 36,406
+     - 21,442
    * - pipeline
      - thief keeps taking issues
      - stolen descriptor meets a busy thief
-     - 1,790
+     - 940
    * - pipeline
      - the same, with a buffer of 2 and only the full-buffer check
      - stolen descriptor meets a full dispatch buffer
-     - 2,331
+     - 1,246
    * - pipeline
      - thief test ignores the pick that S1 makes in the same cycle
      - stolen descriptor meets a busy thief
-     - 3,208
+     - 1,760
    * - pipeline
      - a refusal does not free the thief
      - liveness, every descriptor is dispatched or stolen
-     - 494,080
+     - 400,881
 
 Findings
 --------
@@ -208,7 +210,7 @@ testbench must be careful:
   only the S2 register. Otherwise one issue reaches the thief behind the
   stolen descriptor. With the four-entry buffer this does not overflow (the
   protocol model with that fault and only the full-buffer check passes at
-  2,480,594 states), but the tile's assertion that a stolen descriptor finds
+  1,028,708 states), but the tile's assertion that a stolen descriptor finds
   an empty buffer and path fails. The RTL should compute the grant from
   S1's pick of the cycle.
 * Without the thief's issue block, the cycle-exact pipeline does not
@@ -224,9 +226,11 @@ testbench must be careful:
   grants a steal on it collides two cycles later with the steal decision,
   and the enqueued descriptor is lost outside the ring.
 * The floor of 2 in the refusal test is not needed for correctness. With a
-  floor of 0 in the protocol model and 1 in the pipeline model, both pass
-  (results in the table below). It is a policy that keeps a victim's last
-  descriptor at home, and the specification should say so.
+  victim that refuses only an empty queue in the protocol model, and a
+  floor of 1 in the pipeline model, both pass (results in the table below).
+  It is a policy that keeps a victim's last descriptor at home. The arbiter
+  must use the same floor as the victim, because a victim that it chooses
+  below the floor is refused, and can be chosen again in the next cycle.
 * A victim whose steal answer is still in flight may be granted as a
   thief once its ``pending`` is 0. This can only happen when the answer
   will be a refusal, and the models pass with it.
@@ -239,12 +243,12 @@ testbench must be careful:
      - time
      - result
    * - protocol, refuse only an empty queue
-     - 1,938,519
-     - 200 s
+     - 768,818
+     - 60 s
      - no error
    * - pipeline, ``MIN_COUNT`` 1
      - 1,464,989
-     - 156 s
+     - 124 s
      - no error
 
 Decisions

@@ -29,6 +29,10 @@ module scheduler_tb;
   // Clusters filled to the last entry, one on each local queue and tile
   localparam int FULL_QUEUES [4] = '{0, 5, 10, 15};
 
+  localparam int FLOOR_BURST = 100;
+  localparam int FLOOR_THRESHOLDS [2] = '{1, 2};
+  localparam logic [15:0] FLOOR_OTHERS [4] = '{16'h0008, 16'h0003, 16'h0017, 16'hEFFF};
+
   localparam int CORE_RESET_CYCLES  = 8;
   localparam int MGMT_RESET_CYCLES  = 4;
   localparam int MAX_CYCLES         = 40000;
@@ -1198,7 +1202,7 @@ module scheduler_tb;
     end
     read_register(ADDR_DRAINED, value);
     if (value[victim] !== 1'b0) fail($sformatf("DRAINED shows masked cluster %0d empty while it holds work", victim));
-    if (threshold != 1 && (value[15:0] & thieves) != thieves) fail("DRAINED shows a thief busy after the steals ended");
+    if ((value[15:0] & thieves) != thieves) fail("DRAINED shows a thief busy after the steals ended");
 
     cluster_mode[victim] = READY_ALWAYS;
     wait_drained(2000, "after steal case");
@@ -1440,6 +1444,149 @@ module scheduler_tb;
       fail($sformatf("cluster 0 holding weight 2040 took %0d descriptors, expected only the heavy one", cluster_dispatches[0]));
     end
     write_register(ADDR_MASK, 32'h0000_FFFF);
+  endtask
+
+  // STEAL FLOOR CASES
+  // At THRESHOLD 1 the victim holds a full buffer and one queued entry, which
+  // its tile refuses to give up. The idle thief must take the next issues
+  // instead of being granted that entry again and again.
+  task automatic floor_thief_takes_issues(input int victim, input int thief);
+    int base;
+    int first;
+    int waited;
+    logic [31:0] value;
+    start_directed("before floor case");
+    write_register(ADDR_THRESHOLD, 32'd1);
+    route_to(victim);
+    cluster_mode[victim] = READY_HOLD;
+    base = next_seq;
+    send(BUFFER_ENTRIES + 2, WEIGHT_RANDOM);
+    wait_cycles(40);
+
+    // one steal leaves one queued entry
+    write_register(ADDR_MASK, 32'(16'(1) << thief));
+    wait_cycles(40);
+    if (cluster_dispatches[thief] != 1 || cluster_seq_log[thief][0] != ((base + BUFFER_ENTRIES + 1) & 255)) begin
+      fail($sformatf("floor case: cluster %0d took %0d descriptors, expected only the tail %02h of cluster %0d", thief,
+                     cluster_dispatches[thief], (base + BUFFER_ENTRIES + 1) & 255, victim));
+    end
+
+    // A steal that is granted and refused in a loop leaves the thief idle
+    // in about one cycle of six, so one read could miss it.
+    for (int k = 0; k < 4; k++) begin
+      read_register(ADDR_DRAINED, value);
+      if (value[thief] !== 1'b1) begin
+        fail($sformatf("floor case: DRAINED reads %04h, cluster %0d busy with nothing issued to it", value[15:0], thief));
+      end
+      if (value[victim] !== 1'b0) fail($sformatf("floor case: DRAINED shows cluster %0d empty while it holds work", victim));
+    end
+    wait_cycles(20);
+
+    // each new issue reaches the thief as in an idle block
+    first = next_id;
+    weight_mode = WEIGHT_RANDOM;
+    ingress_budget = 8;
+    for (waited = 0; cluster_dispatches[thief] < 9; waited++) begin
+      step();
+      for (int id = first; id < first + 8; id++) begin
+        if (entry_state.exists(id) && entry_state[id] == STATE_ACCEPTED
+            && cycle - 1 - entry_arrival[id] >= IDLE_DISPATCH_LATENCY) begin
+          fail({$sformatf("floor case: descriptor accepted in cycle %0d not offered at idle cluster %0d within %0d cycles,",
+                          entry_arrival[id], thief, IDLE_DISPATCH_LATENCY),
+                $sformatf(" the latency from an idle block (Interface, Ingress), with cluster %0d held on one queued entry",
+                          victim),
+                " at THRESHOLD 1"});
+        end
+      end
+      if (waited > 8 + IDLE_DISPATCH_LATENCY) begin
+        fail($sformatf("floor case: %0d of 8 descriptors at cluster %0d after %0d cycles", cluster_dispatches[thief] - 1,
+                       thief, waited));
+      end
+    end
+    wait_cycles(20);
+    read_register(ADDR_DRAINED, value);
+    if (value[thief] !== 1'b1) begin
+      fail($sformatf("floor case: DRAINED reads %04h after cluster %0d took its issues", value[15:0], thief));
+    end
+
+    cluster_mode[victim] = READY_ALWAYS;
+    wait_drained(2000, "after floor case");
+    floor_victim_order(victim, base);
+    write_register(ADDR_MASK, 32'h0000_FFFF);
+    write_register(ADDR_THRESHOLD, 32'd8);
+  endtask
+
+  // The victim keeps its buffer and last queued entry, in issue order.
+  task automatic floor_victim_order(input int victim, input int base);
+    if (cluster_dispatches[victim] != BUFFER_ENTRIES + 1) begin
+      fail($sformatf("floor case: cluster %0d took %0d descriptors, expected %0d", victim, cluster_dispatches[victim],
+                     BUFFER_ENTRIES + 1));
+    end
+    for (int k = 0; k <= BUFFER_ENTRIES; k++) begin
+      if (cluster_seq_log[victim][k] != ((base + k) & 255)) begin
+        fail($sformatf("floor case: cluster %0d took sequence %02h as its %0d-th, expected %02h", victim,
+                       cluster_seq_log[victim][k], k, (base + k) & 255));
+      end
+    end
+  endtask
+
+  // The victim is masked and held on one queued entry, which no steal can
+  // take, while a burst streams to the other clusters. At one transfer per
+  // cycle the last of the burst is accepted FLOOR_BURST - 1 cycles after the
+  // first and offered IDLE_DISPATCH_LATENCY cycles later. Zero weights spread
+  // the burst by rotation, so no cluster of the burst goes idle and steals
+  // from another, which would cost issue cycles of its own.
+  task automatic floor_burst(input int threshold, input int victim, input logic [15:0] others);
+    int base;
+    int issued_before;
+    int accepted_before;
+    int waited;
+    longint first;
+    start_directed("before floor burst");
+    write_register(ADDR_THRESHOLD, threshold);
+    route_to(victim);
+    cluster_mode[victim] = READY_HOLD;
+    base = next_seq;
+    send(BUFFER_ENTRIES + 1, WEIGHT_RANDOM);
+    wait_cycles(40);
+    write_register(ADDR_MASK, {16'h0, others});
+    wait_cycles(20);
+
+    issued_before = dispatched;
+    accepted_before = total_accepted;
+    weight_mode = WEIGHT_ZERO;
+    ingress_budget = FLOOR_BURST;
+    first = -1;
+    for (waited = 0; dispatched - issued_before < FLOOR_BURST; waited++) begin
+      step();
+      if (first < 0 && total_accepted != accepted_before) first = last_accept;
+      if (waited > 4 * FLOOR_BURST) begin
+        fail($sformatf("floor burst at THRESHOLD %0d, %0d other clusters: %0d of %0d descriptors issued after %0d cycles",
+                       threshold, $countones(others), dispatched - issued_before, FLOOR_BURST, waited));
+      end
+    end
+    if (cycle - 1 - first > FLOOR_BURST - 1 + IDLE_DISPATCH_LATENCY) begin
+      fail({$sformatf("floor burst at THRESHOLD %0d, %0d other clusters: the last of %0d descriptors issued %0d cycles",
+                      threshold, $countones(others), FLOOR_BURST, cycle - 1 - first),
+            $sformatf(" after the first ingress transfer, expected %0d (one transfer per cycle, then %0d cycles to the port",
+                      FLOOR_BURST - 1 + IDLE_DISPATCH_LATENCY, IDLE_DISPATCH_LATENCY),
+            " as from idle)"});
+    end
+
+    cluster_mode[victim] = READY_ALWAYS;
+    wait_drained(2000, "after floor burst");
+    floor_victim_order(victim, base);
+    write_register(ADDR_MASK, 32'h0000_FFFF);
+    write_register(ADDR_THRESHOLD, 32'd8);
+  endtask
+
+  task automatic test_steal_floor();
+    floor_thief_takes_issues(12, 3);
+    foreach (FLOOR_THRESHOLDS[t]) begin
+      foreach (FLOOR_OTHERS[k]) begin
+        floor_burst(FLOOR_THRESHOLDS[t], 12, FLOOR_OTHERS[k]);
+      end
+    end
   endtask
 
   // Register file contents, unused addresses and unused bits.
@@ -2181,6 +2328,7 @@ module scheduler_tb;
       end
     end
 
+    test_steal_floor();
     steal_case(0, 30, 16'h0006);
     steal_case(1, 30, 16'h0006);
     steal_case(2, 30, 16'h0006);
@@ -2619,16 +2767,17 @@ module scheduler_tb;
     wait_drained(400, "first descriptor");
 
     case (test_name)
-      "workload":   test_workload();
-      "steal":      test_steal();
-      "mask":       test_mask();
-      "fill":       test_fill();
-      "retire":     test_retire();
-      "random":     random_traffic(24, 1'b1);
-      "reset_core": test_reset(0);
-      "reset_mgmt": test_reset(1);
-      "reset_both": test_reset(2);
-      default:      fail($sformatf("unknown test %s", test_name));
+      "workload":    test_workload();
+      "steal":       test_steal();
+      "mask":        test_mask();
+      "steal_floor": test_steal_floor();
+      "fill":        test_fill();
+      "retire":      test_retire();
+      "random":      random_traffic(24, 1'b1);
+      "reset_core":  test_reset(0);
+      "reset_mgmt":  test_reset(1);
+      "reset_both":  test_reset(2);
+      default:       fail($sformatf("unknown test %s", test_name));
     endcase
 
     // closing checks

@@ -7,8 +7,7 @@ const
   QUEUE_DEPTH : 2;   -- SRAM entries per queue
   DISP_DEPTH  : 2;   -- dispatch buffer entries per queue
   LINK_DEPTH  : 2;   -- messages in flight on one link
-  THRESHOLD   : 1;   -- steal threshold register, nonzero
-  MIN_COUNT   : 2;   -- max(THRESHOLD, 2)
+  MIN_COUNT   : 2;   -- victim floor, max(THRESHOLD, 2), at THRESHOLD 1 or 2
 
   -- Fault switches, 0 in the checked model. make model-faults sets one at a time.
   CHECK_IDLE_THIEF  : 1;   -- 0 leaves only the full-buffer check at a stolen arrival
@@ -175,7 +174,7 @@ ruleset pick : pick_t; issue : boolean; thief : pick_t; victim : cluster_t do
     & (thief = CLUSTERS |
         (pending[thief] = 0 & !thief_busy[thief]
          & (FAULT_THIEF_PICK = 1 | pick != thief) & s2_pick != thief
-         & !victim_busy[victim] & victim != thief & entries[victim] >= THRESHOLD
+         & !victim_busy[victim] & victim != thief & entries[victim] >= MIN_COUNT
          & down[tile_of(victim)].count
            + (issue & tile_of(s2_pick) = tile_of(victim) ? 1 : 0) < LINK_DEPTH))
     & (thief = CLUSTERS -> victim = 0)

@@ -4,8 +4,7 @@ const
   DESCS       : 10;
   QUEUE_DEPTH : 4;   -- SRAM ring entries
   DISP_DEPTH  : 4;   -- dispatch buffer entries
-  THRESHOLD   : 1;   -- steal threshold register, nonzero
-  MIN_COUNT   : 2;   -- max(THRESHOLD, 2)
+  MIN_COUNT   : 2;   -- victim floor, max(THRESHOLD, 2), at THRESHOLD 1 or 2
 
   -- Steal timing in cycles after the grant is computed at the top
   VICTIM_DECIDE  : 2;   -- request in the tile's input flops
@@ -107,7 +106,7 @@ ruleset pick : boolean; issue : boolean; ready : boolean;
                | (thief_stage > VICTIM_CAPTURE & thief_stage <= THIEF_ARRIVE))
               & entries + (s2_pick & FAULT_SPACE = 0 ? 1 : 0) < QUEUE_DEPTH))
     & (issue -> (s2_pick & next_desc < DESCS))
-    & (grant_victim -> (victim_stage = 0 & entries >= THRESHOLD))
+    & (grant_victim -> (victim_stage = 0 & entries >= MIN_COUNT))
     & (grant_thief -> (pending = 0 & (!pick | FAULT_THIEF_PICK = 1) & !s2_pick
                        & thief_stage = 0))
     & (thief_ok -> (thief_stage = VICTIM_CAPTURE & next_desc + (issue ? 1 : 0) < DESCS))

@@ -328,9 +328,12 @@ class SchedulerModel:
     def arbitrate(self, issue_cluster, s2_pick, s1_pick):
         if self.threshold == 0:
             return
+        # The victim tile refuses below two entries whatever the threshold,
+        # so such a queue is never chosen.
+        floor = max(self.threshold, 2)
         victim = None
         for c in range(CLUSTERS):
-            if self.victim_busy[c] or self.entries[c] < self.threshold:
+            if self.victim_busy[c] or self.entries[c] < floor:
                 continue
             if victim is None or self.entries[c] > self.entries[victim]:
                 victim = c

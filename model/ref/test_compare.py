@@ -13,7 +13,7 @@ HERE = os.path.dirname(os.path.abspath(__file__))
 sys.path.insert(0, HERE)
 
 import compare  # noqa: E402
-from scheduler_model import CLUSTERS  # noqa: E402
+from scheduler_model import BUFFER_ENTRIES, CLUSTERS, SchedulerModel  # noqa: E402
 from synthetic import Scenario, generate  # noqa: E402
 from trace_parser import parse_line  # noqa: E402
 
@@ -213,6 +213,44 @@ class GeneratedTraces(unittest.TestCase):
         events = [parse_line(line, number) for number, line in enumerate(lines, 1)]
         comparison = compare.Comparison(events, constants={"WEIGHT_STAGE": 0})
         self.assertFalse(comparison.run())
+
+
+class StealFloor(unittest.TestCase):
+    """At THRESHOLD 1 a queue of one entry, which its tile would refuse, is never a victim."""
+
+    VICTIM = 12
+    THIEF = 3
+    IDLE_LATENCY = 8
+
+    def run_cycles(self, model, count, offers, ready):
+        taken = []
+        for _ in range(count):
+            model.begin(model.cycle + 1)
+            accepted = offers.pop(0) if offers and model.ing_ready else None
+            takes = {c: desc for c, desc in enumerate(model.dispatch_heads()) if desc is not None and (ready >> c) & 1}
+            taken += [(c, desc) for c, desc in takes.items()]
+            model.finish(accepted, takes, [], 1)
+        return taken
+
+    def test_idle_thief_takes_issues(self):
+        model = SchedulerModel(mask=1 << self.VICTIM, threshold=1)
+        self.run_cycles(model, 40, [(k << 64) | 1 for k in range(BUFFER_ENTRIES + 2)], 0)
+        self.assertEqual(model.entries[self.VICTIM], 2)
+
+        # one steal, then the last queued entry stays
+        model.mask = 1 << self.THIEF
+        taken = self.run_cycles(model, 100, [], 1 << self.THIEF)
+        self.assertEqual([(c, desc.seq) for c, desc in taken], [(self.THIEF, BUFFER_ENTRIES + 1)])
+        self.assertEqual(model.entries[self.VICTIM], 1)
+        self.assertEqual((model.grants, model.refusals), (1, 0))
+
+        offers = [(k << 64) | 1 for k in range(10, 18)]
+        taken = self.run_cycles(model, 40, offers, 1 << self.THIEF)
+        self.assertEqual(len(taken), 8)
+        for c, desc in taken:
+            self.assertEqual(c, self.THIEF)
+            self.assertLessEqual(desc.dispatch_cycle - desc.accept_cycle, self.IDLE_LATENCY)
+        self.assertEqual((model.grants, model.refusals), (1, 0))
 
 
 class CommandLine(unittest.TestCase):
