@@ -34,9 +34,13 @@ early: build/queue_tile/7_place.odb build/retire_unit/1_synth.v build/scheduler_
 	signoff run signoff/scheduler_top.toml --early build/scheduler_top/1_synth.v -j $(JOBS) --out build/signoff_early/scheduler_top
 
 # FLOORPLAN AND SCAN TARGETS
-.PHONY: check-floorplan
+.PHONY: check-floorplan check-floorplan-top
 check-floorplan: build/queue_tile/7_place.odb
 	LEVEL=queue_tile ODB=build/queue_tile/7_place.odb openroad -no_init -exit -threads 4 tests/check_floorplan.tcl
+
+# The top is checked only on the full build, where its synchronizer first stages sit on chains.
+check-floorplan-top: build/scheduler_top/7_place.odb
+	LEVEL=scheduler_top ODB=build/scheduler_top/7_place.odb openroad -no_init -exit -threads 4 tests/check_floorplan.tcl
 
 # COVERAGE
 .PHONY: coverage
@@ -50,7 +54,8 @@ coverage:
 # FULL SIGN-OFF
 # Every level from its sources to GDS and views, partitions first, then the command on each level and
 # the project's own checks. A miss in one does not stop the others; the target fails if any missed.
-OWN_CHECKS := check-scan check-four-state check-four-state-gates check-flat-timing check-clock-arrival check-reports
+OWN_CHECKS := check-scan check-scan-cases check-four-state check-four-state-gates check-flat-timing check-clock-arrival \
+              check-scan-enable check-scan-enable-flat check-floorplan-top check-reports
 # The partitions' runs go side by side, and the top's follows them: its power and IR drop count each
 # partition with the power of that partition's own run, which must have ended with PASS under
 # build/signoff. Run beside them at 6755f3e, the top's run counted none of them: its IR analysis drew

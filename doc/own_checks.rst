@@ -46,8 +46,13 @@ these rules:
   chain
 * no synchronizer first stage is the last flop of a chain
 
-The flow leaves no flop off the chains on purpose. Synchronizer first
-stages are stitched like any flop, and the check lists where they sit.
+The flow leaves no flop off the chains on purpose. A synchronizer first
+stage is a flop whose name in the flow's database matches the level's
+``sync_first_stage`` as Tcl's ``regexp`` reads it, and the check lists
+where each one sits. The setting must be readable and match every flop of
+a ``meta`` register (the first stage of ``sync_2ff`` and ``reset_sync``),
+and the number of first stages on chains must equal the number in the
+netlist.
 
 The netlist is then shifted in Icarus. A generated wrapper drives both
 clocks from one clock, holds ``scan_en`` high and sets every other input,
@@ -198,11 +203,12 @@ chains. The partitions' netlists after clock tree synthesis also passed.
      - pass, 1,120 cycles
      - 2 to 2.5 min
 
-At the top 22 synchronizer first stages are on chains: the core reset
-synchronizer and the core side of the transfer request on ``core_clk``
-chains, and the management reset, the 16 ``DRAINED`` flags, the error
-flag, the acknowledge and the configuration flag on the ``mgmt_clk``
-chain. None is last on its chain. The partitions have none.
+At the top 22 synchronizer first stages are on chains, as many as the
+netlist holds: the core reset synchronizer and the core side of the
+transfer request on ``core_clk`` chains, and the management reset, the 16
+``DRAINED`` flags, the error flag, the acknowledge and the configuration
+flag on the ``mgmt_clk`` chain. None is last on its chain (twelfth pass).
+The partitions have none.
 
 The four-state run passed on the RTL of every level, in under 3 s in all.
 The top read ``MASK`` 0xFFFF, ``THRESHOLD`` 8, ``STATUS`` 0 and
@@ -299,6 +305,13 @@ under ``tests/cases/four_state``.
      - test enable of the tile's root clock gate tied low
      - ``MISS shift``: no delay fits on any of the 8 chains, while the
        trace passes
+   * - ``sync_last``
+     - the top's first stage ``u_core_config.u_request_sync.meta`` moved
+       to the end of its chain
+     - ``MISS sync-last``: it is the last flop of chain 5
+   * - ``sync_off_chain``
+     - the same first stage taken off its chain
+     - ``MISS sync-count``: 21 first stages on chains, 22 in the netlist
    * - ``queue_tile_level_no_reset``
      - no reset of ``level`` in the dispatch buffer
      - ``disp_valid`` unknown from cycle 102, after the wake; without the
@@ -325,7 +338,8 @@ Make targets
    * - ``check-four-state-gates``
      - the four-state run of all three levels on their final netlists
    * - ``check-scan-cases``
-     - the three scan cases on the tile; each must be reported
+     - the three scan cases on the tile and the two synchronizer cases on
+       the top; each must be reported
    * - ``check-four-state-cases``
      - the three RTL cases; each must be reported
 
@@ -348,3 +362,175 @@ Not covered
   The top's finding above shows both.
 * ``check-scan`` and ``check-four-state-gates`` fail until the flow writes
   the final netlists.
+
+Scan enable timing
+------------------
+
+Every SE pin of a scan flop (SDFH) and the test enable of every clock gate
+(ICG, pin ``SE``) is driven from ``scan_en``. Sign-off must time each of
+these pins from the port, setup and hold, in at least one of its modes,
+and every such path must meet timing. ``func`` holds ``scan_en`` at 0 by
+case analysis, so at present only ``shift`` times them, with the port
+budget of that mode (3.5 ns at the partitions, 3 ns at the top, where the
+management chain's flops take it against ``mgmt_clk``).
+
+``tests/scan_enable/scan_enable_timing.tcl`` runs one OpenROAD session
+for each level and mode, because constraints cannot be unloaded. It loads
+the level's database with the flow's ``load_stage``, with the mode's SDC
+in place of the flow's, and reads the stage's parasitics for SS and FF
+(``final.spef``), or estimates them from the placement at a stage without
+them. For every SE pin it takes the worst setup and hold path from the
+port ``scan_en`` (``find_timing_paths``, one path per pin and path group,
+over both corners). A path that is unconstrained, has no capture clock
+or has no finite slack does not count as timed. Each session writes
+``pins.txt`` (every SE pin with its setup and hold slack, or ``-``),
+``summary.txt`` and the five worst paths of each check (``setup.rpt``,
+``hold.rpt``).
+
+``tests/scan_enable/collect.py`` joins the sessions of a level. The level
+misses, with exit code 1 and one ``MISS`` line for each miss, when:
+
+* an SE pin has no timed setup path in any mode, or no timed hold path in
+  any mode (the pins are listed in ``untimed.txt``)
+* a setup or hold slack from ``scan_en`` is negative in some mode (the
+  worst pin and the count are given)
+
+It fails with exit code 2 (``CANNOT RUN``) on a session that ended with
+an error or a time-out, an error line in a session's log, a missing or
+unparsed summary or pin list, a pin list that disagrees with its summary,
+and on modes that list different SE pins. The output is in
+``build/scan_enable``, under ``levels/LEVEL``, ``flat`` and ``cases``.
+
+At the top the partitions are macros with Liberty views, so the SE pins
+inside them are judged at their own level. They are judged once more in
+the flat design: ``check-scan-enable-flat`` loads the top flat as the
+flat timing check does (Flat timing and clock arrival, section How the
+design is read), with the top's ``func`` and ``shift`` constraints at SS
+and FF, and the collector judges the four runs together. A miss of the
+flat loading itself, such as a cell without Liberty or a driver without
+parasitics, stops the session.
+
+Bad input
+~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - input
+     - expected
+   * - ``shift_held``
+     - the tile with its ``func`` constraints and the shift constraints
+       that hold the scan enable high
+       (``set_case_analysis 1 [get_ports scan_en]``), kept in
+       ``tests/cases/scan_enable/queue_tile.shift_held.sdc``
+     - exit 1 and ``MISS queue_tile: N of N SE pins have no timed setup
+       path from scan_en in any run``
+
+The case file is a copy, so it sources the tile's common SDC from
+``flow/sdc`` by its path in the repository.
+
+Make targets
+~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - runs
+   * - ``check-scan-enable``
+     - all three levels on ``SCAN_ENABLE_BUILD/LEVEL/SCAN_ENABLE_STAGE.odb``
+   * - ``check-scan-enable-cases``
+     - the ``shift_held`` case on the tile's database; the target fails
+       unless the case is caught
+   * - ``check-scan-enable-flat``
+     - the flat top from ``SCAN_ENABLE_FLAT_INPUT`` (by default
+       ``FLAT_INPUT``), runs ``func.SS func.FF shift.SS shift.FF``
+   * - ``check-scan-enable-ci``
+     - the tile and its case on ``6_scan_stitch``, the stage that CI builds
+
+.. list-table::
+   :header-rows: 1
+
+   * - variable
+     - default
+     - use
+   * - ``SCAN_ENABLE_BUILD``
+     - ``build``
+     - the folder of the levels' databases, views and parasitics
+   * - ``SCAN_ENABLE_STAGE``
+     - ``final``
+     - the stage read at every level
+   * - ``SCAN_ENABLE_LEVELS``
+     - all three
+     - the levels of ``check-scan-enable``
+   * - ``SCAN_ENABLE_OUT``
+     - ``build/scan_enable``
+     - sessions, reports and summaries
+   * - ``SCAN_ENABLE_THREADS``
+     - 3
+     - threads of each level session
+   * - ``SCAN_ENABLE_TIMEOUT``
+     - 3600
+     - seconds for each level session
+
+The flat sessions take ``FLAT_THREADS`` and ``FLAT_TIMEOUT``. ``load.tcl``
+reads the level's settings and the partitions' views under ``flow`` and
+``build`` of the working folder, so the level sessions run in
+``SCAN_ENABLE_OUT/root``, where both are links, to this repository's
+``flow`` and to ``SCAN_ENABLE_BUILD``.
+
+Results
+~~~~~~~
+
+We ran the check on the twelfth pass (the flow built at ``4bc381b``), on
+the final databases with their extracted parasitics, and flat on the
+flow's final netlists and parasitics (not sign-off's). ``func`` times no SE pin at
+any level, and ``shift`` times every one, setup and hold. At the top
+both ``core_clk`` and ``mgmt_clk`` appear as path groups.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - SE pins (scan flops, clock gates)
+     - worst setup slack (ps)
+     - worst hold slack (ps)
+   * - ``queue_tile``
+     - 2,870 (2,853, 17)
+     - 4,610.8
+     - 56.8
+   * - ``retire_unit``
+     - 4,224 (4,207, 17)
+     - 4,823.7
+     - 12.1
+   * - ``scheduler_top``
+     - 3,017 (3,005, 12)
+     - 5,565.8
+     - 54.0
+   * - flat, ``shift.SS``
+     - 18,721 (18,624, 97)
+     - 4,424.0
+     - 155.4
+   * - flat, ``shift.FF``
+     - 18,721 (18,624, 97)
+     - 5,607.4
+     - 90.6
+
+The ``shift_held`` case was caught on the tile's final database and on
+``6_scan_stitch`` (2,870 of 2,870 SE pins without a timed setup path, and
+the same for hold). The same file without its ``set_case_analysis`` line
+passed. With 3 threads the three levels took 4.5 minutes, the four flat
+runs 8.5 minutes and ``check-scan-enable-ci`` about 80 seconds.
+
+Limits
+~~~~~~
+
+* Only the paths from ``scan_en`` to SE pins are judged. The scan data
+  paths and the slew of the enable tree are left to sign-off.
+* One path per pin and path group is kept, the worse of the rising and
+  falling enable.
+* The modes are listed in ``mk/checks_scan_enable.mk``, not read from the
+  sign-off configuration, so a new mode must be added there.
+* The flat runs have no bad input of their own. They share the judging
+  code with the level runs, whose case covers it.

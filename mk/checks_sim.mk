@@ -10,9 +10,13 @@ SIM_NETLIST_retire_unit ?= build/retire_unit/final.v
 SIM_NETLIST_scheduler_top ?= build/scheduler_top/final.v
 SIM_PARTITIONS = --partition queue_tile=$(SIM_NETLIST_queue_tile) --partition retire_unit=$(SIM_NETLIST_retire_unit)
 
-# Each case with the kind of miss that must report it
-SCAN_CASE_LEVEL := queue_tile
-SCAN_CASES := broken_chain:broken swapped_flops:off-chain gate_test_low:shift
+# Each case as level:case:miss, the kind of miss that must report it. The synchronizer cases need the
+# top, because the partitions have no synchronizer.
+SCAN_CASES := queue_tile:broken_chain:broken queue_tile:swapped_flops:off-chain queue_tile:gate_test_low:shift \
+              scheduler_top:sync_last:sync-last scheduler_top:sync_off_chain:sync-count
+SCAN_INPUTS_queue_tile = --netlist $(SIM_NETLIST_queue_tile)
+SCAN_INPUTS_retire_unit = --netlist $(SIM_NETLIST_retire_unit)
+SCAN_INPUTS_scheduler_top = --netlist $(SIM_NETLIST_scheduler_top) $(SIM_PARTITIONS)
 FOUR_STATE_CASES := queue_tile:queue_tile_level_no_reset retire_unit:retire_unit_read_pointer_no_reset \
                     scheduler_top:scheduler_top_reg_ack_no_reset
 
@@ -37,18 +41,19 @@ check-four-state-gates:
 	exit $$status
 
 # A case is caught when the check exits 1 and prints the expected miss; exit 2 means it did not run.
+# scan_case takes the words level, case and miss.
+scan_case = log=$(SIM_DIR)/scan_cases/$(word 2,$(1)).log; \
+  python3 tests/scan_shift/scan_check.py $(word 1,$(1)) $(SCAN_INPUTS_$(word 1,$(1))) --build $(SIM_BUILD) \
+    --case $(word 2,$(1)) --work $(SIM_DIR)/scan_cases/$(word 2,$(1)) > $$log 2>&1; code=$$?; \
+  if [ $$code -eq 1 ] && grep -q "^MISS $(word 3,$(1)):" $$log; then \
+    echo "$(word 2,$(1)): caught, $$(grep -m1 "^MISS $(word 3,$(1)):" $$log)"; \
+  else \
+    echo "$(word 2,$(1)): NOT CAUGHT (exit $$code, see $$log)"; status=1; \
+  fi;
+
 check-scan-cases:
 	@mkdir -p $(SIM_DIR)/scan_cases; status=0; \
-	for item in $(SCAN_CASES); do \
-	  case=$${item%%:*}; kind=$${item#*:}; work=$(SIM_DIR)/scan_cases/$$case; \
-	  python3 tests/scan_shift/scan_check.py $(SCAN_CASE_LEVEL) --netlist $(SIM_NETLIST_$(SCAN_CASE_LEVEL)) \
-	    --build $(SIM_BUILD) --case $$case --work $$work > $(SIM_DIR)/scan_cases/$$case.log 2>&1; code=$$?; \
-	  if [ $$code -eq 1 ] && grep -q "^MISS $$kind:" $(SIM_DIR)/scan_cases/$$case.log; then \
-	    echo "$$case: caught, $$(grep -m1 "^MISS $$kind:" $(SIM_DIR)/scan_cases/$$case.log)"; \
-	  else \
-	    echo "$$case: NOT CAUGHT (exit $$code, see $(SIM_DIR)/scan_cases/$$case.log)"; status=1; \
-	  fi; \
-	done; \
+	$(foreach item,$(SCAN_CASES),$(call scan_case,$(subst :, ,$(item)))) \
 	exit $$status
 
 check-four-state-cases:

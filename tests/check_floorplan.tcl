@@ -369,6 +369,18 @@ proc first_stage {inst} {
   return 0
 }
 
+# The stitch keeps a flop off the end of a chain only when the level's sync_first_stage matches its name
+# in the database, so every first stage found by its input must match it too.
+if {![info exists sync_first_stage]} {
+  miss sync "flow/$level/config.tcl sets no sync_first_stage"
+  set sync_first_stage {(?!)}
+} elseif {[catch {regexp -- $sync_first_stage ""} error]} {
+  miss sync "sync_first_stage {$sync_first_stage} is not a regular expression: $error"
+  set sync_first_stage {(?!)}
+}
+set found_stages 0
+set named_stages 0
+
 set on_chain [dict create]
 set own 0
 for {set chain 0} {$chain < $all_chains} {incr chain} {
@@ -424,7 +436,14 @@ for {set chain 0} {$chain < $all_chains} {incr chain} {
   # A first stage must be followed on its chain by the flop that it feeds.
   for {set index 0} {$index < [llength $flops]} {incr index} {
     set flop [lindex $flops $index]
-    if {![first_stage $flop]} continue
+    set found [first_stage $flop]
+    set named [regexp -- $sync_first_stage [$flop getName]]
+    incr found_stages $found
+    incr named_stages $named
+    if {$found && !$named} {
+      miss sync "synchronizer first stage [$flop getName] on chain $chain does not match sync_first_stage {$sync_first_stage}"
+    }
+    if {!$found && !$named} continue
     set next [lindex $flops [expr {$index + 1}]]
     if {$next eq ""} {
       miss chain "chain $chain ends on the synchronizer first stage [$flop getName]"
@@ -455,6 +474,7 @@ foreach inst [$block getInsts] {
   }
 }
 puts "scan flops: $scan_flops, on chains: [dict size $on_chain]"
+puts "synchronizer first stages on chains: $found_stages found by their input, $named_stages matching sync_first_stage {$sync_first_stage}"
 
 set total 0
 dict for {kind count} $misses {

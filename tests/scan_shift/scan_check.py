@@ -25,6 +25,10 @@ BUFFER = re.compile(r"^(BUFx|HB\dx)")
 INVERTER = re.compile(r"^(INVx|INVxp|CKINVDCx)")
 CLOCK_GATE = re.compile(r"^ICGx")
 
+# First register of sync_2ff and reset_sync, as it shows in a flattened netlist's flop names
+SYNC_REGISTER_NAME = "meta"
+SYNC_REGISTER = re.compile(r"(?:^|\.)" + SYNC_REGISTER_NAME + r"(?:\Z|[\[$])")
+
 
 class Report:
     def __init__(self, echo=True):
@@ -59,13 +63,152 @@ def flow_chains(level):
     return chains
 
 
+class SettingError(Exception):
+    pass
+
+
+def braced_setting(path, name):
+    """Text of the last `set NAME {...}` at the start of a line, as Tcl reads a braced word: verbatim,
+    with only backslash-newline replaced by a space."""
+    with open(path) as handle:
+        text = handle.read()
+    starts = list(re.finditer(r"^[ \t]*set[ \t]+" + re.escape(name) + r"[ \t]+", text, re.M))
+    if not starts:
+        raise SettingError(f"{path}: no {name} setting")
+    position = starts[-1].end()
+    if text[position:position + 1] != "{":
+        raise SettingError(f"{path}: {name} is not a braced word")
+    depth = 0
+    word = []
+    while position < len(text):
+        char = text[position]
+        if char == "\\" and text[position + 1:position + 2] == "\n":
+            word.append(" ")
+            position += 2
+            while position < len(text) and text[position] in " \t":
+                position += 1
+            continue
+        if char == "\\":
+            word.append(text[position:position + 2])
+            position += 2
+            continue
+        depth += {"{": 1, "}": -1}.get(char, 0)
+        if depth == 0:
+            break
+        word.append(char)
+        position += 1
+    else:
+        raise SettingError(f"{path}: {name} has no closing brace")
+    if not re.match(r"[ \t]*(;|\n|$)", text[position + 1:]):
+        raise SettingError(f"{path}: extra characters after the close-brace of {name}")
+    return "".join(word)[1:]
+
+
+# Tcl advanced regular expressions as Python ones, for the constructs that name patterns use. Anything
+# else is refused rather than guessed, because the two dialects differ there.
+TCL_ESCAPES = {"d": r"\d", "D": r"\D", "s": r"\s", "S": r"\S", "w": r"\w", "W": r"\W", "A": r"\A", "Z": r"\Z",
+               "m": r"\b(?=\w)", "M": r"\b(?<=\w)", "y": r"\b", "Y": r"\B", "t": r"\t", "n": r"\n"}
+
+
+def tcl_regexp(pattern):
+    if pattern.startswith("***"):
+        raise SettingError(f"directors are not read: {pattern}")
+    out = []
+    position = 0
+    while position < len(pattern):
+        char = pattern[position]
+        if char == "\\":
+            if position + 1 == len(pattern):
+                raise SettingError(f"trailing backslash: {pattern}")
+            escaped = pattern[position + 1]
+            if escaped in TCL_ESCAPES:
+                out.append(TCL_ESCAPES[escaped])
+            elif escaped.isalnum():
+                raise SettingError(f"escape \\{escaped} is not read: {pattern}")
+            else:
+                out.append(re.escape(escaped))
+            position += 2
+        elif char == "[":
+            position = bracket(pattern, position, out)
+        elif char == "{":
+            bound = re.match(r"\{\d+(,\d*)?\}", pattern[position:])
+            if not bound:
+                raise SettingError(f"brace that is not a bound: {pattern}")
+            out.append(bound.group())
+            position += bound.end()
+        elif char == "(" and pattern.startswith("(?", position):
+            if not pattern.startswith(("(?:", "(?=", "(?!"), position):
+                raise SettingError(f"group kind is not read: {pattern}")
+            out.append(pattern[position:position + 3])
+            position += 3
+        elif char in "*+?" and pattern[position + 1:position + 2] == "+":
+            raise SettingError(f"possessive quantifier: {pattern}")
+        elif char == "$":
+            out.append(r"\Z")
+            position += 1
+        elif char == "^":
+            out.append(r"\A")
+            position += 1
+        elif char in ".|()*+?":
+            out.append(char)
+            position += 1
+        else:
+            out.append(re.escape(char))
+            position += 1
+    try:
+        return re.compile("".join(out), re.S)
+    except re.error as error:
+        raise SettingError(f"{pattern}: {error}")
+
+
+def bracket(pattern, position, out):
+    """Bracket expression at position; returns the position after it."""
+    end = position + 1
+    items = ["["]
+    if pattern[end:end + 1] == "^":
+        items.append("^")
+        end += 1
+    first = True
+    while True:
+        if end >= len(pattern):
+            raise SettingError(f"unclosed bracket: {pattern}")
+        char = pattern[end]
+        if char == "]" and not first:
+            break
+        if char == "[" and pattern[end + 1:end + 2] in (":", ".", "="):
+            raise SettingError(f"character classes and collating elements are not read: {pattern}")
+        if char == "\\":
+            escaped = pattern[end + 1:end + 2]
+            if escaped in "dswDSW" and escaped:
+                items.append("\\" + escaped)
+            elif escaped and not escaped.isalnum():
+                items.append(re.escape(escaped))
+            else:
+                raise SettingError(f"escape \\{escaped} in brackets is not read: {pattern}")
+            end += 2
+        elif char == "-" and not first and pattern[end + 1:end + 2] != "]":
+            items.append("-")
+            end += 1
+        else:
+            items.append("\\" + char if char in "\\]^[-" else char)
+            end += 1
+        first = False
+    out.append("".join(items) + "]")
+    return end + 1
+
+
 @functools.lru_cache(maxsize=None)
 def sync_first_stage(level):
-    """Name pattern of synchronizer first stages in a level's configuration."""
+    """Name pattern of synchronizer first stages in a level's configuration: (Tcl text, Python pattern)."""
     path = os.path.join(ROOT, "flow", level, "config.tcl")
-    with open(path) as handle:
-        match = re.search(r"^set\s+sync_first_stage\s+\{(.*)\}\s*$", handle.read(), re.M)
-    return re.compile(match.group(1)) if match else None
+    text = braced_setting(path, "sync_first_stage")
+    return text, tcl_regexp(text)
+
+
+def database_name(name):
+    """Name of a netlist instance as the flow's database holds it, and as the stitch matched it: the
+    netlist writer drops the backslashes that the database puts before brackets, dividers and backslashes."""
+    return re.sub(r"([\[\]/\\])", r"\\\1", name)
 
 
 def stitch_lengths(build_dir):
@@ -256,19 +399,72 @@ def trace(level, flat, partition_instances, report):
 
     # Synchronizer first stages stay on the chains, but never last, so that no scan output comes
     # straight from a crossing.
-    report.sync_stages = []
-    for index, chain in sorted(chains.items()):
-        for position, flop in enumerate(chain["flops"], 1):
-            pattern = sync_first_stage(partition_instances.get(flop.split("/")[0], level) if "/" in flop else level)
-            if pattern and pattern.search(flop.split("/")[-1]):
-                report.sync_stages.append((index, position, len(chain["flops"]), flop))
-                if position == len(chain["flops"]):
-                    report.miss("sync-last", f"synchronizer first stage {flop} is the last flop of chain {index}")
+    first_stages(level, flat, tracer, chains, partition_instances, report)
 
     report.scan_flops = len(scan_flops)
     report.other_flops = other
     report.off_chain = off_chain
     return tracer, chains
+
+
+def local_name(path, level, partition_instances):
+    """Level that owns a cell, and the cell's name in that level's netlist."""
+    head, _, rest = path.partition("/")
+    if rest and head in partition_instances:
+        return partition_instances[head], rest
+    return level, path
+
+
+def first_stages(level, flat, tracer, chains, partition_instances, report):
+    patterns = {}
+    for name in sorted({level, *partition_instances.values()}):
+        try:
+            patterns[name] = sync_first_stage(name)
+        except (SettingError, OSError) as error:
+            report.miss("sync-pattern", f"sync_first_stage of {name} cannot be read: {error}")
+    report.sync_patterns = {name: text for name, (text, _) in patterns.items()}
+
+    def stored(path):
+        return database_name(local_name(path, level, partition_instances)[1])
+
+    def named(path):
+        owner_level = local_name(path, level, partition_instances)[0]
+        return owner_level in patterns and patterns[owner_level][1].search(stored(path)) is not None
+
+    # Every flop of a synchronizer's first register must match the level's pattern
+    flops = [path for path in flat.cells if tracer.classify(path) in ("scan", "sequential")]
+    stages = [path for path in flops if named(path)]
+    registers = {}
+    for path in flops:
+        owner_level, name = local_name(path, level, partition_instances)
+        if SYNC_REGISTER.search(name):
+            registers.setdefault(owner_level, []).append(path)
+    for owner_level, paths in sorted(registers.items()):
+        if owner_level not in patterns:
+            continue
+        unmatched = [path for path in paths if not named(path)]
+        setting = f"sync_first_stage {{{patterns[owner_level][0]}}} of {owner_level}"
+        if len(unmatched) == len(paths):
+            report.miss("sync-pattern", f"{setting} matches none of its {len(paths)} flops of register "
+                                        f"{SYNC_REGISTER_NAME}, such as {stored(paths[0])}")
+            continue
+        for path in unmatched[:10]:
+            report.miss("sync-pattern", f"{setting} does not match {stored(path)}")
+
+    report.sync_stages = []
+    for index, chain in sorted(chains.items()):
+        for position, flop in enumerate(chain["flops"], 1):
+            if named(flop):
+                report.sync_stages.append((index, position, len(chain["flops"]), flop))
+                if position == len(chain["flops"]):
+                    report.miss("sync-last", f"synchronizer first stage {flop} is the last flop of chain {index}")
+    on_chains = {flop for _, _, _, flop in report.sync_stages}
+    if len(on_chains) != len(stages):
+        missing = [path for path in stages if path not in on_chains]
+        report.miss("sync-count", f"{len(on_chains)} synchronizer first stages on chains, {len(stages)} in the "
+                                  f"netlist" + (f", {missing[0]} is on no chain" if missing else ""))
+    report.sync_netlist = len(stages)
+    report.sync_registers = sum(len(paths) for paths in registers.values())
 
 
 def expected_chains(level, chains, report, build_root):
@@ -478,12 +674,51 @@ def apply_case(case, top_file, tracer, chains, work, level):
         gate = max(sorted(behind), key=lambda name: behind[name])
         text = set_pin(text, gate, "SE", "1'b0")
         what = f"test enable of clock gate {gate} tied low ({behind[gate]} flops of chain {min(own)} behind it)"
+    elif case in ("sync_last", "sync_off_chain"):
+        # The stage is picked by its register name, not by the pattern, which is what the case tests.
+        stages = [(index, position, flop) for index in sorted(own)
+                  for position, flop in enumerate(own[index]["flops"][:-1]) if SYNC_REGISTER.search(flop)]
+        if not stages:
+            raise netlist.NetlistError(f"no flop of register {SYNC_REGISTER_NAME} before the end of a chain of "
+                                       f"the level's own")
+        index, position, flop = stages[0]
+        chain = own[index]["flops"]
+        text = set_pin(text, chain[position + 1], "SI", pin_text(text, flop, "SI"))
+        if case == "sync_last":
+            last = chain[-1]
+            consumer = scan_out_consumer(tracer, index, last)
+            text = set_pin(text, flop, "SI", pin_text(text, last, "QN"))
+            text = set_pin(text, consumer, "A", pin_text(text, flop, "QN"))
+            what = (f"{flop} (flop {position + 1} of {len(chain)} on chain {index}) moved behind {last}, "
+                    f"so that it drives {consumer} towards scan_out[{index}]")
+        else:
+            text = set_pin(text, flop, "SI", "1'b0")
+            what = f"{flop} (flop {position + 1} of {len(chain)} on chain {index}) taken off the chain"
     else:
         raise netlist.NetlistError(f"unknown case {case}")
     target = os.path.join(work, f"{level}_{case}.v")
     with open(target, "w") as handle:
         handle.write(text)
     return target, what
+
+
+def scan_out_consumer(tracer, index, last):
+    """Repeater that takes the last flop's output towards scan_out[index]."""
+    flat = tracer.flat
+    consumer = None
+    net = flat.find(f"scan_out[{index}]")
+    for _ in range(1000):
+        source = tracer.driver(net)
+        if source == (last, "QN"):
+            if consumer is None:
+                raise netlist.NetlistError(f"scan_out[{index}] comes straight from {last}, with no repeater to move")
+            return consumer
+        if source[0] in ("port", "constant", "undriven", "multiple") or tracer.classify(source[0]) not in (
+                "buffer", "inverter"):
+            raise netlist.NetlistError(f"scan_out[{index}] is not reached from {last} through repeaters")
+        consumer = source[0]
+        net = flat.net(consumer, "A")
+    raise netlist.NetlistError(f"repeater loop before scan_out[{index}]")
 
 
 def instance_statement(text, instance):
@@ -519,7 +754,8 @@ def main():
                         help="netlist of a partition at the top (default build/NAME/final.v)")
     parser.add_argument("--build", default=os.path.join(ROOT, "build"), help="flow build folder, for the stitch logs")
     parser.add_argument("--work", required=True, help="scratch folder for this run")
-    parser.add_argument("--case", help="run on a copy with one fault: broken_chain, swapped_flops, gate_test_low")
+    parser.add_argument("--case", help="run on a copy with one fault: broken_chain, swapped_flops, gate_test_low, "
+                                       "sync_last, sync_off_chain")
     args = parser.parse_args()
 
     report = Report()
@@ -630,8 +866,13 @@ def run(args, work, report):
                f"flops that are not scan flops: {len(getattr(report, 'other_flops', []))}")
     if simulated:
         report.say(f"shift: {cycles} cycles, stream of {stream_length} bits per chain")
+    patterns = getattr(report, "sync_patterns", {})
+    report.say("sync_first_stage: " + (", ".join(f"{name} {{{text}}}" for name, text in sorted(patterns.items()))
+                                        or "not read"))
     stages = getattr(report, "sync_stages", [])
-    report.say(f"synchronizer first stages on chains: {len(stages)}")
+    report.say(f"synchronizer first stages on chains: {len(stages)}, in the netlist: "
+               f"{getattr(report, 'sync_netlist', 0)}, flops of register {SYNC_REGISTER_NAME}: "
+               f"{getattr(report, 'sync_registers', 0)}")
     for index, position, length, flop in stages:
         report.say(f"  chain {index}, flop {position} of {length}: {flop}")
     with open(os.path.join(work, "chains.json"), "w") as handle:
