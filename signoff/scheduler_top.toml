@@ -45,7 +45,7 @@ sdc = ["flow/sdc/scheduler_top.shift.sdc"]
 [[crossing]]
 scheme = "reset"
 from = ["core_rst_n", "mgmt_rst_n"]
-modes = ["func"]
+modes = ["func", "shift"]
 reason = "both reset pins may change at any time, and each reaches only its own two-flop reset synchronizer"
 
 [[crossing]]

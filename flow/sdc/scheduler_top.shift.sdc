@@ -35,10 +35,11 @@ set_output_delay {*}$management -max 3000 $management_out
 set_output_delay {*}$management -min 0 $management_out
 
 # SCAN ENABLE
-# The management chain's flops take the scan enable too, and time it against mgmt_clk with the same
-# budget. Neither clock times it at the other's flops, since each domain's flops see the one port against
-# their own clock.
+# The management chain's flops take the scan enable too, so it is timed against mgmt_clk with the same
+# budget as well, setup and hold. Its paths into either domain are bounded at one shift period from the
+# port, which leaves the tree the same 7 ns against the other clock, whose phase is free; that bound
+# overrides the one-period bound of the crossings, which the budget alone would exceed.
 set_input_delay {*}$management -add_delay -max 3000 [get_ports scan_en]
 set_input_delay {*}$management -add_delay -min 0 [get_ports scan_en]
-set_false_path -from [get_clocks core_clk] -through [get_ports scan_en] -to [get_clocks mgmt_clk]
-set_false_path -from [get_clocks mgmt_clk] -through [get_ports scan_en] -to [get_clocks core_clk]
+set_max_delay 10000 -ignore_clock_latency -from [get_ports scan_en] -to [get_clocks core_clk]
+set_max_delay 10000 -ignore_clock_latency -from [get_ports scan_en] -to [get_clocks mgmt_clk]
