@@ -92,13 +92,8 @@ in one clock pin of each SRAM, which sign-off leaves out as a macro pin.
 Clocks are propagated. The SRAMs take 10% derates each way, as sign-off
 gives cells with only a typical view.
 
-In ``shift``, OpenSTA passes no clock edge through an ICG whose test enable
-is held high, which would leave every gated flop without a clock. The
-session therefore moves the constant from the ``scan_en`` port to the SE
-pins of the scan flops and leaves the gates' test enables free. Paths to
-those test enables are then set false, because they never change in
-``shift``; otherwise ``scan_en`` would be timed into the clock gates of
-both clocks.
+In ``shift`` the scan enable is free, as in sign-off, so its tree is
+timed into every scan flop and clock gate of the flat design.
 
 Flat timing
 -----------

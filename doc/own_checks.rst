@@ -483,9 +483,9 @@ reads the level's settings and the partitions' views under ``flow`` and
 Results
 ~~~~~~~
 
-We ran the check on the twelfth pass (the flow built at ``4bc381b``), on
-the final databases with their extracted parasitics, and flat on the
-flow's final netlists and parasitics (not sign-off's). ``func`` times no SE pin at
+We ran the check on the twelfth pass (the flow built at ``4bc381b``,
+constraints of ``5603ed3``), on the final databases with their extracted
+parasitics, and flat on sign-off's netlists and parasitics. ``func`` times no SE pin at
 any level, and ``shift`` times every one, setup and hold. At the top
 both ``core_clk`` and ``mgmt_clk`` appear as path groups.
 
@@ -506,15 +506,15 @@ both ``core_clk`` and ``mgmt_clk`` appear as path groups.
      - 12.1
    * - ``scheduler_top``
      - 3,017 (3,005, 12)
-     - 5,565.8
+     - 5,192.6
      - 54.0
    * - flat, ``shift.SS``
      - 18,721 (18,624, 97)
-     - 4,424.0
+     - 4,015.3
      - 155.4
    * - flat, ``shift.FF``
      - 18,721 (18,624, 97)
-     - 5,607.4
+     - 5,347.6
      - 90.6
 
 The ``shift_held`` case was caught on the tile's final database and on
