@@ -550,3 +550,36 @@ macros, taps or fill.
      - 0
      - 32,534
      - ``2026-12-26-release-1.0.rst``
+   * - 26 Dec, twelfth pass (steal floor, scan enable timing)
+     - ``4bc381b``
+     - ``queue_tile``
+     - clean build; full sign-off: SIGNOFF PASS
+     - +8.4
+     - 0
+     - +9.9
+     - 0
+     - 0
+     - 18,656
+     - ``2026-12-26-twelfth-pass.rst``
+   * - 26 Dec, twelfth pass (steal floor, scan enable timing)
+     - ``4bc381b``
+     - ``retire_unit``
+     - clean build; full sign-off: SIGNOFF PASS
+     - +0.01
+     - 0
+     - +9.5
+     - 0
+     - 0
+     - 26,798
+     - ``2026-12-26-twelfth-pass.rst``
+   * - 26 Dec, twelfth pass (steal floor, scan enable timing)
+     - ``4bc381b``
+     - ``scheduler_top``
+     - after two ECO rounds; sign-off: IR and two slew pins open
+     - +2.3
+     - 0
+     - +9.4
+     - 0
+     - 0
+     - 32,382
+     - ``2026-12-26-twelfth-pass.rst``
