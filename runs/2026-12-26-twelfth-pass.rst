@@ -134,8 +134,12 @@ The two slew misses are the retire unit's ``scan_in[5]`` and
 BUFx6f port buffer at the die's lower edge, at about (137, 8) um, to the
 retire unit's pin on its upper edge at y = 60.2 um, round the block.
 ``repair_design`` in the ECO stage repaired 17 and then 9 other nets and
-left these two in both rounds; why it passed them over was not found. The
-release 1.0 layout had no slew miss.
+left these two in both rounds. Each net carries 38.4 fF of routed wire
+(the BUFx6f's own output slew is 41 ps). On ``10_eco.odb`` both pins miss
+with its SPEF and neither with ``estimate_parasitics -placement``, which
+takes the straight route of about 85 um, so ``repair_design`` most likely
+judged them on the placement estimate that the ECO stage gives the
+resizer; that was not shown. The release 1.0 layout had no slew miss.
 
 Sign-off
 --------

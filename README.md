@@ -137,8 +137,10 @@ twelfth-pass record:
 - The top's slew at the retire unit's `scan_in[5]` and `scan_in[3]`
   (322.8 and 322.6 ps against 320 ps, twelfth pass). Each net runs from a
   port buffer at the die's lower edge round the retire unit to its pin on
-  the unit's upper edge, and the ECO stage's `repair_design` left both in
-  its two rounds. Release 1.0 had no slew miss.
+  the unit's upper edge. The ECO stage's `repair_design` left both, most
+  likely because it judged them on its placement estimate, which takes
+  the straight route and shows no miss (not shown). Release 1.0 had no
+  slew miss.
 - The top's static IR drop: 8.89% VDD and 4.70% VSS against 2%, with each
   partition counted with its own run's power (ninth and tenth pass,
   release 1.0 and the twelfth pass). Under the solver's model, which takes
