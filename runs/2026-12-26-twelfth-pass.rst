@@ -152,8 +152,8 @@ to 17,034, retire unit 18,126 to 22,350); run again with ``--record``:
 ==================  ===============  ===============  ===========================
 figure               ``queue_tile``   ``retire_unit``  ``scheduler_top``
 ==================  ===============  ===============  ===========================
-verdict              SIGNOFF PASS     SIGNOFF PASS     SIGNOFF FAIL
-checks passed        26               26               26
+verdict              SIGNOFF PASS     SIGNOFF PASS     SIGNOFF OPEN
+checks passed        26               26               27
 setup, SS            +8.40 ps         +0.01 ps         +2.29 ps
 hold, FF             +9.87 ps         +9.46 ps         +9.45 ps
 IR drop VDD / VSS    0.42 / 0.57%     0.62 / 0.57%     8.89 / 4.70%
@@ -180,14 +180,16 @@ into each clock (``5603ed3``), which bounds the cross-clock paths and
 leaves the tree 7 ns after the 3 ns budget; hold stays timed against each
 flop's own clock. Only the shift constraints and the sign-off
 configuration changed, so the top's views were written again and its
-sign-off run repeated on the same databases. It reads SIGNOFF FAIL with
-26 checks passed: ``electrical`` fails on the two slew pins above and
-``ir`` is open. The pending row for the slew was written while the run
-went, after it had read the list, so the run counts the slew as failed::
+sign-off run repeated on the same databases, with ``--record``. It read
+SIGNOFF FAIL with 26 checks passed: ``electrical`` failed on the two slew
+pins above, whose pending row was written after the run had read the
+list, and ``ir`` was open. Run once more with the row in place and
+without ``--record`` (8 jobs)::
 
     fail slew/func/SS: 2 pins over; worst u_retire/scan_in[5] 0.3228 ns (at most 0.32),
       u_retire/scan_in[3] 0.3226 ns (at most 0.32)
-    SIGNOFF FAIL scheduler_top (not signed off): 26 passed; failed: electrical; open: ir
+    PASS  record       23 of 23 items passed, 0 s
+    SIGNOFF OPEN scheduler_top (not signed off): 27 passed; open: ir, electrical
 
 Own checks
 ----------

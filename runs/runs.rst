@@ -575,7 +575,7 @@ macros, taps or fill.
    * - 26 Dec, twelfth pass (steal floor, scan enable timing)
      - ``4bc381b``
      - ``scheduler_top``
-     - after two ECO rounds; sign-off: IR and two slew pins open
+     - after two ECO rounds; sign-off: SIGNOFF OPEN (IR, two slew pins)
      - +2.3
      - 0
      - +9.4

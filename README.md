@@ -20,13 +20,12 @@ Its sign-off state:
 - `queue_tile`: **SIGNOFF PASS** (26 checks passed).
 - `retire_unit`: **SIGNOFF PASS** (26 checks passed).
 - `scheduler_top`: **not signed off**. Its full run, after the
-  partitions' runs, reads SIGNOFF FAIL with 26 checks passed: setup (+2.3
-  ps at SS), hold (+9.45 ps at FF), DRC, LVS, crossings, constraints and
-  every other check pass, the IR drop is open (8.89% VDD, 4.70% VSS
-  against 2%), and `electrical` fails on two slew pins, the retire unit's
-  `scan_in[5]` and `scan_in[3]` (322.8 and 322.6 ps against 320 ps). Both
-  stand in [signoff/pending](signoff/pending); the slew row was written
-  after the run had read the list, so the run counts it as failed.
+  partitions' runs, reads **SIGNOFF OPEN** with 27 checks passed: setup
+  (+2.3 ps at SS), hold (+9.45 ps at FF), DRC, LVS, crossings,
+  constraints, record and every other check pass, and two stay open with
+  their rows in [signoff/pending](signoff/pending): the IR drop (8.89%
+  VDD, 4.70% VSS against 2%) and the slew at two pins, the retire unit's
+  `scan_in[5]` and `scan_in[3]` (322.8 and 322.6 ps against 320 ps).
 
 The figures of this pass come from the flow built at `4bc381b`, the bench
 of `9b6ed72` and, for the top's sign-off run and the flat checks, the
