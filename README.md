@@ -29,7 +29,8 @@ Its sign-off state:
 
 The figures of this pass come from the flow built at `4bc381b`, the bench
 of `9b6ed72` and, for the top's sign-off run and the flat checks, the
-shift constraints of `5603ed3`; later commits change documents only.
+shift constraints of `5603ed3`; later commits change documents, the
+pending list and the sign-off record only.
 
 The pass carries three repairs. At `THRESHOLD` 1 the steal arbiter chose
 a victim with one queued entry, which its tile always refuses, and granted
