@@ -31,7 +31,11 @@ module scheduler_tb;
 
   localparam int FLOOR_BURST = 100;
   localparam int FLOOR_THRESHOLDS [2] = '{1, 2};
-  localparam logic [15:0] FLOOR_OTHERS [4] = '{16'h0008, 16'h0003, 16'h0017, 16'hEFFF};
+  localparam logic [15:0] FLOOR_OTHERS [5] = '{16'h0008, 16'h0003, 16'h0017, 16'h000F, 16'hEFFF};
+
+  // Clusters of one tile at full rate
+  localparam int RATE_THRESHOLDS [3] = '{1, 2, 3};
+  localparam int RATE_STREAM = 1000;
 
   localparam int CORE_RESET_CYCLES  = 8;
   localparam int MGMT_RESET_CYCLES  = 4;
@@ -1534,8 +1538,9 @@ module scheduler_tb;
   // take, while a burst streams to the other clusters. At one transfer per
   // cycle the last of the burst is accepted FLOOR_BURST - 1 cycles after the
   // first and offered IDLE_DISPATCH_LATENCY cycles later. Zero weights spread
-  // the burst by rotation, so no cluster of the burst goes idle and steals
-  // from another, which would cost issue cycles of its own.
+  // the burst by rotation. The burst's clusters go idle between issues, but
+  // their queues never hold enough for the floor at the victim's decision, so
+  // no steal is granted among them.
   task automatic floor_burst(input int threshold, input int victim, input logic [15:0] others);
     int base;
     int issued_before;
@@ -1580,12 +1585,82 @@ module scheduler_tb;
     write_register(ADDR_THRESHOLD, 32'd8);
   endtask
 
+  // FEW CLUSTERS AT FULL RATE
+  // The four clusters of one tile take in every cycle and complete 2 to 20
+  // cycles later. A grant among them would find the victim's queue already
+  // read into its buffer, and each refused steal costs issue cycles. From
+  // idle, the last of a burst is offered FLOOR_BURST - 1 + IDLE_DISPATCH_LATENCY
+  // cycles after its first transfer, and a stream is accepted in every cycle.
+  task automatic few_clusters_rate(input int threshold, input int mode, input logic [15:0] clusters);
+    int issued_before;
+    int accepted_before;
+    longint first;
+    string what;
+    what = $sformatf("rate case at THRESHOLD %0d, MASK %04h, %0s counts", threshold, clusters,
+                     mode == WEIGHT_ZERO ? "zero" : "random");
+    start_directed({"before ", what});
+    write_register(ADDR_THRESHOLD, threshold);
+    write_register(ADDR_MASK, {16'h0, clusters});
+    for (int c = 0; c < CLUSTERS; c++) begin
+      cluster_latency_min[c] = 8'd2;
+      cluster_latency_max[c] = 8'd20;
+    end
+    wb_mode = READY_ALWAYS;
+    wait_cycles(20);
+
+    // burst from idle
+    issued_before = dispatched;
+    accepted_before = total_accepted;
+    weight_mode = mode;
+    ingress_budget = FLOOR_BURST;
+    first = -1;
+    for (int waited = 0; dispatched - issued_before < FLOOR_BURST; waited++) begin
+      step();
+      if (first < 0 && total_accepted != accepted_before) first = last_accept;
+      if (waited > 4 * FLOOR_BURST) begin
+        fail($sformatf("%s: %0d of %0d descriptors issued after %0d cycles", what, dispatched - issued_before,
+                       FLOOR_BURST, waited));
+        break;
+      end
+    end
+    if (cycle - 1 - first > FLOOR_BURST - 1 + IDLE_DISPATCH_LATENCY) begin
+      fail($sformatf("%s: the last of %0d descriptors offered %0d cycles after the first ingress transfer, expected %0d",
+                     what, FLOOR_BURST, cycle - 1 - first, FLOOR_BURST - 1 + IDLE_DISPATCH_LATENCY));
+    end
+    wait_drained(2000, {"after the burst of the ", what});
+
+    // stream
+    ingress_budget = -1;
+    wait_cycles(100);
+    measure_count = 0;
+    measure_from = cycle;
+    measure_to = cycle + RATE_STREAM;
+    wait_cycles(RATE_STREAM + 1);
+    $display("bench: %s, stream %0d descriptors in %0d cycles", what, measure_count, RATE_STREAM);
+    if (measure_count != RATE_STREAM) begin
+      fail($sformatf("%s: %0d descriptors accepted in %0d cycles of a stream", what, measure_count, RATE_STREAM));
+    end
+    ingress_budget = 0;
+    wait_drained(3000, {"after the stream of the ", what});
+
+    for (int c = 0; c < CLUSTERS; c++) begin
+      cluster_latency_min[c] = 8'd8;
+      cluster_latency_max[c] = 8'd40;
+    end
+    write_register(ADDR_MASK, 32'h0000_FFFF);
+    write_register(ADDR_THRESHOLD, 32'd8);
+  endtask
+
   task automatic test_steal_floor();
     floor_thief_takes_issues(12, 3);
     foreach (FLOOR_THRESHOLDS[t]) begin
       foreach (FLOOR_OTHERS[k]) begin
         floor_burst(FLOOR_THRESHOLDS[t], 12, FLOOR_OTHERS[k]);
       end
+    end
+    foreach (RATE_THRESHOLDS[t]) begin
+      few_clusters_rate(RATE_THRESHOLDS[t], WEIGHT_ZERO, 16'h000F);
+      few_clusters_rate(RATE_THRESHOLDS[t], WEIGHT_RANDOM, 16'h000F);
     end
   endtask
 
@@ -2298,7 +2373,9 @@ module scheduler_tb;
     end
     steal_blocks_thief(6, 13);
 
-    // a victim that drains below the floor between the grant and the decision
+    // A victim that drains toward the floor. The arbiter grants only while the
+    // victim's tile must still hold the floor at its decision, so no grant of
+    // the sweep is refused.
     refusals = 0;
     for (int lead = 0; lead < 16; lead += 2) begin
       steal_refused(2, 9, lead, outcome);
@@ -2306,7 +2383,7 @@ module scheduler_tb;
                outcome == 0 ? "steal" : outcome == 1 ? "refusal" : "no grant");
       refusals += outcome == 1;
     end
-    if (refusals == 0) fail("no refused steal in the refusal sweep");
+    if (refusals != 0) fail($sformatf("%0d of 8 steals in the refusal sweep refused by the victim's tile", refusals));
   endtask
 
   task automatic test_mask();

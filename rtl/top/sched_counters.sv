@@ -16,7 +16,9 @@ module sched_counters (
 
   output logic [127:0] entries,
   output logic [127:0] pending,
-  output logic [303:0] work
+  output logic [303:0] work,
+  output logic [15:0]  reported_read,    // captured, counted at the next edge
+  output logic [15:0]  reported_take
 );
 
   logic [15:0]  take;
@@ -47,6 +49,9 @@ module sched_counters (
       head_read <= stat_head_read;
     end
   end
+
+  assign reported_read = head_read;
+  assign reported_take = take;
 
   // UPDATE
   // A cluster is never thief and victim of the same answer, so one steal term

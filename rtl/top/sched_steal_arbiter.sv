@@ -7,6 +7,11 @@ module sched_steal_arbiter (
   input  logic [7:0]   threshold,
   input  logic [127:0] entries,
   input  logic [127:0] pending,
+  input  logic [15:0]  reported_read,    // head reads counted into entries at the next edge
+  input  logic [15:0]  reported_take,    // port handshakes counted into pending at the next edge
+  input  logic [15:0]  steal_victim,     // one-hot, answer with ok in this cycle
+  input  logic [15:0]  ready_last,       // cluster ready of the previous cycle
+  input  logic [15:0]  ready,            // cluster ready of this cycle
   input  logic [3:0]   rotation,
   input  logic [15:0]  pick_cluster,     // one-hot S2 pick of this cycle
   input  logic         issue_fire,       // the S2 pick issues in this cycle
@@ -42,7 +47,6 @@ module sched_steal_arbiter (
   /* verilator lint_off UNUSEDSIGNAL */
   logic [3:0]  first_equal [16];         // ties go to the lower index through less alone
   logic [3:0]  second_equal [4];
-  logic [3:0]  group_at;
   /* verilator lint_on UNUSEDSIGNAL */
   logic [3:0]  first_beats [16];
   logic [15:0] first_win;
@@ -52,6 +56,14 @@ module sched_steal_arbiter (
   logic [3:0]  second_less [4];
   logic [3:0]  second_beats [4];
   logic [3:0]  group_short;
+  logic [15:0] short_still_next;
+  logic [15:0] short_taking_next;
+  logic [15:0] short_still;              // below the floor if the cluster takes nothing now
+  logic [15:0] short_taking;             // below the floor if it takes now
+  logic [7:0]  floor_threshold;          // the threshold that the flags were formed with
+  logic [15:0] excluded;
+  logic [3:0]  group_short_taking;
+  logic [3:0]  group_ready;
   logic        victim_found;
   logic [7:0]  victim_floor;
   logic [3:0]  second_win;
@@ -124,12 +136,61 @@ module sched_steal_arbiter (
 
   // VICTIM
   // Most entries, lowest index among equals, over two rounds of four. The
-  // rounds run over every cluster without a steal in flight, and the floor
-  // is checked on the group winners, because the most loaded of those clusters
-  // passes the floor exactly when any of them does. The floor is
-  // max(threshold, 2), the rule by which the victim tile grants, so that a
-  // queue that the tile would refuse is never chosen.
+  // rounds run over every cluster without a steal in flight whose queue passes
+  // the floor, max(threshold, 2), the rule by which the victim tile grants.
   assign victim_floor = (threshold[7:1] == 7'd0) ? 8'd2 : threshold;
+
+  // QUEUE AT THE DECISION
+  // The victim tile checks its own queue two edges after the grant flops. By
+  // then it may have made up to four head reads that entries does not count
+  // yet, one per cycle, each of which needs a free slot in the cluster's
+  // buffer. The floor is checked on the least count that the tile can find,
+  // so that the tile never refuses. The flags are formed a cycle ahead, from
+  // entries less the read in the counters' capture flop and less a steal
+  // answered now, which leaves out an issue of this cycle. The buffer two
+  // cycles before the grant is pending less entries, corrected by the
+  // captured reports, and the cluster's ready in the cycles from then to
+  // the grant bounds the takes that free more slots. A stolen descriptor
+  // enters pending two cycles before the thief's buffer, but a thief cannot
+  // reach two entries in that time, so the error never meets a victim.
+  always_comb begin
+    for (int c = 0; c < 16; c++) begin
+      logic [8:0] buffered;
+      logic [2:0] slots;
+      logic [8:0] queued;
+      logic [2:0] reads [3];
+      logic [2:0] short;
+      buffered = 9'(pending[8*c +: 8]) - 9'(entries[8*c +: 8]) + 9'(reported_read[c]) - 9'(reported_take[c]);
+      if (buffered[8]) begin
+        slots = 3'd4;
+      end else if (buffered[7:0] >= 8'd4) begin
+        slots = 3'd0;
+      end else begin
+        slots = 3'd4 - 3'(buffered[1:0]);
+      end
+      queued = 9'(entries[8*c +: 8]) - 9'(reported_read[c]) - 9'(steal_victim[c]);
+      for (int k = 0; k < 3; k++) begin
+        reads[k] = (slots + 3'(ready_last[c]) + 3'(k) > 3'd4) ? 3'd4 : slots + 3'(ready_last[c]) + 3'(k);
+        short[k] = queued[8] | (queued < 9'(victim_floor) + 9'(reads[k]));
+      end
+      short_still_next[c] = ready[c] ? short[1] : short[0];
+      short_taking_next[c] = ready[c] ? short[2] : short[1];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      short_still <= '1;
+      short_taking <= '1;
+      floor_threshold <= '0;
+    end else begin
+      short_still <= short_still_next;
+      short_taking <= short_taking_next;
+      floor_threshold <= threshold;
+    end
+  end
+
+  assign excluded = victim_busy | short_still;
 
   for (genvar g = 0; g < 4; g++) begin : g_first_round
     for (genvar i = 0; i < 4; i++) begin : g_first
@@ -156,12 +217,12 @@ module sched_steal_arbiter (
         end
       end
       for (int i = 0; i < 4; i++) begin
-        first_win[4*g+i] = ~victim_busy[4*g+i];
+        first_win[4*g+i] = ~excluded[4*g+i];
         for (int j = 0; j < 4; j++) begin
-          first_win[4*g+i] = first_win[4*g+i] & (victim_busy[4*g+j] | first_beats[4*g+i][j]);
+          first_win[4*g+i] = first_win[4*g+i] & (excluded[4*g+j] | first_beats[4*g+i][j]);
         end
       end
-      group_valid[g] = ~&victim_busy[4*g +: 4];
+      group_valid[g] = ~&excluded[4*g +: 4];
       group_queue[g] = {first_win[4*g+3] | first_win[4*g+2], first_win[4*g+3] | first_win[4*g+1]};
       group_entries[g] = '0;
       for (int i = 0; i < 4; i++) begin
@@ -170,16 +231,17 @@ module sched_steal_arbiter (
     end
   end
 
-  for (genvar g = 0; g < 4; g++) begin : g_second_round
-    sched_compare #(
-      .WIDTH (8)
-    ) u_threshold (
-      .a     (group_entries[g]),
-      .b     (victim_floor),
-      .less  (group_short[g]),
-      .equal (group_at[g])
-    );
+  // A winner that takes in this cycle may give up one more entry. Its ready
+  // arrives late, so it only gates the result.
+  always_comb begin
+    for (int g = 0; g < 4; g++) begin
+      group_short_taking[g] = |(first_win[4*g +: 4] & short_taking[4*g +: 4]);
+      group_ready[g] = |(first_win[4*g +: 4] & ready[4*g +: 4]);
+      group_short[g] = group_ready[g] & group_short_taking[g];
+    end
+  end
 
+  for (genvar g = 0; g < 4; g++) begin : g_second_round
     for (genvar h = g + 1; h < 4; h++) begin : g_second
       sched_compare #(
         .WIDTH (8)
@@ -210,7 +272,7 @@ module sched_steal_arbiter (
       victim[v] = second_win[v/4] & first_win[v];
     end
     victim_queue = ({2{second_win[0]}} & group_queue[0]) | ({2{second_win[1]}} & group_queue[1]) | ({2{second_win[2]}} & group_queue[2]) | ({2{second_win[3]}} & group_queue[3]);
-    victim_found = (threshold != 8'd0) & ((second_win & ~group_short) != 4'd0);
+    victim_found = (threshold != 8'd0) & (threshold == floor_threshold) & ((second_win & ~group_short) != 4'd0);
   end
 
   // GRANT

@@ -82,6 +82,9 @@ module scheduler_top #(
   logic [127:0] entries;
   logic [127:0] pending;
   logic [303:0] work;
+  logic [15:0]  reported_read;
+  logic [15:0]  reported_take;
+  logic [15:0]  ready_last;
   logic         pick_valid;
   logic [15:0]  pick_cluster;
   logic [3:0]   pick_tile;
@@ -204,8 +207,18 @@ module scheduler_top #(
     .steal_weight     (steal_weight),
     .entries          (entries),
     .pending          (pending),
-    .work             (work)
+    .work             (work),
+    .reported_read    (reported_read),
+    .reported_take    (reported_take)
   );
+
+  always_ff @(posedge core_clk) begin
+    if (!top_rst_n) begin
+      ready_last <= '0;
+    end else begin
+      ready_last <= cl_disp_ready;
+    end
+  end
 
   // STEALING
   sched_steal_arbiter u_steal_arbiter (
@@ -215,6 +228,11 @@ module scheduler_top #(
     .threshold           (core_threshold),
     .entries             (entries),
     .pending             (pending),
+    .reported_read       (reported_read),
+    .reported_take       (reported_take),
+    .steal_victim        (steal_victim),
+    .ready_last          (ready_last),
+    .ready               (cl_disp_ready),
     .rotation            (rotation),
     .pick_cluster        (pick_cluster),
     .issue_fire          (issue_fire),
