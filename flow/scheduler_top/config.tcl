@@ -59,7 +59,9 @@ proc macro_location {name width height} {
 # resets, the top's own scan chains and the clocks are on the north edge with core_clk at its middle,
 # writeback on the south. Each partition's scan pins are on the die edge beside it: the upper tiles'
 # on the north edge beside their inner corners, the lower tiles' on the side edges where the channel
-# between the tile rows meets them, and the retire unit's on the south edge east of writeback.
+# between the tile rows meets them, and the retire unit's on the east edge where the channel over the
+# unit meets it. The unit's scan pins face north, and from the south edge the router took those nets
+# round the unit, about twice the length that placement estimates.
 proc pin_location {port} {
   if {[regexp {^scan_(in|out)\[(\d+)\]$} $port -> direction chain] && $chain >= 9} {
     return [scan_slot [expr {$chain < 41 ? ($chain - 9) / 8 : 4}]]
@@ -95,7 +97,12 @@ proc scan_slot {partition} {
     1 { return [list left [expr {$low / $die_height}] [expr {$high / $die_height}]] }
     2 { return {top 0.55 0.63} }
     3 { return [list right [expr {$low / $die_height}] [expr {$high / $die_height}]] }
-    4 { return {bottom 0.82 0.90} }
+    4 {
+      lassign [partition_size retire_unit] retire_width retire_height
+      set low  [expr {$core_margin + $edge_channel + $retire_height}]
+      set high [expr {$low + $partition_channel}]
+      return [list right [expr {$low / $die_height}] [expr {$high / $die_height}]]
+    }
   }
 }
 proc cluster_slot {cluster} {
