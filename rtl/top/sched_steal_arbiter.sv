@@ -55,15 +55,14 @@ module sched_steal_arbiter (
   logic [1:0]  group_queue [4];
   logic [3:0]  second_less [4];
   logic [3:0]  second_beats [4];
-  logic [3:0]  group_short;
   logic [15:0] short_still_next;
   logic [15:0] short_taking_next;
   logic [15:0] short_still;              // below the floor if the cluster takes nothing now
   logic [15:0] short_taking;             // below the floor if it takes now
   logic [7:0]  floor_threshold;          // the threshold that the flags were formed with
   logic [15:0] excluded;
-  logic [3:0]  group_short_taking;
-  logic [3:0]  group_ready;
+  logic [15:0] victim_short;
+  logic        victim_takes;
   logic        victim_found;
   logic [7:0]  victim_floor;
   logic [3:0]  second_win;
@@ -231,16 +230,6 @@ module sched_steal_arbiter (
     end
   end
 
-  // A winner that takes in this cycle may give up one more entry. Its ready
-  // arrives late, so it only gates the result.
-  always_comb begin
-    for (int g = 0; g < 4; g++) begin
-      group_short_taking[g] = |(first_win[4*g +: 4] & short_taking[4*g +: 4]);
-      group_ready[g] = |(first_win[4*g +: 4] & ready[4*g +: 4]);
-      group_short[g] = group_ready[g] & group_short_taking[g];
-    end
-  end
-
   for (genvar g = 0; g < 4; g++) begin : g_second_round
     for (genvar h = g + 1; h < 4; h++) begin : g_second
       sched_compare #(
@@ -272,11 +261,15 @@ module sched_steal_arbiter (
       victim[v] = second_win[v/4] & first_win[v];
     end
     victim_queue = ({2{second_win[0]}} & group_queue[0]) | ({2{second_win[1]}} & group_queue[1]) | ({2{second_win[2]}} & group_queue[2]) | ({2{second_win[3]}} & group_queue[3]);
-    victim_found = (threshold != 8'd0) & (threshold == floor_threshold) & ((second_win & ~group_short) != 4'd0);
+    victim_found = (threshold != 8'd0) & (threshold == floor_threshold) & (second_win != 4'd0);
   end
 
   // GRANT
-  assign grant = thief_any & victim_found;
+  // A victim that takes in this cycle may give up one more entry. Its ready
+  // arrives late from the port, so it only stops the grant at the end.
+  assign victim_short = victim & short_taking;
+  assign victim_takes = (victim_short & ready) != '0;
+  assign grant = thief_any & victim_found & ~victim_takes;
 
   // The tile reads these only with a valid request, so they load in every cycle.
   always_ff @(posedge clk) begin
