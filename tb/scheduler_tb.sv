@@ -33,6 +33,9 @@ module scheduler_tb;
   localparam int FLOOR_THRESHOLDS [2] = '{1, 2};
   localparam logic [15:0] FLOOR_OTHERS [5] = '{16'h0008, 16'h0003, 16'h0017, 16'h000F, 16'hEFFF};
 
+  // Held victims that no other steal case uses
+  localparam int HELD_VICTIMS [10] = '{1, 3, 4, 5, 6, 8, 9, 10, 11, 14};
+
   // Clusters of one tile at full rate
   localparam int RATE_THRESHOLDS [3] = '{1, 2, 3};
   localparam int RATE_STREAM = 1000;
@@ -2359,6 +2362,11 @@ module scheduler_tb;
     steal_case(3, 24, 16'h0080, 15);
     steal_case(8, 30, 16'hD000, 7);
     steal_case(2, 20, 16'h0009, 13);
+
+    // every other cluster as a held victim, stolen down to the floor
+    foreach (HELD_VICTIMS[k]) begin
+      steal_case(2, 8, 16'(1) << ((HELD_VICTIMS[k] + 8) % CLUSTERS), HELD_VICTIMS[k]);
+    end
 
     // the enqueue meeting the steal on every local queue, and the cycles either side
     for (int victim = 0; victim < 4; victim++) begin
