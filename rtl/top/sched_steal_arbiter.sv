@@ -11,7 +11,7 @@ module sched_steal_arbiter (
   input  logic [15:0]  reported_take,    // port handshakes counted into pending at the next edge
   input  logic [15:0]  steal_victim,     // one-hot, answer with ok in this cycle
   input  logic [15:0]  ready_last,       // cluster ready of the previous cycle
-  input  logic [15:0]  ready,            // cluster ready of this cycle
+  input  logic [15:0]  ready,            // cluster ready of this cycle, for the next cycle's flag
   input  logic [3:0]   rotation,
   input  logic [15:0]  pick_cluster,     // one-hot S2 pick of this cycle
   input  logic         issue_fire,       // the S2 pick issues in this cycle
@@ -55,14 +55,10 @@ module sched_steal_arbiter (
   logic [1:0]  group_queue [4];
   logic [3:0]  second_less [4];
   logic [3:0]  second_beats [4];
-  logic [15:0] short_still_next;
-  logic [15:0] short_taking_next;
-  logic [15:0] short_still;              // below the floor if the cluster takes nothing now
-  logic [15:0] short_taking;             // below the floor if it takes now
+  logic [15:0] short_next;
+  logic [15:0] short;                    // the queue may fall below the floor by the decision
   logic [7:0]  floor_threshold;          // the threshold that the flags were formed with
   logic [15:0] excluded;
-  logic [15:0] victim_short;
-  logic        victim_takes;
   logic        victim_found;
   logic [7:0]  victim_floor;
   logic [3:0]  second_win;
@@ -144,21 +140,23 @@ module sched_steal_arbiter (
   // then it may have made up to four head reads that entries does not count
   // yet, one per cycle, each of which needs a free slot in the cluster's
   // buffer. The floor is checked on the least count that the tile can find,
-  // so that the tile never refuses. The flags are formed a cycle ahead, from
+  // so that the tile does not refuse. The flag is formed a cycle ahead, from
   // entries less the read in the counters' capture flop and less a steal
   // answered now, which leaves out an issue of this cycle. The buffer two
   // cycles before the grant is pending less entries, corrected by the
-  // captured reports, and the cluster's ready in the cycles from then to
-  // the grant bounds the takes that free more slots. A stolen descriptor
-  // enters pending two cycles before the thief's buffer, but a thief cannot
-  // reach two entries in that time, so the error never meets a victim.
+  // captured reports, and the cluster's ready bounds the takes that free
+  // more slots. The ready of the grant's cycle arrives too late, so a
+  // cluster is taken to take in that cycle exactly when it was ready in the
+  // cycle before. A stolen descriptor enters pending two cycles before the
+  // thief's buffer, but a thief cannot reach two entries in that time, so
+  // the error never meets a victim.
   always_comb begin
     for (int c = 0; c < 16; c++) begin
       logic [8:0] buffered;
       logic [2:0] slots;
       logic [8:0] queued;
-      logic [2:0] reads [3];
-      logic [2:0] short;
+      logic [2:0] reads [2];
+      logic [1:0] below;
       buffered = 9'(pending[8*c +: 8]) - 9'(entries[8*c +: 8]) + 9'(reported_read[c]) - 9'(reported_take[c]);
       if (buffered[8]) begin
         slots = 3'd4;
@@ -168,28 +166,25 @@ module sched_steal_arbiter (
         slots = 3'd4 - 3'(buffered[1:0]);
       end
       queued = 9'(entries[8*c +: 8]) - 9'(reported_read[c]) - 9'(steal_victim[c]);
-      for (int k = 0; k < 3; k++) begin
-        reads[k] = (slots + 3'(ready_last[c]) + 3'(k) > 3'd4) ? 3'd4 : slots + 3'(ready_last[c]) + 3'(k);
-        short[k] = queued[8] | (queued < 9'(victim_floor) + 9'(reads[k]));
+      for (int k = 0; k < 2; k++) begin
+        reads[k] = (slots + 3'(ready_last[c]) + 3'(2 * k) > 3'd4) ? 3'd4 : slots + 3'(ready_last[c]) + 3'(2 * k);
+        below[k] = queued[8] | (queued < 9'(victim_floor) + 9'(reads[k]));
       end
-      short_still_next[c] = ready[c] ? short[1] : short[0];
-      short_taking_next[c] = ready[c] ? short[2] : short[1];
+      short_next[c] = ready[c] ? below[1] : below[0];
     end
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      short_still <= '1;
-      short_taking <= '1;
+      short <= '1;
       floor_threshold <= '0;
     end else begin
-      short_still <= short_still_next;
-      short_taking <= short_taking_next;
+      short <= short_next;
       floor_threshold <= threshold;
     end
   end
 
-  assign excluded = victim_busy | short_still;
+  assign excluded = victim_busy | short;
 
   for (genvar g = 0; g < 4; g++) begin : g_first_round
     for (genvar i = 0; i < 4; i++) begin : g_first
@@ -265,11 +260,7 @@ module sched_steal_arbiter (
   end
 
   // GRANT
-  // A victim that takes in this cycle may give up one more entry. Its ready
-  // arrives late from the port, so it only stops the grant at the end.
-  assign victim_short = victim & short_taking;
-  assign victim_takes = (victim_short & ready) != '0;
-  assign grant = thief_any & victim_found & ~victim_takes;
+  assign grant = thief_any & victim_found;
 
   // The tile reads these only with a valid request, so they load in every cycle.
   always_ff @(posedge clk) begin
