@@ -455,10 +455,17 @@ Queues and stealing
      - ``steal``, ``steal_meets_issue`` on the four queues of tile 0 with
        the issue one cycle before, in and after the grant's cycle, and on
        every other queue in the grant's cycle
-   * - A steal reaches a victim whose queue has fallen below
-       ``max(THRESHOLD, 2)``
-     - The steal is refused and the thief is free to take issues again.
-     - ``steal``, ``steal_refused`` sweep
+   * - A victim's queue could fall below ``max(THRESHOLD, 2)`` before its
+       tile decides, because its cluster is taking
+     - No steal is granted from it, so no issue cycle is lost to a refusal.
+       The tile still refuses such a steal, and the thief is then free to
+       take issues again. The one case in which the arbiter can still be
+       refused is given in the microarchitecture note (Steal arbiter).
+     - ``steal``, ``steal_refused`` sweep with no refusal; ``mask``, four
+       clusters of one tile taking in every cycle at thresholds 1, 2 and 3
+       with zero and random counts issue a burst of 100 by 107 cycles after
+       the first transfer and accept a stream in every cycle; the tile's
+       refusal in the queue tile's own bench
    * - Two clusters become thieves in the same cycle, one victim
      - One grant per cycle, to the lowest thief after a rotating start. A
        victim has at most one steal in flight, so the second thief waits
@@ -471,7 +478,7 @@ Queues and stealing
      - ``mask``, ``steal_case`` at thresholds 0, 1, 2 and 255, and the
        floor cases: an idle cluster beside a victim held on one queued
        entry takes 8 issues, each offered as from an idle block, and bursts of
-       100 descriptors with 1, 2, 4 and 15 other clusters enabled, at
+       100 descriptors with 1, 2, 4 (two sets) and 15 other clusters enabled, at
        thresholds 1 and 2, issue their last descriptor by 107 cycles after
        the first transfer
 

@@ -449,15 +449,37 @@ Steal arbiter
 * A cluster is a thief if its mask bit is set, ``pending[c]`` is 0, it
   has no steal in flight, and the pick in S2 is not for it while an issue
   uses that pick in the same cycle. The S1 pick of the cycle does not
-  stop a grant: the S2 stage drops a pick whose cluster has a steal in
-  flight, so no issue follows a grant to its thief. Without that reading
-  an idle cluster that is the least loaded would be the pick in every
-  cycle and could never steal.
+  stop a grant: the S2 stage drops a tile's pick whose cluster has a steal
+  in flight, so no issue follows a grant to its thief. Without that
+  reading an idle cluster that is the least loaded would be the pick in
+  every cycle and could never steal. When the dropped pick is the only
+  one, as with the clusters of one tile, the cycle after the grant issues
+  nothing, and the thief takes no issue until the answer returns. A
+  stolen descriptor makes up for that, but a refusal does not, so the
+  victim is chosen only where its tile will give up the entry.
 * The victim is the cluster with the most ``entries`` (lowest index among
-  equals) that has no steal in flight as a victim, if its count is at least
-  ``max(threshold, 2)``, the victim tile's own rule, and the threshold is
-  nonzero. Masked clusters can be
+  equals) that has no steal in flight as a victim and whose queue cannot
+  fall below ``max(threshold, 2)``, the victim tile's own rule, before the
+  tile decides, and the threshold is nonzero. Masked clusters can be
   victims, which helps drain them.
+* The tile decides two edges after the grant flops, and by then it may
+  have made up to four head reads that ``entries`` does not count yet, one
+  per cycle, each needing a free slot in the cluster's buffer. The
+  arbiter takes the least count that the tile can find. One flag per
+  cluster is formed a cycle ahead and registered: ``entries`` less the
+  read in the counters' capture flop and less a steal answered in that
+  cycle, against the floor plus the reads that the buffer allows. The
+  buffer two cycles before the grant is ``pending`` less ``entries``,
+  corrected by the captured reports, and the cluster's ready bounds the
+  takes that free more slots: its flop of the previous cycle, and the
+  port in the cycle before the grant, which also stands for the grant's
+  cycle, whose ready arrives too late. A grant waits one cycle after a
+  threshold change. A cluster with a full buffer that takes nothing gives
+  up every entry down to the floor.
+* A steal can still be refused in one case: the victim's cluster was not
+  ready in the cycle before the grant, takes in the grant's cycle, and its
+  queue is exactly at the floor plus the reads allowed. The bench has no
+  case for it.
 * At most one grant per cycle, given to the lowest-numbered thief after a
   rotating start. The thief takes no issue from the grant until its stolen
   descriptor has been forwarded or the refusal has arrived.

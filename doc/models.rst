@@ -328,12 +328,94 @@ written back out of order.
    * - refusal
      - a victim that drains at full rate while the thief's take is swept
        over 8 offsets
-     - at least one steal is refused (the thief's next descriptor is a new
-       issue 13 or more cycles after its take, so it was busy), and the
-       thief takes issues again
+     - no steal is refused (a refused thief's next descriptor would be a new
+       issue 13 or more cycles after its take), and the thief takes issues
+       again; the tile's refusal itself is tested in the queue tile's own
+       bench
      - ``steal`` (refusal sweep)
 
 The tile's own assertion at a stolen arrival checks only that the dispatch
 buffer is not full. The finding above asks for an empty buffer, ring,
 enqueue input and head read, and the thief pick and thief block checks cover
 that difference at the ports.
+
+Reference model
+---------------
+
+The Python model in ``model/ref`` follows the whole block cycle by cycle.
+``make model-check`` runs six bench tests with ``+trace``, replays the port
+inputs of each trace into the model and compares every dispatch, sequence,
+ready and writeback with it. ``model/ref/test_compare.py`` checks the
+comparison itself on generated traces and on damaged copies of them.
+
+The model's steal arbiter follows the RTL. A cluster is not chosen as the
+victim when a grant could find its queue below the floor,
+``max(THRESHOLD, 2)``, at the victim tile's decision:
+
+* The queue is counted as ``entries`` less the head read and the granted
+  steal answer that the counters take in at the end of the cycle. The
+  model finds both among its own pending counter updates.
+* The tile can read up to four heads before its decision, one per buffer
+  slot free two cycles before the grant and one per take since then. A
+  cluster with ``cl_disp_ready`` high in the cycle before the grant is
+  counted as taking in that cycle and in the grant's, one with it low in
+  neither.
+* The flag is formed a cycle ahead, and no steal is granted in the cycle
+  after a threshold change.
+
+Among the clusters left, the one with the most ``entries`` is the victim,
+and the lowest index wins a tie. The tile's refusal is still modelled, so a
+grant that breaks the rule shows as a refusal and as a wrong cluster choice.
+The trace replay passes the ``RDY`` records to the model.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - descriptors
+     - steals granted
+     - refused
+     - mismatches
+   * - ``workload``
+     - 3,603
+     - 0
+     - 0
+     - 0
+   * - ``steal``
+     - 2,593
+     - 399
+     - 0
+     - 0
+   * - ``fill``
+     - 1,316
+     - 39
+     - 0
+     - 0
+   * - ``retire``
+     - 1,712
+     - 0
+     - 0
+     - 0
+   * - ``random``
+     - 3,997
+     - 0
+     - 0
+     - 0
+   * - ``mask``
+     - 10,668
+     - 51
+     - 0
+     - 0
+
+The unit tests hold the model to the same rule. The ``steal_low`` scenario
+must grant steals with no refusal, and four clusters of one tile at full
+rate (mask ``000F``, ``THRESHOLD`` 1, 2 and 3) must take a 200-descriptor
+burst with no grant, the last dispatch 207 cycles after the first ingress
+transfer. With the victim chosen on ``entries`` against the floor alone,
+both tests fail, and so do the ``steal``, ``random`` and ``mask`` traces.
+
+The traces do not pin every part of the rule. On the six traces, the
+model with the captured head read left out, or with the previous cycle's
+ready left out, gives mismatches in ``steal`` or ``mask``. Left without the
+wait after a threshold change it gives none, so that part rests on the RTL
+as read.

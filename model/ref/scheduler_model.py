@@ -34,6 +34,7 @@ ISSUE_TO_TILE_WRITE = 2
 HEAD_READ_TO_BUFFER = 2
 REPORT_TO_COUNTERS = 3
 GRANT_TO_DECISION = 2
+READS_TO_DECISION = 4            # head reads from the cycle before the grant's to the decision's
 DECISION_TO_COUNTERS = 4
 DECISION_TO_THIEF_BUFFER = 6
 ISSUE_TO_RETIRE_TAIL = 3
@@ -107,6 +108,9 @@ class SchedulerModel:
         self.grant_start = 0
         self.grants = 0
         self.refusals = 0
+        self.ready_last = 0
+        self.short = [True] * CLUSTERS
+        self.floor_threshold = 0
 
         # queue tiles, one queue per cluster
         self.sram = [collections.deque() for _ in range(CLUSTERS)]
@@ -218,11 +222,17 @@ class SchedulerModel:
 
     # CYCLE
 
-    def finish(self, accepted, takes, completions, wb_ready):
+    def finish(self, accepted, takes, completions, wb_ready, ready=None):
         """Advance one cycle; accepted is the ingress descriptor or None,
         takes maps cluster to the descriptor taken, completions lists
-        (cluster, data) handshakes, wb_ready is the writeback ready."""
+        (cluster, data) handshakes, wb_ready is the writeback ready and
+        ready the cluster dispatch ready, or None."""
         n = self.cycle
+
+        # Without a ready from the caller the takes stand in for it. They
+        # differ only on a cluster with nothing to offer.
+        if ready is None:
+            ready = sum(1 << c for c in takes)
 
         # window choice and issue
         choice = self.window_choice()
@@ -239,6 +249,9 @@ class SchedulerModel:
 
         # steal arbiter
         self.arbitrate(pick if issue else None, pick, s1_pick)
+        self.short = self.short_at_decision(ready)
+        self.floor_threshold = self.threshold
+        self.ready_last = ready
 
         # queue tiles and dispatch ports
         self.run_tiles(set(takes))
@@ -325,20 +338,62 @@ class SchedulerModel:
 
     # STEAL ARBITER
 
+    def reports_held(self):
+        """Head reads and takes in the counters' capture flops and steals
+        answered with ok, all counted at the end of this cycle."""
+        reads = [0] * CLUSTERS
+        taken = [0] * CLUSTERS
+        stolen = [0] * CLUSTERS
+        for event in self.events.get(self.cycle + 1, []):
+            if event[0] == "steal_answer" and event[3]:
+                stolen[event[1]] += 1
+            if event[0] != "counters":
+                continue
+            _, cluster, entries, pending, _ = event
+            if entries < 0 and pending == 0:
+                reads[cluster] -= entries
+            elif pending < 0 and entries == 0:
+                taken[cluster] -= pending
+        return reads, taken, stolen
+
+    def short_at_decision(self, ready):
+        """Per cluster, whether a grant in the next cycle could find its queue
+        below the floor at the victim tile's decision."""
+        floor = max(self.threshold, 2)
+        reads, taken, stolen = self.reports_held()
+        short = [False] * CLUSTERS
+        for c in range(CLUSTERS):
+            queued = self.entries[c] - reads[c] - stolen[c]
+            buffered = self.pending[c] - self.entries[c] + reads[c] - taken[c]
+            slots = min(max(BUFFER_ENTRIES - buffered, 0), BUFFER_ENTRIES)
+
+            # One head read per cycle up to the decision, each into a slot
+            # that was free two cycles before the grant or that a take has
+            # freed since. A cluster ready in this cycle is taken to take in
+            # the grant's cycle too, one that is not to take in neither.
+            takes = ((self.ready_last >> c) & 1) + 2 * ((ready >> c) & 1)
+            short[c] = queued < floor + min(READS_TO_DECISION, slots + takes)
+        return short
+
     def arbitrate(self, issue_cluster, s2_pick, s1_pick):
         if self.threshold == 0:
             return
-        # The victim tile refuses below two entries whatever the threshold,
-        # so such a queue is never chosen.
-        floor = max(self.threshold, 2)
+
+        # victim
+        # The short flags were formed in the last cycle, so a grant waits a
+        # cycle after a threshold change.
+        if self.threshold != self.floor_threshold:
+            return
         victim = None
         for c in range(CLUSTERS):
-            if self.victim_busy[c] or self.entries[c] < floor:
+            if self.victim_busy[c] or self.short[c]:
                 continue
             if victim is None or self.entries[c] > self.entries[victim]:
                 victim = c
         if victim is None:
             return
+
+        # thief
         blocked = {issue_cluster}
         if self.constant("THIEF_SKIPS_PICK"):
             blocked |= {s2_pick, s1_pick}

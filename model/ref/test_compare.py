@@ -82,7 +82,8 @@ class GeneratedTraces(unittest.TestCase):
 
     def test_scenarios_reach_their_cases(self):
         self.assertGreater(self.traces["steal"][1].grants, 10)
-        self.assertGreater(self.traces["steal_low"][1].refusals, 0)
+        self.assertGreater(self.traces["steal_low"][1].grants, 0)
+        self.assertEqual(self.traces["steal_low"][1].refusals, 0)
         self.assertEqual(self.traces["workload"][1].grants, 0)
         lines = self.traces["one_cluster"][0]
         self.assertTrue(all(line.split()[3] == "0" for line in lines if line.startswith("TR DSP")))
@@ -251,6 +252,30 @@ class StealFloor(unittest.TestCase):
             self.assertEqual(c, self.THIEF)
             self.assertLessEqual(desc.dispatch_cycle - desc.accept_cycle, self.IDLE_LATENCY)
         self.assertEqual((model.grants, model.refusals), (1, 0))
+
+
+class FullRate(unittest.TestCase):
+    """Four clusters of one tile that take in every cycle are never victims,
+    so a burst from idle keeps one issue per cycle."""
+
+    BURST = 200
+    IDLE_LATENCY = 8
+
+    def test_burst_from_idle(self):
+        for threshold in (1, 2, 3):
+            with self.subTest(threshold=threshold):
+                scenario = Scenario(19, self.BURST)
+                scenario.mask = 0x000F
+                scenario.threshold = threshold
+                scenario.latency = (2, 20)
+                lines, model = generate(scenario)
+                self.assertEqual((model.grants, model.refusals), (0, 0))
+
+                first = min(int(line.split()[2]) for line in lines if line.startswith("TR ING"))
+                last = max(int(line.split()[2]) for line in lines if line.startswith("TR DSP"))
+                self.assertEqual(last - first, self.BURST - 1 + self.IDLE_LATENCY)
+                ok, comparison = judge(lines)
+                self.assertTrue(ok, comparison.mismatches[:3])
 
 
 class CommandLine(unittest.TestCase):
