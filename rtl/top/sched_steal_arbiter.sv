@@ -11,7 +11,6 @@ module sched_steal_arbiter (
   input  logic [15:0]  reported_take,    // port handshakes counted into pending at the next edge
   input  logic [15:0]  steal_victim,     // one-hot, answer with ok in this cycle
   input  logic [15:0]  ready_last,       // cluster ready of the previous cycle
-  input  logic [15:0]  ready,            // cluster ready of this cycle, for the next cycle's flag
   input  logic [3:0]   rotation,
   input  logic [15:0]  pick_cluster,     // one-hot S2 pick of this cycle
   input  logic         issue_fire,       // the S2 pick issues in this cycle
@@ -144,19 +143,18 @@ module sched_steal_arbiter (
   // entries less the read in the counters' capture flop and less a steal
   // answered now, which leaves out an issue of this cycle. The buffer two
   // cycles before the grant is pending less entries, corrected by the
-  // captured reports, and the cluster's ready bounds the takes that free
-  // more slots. The ready of the grant's cycle arrives too late, so a
-  // cluster is taken to take in that cycle exactly when it was ready in the
-  // cycle before. A stolen descriptor enters pending two cycles before the
-  // thief's buffer, but a thief cannot reach two entries in that time, so
-  // the error never meets a victim.
+  // captured reports. A take frees one more slot, and the port's ready is
+  // only used from its flop, so a cluster that was ready two cycles before
+  // the grant is taken to take in that cycle, the next and the grant's, and
+  // one that was not in none of them. A stolen descriptor enters pending
+  // two cycles before the thief's buffer, but a thief cannot reach two
+  // entries in that time, so the error never meets a victim.
   always_comb begin
     for (int c = 0; c < 16; c++) begin
       logic [8:0] buffered;
       logic [2:0] slots;
       logic [8:0] queued;
-      logic [2:0] reads [2];
-      logic [1:0] below;
+      logic [2:0] reads;
       buffered = 9'(pending[8*c +: 8]) - 9'(entries[8*c +: 8]) + 9'(reported_read[c]) - 9'(reported_take[c]);
       if (buffered[8]) begin
         slots = 3'd4;
@@ -166,11 +164,8 @@ module sched_steal_arbiter (
         slots = 3'd4 - 3'(buffered[1:0]);
       end
       queued = 9'(entries[8*c +: 8]) - 9'(reported_read[c]) - 9'(steal_victim[c]);
-      for (int k = 0; k < 2; k++) begin
-        reads[k] = (slots + 3'(ready_last[c]) + 3'(2 * k) > 3'd4) ? 3'd4 : slots + 3'(ready_last[c]) + 3'(2 * k);
-        below[k] = queued[8] | (queued < 9'(victim_floor) + 9'(reads[k]));
-      end
-      short_next[c] = ready[c] ? below[1] : below[0];
+      reads = !ready_last[c] ? slots : (slots == 3'd0) ? 3'd3 : 3'd4;
+      short_next[c] = queued[8] | (queued < 9'(victim_floor) + 9'(reads));
     end
   end
 

@@ -232,7 +232,6 @@ module scheduler_top #(
     .reported_take       (reported_take),
     .steal_victim        (steal_victim),
     .ready_last          (ready_last),
-    .ready               (cl_disp_ready),
     .rotation            (rotation),
     .pick_cluster        (pick_cluster),
     .issue_fire          (issue_fire),
