@@ -470,16 +470,17 @@ Steal arbiter
   read in the counters' capture flop and less a steal answered in that
   cycle, against the floor plus the reads that the buffer allows. The
   buffer two cycles before the grant is ``pending`` less ``entries``,
-  corrected by the captured reports, and the cluster's ready bounds the
-  takes that free more slots: its flop of the previous cycle, and the
-  port in the cycle before the grant, which also stands for the grant's
-  cycle, whose ready arrives too late. A grant waits one cycle after a
-  threshold change. A cluster with a full buffer that takes nothing gives
-  up every entry down to the floor.
+  corrected by the captured reports. Each take frees one more slot. The
+  cluster's ready is used only from its flop (one per cluster), so a
+  cluster that was ready two cycles before the grant is counted as taking
+  in that cycle, the next and the grant's, and one that was not, in none
+  of them. A grant waits one cycle after a threshold change. A cluster
+  with a full buffer that takes nothing gives up every entry down to the
+  floor.
 * A steal can still be refused in one case: the victim's cluster was not
-  ready in the cycle before the grant, takes in the grant's cycle, and its
-  queue is exactly at the floor plus the reads allowed. The bench has no
-  case for it.
+  ready two cycles before the grant, takes in one or both of the two
+  cycles that follow, and its queue holds at most one entry more than the
+  floor plus its free slots. The bench has no case for it.
 * At most one grant per cycle, given to the lowest-numbered thief after a
   rotating start. The thief takes no issue from the grant until its stolen
   descriptor has been forwarded or the refusal has arrived.

@@ -357,9 +357,9 @@ victim when a grant could find its queue below the floor,
   model finds both among its own pending counter updates.
 * The tile can read up to four heads before its decision, one per buffer
   slot free two cycles before the grant and one per take since then. A
-  cluster with ``cl_disp_ready`` high in the cycle before the grant is
-  counted as taking in that cycle and in the grant's, one with it low in
-  neither.
+  cluster with ``cl_disp_ready`` high two cycles before the grant is
+  counted as taking in that cycle, the next and the grant's, one with it
+  low in none of them.
 * The flag is formed a cycle ahead, and no steal is granted in the cycle
   after a threshold change.
 
@@ -415,7 +415,7 @@ transfer. With the victim chosen on ``entries`` against the floor alone,
 both tests fail, and so do the ``steal``, ``random`` and ``mask`` traces.
 
 The traces do not pin every part of the rule. On the six traces, the
-model with the captured head read left out, or with the previous cycle's
-ready left out, gives mismatches in ``steal`` or ``mask``. Left without the
-wait after a threshold change it gives none, so that part rests on the RTL
-as read.
+model with the captured head read left out, or with every cluster counted
+as taking whatever its ready, gives mismatches in ``steal`` and ``mask``.
+Left without the wait after a threshold change it gives none, so that part
+rests on the RTL as read.

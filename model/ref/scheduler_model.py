@@ -249,7 +249,7 @@ class SchedulerModel:
 
         # steal arbiter
         self.arbitrate(pick if issue else None, pick, s1_pick)
-        self.short = self.short_at_decision(ready)
+        self.short = self.short_at_decision()
         self.floor_threshold = self.threshold
         self.ready_last = ready
 
@@ -356,7 +356,7 @@ class SchedulerModel:
                 taken[cluster] -= pending
         return reads, taken, stolen
 
-    def short_at_decision(self, ready):
+    def short_at_decision(self):
         """Per cluster, whether a grant in the next cycle could find its queue
         below the floor at the victim tile's decision."""
         floor = max(self.threshold, 2)
@@ -369,9 +369,10 @@ class SchedulerModel:
 
             # One head read per cycle up to the decision, each into a slot
             # that was free two cycles before the grant or that a take has
-            # freed since. A cluster ready in this cycle is taken to take in
-            # the grant's cycle too, one that is not to take in neither.
-            takes = ((self.ready_last >> c) & 1) + 2 * ((ready >> c) & 1)
+            # freed since. A cluster that was ready in the last cycle is
+            # taken to take in that cycle, this one and the grant's, one that
+            # was not in none of them.
+            takes = 3 * ((self.ready_last >> c) & 1)
             short[c] = queued < floor + min(READS_TO_DECISION, slots + takes)
         return short
 
