@@ -11,6 +11,13 @@ partitions: `queue_tile`, placed four times (two mirrored), and
 
 ![scheduler_top after the ECO stage, twelfth pass](runs/pictures/scheduler_top_twelfth_pass.png)
 
+The steal arbiter's repair at `d6362ae` changes the top's RTL after this
+layout. The top is being laid out again from it (thirteenth pass, with the
+retire unit's scan ports moved for the slew misses below); until that run
+is recorded here, the layout, sign-off and own-check figures below are
+the twelfth pass's, and the partitions' stand for both passes because
+their sources did not change.
+
 The layout is the twelfth pass, built from a clean clone of `4bc381b`
 with an empty `build/`: all three levels from their sources to GDS and
 views, each level's full `signoff run`, and the own checks
@@ -51,16 +58,19 @@ in the flow's stages, so the new layout leaves nothing of that kind
 outside the build.
 
 RTL freeze is declared at commit `7cf1fd2`. Later RTL changes need a reason
-from a report, a review or a failing test. Four have landed since: the
+from a report, a review or a failing test. Six have landed since: the
 retire unit's bank select (`87d099a`), for a setup miss at the completion
 ports that repair could not close (see the second-pass run record), the
 checks that start only after a real reset (`a15bac2`), for the failing
 gate-level simulation (see the fourth-pass run record), and the transfer
 request held low while the management side is in reset (`c991ccc`), for
 the failing four-state run of the top's netlist (see the sixth-pass run
-record), and the steal arbiter's victim floor (`71a4ada`), for the bench's
+record), the steal arbiter's victim floor (`71a4ada`), for the bench's
 floor case, which fails on the arbiter before it (see the twelfth-pass
-run record).
+run record), and the steal arbiter's count of the victim's queue at its
+tile's decision (`26650b6` to `d6362ae`), for the bench's rate cases of
+four clusters of one tile, which fail on the arbiter before it (see the
+thirteenth-pass run record).
 
 ## Targets and results
 
@@ -100,12 +110,17 @@ Closed:
 - The self-checking testbench passes at every level (15, 15 and 16 runs),
   with the coverage and mutant bars met at every level. The top's `mask`
   run holds the steal floor cases, which fail on the arbiter before
-  `71a4ada`. The tile has a main bench of its own,
+  `71a4ada`, and the rate cases of four clusters of one tile taking in
+  every cycle (bursts of 100 by 107 cycles, streams at one per cycle, at
+  `THRESHOLD` 1, 2 and 3), which fail on the arbiter before `26650b6`.
+  The steal run's refusal sweep fails on any refused steal, and its steal
+  cases hold a victim on every cluster. The tile has a main bench of its own,
   `tb/unit/queue_tile_tb.sv`, which drives its ports against a model in
   the bench.
 - The Murphi models pass and catch their planted faults (`make model`,
   outside CI); the Python reference model agrees with the bench (`make
-  model-check`). Both take the victim floor of the RTL.
+  model-check`). Both take the victim floor of the RTL, and the reference
+  model the arbiter's count of the victim's queue at its tile's decision.
 - Constraints by mode, `signoff run --early` on every level, the
   floorplan check and the scan enable timing of the stitched tile, all in
   CI.
@@ -162,12 +177,18 @@ twelfth-pass record:
   first stage is followed on its chain by the flop that it feeds: the
   stitch orders each chain by placement and never aimed at that order.
   No chain ends on a first stage.
-- Found by a probe of the bench, not judged against the specification
-  here: with random weights and only clusters of one tile enabled, steals
-  between them drop issue cycles (100 descriptors to clusters 0 to 3 take
-  128 cycles at `THRESHOLD` 1 and 129 at 2, where the zero-weight bursts
-  take 108).
-  No check covers it; the floor cases use zero weights.
+- Found by reasoning, with no bench case: a steal can still be refused
+  when the victim's cluster was not ready two cycles before the grant,
+  takes in one or both of the next two cycles, and its queue holds at
+  most one entry more than the floor plus its free buffer slots (see the
+  microarchitecture note, Steal arbiter). The refused grant then costs
+  the issue cycles that the repair at `26650b6` to `d6362ae` removed
+  elsewhere.
+- Two mutants survive the top's mutant check, as in the twelfth pass:
+  `u_wake`'s term for a tile's stolen descriptor stuck at 1, which only
+  keeps that tile's clock running, and the tile's buffer space test for
+  a head read beside a stolen arrival stuck at 0, which delays a head
+  read by a cycle. Neither has a test that kills it.
 - Found by the bench steps of the Interface note, with the RTL left as it
   is: when a core reset cuts the transfer that carries a register write,
   `reg_ack` rises before the core holds the value, which lands with the
