@@ -480,7 +480,8 @@ Steal arbiter
 * A steal can still be refused in one case: the victim's cluster was not
   ready two cycles before the grant, takes in one or both of the two
   cycles that follow, and its queue holds at most one entry more than the
-  floor plus its free slots. The bench has no case for it.
+  floor plus its free slots. No bench check catches it; a probe copy of
+  the bench counted one such refusal in nine runs of random traffic.
 * At most one grant per cycle, given to the lowest-numbered thief after a
   rotating start. The thief takes no issue from the grant until its stolen
   descriptor has been forwarded or the refusal has arrived.

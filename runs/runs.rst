@@ -583,3 +583,58 @@ macros, taps or fill.
      - 0
      - 32,382
      - ``2026-12-26-twelfth-pass.rst``
+   * - 27 Dec, thirteenth pass, first trial (steal flags in the grant's cycle)
+     - not kept
+     - ``scheduler_top``
+     - detailed placement; stopped
+     - -289.3
+     - -51,687.4
+     - -13.7
+     - not routed
+     - not routed
+     - 34,341
+     - ``2026-12-27-thirteenth-pass.rst``
+   * - 27 Dec, thirteenth pass, second trial (two flags, port ready in the rounds)
+     - ``26650b6``
+     - ``scheduler_top``
+     - clock tree; stopped
+     - -102.3 (clock stage)
+     - -11,519.5
+     - -8.0 (clock stage)
+     - not routed
+     - not routed
+     - 
+     - ``2026-12-27-thirteenth-pass.rst``
+   * - 27 Dec, thirteenth pass, third trial (port ready at the grant's end)
+     - ``09fb31a``
+     - ``scheduler_top``
+     - detailed placement; stopped
+     - -70.3
+     - -5,312.3
+     - -13.3
+     - not routed
+     - not routed
+     - 
+     - ``2026-12-27-thirteenth-pass.rst``
+   * - 27 Dec, thirteenth pass, fourth trial (port ready into the flag)
+     - ``4ea766c``
+     - ``scheduler_top``
+     - global route; stopped
+     - -39.9 (global route)
+     - -56.3
+     - +10.1 (global route)
+     - 0
+     - not routed
+     - 36,182
+     - ``2026-12-27-thirteenth-pass.rst``
+   * - 27 Dec, thirteenth pass (steal victims at the tile's decision)
+     - ``d6362ae``
+     - ``scheduler_top``
+     - after two ECO rounds; sign-off: SIGNOFF FAIL (levels: the retire unit's run predates the RTL; IR open)
+     - +12.6
+     - 0
+     - +1.5
+     - 0
+     - 0
+     - 34,761
+     - ``2026-12-27-thirteenth-pass.rst``

@@ -9,38 +9,42 @@ issue order. It is one top level (`scheduler_top`) and two hardened
 partitions: `queue_tile`, placed four times (two mirrored), and
 `retire_unit`, with 36 SRAMs in all.
 
-![scheduler_top after the ECO stage, twelfth pass](runs/pictures/scheduler_top_twelfth_pass.png)
+![scheduler_top after the ECO stage, thirteenth pass](runs/pictures/scheduler_top_thirteenth_pass.png)
 
-The steal arbiter's repair at `d6362ae` changes the top's RTL after this
-layout. The top is being laid out again from it (thirteenth pass, with the
-retire unit's scan ports moved for the slew misses below); until that run
-is recorded here, the layout, sign-off and own-check figures below are
-the twelfth pass's, and the partitions' stand for both passes because
-their sources did not change.
+The layout is the thirteenth pass
+([runs/2026-12-27-thirteenth-pass.rst](runs/2026-12-27-thirteenth-pass.rst)):
+the top laid out again from synthesis at `d6362ae`, which carries the
+steal arbiter's repair, with the partitions' twelfth-pass databases and
+views, since their sources did not change. Its sign-off state:
 
-The layout is the twelfth pass, built from a clean clone of `4bc381b`
-with an empty `build/`: all three levels from their sources to GDS and
-views, each level's full `signoff run`, and the own checks
-([runs/2026-12-26-twelfth-pass.rst](runs/2026-12-26-twelfth-pass.rst)).
-Its sign-off state:
+- `queue_tile`: **SIGNOFF PASS** (26 checks passed, twelfth pass).
+- `retire_unit`: **SIGNOFF PASS** (26 checks passed, twelfth pass).
+- `scheduler_top`: **not signed off**. Its full run reads **SIGNOFF
+  FAIL** with 26 checks passed: setup (+12.6 ps at SS), hold (+9.78 ps at
+  FF), slew, DRC, LVS, crossings, constraints and every other check pass,
+  the IR drop stays open with its row in [signoff/pending](signoff/pending)
+  (8.89% VDD, 4.70% VSS against 2%), and `levels` fails, because the
+  retire unit's PASS run predates the top's RTL change, which the retire
+  unit's bench reads. The retire unit's run is being repeated, and the
+  top's after it. The retire unit's two scan inputs that missed the slew
+  limit in the twelfth pass now pass, their ports moved to the east edge
+  above the unit (`d51cc99`).
 
-- `queue_tile`: **SIGNOFF PASS** (26 checks passed).
-- `retire_unit`: **SIGNOFF PASS** (26 checks passed).
-- `scheduler_top`: **not signed off**. Its full run, after the
-  partitions' runs, reads **SIGNOFF OPEN** with 27 checks passed: setup
-  (+2.3 ps at SS), hold (+9.45 ps at FF), DRC, LVS, crossings,
-  constraints, record and every other check pass, and two stay open with
-  their rows in [signoff/pending](signoff/pending): the IR drop (8.89%
-  VDD, 4.70% VSS against 2%) and the slew at two pins, the retire unit's
-  `scan_in[5]` and `scan_in[3]` (322.8 and 322.6 ps against 320 ps).
+The top's figures come from the flow built at `d6362ae`; later commits
+change the reference model, documents, the pending list and the sign-off
+record only. The partitions' figures and the flat own checks are the
+twelfth pass's (flow `4bc381b`, shift constraints `5603ed3`); the flat
+checks were not run again on this top.
 
-The figures of this pass come from the flow built at `4bc381b`, the bench
-of `9b6ed72` and, for the top's sign-off run and the flat checks, the
-shift constraints of `5603ed3`; later commits change documents, the
-pending list and the sign-off record only.
+The thirteenth pass repairs the steal arbiter, which chose victims that
+their tile then refused, each grant costing issue cycles, so four
+clusters of one tile took 0.82 to 0.85 descriptors per cycle. The
+arbiter now counts each queue as its tile will find it at the decision
+(`26650b6` to `d6362ae`; the run record gives the forms tried and the
+tests).
 
-The pass carries three repairs. At `THRESHOLD` 1 the steal arbiter chose
-a victim with one queued entry, which its tile always refuses, and granted
+The twelfth pass carried three repairs. At `THRESHOLD` 1 the steal
+arbiter chose a victim with one queued entry, which its tile always refuses, and granted
 it again in every cycle, so an idle cluster beside it took no issue; the
 arbiter now takes victims from `max(THRESHOLD, 2)`, as the tile does
 (`71a4ada`). The shift mode held `scan_en` at 1, so no path from it was
@@ -49,13 +53,13 @@ clock with its port budget at every level and flat, and the flow times it
 too. The pattern that names the synchronizers' first stages now matches
 the flow's flop names on purpose (`4bc381b`), the stitch keeps them off
 the end of every chain, and the scan check counts them. Each has a test
-that fails without it; the run record gives them.
+that fails without it; the twelfth-pass run record gives them.
 
 Release 1.0, commit `6755f3e`, stands as recorded in
 [runs/2026-12-26-release-1.0.rst](runs/2026-12-26-release-1.0.rst). No
-separate ECO script or metal patch exists: every change of every pass is
-in the flow's stages, so the new layout leaves nothing of that kind
-outside the build.
+separate ECO script or metal patch exists: every change of every pass,
+the thirteenth's included, is in the flow's stages, so the new layout
+leaves nothing of that kind outside the build.
 
 RTL freeze is declared at commit `7cf1fd2`. Later RTL changes need a reason
 from a report, a review or a failing test. Six have landed since: the
@@ -78,26 +82,28 @@ Figures from the runs recorded in [runs/](runs/runs.rst), each row naming
 its run. The twelfth pass
 ([runs/2026-12-26-twelfth-pass.rst](runs/2026-12-26-twelfth-pass.rst)) is
 a clean build of `4bc381b` with each level's full `signoff run` and the
-own checks across all three levels. Rows that name an earlier pass have
-not been measured since.
+own checks across all three levels; the thirteenth pass
+([runs/2026-12-27-thirteenth-pass.rst](runs/2026-12-27-thirteenth-pass.rst))
+built the top again at `d6362ae`. Rows that name an earlier pass have not
+been measured since.
 
 | target | specification | measured | run |
 |---|---|---|---|
 | sustained rate | 1.0 descriptor per cycle | 1.0000, and 1.0000 over an all-zero stretch | bench `workload` |
 | steal round trip | at most 12 cycles | 11 cycles by design; the 12-cycle bound is asserted | bench `steal` |
-| setup at SS, routed | 0 ps | tile +8.4 ps, retire +0.01 ps, top +2.3 ps, met in every mode and corner at every level (twelfth pass) | sign-off |
-| hold, routed | 0 ps | tile +9.9 ps, retire +9.5 ps, top +9.45 ps at FF, met in every mode and corner at every level (twelfth pass) | sign-off |
-| slew | Liberty's and the SDC's | met at the partitions; the top misses at two retire unit scan inputs, 322.8 and 322.6 ps against 320 ps (twelfth pass) | sign-off |
-| routing | no overflow, no violation | 0 overflow and 0 router violations at every level (twelfth pass) | flow and sign-off |
-| DRC | no class beyond a stock block's | passes at every level (twelfth pass) | sign-off |
+| setup at SS, routed | 0 ps | tile +8.4 ps, retire +0.01 ps (twelfth pass), top +12.6 ps (thirteenth pass), met in every mode and corner at every level | sign-off |
+| hold, routed | 0 ps | tile +9.9 ps, retire +9.5 ps (twelfth pass), top +9.78 ps at FF (thirteenth pass), met in every mode and corner at every level | sign-off |
+| slew | Liberty's and the SDC's | met at every level (partitions twelfth pass, top thirteenth pass) | sign-off |
+| routing | no overflow, no violation | 0 overflow and 0 router violations at every level (partitions twelfth pass, top thirteenth pass) | flow and sign-off |
+| DRC | no class beyond a stock block's | passes at every level (partitions twelfth pass, top thirteenth pass) | sign-off |
 | SLVT share | at most 28% of cells | 1.09% of the design's standard cells (tile 0.28%, retire 0.61%, top 3.34%) | own check, twelfth pass |
 | utilization | 54% starting, per partition | tile 57.3 x 140.1 um core at 54.42%, retire 164.1 x 47.3 um at 54.33% (own check, twelfth pass) | floorplans |
 | channels | at most 12 um | 10.58 um west and 10.21 um east of the retire unit, 8.91 to 11.07 um between the tile rows, 9.94 to 10.10 um beside the tiles | own check (`make check-utilization`), twelfth pass |
 | clock insertion, skew | 595 ps, 100 ps, flat | 545.1 ps and 79.0 ps at SS, 356.8 ps and 73.3 ps at FF, 422.9 ps and 72.3 ps at TT | own check (`make check-clock-arrival`), twelfth pass; by pin for release 1.0 in [doc/clock_arrival_table.rst](doc/clock_arrival_table.rst) |
 | hold buffers | under 10% of cell area | 2.86% of the whole design's standard-cell area (tile 3.72%, retire 2.25%, top 1.40%) | own check, twelfth pass |
 | idle power ratio | at most 15% | 14.90% for the whole design (top 42.73%, tiles 5.16 to 5.19%, retire 1.58%) | own check on the twelfth-pass final netlists |
-| static IR drop | 3% per rail (2.0% top, 1.0% partition) | tile 0.42% / 0.57%, retire 0.62% / 0.57%, top 8.89% / 4.70% with the partitions' own power (twelfth pass); the per-rail sum is 9.50% / 5.27% (`make check-ir-sum`) | sign-off |
-| mutants | 85% of 30, 70% of 20 in control | top 29/30 and 19/20; tile 29/30 and 18/20 on its own main bench; retire 29/30 and 19/20 (twelfth pass) | sign-off |
+| static IR drop | 3% per rail (2.0% top, 1.0% partition) | tile 0.42% / 0.57%, retire 0.62% / 0.57% (twelfth pass), top 8.89% / 4.70% with the partitions' own power (thirteenth pass); the per-rail sum of the twelfth pass is 9.50% / 5.27% (`make check-ir-sum`, not run again) | sign-off |
+| mutants | 85% of 30, 70% of 20 in control | top 29/30 and 19/20 (thirteenth pass); tile 29/30 and 18/20 on its own main bench; retire 29/30 and 19/20 (twelfth pass) | sign-off |
 | coverage | 90% of lines and branches | lines 100% at every level; branches tile 100%, retire 93.3%, top 97.2% (twelfth pass) | sign-off |
 | cells at first synthesis | 20,000 / 18,000 / 15,000 (the top's estimate corrected to 18,268) | 13,678 / 16,822 / 18,268 (top at `WINDOW_DEPTH` 4); all levels placed about 112,700 against 113,000 | first synthesis and placement |
 
@@ -105,7 +111,7 @@ not been measured since.
 
 Closed:
 
-- RTL of all three levels, full size, frozen at `7cf1fd2`, with the four
+- RTL of all three levels, full size, frozen at `7cf1fd2`, with the six
   later changes named above.
 - The self-checking testbench passes at every level (15, 15 and 16 runs),
   with the coverage and mutant bars met at every level. The top's `mask`
@@ -140,6 +146,13 @@ Closed:
 - Synchronizer first stages: 22 at the top, all on chains and none last
   (`make check-scan`, twelfth pass), with the two synchronizer cases of
   `make check-scan-cases` caught.
+- Own checks on the thirteenth pass's top: scan shift through all 49
+  chains (18,664 flops, 22 synchronizer first stages on chains, none
+  last), the four-state reset simulation on the RTL and the final
+  netlist, and the scan enable timing at the top's own level (all 3,057 SE
+  pins timed in shift, worst hold 41.8 ps). The flat checks, the SLVT
+  share, the hold-buffer area and the idle-power ratio were not run again
+  on it.
 - Own checks on the twelfth pass: scan shift through every chain at every
   level, the four-state reset simulation on RTL and on the final netlists,
   the flat clock insertion and skew (545.1 ps and 79.0 ps at SS, 356.8 ps
@@ -147,25 +160,19 @@ Closed:
   idle-power ratio (14.90%), utilization and channels (8.91 to 11.07 um).
 
 Open, each with its figure in [signoff/pending](signoff/pending) or in the
-twelfth-pass record:
+run records:
 
-- The top's slew at the retire unit's `scan_in[5]` and `scan_in[3]`
-  (322.8 and 322.6 ps against 320 ps, twelfth pass). Each net runs from a
-  port buffer at the die's lower edge round the retire unit to its pin on
-  the unit's upper edge. The ECO stage's `repair_design` left both, most
-  likely because it judged them on its placement estimate, which takes
-  the straight route and shows no miss (not shown). Release 1.0 had no
-  slew miss.
 - The top's static IR drop: 8.89% VDD and 4.70% VSS against 2%, with each
-  partition counted with its own run's power (ninth and tenth pass,
-  release 1.0 and the twelfth pass). Under the solver's model, which takes
+  partition counted with its own run's power (ninth to thirteenth pass
+  and release 1.0). Under the solver's model, which takes
   a partition's current in at the middle of each M6 pin, the pin stripe
   and the via stack next to that point take about 2.7% before the mesh;
   regridded copies with wider or denser M8 and M9 straps (eighth pass) did
   not come near 2%. The per-rail sum of `make check-ir-sum` is over 3% as
   well.
 - Flat timing across the hierarchy (`make check-flat-timing`, twelfth
-  pass): setup -41.8 ps at SS in func, 91 endpoints, all at the tiles'
+  pass, not run again on the thirteenth pass's top, which adds a flop at
+  each cluster ready port): setup -41.8 ps at SS in func, 91 endpoints, all at the tiles'
   dispatch-ready inputs (`cl_disp_ready[12]` into tile 3); func at FF and
   shift at SS and FF pass. The flat run counts the port budgets from the
   mean of all registers, the top's sign-off from the top's own, and the
@@ -177,9 +184,11 @@ twelfth-pass record:
   first stage is followed on its chain by the flop that it feeds: the
   stitch orders each chain by placement and never aimed at that order.
   No chain ends on a first stage.
-- Found by reasoning, with no bench case: a steal can still be refused
-  when the victim's cluster was not ready two cycles before the grant,
-  takes in one or both of the next two cycles, and its queue holds at
+- A steal can still be refused, with no bench check that catches it
+  (a probe copy of the bench counted one refusal in nine runs of random
+  traffic, at `+seed=4`), when the victim's cluster was not ready two
+  cycles before the grant, takes in one or both of the next two cycles,
+  and its queue holds at
   most one entry more than the floor plus its free buffer slots (see the
   microarchitecture note, Steal arbiter). The refused grant then costs
   the issue cycles that the repair at `26650b6` to `d6362ae` removed
@@ -201,7 +210,7 @@ twelfth-pass record:
   transfers, which the port tables do not specify.
 - The hand-off documents (integration notes, port budgets, the clock
   arrival, port slack and views tables) give release 1.0's figures; they
-  were not written again from the twelfth pass.
+  were not written again from the twelfth or thirteenth pass.
 
 ## Using it
 
