@@ -172,13 +172,22 @@ The top's full ``signoff run`` in the build clone, 12 jobs, with
 
 Setup +12.6 ps at SS and hold +9.78 ps at FF, 24,798 timed endpoints,
 275.5 mW for the whole design. The retire unit's bench reads the top's
-RTL, so its twelfth-pass run no longer covers the tree; it is run again,
-and the top's after it.
+RTL, so its twelfth-pass run no longer covered the tree. Its full run
+again, 12 jobs, read SIGNOFF PASS with 27 checks passed (mutants 29/30
+and 19/20, survivors ``u_east.claimed[7]`` stuck at 0 and a buffer's
+``rst_n`` stuck at 1 in ``retire_bank``), and the top's full run after it,
+11 jobs, without ``--record``::
+
+    PASS  drc          3 of 3 items passed, 1898 s
+    PASS  levels       2 of 2 items passed, 0 s
+    PASS  record       23 of 23 items passed, 0 s
+    SIGNOFF OPEN scheduler_top (not signed off): 28 passed; open: ir
 
 Own checks
 ----------
 
-Run on the top's final netlist of this pass; the partitions' and the flat
+Run on the top's final netlist and database of this pass, with the
+partitions' twelfth-pass ones where a check spans the design; the flat
 checks were not run again:
 
 ================================  ==========================================  =========
@@ -189,14 +198,27 @@ scan shift                         49 chains, 18,664 flops; 22 first stages    p
 four-state reset                   RTL and final netlist                       pass
 scan enable timing                 3,057 of 3,057 SE pins timed in shift,      pass
                                    worst hold 41.8 ps
+SLVT share                         1.35% of standard cells (top 4.22%)         pass
+hold-buffer area                   2.81% of standard-cell area (top 1.31%)     pass
+utilization and channels           channels 8.91 to 11.07 um                   pass
+idle-power ratio                   15.95% (top 43.26%, tiles 5.87%, retire     fail
+                                   1.58%)
 ================================  ==========================================  =========
+
+The idle-power ratio was 14.90% on the twelfth pass. The idle power is
+nearly unchanged (5.66 to 5.74 mW, the top's 4.60 to 4.68 mW), but each
+tile's power over the workload window fell from about 4.36 to 3.84 mW,
+and the design's from 37.99 to 35.97 mW. The cause was not found. It is
+not steal traffic: the reference model, with the arbiter before the
+repair, grants no steal on this pass's workload trace. The check is a
+listed miss.
 
 Unchecked
 ---------
 
-* The flat timing, flat clock arrival, SLVT share, hold-buffer area,
-  idle-power ratio, IR sum and the floorplan chain rule were not run on
-  this top; the README gives their twelfth-pass figures. The top gained a
+* The flat timing, flat clock arrival, IR sum and the floorplan chain
+  rule were not run on this top; the README gives their twelfth-pass
+  figures. The top gained a
   flop on each cluster ready port, so the flat setup at the tiles'
   dispatch-ready inputs may have moved.
 * The hand-off documents and tables were not written again.

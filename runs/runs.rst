@@ -630,7 +630,7 @@ macros, taps or fill.
    * - 27 Dec, thirteenth pass (steal victims at the tile's decision)
      - ``d6362ae``
      - ``scheduler_top``
-     - after two ECO rounds; sign-off: SIGNOFF FAIL (levels: the retire unit's run predates the RTL; IR open)
+     - after two ECO rounds; sign-off: SIGNOFF OPEN (IR)
      - +12.6
      - 0
      - +1.5

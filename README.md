@@ -18,17 +18,16 @@ steal arbiter's repair, with the partitions' twelfth-pass databases and
 views, since their sources did not change. Its sign-off state:
 
 - `queue_tile`: **SIGNOFF PASS** (26 checks passed, twelfth pass).
-- `retire_unit`: **SIGNOFF PASS** (26 checks passed, twelfth pass).
-- `scheduler_top`: **not signed off**. Its full run reads **SIGNOFF
-  FAIL** with 26 checks passed: setup (+12.6 ps at SS), hold (+9.78 ps at
-  FF), slew, DRC, LVS, crossings, constraints and every other check pass,
-  the IR drop stays open with its row in [signoff/pending](signoff/pending)
-  (8.89% VDD, 4.70% VSS against 2%), and `levels` fails, because the
-  retire unit's PASS run predates the top's RTL change, which the retire
-  unit's bench reads. The retire unit's run is being repeated, and the
-  top's after it. The retire unit's two scan inputs that missed the slew
-  limit in the twelfth pass now pass, their ports moved to the east edge
-  above the unit (`d51cc99`).
+- `retire_unit`: **SIGNOFF PASS** (27 checks passed, run again on this
+  pass's tree, because its bench reads the top's RTL).
+- `scheduler_top`: **not signed off**. Its full run, after the
+  partitions' runs, reads **SIGNOFF OPEN** with 28 checks passed: setup
+  (+12.6 ps at SS), hold (+9.78 ps at FF), slew, DRC, LVS, crossings,
+  constraints, levels, record and every other check pass, and the IR drop
+  stays open with its row in [signoff/pending](signoff/pending) (8.89%
+  VDD, 4.70% VSS against 2%). The retire unit's two scan inputs that
+  missed the slew limit in the twelfth pass now pass, their ports moved to
+  the east edge above the unit (`d51cc99`).
 
 The top's figures come from the flow built at `d6362ae`; later commits
 change the reference model, documents, the pending list and the sign-off
@@ -96,12 +95,12 @@ been measured since.
 | slew | Liberty's and the SDC's | met at every level (partitions twelfth pass, top thirteenth pass) | sign-off |
 | routing | no overflow, no violation | 0 overflow and 0 router violations at every level (partitions twelfth pass, top thirteenth pass) | flow and sign-off |
 | DRC | no class beyond a stock block's | passes at every level (partitions twelfth pass, top thirteenth pass) | sign-off |
-| SLVT share | at most 28% of cells | 1.09% of the design's standard cells (tile 0.28%, retire 0.61%, top 3.34%) | own check, twelfth pass |
+| SLVT share | at most 28% of cells | 1.35% of the design's standard cells (tile 0.28%, retire 0.61%, top 4.22%) | own check, thirteenth pass |
 | utilization | 54% starting, per partition | tile 57.3 x 140.1 um core at 54.42%, retire 164.1 x 47.3 um at 54.33% (own check, twelfth pass) | floorplans |
-| channels | at most 12 um | 10.58 um west and 10.21 um east of the retire unit, 8.91 to 11.07 um between the tile rows, 9.94 to 10.10 um beside the tiles | own check (`make check-utilization`), twelfth pass |
+| channels | at most 12 um | 10.58 um west and 10.21 um east of the retire unit, 8.91 to 11.07 um between the tile rows, 9.94 to 10.10 um beside the tiles | own check (`make check-utilization`), twelfth and thirteenth pass |
 | clock insertion, skew | 595 ps, 100 ps, flat | 545.1 ps and 79.0 ps at SS, 356.8 ps and 73.3 ps at FF, 422.9 ps and 72.3 ps at TT | own check (`make check-clock-arrival`), twelfth pass; by pin for release 1.0 in [doc/clock_arrival_table.rst](doc/clock_arrival_table.rst) |
-| hold buffers | under 10% of cell area | 2.86% of the whole design's standard-cell area (tile 3.72%, retire 2.25%, top 1.40%) | own check, twelfth pass |
-| idle power ratio | at most 15% | 14.90% for the whole design (top 42.73%, tiles 5.16 to 5.19%, retire 1.58%) | own check on the twelfth-pass final netlists |
+| hold buffers | under 10% of cell area | 2.81% of the whole design's standard-cell area (tile 3.72%, retire 2.25%, top 1.31%) | own check, thirteenth pass |
+| idle power ratio | at most 15% | 15.95% for the whole design (top 43.26%, tiles 5.87%, retire 1.58%), a miss; 14.90% on the twelfth pass | own check on the thirteenth-pass final netlists |
 | static IR drop | 3% per rail (2.0% top, 1.0% partition) | tile 0.42% / 0.57%, retire 0.62% / 0.57% (twelfth pass), top 8.89% / 4.70% with the partitions' own power (thirteenth pass); the per-rail sum of the twelfth pass is 9.50% / 5.27% (`make check-ir-sum`, not run again) | sign-off |
 | mutants | 85% of 30, 70% of 20 in control | top 29/30 and 19/20 (thirteenth pass); tile 29/30 and 18/20 on its own main bench; retire 29/30 and 19/20 (twelfth pass) | sign-off |
 | coverage | 90% of lines and branches | lines 100% at every level; branches tile 100%, retire 93.3%, top 97.2% (twelfth pass) | sign-off |
@@ -150,9 +149,10 @@ Closed:
   chains (18,664 flops, 22 synchronizer first stages on chains, none
   last), the four-state reset simulation on the RTL and the final
   netlist, and the scan enable timing at the top's own level (all 3,057 SE
-  pins timed in shift, worst hold 41.8 ps). The flat checks, the SLVT
-  share, the hold-buffer area and the idle-power ratio were not run again
-  on it.
+  pins timed in shift, worst hold 41.8 ps), the SLVT share (1.35% of the
+  design's standard cells, top 4.22%), the hold-buffer area (2.81%, top
+  1.31%) and the channels (8.91 to 11.07 um). The idle-power ratio
+  misses (below). The flat checks were not run again on it.
 - Own checks on the twelfth pass: scan shift through every chain at every
   level, the four-state reset simulation on RTL and on the final netlists,
   the flat clock insertion and skew (545.1 ps and 79.0 ps at SS, 356.8 ps
@@ -179,6 +179,12 @@ run records:
   top's registers arrive earlier routed than the clock balance placed them
   (a mean of 482.8 ps at SS, against 518.4 to 526.0 ps for the tiles'
   flops), so each level pads hold at these inputs on its own.
+- The idle-power ratio (`make check-idle-power-ratio`, thirteenth pass):
+  15.95% against 15% (top 43.26%, tiles 5.87%, retire unit 1.58%). The
+  idle power barely moved from the twelfth pass (5.74 against 5.66 mW),
+  but the tiles' power over the workload window fell by about 0.5 mW each,
+  for a reason not found (the workload run grants no steal before or
+  after the repair, by the reference model).
 - `make check-floorplan-top`, the floorplan check's chain rule run on the
   top for the first time, misses 21 times on its rule that a synchronizer
   first stage is followed on its chain by the flop that it feeds: the
