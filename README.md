@@ -61,11 +61,11 @@ the thirteenth's included, is in the flow's stages, so the new layout
 leaves nothing of that kind outside the build.
 
 RTL freeze is declared at commit `7cf1fd2`. Later RTL changes need a reason
-from a report, a review or a failing test. Six have landed since: the
+from a report, a review or a failing test. Five have landed since: the
 retire unit's bank select (`87d099a`), for a setup miss at the completion
 ports that repair could not close (see the second-pass run record), the
 checks that start only after a real reset (`a15bac2`), for the failing
-gate-level simulation (see the fourth-pass run record), and the transfer
+gate-level simulation (see the fourth-pass run record), the transfer
 request held low while the management side is in reset (`c991ccc`), for
 the failing four-state run of the top's netlist (see the sixth-pass run
 record), the steal arbiter's victim floor (`71a4ada`), for the bench's
@@ -110,7 +110,7 @@ been measured since.
 
 Closed:
 
-- RTL of all three levels, full size, frozen at `7cf1fd2`, with the six
+- RTL of all three levels, full size, frozen at `7cf1fd2`, with the five
   later changes named above.
 - The self-checking testbench passes at every level (15, 15 and 16 runs),
   with the coverage and mutant bars met at every level. The top's `mask`
