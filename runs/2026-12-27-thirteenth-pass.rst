@@ -187,8 +187,7 @@ Own checks
 ----------
 
 Run on the top's final netlist and database of this pass, with the
-partitions' twelfth-pass ones where a check spans the design; the flat
-checks were not run again:
+partitions' twelfth-pass ones where a check spans the design:
 
 ================================  ==========================================  =========
 check                              thirteenth pass, top                        verdict
@@ -203,7 +202,15 @@ hold-buffer area                   2.81% of standard-cell area (top 1.31%)     p
 utilization and channels           channels 8.91 to 11.07 um                   pass
 idle-power ratio                   15.95% (top 43.26%, tiles 5.87%, retire     fail
                                    1.58%)
+flat timing, func SS               setup -39.9 ps (77 endpoints)               fail
+flat timing, func FF               setup +184.7, hold +9.5 ps                  pass
+flat timing, shift SS              setup +814.9, hold +31.5 ps                 pass
+flat timing, shift FF              setup +971.0, hold +9.5 ps                  pass
 ================================  ==========================================  =========
+
+The flat setup misses are the class of the earlier passes, at the tiles'
+dispatch-ready inputs (``cl_disp_ready[15]`` into tile 3, -39.9 ps; -41.8
+ps and 91 endpoints on the twelfth pass).
 
 The idle-power ratio was 14.90% on the twelfth pass. The idle power is
 nearly unchanged (5.66 to 5.74 mW, the top's 4.60 to 4.68 mW), but each
@@ -216,9 +223,7 @@ listed miss.
 Unchecked
 ---------
 
-* The flat timing, flat clock arrival, IR sum and the floorplan chain
-  rule were not run on this top; the README gives their twelfth-pass
-  figures. The top gained a
-  flop on each cluster ready port, so the flat setup at the tiles'
-  dispatch-ready inputs may have moved.
+* The flat clock arrival, the flat scan enable timing, the IR sum and
+  the floorplan chain rule were not run on this top; the README gives
+  their twelfth-pass figures.
 * The hand-off documents and tables were not written again.

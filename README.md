@@ -31,9 +31,9 @@ views, since their sources did not change. Its sign-off state:
 
 The top's figures come from the flow built at `d6362ae`; later commits
 change the reference model, documents, the pending list and the sign-off
-record only. The partitions' figures and the flat own checks are the
-twelfth pass's (flow `4bc381b`, shift constraints `5603ed3`); the flat
-checks were not run again on this top.
+record only. The partitions' figures are the twelfth pass's (flow
+`4bc381b`, shift constraints `5603ed3`). Of the flat own checks, only the
+flat timing was run again on this top.
 
 The thirteenth pass repairs the steal arbiter, which chose victims that
 their tile then refused, each grant costing issue cycles, so four
@@ -152,7 +152,9 @@ Closed:
   pins timed in shift, worst hold 41.8 ps), the SLVT share (1.35% of the
   design's standard cells, top 4.22%), the hold-buffer area (2.81%, top
   1.31%) and the channels (8.91 to 11.07 um). The idle-power ratio
-  misses (below). The flat checks were not run again on it.
+  misses, and so does the flat timing (below). The flat clock arrival,
+  the scan enable timing flat, the IR sum and the floorplan chain rule were
+  not run again on it.
 - Own checks on the twelfth pass: scan shift through every chain at every
   level, the four-state reset simulation on RTL and on the final netlists,
   the flat clock insertion and skew (545.1 ps and 79.0 ps at SS, 356.8 ps
@@ -170,15 +172,15 @@ run records:
   regridded copies with wider or denser M8 and M9 straps (eighth pass) did
   not come near 2%. The per-rail sum of `make check-ir-sum` is over 3% as
   well.
-- Flat timing across the hierarchy (`make check-flat-timing`, twelfth
-  pass, not run again on the thirteenth pass's top, which adds a flop at
-  each cluster ready port): setup -41.8 ps at SS in func, 91 endpoints, all at the tiles'
-  dispatch-ready inputs (`cl_disp_ready[12]` into tile 3); func at FF and
+- Flat timing across the hierarchy (`make check-flat-timing`, thirteenth
+  pass): setup -39.9 ps at SS in func, 77 endpoints, all at the tiles'
+  dispatch-ready inputs (`cl_disp_ready[15]` into tile 3); func at FF and
   shift at SS and FF pass. The flat run counts the port budgets from the
   mean of all registers, the top's sign-off from the top's own, and the
-  top's registers arrive earlier routed than the clock balance placed them
-  (a mean of 482.8 ps at SS, against 518.4 to 526.0 ps for the tiles'
-  flops), so each level pads hold at these inputs on its own.
+  top's registers arrived earlier routed than the clock balance placed
+  them (twelfth pass: a mean of 482.8 ps at SS, against 518.4 to 526.0 ps
+  for the tiles' flops), so each level pads hold at these inputs on its
+  own.
 - The idle-power ratio (`make check-idle-power-ratio`, thirteenth pass):
   15.95% against 15% (top 43.26%, tiles 5.87%, retire unit 1.58%). The
   idle power barely moved from the twelfth pass (5.74 against 5.66 mW),
