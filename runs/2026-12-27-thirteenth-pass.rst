@@ -202,6 +202,9 @@ hold-buffer area                   2.81% of standard-cell area (top 1.31%)     p
 utilization and channels           channels 8.91 to 11.07 um                   pass
 idle-power ratio                   15.95% (top 43.26%, tiles 5.87%, retire     fail
                                    1.58%)
+flat clock arrival, SS             546.2 ps insertion, 71.1 ps skew            pass
+flat clock arrival, FF             359.3 ps insertion, 76.5 ps skew            pass
+flat clock arrival, TT             425.6 ps insertion, 73.8 ps skew            measured
 flat timing, func SS               setup -39.9 ps (77 endpoints)               fail
 flat timing, func FF               setup +184.7, hold +9.5 ps                  pass
 flat timing, shift SS              setup +814.9, hold +31.5 ps                 pass
@@ -210,7 +213,8 @@ flat timing, shift FF              setup +971.0, hold +9.5 ps                  p
 
 The flat setup misses are the class of the earlier passes, at the tiles'
 dispatch-ready inputs (``cl_disp_ready[15]`` into tile 3, -39.9 ps; -41.8
-ps and 91 endpoints on the twelfth pass).
+ps and 91 endpoints on the twelfth pass). The top's registers arrive at
+a mean of 486.1 ps at SS against 521.2 to 527.1 ps for the tiles' flops.
 
 The idle-power ratio was 14.90% on the twelfth pass. The idle power is
 nearly unchanged (5.66 to 5.74 mW, the top's 4.60 to 4.68 mW), but each
@@ -223,7 +227,6 @@ listed miss.
 Unchecked
 ---------
 
-* The flat clock arrival, the flat scan enable timing, the IR sum and
-  the floorplan chain rule were not run on this top; the README gives
-  their twelfth-pass figures.
+* The flat scan enable timing, the IR sum and the floorplan chain rule
+  were not run on this top; the README gives their twelfth-pass figures.
 * The hand-off documents and tables were not written again.

@@ -32,8 +32,8 @@ views, since their sources did not change. Its sign-off state:
 The top's figures come from the flow built at `d6362ae`; later commits
 change the reference model, documents, the pending list and the sign-off
 record only. The partitions' figures are the twelfth pass's (flow
-`4bc381b`, shift constraints `5603ed3`). Of the flat own checks, only the
-flat timing was run again on this top.
+`4bc381b`, shift constraints `5603ed3`). Of the flat own checks, the flat
+timing and the flat clock arrival were run again on this top.
 
 The thirteenth pass repairs the steal arbiter, which chose victims that
 their tile then refused, each grant costing issue cycles, so four
@@ -98,7 +98,7 @@ been measured since.
 | SLVT share | at most 28% of cells | 1.35% of the design's standard cells (tile 0.28%, retire 0.61%, top 4.22%) | own check, thirteenth pass |
 | utilization | 54% starting, per partition | tile 57.3 x 140.1 um core at 54.42%, retire 164.1 x 47.3 um at 54.33% (own check, twelfth pass) | floorplans |
 | channels | at most 12 um | 10.58 um west and 10.21 um east of the retire unit, 8.91 to 11.07 um between the tile rows, 9.94 to 10.10 um beside the tiles | own check (`make check-utilization`), twelfth and thirteenth pass |
-| clock insertion, skew | 595 ps, 100 ps, flat | 545.1 ps and 79.0 ps at SS, 356.8 ps and 73.3 ps at FF, 422.9 ps and 72.3 ps at TT | own check (`make check-clock-arrival`), twelfth pass; by pin for release 1.0 in [doc/clock_arrival_table.rst](doc/clock_arrival_table.rst) |
+| clock insertion, skew | 595 ps, 100 ps, flat | 546.2 ps and 71.1 ps at SS, 359.3 ps and 76.5 ps at FF, 425.6 ps and 73.8 ps at TT | own check (`make check-clock-arrival`), thirteenth pass; by pin for release 1.0 in [doc/clock_arrival_table.rst](doc/clock_arrival_table.rst) |
 | hold buffers | under 10% of cell area | 2.81% of the whole design's standard-cell area (tile 3.72%, retire 2.25%, top 1.31%) | own check, thirteenth pass |
 | idle power ratio | at most 15% | 15.95% for the whole design (top 43.26%, tiles 5.87%, retire 1.58%), a miss; 14.90% on the twelfth pass | own check on the thirteenth-pass final netlists |
 | static IR drop | 3% per rail (2.0% top, 1.0% partition) | tile 0.42% / 0.57%, retire 0.62% / 0.57% (twelfth pass), top 8.89% / 4.70% with the partitions' own power (thirteenth pass); the per-rail sum of the twelfth pass is 9.50% / 5.27% (`make check-ir-sum`, not run again) | sign-off |
@@ -152,9 +152,10 @@ Closed:
   pins timed in shift, worst hold 41.8 ps), the SLVT share (1.35% of the
   design's standard cells, top 4.22%), the hold-buffer area (2.81%, top
   1.31%) and the channels (8.91 to 11.07 um). The idle-power ratio
-  misses, and so does the flat timing (below). The flat clock arrival,
-  the scan enable timing flat, the IR sum and the floorplan chain rule were
-  not run again on it.
+  misses, and so does the flat timing (below). The flat clock arrival
+  passes (546.2 ps insertion and 71.1 ps skew at SS, 359.3 and 76.5 ps at
+  FF). The scan enable timing flat, the IR sum and the floorplan chain
+  rule were not run again on it.
 - Own checks on the twelfth pass: scan shift through every chain at every
   level, the four-state reset simulation on RTL and on the final netlists,
   the flat clock insertion and skew (545.1 ps and 79.0 ps at SS, 356.8 ps
@@ -177,10 +178,9 @@ run records:
   dispatch-ready inputs (`cl_disp_ready[15]` into tile 3); func at FF and
   shift at SS and FF pass. The flat run counts the port budgets from the
   mean of all registers, the top's sign-off from the top's own, and the
-  top's registers arrived earlier routed than the clock balance placed
-  them (twelfth pass: a mean of 482.8 ps at SS, against 518.4 to 526.0 ps
-  for the tiles' flops), so each level pads hold at these inputs on its
-  own.
+  top's registers arrive earlier routed than the clock balance placed them
+  (a mean of 486.1 ps at SS, against 521.2 to 527.1 ps for the tiles'
+  flops), so each level pads hold at these inputs on its own.
 - The idle-power ratio (`make check-idle-power-ratio`, thirteenth pass):
   15.95% against 15% (top 43.26%, tiles 5.87%, retire unit 1.58%). The
   idle power barely moved from the twelfth pass (5.74 against 5.66 mW),
