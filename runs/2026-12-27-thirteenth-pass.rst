@@ -205,6 +205,9 @@ idle-power ratio                   15.95% (top 43.26%, tiles 5.87%, retire     f
 flat clock arrival, SS             546.2 ps insertion, 71.1 ps skew            pass
 flat clock arrival, FF             359.3 ps insertion, 76.5 ps skew            pass
 flat clock arrival, TT             425.6 ps insertion, 73.8 ps skew            measured
+IR sum (check-ir-sum)              9.50% VDD, 5.27% VSS                        fail
+floorplan chain rule, top          22 first stages not followed by the flop    fail
+                                   that they feed; none ends a chain
 flat timing, func SS               setup -39.9 ps (77 endpoints)               fail
 flat timing, func FF               setup +184.7, hold +9.5 ps                  pass
 flat timing, shift SS              setup +814.9, hold +31.5 ps                 pass
@@ -227,6 +230,5 @@ listed miss.
 Unchecked
 ---------
 
-* The flat scan enable timing, the IR sum and the floorplan chain rule
-  were not run on this top; the README gives their twelfth-pass figures.
+* The flat scan enable timing was not run on this top.
 * The hand-off documents and tables were not written again.

@@ -101,7 +101,7 @@ been measured since.
 | clock insertion, skew | 595 ps, 100 ps, flat | 546.2 ps and 71.1 ps at SS, 359.3 ps and 76.5 ps at FF, 425.6 ps and 73.8 ps at TT | own check (`make check-clock-arrival`), thirteenth pass; by pin for release 1.0 in [doc/clock_arrival_table.rst](doc/clock_arrival_table.rst) |
 | hold buffers | under 10% of cell area | 2.81% of the whole design's standard-cell area (tile 3.72%, retire 2.25%, top 1.31%) | own check, thirteenth pass |
 | idle power ratio | at most 15% | 15.95% for the whole design (top 43.26%, tiles 5.87%, retire 1.58%), a miss; 14.90% on the twelfth pass | own check on the thirteenth-pass final netlists |
-| static IR drop | 3% per rail (2.0% top, 1.0% partition) | tile 0.42% / 0.57%, retire 0.62% / 0.57% (twelfth pass), top 8.89% / 4.70% with the partitions' own power (thirteenth pass); the per-rail sum of the twelfth pass is 9.50% / 5.27% (`make check-ir-sum`, not run again) | sign-off |
+| static IR drop | 3% per rail (2.0% top, 1.0% partition) | tile 0.42% / 0.57%, retire 0.62% / 0.57% (twelfth pass), top 8.89% / 4.70% with the partitions' own power (thirteenth pass); the per-rail sum is 9.50% / 5.27% (`make check-ir-sum`, thirteenth pass) | sign-off |
 | mutants | 85% of 30, 70% of 20 in control | top 29/30 and 19/20 (thirteenth pass); tile 29/30 and 18/20 on its own main bench; retire 29/30 and 19/20 (twelfth pass) | sign-off |
 | coverage | 90% of lines and branches | lines 100% at every level; branches tile 100%, retire 93.3%, top 97.2% (twelfth pass) | sign-off |
 | cells at first synthesis | 20,000 / 18,000 / 15,000 (the top's estimate corrected to 18,268) | 13,678 / 16,822 / 18,268 (top at `WINDOW_DEPTH` 4); all levels placed about 112,700 against 113,000 | first synthesis and placement |
@@ -154,8 +154,9 @@ Closed:
   1.31%) and the channels (8.91 to 11.07 um). The idle-power ratio
   misses, and so does the flat timing (below). The flat clock arrival
   passes (546.2 ps insertion and 71.1 ps skew at SS, 359.3 and 76.5 ps at
-  FF). The scan enable timing flat, the IR sum and the floorplan chain
-  rule were not run again on it.
+  FF). The IR sum (9.50% VDD, 5.27% VSS) and the floorplan chain rule
+  (22 misses) miss as on the twelfth pass. The scan enable timing flat
+  was not run again on it.
 - Own checks on the twelfth pass: scan shift through every chain at every
   level, the four-state reset simulation on RTL and on the final netlists,
   the flat clock insertion and skew (545.1 ps and 79.0 ps at SS, 356.8 ps
@@ -187,11 +188,11 @@ run records:
   but the tiles' power over the workload window fell by about 0.5 mW each,
   for a reason not found (the workload run grants no steal before or
   after the repair, by the reference model).
-- `make check-floorplan-top`, the floorplan check's chain rule run on the
-  top for the first time, misses 21 times on its rule that a synchronizer
-  first stage is followed on its chain by the flop that it feeds: the
-  stitch orders each chain by placement and never aimed at that order.
-  No chain ends on a first stage.
+- `make check-floorplan-top`, the floorplan check's chain rule on the
+  placed top, misses 22 times on the thirteenth pass (21 on the twelfth)
+  on its rule that a synchronizer first stage is followed on its chain by
+  the flop that it feeds: the stitch orders each chain by placement and
+  never aimed at that order. No chain ends on a first stage.
 - A steal can still be refused, with no bench check that catches it
   (a probe copy of the bench counted one refusal in nine runs of random
   traffic, at `+seed=4`), when the victim's cluster was not ready two
