@@ -192,7 +192,16 @@ the queue and a dispatch buffer of four entries, so a cluster with its
 ready held low holds at most 132 descriptors.
 
 A cluster whose queue and dispatch buffer are empty can take work from the
-tail of the fullest queue if that queue holds at least ``THRESHOLD``
+tail of another cluster's queue, the one with the most descriptors issued
+and not yet read into its buffer among those that can give one up. The
+victim's tile gives up its newest entry only while the queue still holds
+``max(THRESHOLD, 2)`` entries when it decides, and the victim's cluster may
+take a descriptor in every cycle until then, each take letting the tile
+read one more entry into the buffer. A steal is therefore granted only
+from a queue of at least ``max(THRESHOLD, 2) + 3`` entries while the
+victim's dispatch buffer is full, and ``max(THRESHOLD, 2) + 4`` while it has
+a free entry, whatever the victim's ready does; no steal is granted that
+the tile refuses. A queue is never stolen below ``max(THRESHOLD, 2) + 2``
 entries. Without contention the stolen descriptor is valid at the idle
 cluster's port at most 12 cycles after its last descriptor was taken (11
 by design).
@@ -330,8 +339,9 @@ that meets such a transfer waits for it (see Where requests meet).
      - 7:0
      - read/write
      - 8
-     - least entries of a queue that can be stolen from; 0 disables
-       stealing, and a queue is never stolen below 2 entries
+     - 0 disables stealing; otherwise a queue is stolen from only while it
+       holds ``max(THRESHOLD, 2) + 3`` entries with a full dispatch buffer,
+       or ``+ 4`` with a free buffer entry (see Cluster ports)
    * - 2
      - ``STATUS``
      - 0
@@ -456,16 +466,22 @@ Queues and stealing
        the issue one cycle before, in and after the grant's cycle, and on
        every other queue in the grant's cycle
    * - A victim's queue could fall below ``max(THRESHOLD, 2)`` before its
-       tile decides, because its cluster is taking
-     - No steal is granted from it, so no issue cycle is lost to a refusal.
+       tile decides, because its cluster takes, or starts to take, in the
+       cycles up to the decision
+     - No steal is granted from it, so no issue cycle is lost to a refusal:
+       the arbiter counts every cluster as taking in each of those cycles.
        The tile still refuses such a steal, and the thief is then free to
-       take issues again. The one case in which the arbiter can still be
-       refused is given in the microarchitecture note (Steal arbiter).
+       take issues again.
      - ``steal``, ``steal_refused`` sweep with no refusal; ``mask``, four
        clusters of one tile taking in every cycle at thresholds 1, 2 and 3
        with zero and random counts issue a burst of 100 by 107 cycles after
-       the first transfer and accept a stream in every cycle; the tile's
-       refusal in the queue tile's own bench
+       the first transfer and accept a stream in every cycle;
+       ``steal_race``: a held victim 0 to 3 entries above the floor whose
+       ready rises 1 to 5 cycles after the thief's first take, with a burst
+       of 100 from 1 to 7 cycles after it, at thresholds 1 to 3, gives up
+       exactly the entries that the rule allows and the burst's last is
+       offered by 107 cycles after its first transfer; the tile's refusal
+       in the queue tile's own bench
    * - Two clusters become thieves in the same cycle, one victim
      - One grant per cycle, to the lowest thief after a rotating start. A
        victim has at most one steal in flight, so the second thief waits

@@ -465,23 +465,17 @@ Steal arbiter
 * The tile decides two edges after the grant flops, and by then it may
   have made up to four head reads that ``entries`` does not count yet, one
   per cycle, each needing a free slot in the cluster's buffer. The
-  arbiter takes the least count that the tile can find. One flag per
-  cluster is formed a cycle ahead and registered: ``entries`` less the
-  read in the counters' capture flop and less a steal answered in that
-  cycle, against the floor plus the reads that the buffer allows. The
-  buffer two cycles before the grant is ``pending`` less ``entries``,
-  corrected by the captured reports. Each take frees one more slot. The
-  cluster's ready is used only from its flop (one per cluster), so a
-  cluster that was ready two cycles before the grant is counted as taking
-  in that cycle, the next and the grant's, and one that was not, in none
-  of them. A grant waits one cycle after a threshold change. A cluster
-  with a full buffer that takes nothing gives up every entry down to the
-  floor.
-* A steal can still be refused in one case: the victim's cluster was not
-  ready two cycles before the grant, takes in one or both of the two
-  cycles that follow, and its queue holds at most one entry more than the
-  floor plus its free slots. No bench check catches it; a probe copy of
-  the bench counted one such refusal in nine runs of random traffic.
+  arbiter takes the least count that the tile can find, whatever the
+  cluster's port does. One flag per cluster is formed a cycle ahead and
+  registered: ``entries`` less the read in the counters' capture flop and
+  less a steal answered in that cycle, against the floor plus the reads
+  that the buffer allows. The buffer two cycles before the grant is
+  ``pending`` less ``entries``, corrected by the captured reports. The port
+  can take in that cycle, the next and the grant's, and each take frees one
+  more slot, so the tile can make four reads, or three from a full buffer.
+  A grant waits one cycle after a threshold change. A cluster with a full
+  buffer that takes nothing gives up its entries down to the floor plus
+  two.
 * At most one grant per cycle, given to the lowest-numbered thief after a
   rotating start. The thief takes no issue from the grant until its stolen
   descriptor has been forwarded or the refusal has arrived.

@@ -356,17 +356,15 @@ victim when a grant could find its queue below the floor,
   steal answer that the counters take in at the end of the cycle. The
   model finds both among its own pending counter updates.
 * The tile can read up to four heads before its decision, one per buffer
-  slot free two cycles before the grant and one per take since then. A
-  cluster with ``cl_disp_ready`` high two cycles before the grant is
-  counted as taking in that cycle, the next and the grant's, one with it
-  low in none of them.
+  slot free two cycles before the grant and one per take since then.
+  Every cluster is counted as taking in that cycle, the next and the
+  grant's, whatever its ``cl_disp_ready``.
 * The flag is formed a cycle ahead, and no steal is granted in the cycle
   after a threshold change.
 
 Among the clusters left, the one with the most ``entries`` is the victim,
 and the lowest index wins a tie. The tile's refusal is still modelled, so a
 grant that breaks the rule shows as a refusal and as a wrong cluster choice.
-The trace replay passes the ``RDY`` records to the model.
 
 .. list-table::
    :header-rows: 1
@@ -382,8 +380,8 @@ The trace replay passes the ``RDY`` records to the model.
      - 0
      - 0
    * - ``steal``
-     - 2,593
-     - 399
+     - 2,623
+     - 377
      - 0
      - 0
    * - ``fill``
@@ -403,7 +401,7 @@ The trace replay passes the ``RDY`` records to the model.
      - 0
    * - ``mask``
      - 10,668
-     - 51
+     - 44
      - 0
      - 0
 
@@ -415,7 +413,8 @@ transfer. With the victim chosen on ``entries`` against the floor alone,
 both tests fail, and so do the ``steal``, ``random`` and ``mask`` traces.
 
 The traces do not pin every part of the rule. On the six traces, the
-model with the captured head read left out, or with every cluster counted
-as taking whatever its ready, gives mismatches in ``steal`` and ``mask``.
+model with the captured head read left out gives mismatches in ``steal``
+only (3), and the model that counted a cluster not ready two cycles before
+the grant as taking nothing gives them in ``steal`` (46) and ``mask`` (8).
 Left without the wait after a threshold change it gives none, so that part
 rests on the RTL as read.

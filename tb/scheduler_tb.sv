@@ -35,6 +35,11 @@ module scheduler_tb;
 
   // Held victims that no other steal case uses
   localparam int HELD_VICTIMS [10] = '{1, 3, 4, 5, 6, 8, 9, 10, 11, 14};
+  // Head reads that a full buffer can make before the victim's tile decides,
+  // one for each take that the port can make up to then
+  localparam int HELD_READS = 3;
+  // Cycles from the start of a mask write by which a steal that it allows has reached the thief
+  localparam int RACE_WAIT = 60;
 
   // Clusters of one tile at full rate
   localparam int RATE_THRESHOLDS [3] = '{1, 2, 3};
@@ -43,6 +48,7 @@ module scheduler_tb;
   localparam int CORE_RESET_CYCLES  = 8;
   localparam int MGMT_RESET_CYCLES  = 4;
   localparam int MAX_CYCLES         = 40000;
+  localparam int RACE_MAX_CYCLES    = 250000;  // the steal_race sweep of 420 cases
 
   // A MASK, THRESHOLD or STATUS write that finds no transfer in flight waits
   // for one transfer each way (2 mgmt_clk and 3 core_clk cycles each, about 6
@@ -287,6 +293,9 @@ module scheduler_tb;
   bit           steal_watch;
   int           steal_thief;
   int           steal_victim_entries;
+  int           race_cases;
+  int           race_steals;
+  longint       race_worst;
   int           steal_floor;
   int           steal_taken;
   bit           steal_armed;
@@ -587,8 +596,8 @@ module scheduler_tb;
       steal_armed = 1'b0;
     end
 
-    if (cycle > MAX_CYCLES) begin
-      fail($sformatf("watchdog: the run passed %0d core cycles", MAX_CYCLES));
+    if (cycle > ((test_name == "steal_race") ? RACE_MAX_CYCLES : MAX_CYCLES)) begin
+      fail($sformatf("watchdog: the run passed %0d core cycles", (test_name == "steal_race") ? RACE_MAX_CYCLES : MAX_CYCLES));
     end
     cycle++;
   end
@@ -1156,15 +1165,18 @@ module scheduler_tb;
     read_register(ADDR_DRAINED, value);
     if (value[victim] !== 1'b0) fail($sformatf("DRAINED shows cluster %0d empty while it holds work", victim));
 
+    // The held victim's full buffer can make HELD_READS head reads before its
+    // tile decides, so a steal is granted only while the queue holds the floor
+    // and HELD_READS more.
     entries = fill - BUFFER_ENTRIES;
     floor_value = (threshold < 2) ? 2 : threshold;
-    expected = (threshold == 0 || entries < floor_value) ? 0 : entries - floor_value + 1;
+    expected = (threshold == 0 || entries < floor_value + HELD_READS) ? 0 : entries - floor_value - HELD_READS + 1;
     steal_watch = $countones(thieves) == 1;
     for (int c = 0; c < CLUSTERS; c++) begin
       if (thieves[c]) steal_thief = c;
     end
     steal_victim_entries = entries;
-    steal_floor = (threshold == 0) ? 0 : floor_value;
+    steal_floor = (threshold == 0) ? 0 : floor_value + HELD_READS;
     steal_taken = 0;
     write_register(ADDR_MASK, {16'h0, thieves});
 
@@ -1467,15 +1479,15 @@ module scheduler_tb;
     route_to(victim);
     cluster_mode[victim] = READY_HOLD;
     base = next_seq;
-    send(BUFFER_ENTRIES + 2, WEIGHT_RANDOM);
+    send(BUFFER_ENTRIES + 1, WEIGHT_RANDOM);
     wait_cycles(40);
 
-    // one steal leaves one queued entry
+    // one queued entry, which no steal takes
     write_register(ADDR_MASK, 32'(16'(1) << thief));
     wait_cycles(40);
-    if (cluster_dispatches[thief] != 1 || cluster_seq_log[thief][0] != ((base + BUFFER_ENTRIES + 1) & 255)) begin
-      fail($sformatf("floor case: cluster %0d took %0d descriptors, expected only the tail %02h of cluster %0d", thief,
-                     cluster_dispatches[thief], (base + BUFFER_ENTRIES + 1) & 255, victim));
+    if (cluster_dispatches[thief] != 0) begin
+      fail($sformatf("floor case: cluster %0d took %0d descriptors from cluster %0d, held on one queued entry", thief,
+                     cluster_dispatches[thief], victim));
     end
 
     // A steal that is granted and refused in a loop leaves the thief idle
@@ -1493,7 +1505,7 @@ module scheduler_tb;
     first = next_id;
     weight_mode = WEIGHT_RANDOM;
     ingress_budget = 8;
-    for (waited = 0; cluster_dispatches[thief] < 9; waited++) begin
+    for (waited = 0; cluster_dispatches[thief] < 8; waited++) begin
       step();
       for (int id = first; id < first + 8; id++) begin
         if (entry_state.exists(id) && entry_state[id] == STATE_ACCEPTED
@@ -1506,7 +1518,7 @@ module scheduler_tb;
         end
       end
       if (waited > 8 + IDLE_DISPATCH_LATENCY) begin
-        fail($sformatf("floor case: %0d of 8 descriptors at cluster %0d after %0d cycles", cluster_dispatches[thief] - 1,
+        fail($sformatf("floor case: %0d of 8 descriptors at cluster %0d after %0d cycles", cluster_dispatches[thief],
                        thief, waited));
       end
     end
@@ -1646,6 +1658,126 @@ module scheduler_tb;
     ingress_budget = 0;
     wait_drained(3000, {"after the stream of the ", what});
 
+    for (int c = 0; c < CLUSTERS; c++) begin
+      cluster_latency_min[c] = 8'd8;
+      cluster_latency_max[c] = 8'd40;
+    end
+    write_register(ADDR_MASK, 32'h0000_FFFF);
+    write_register(ADDR_THRESHOLD, 32'd8);
+  endtask
+
+  // VICTIM'S READY RISING AROUND A STEAL
+  // Cluster 13 alone is enabled and held not ready, with a full buffer and
+  // the floor, max(THRESHOLD, 2), and `above` more entries in its queue.
+  // Cluster 0 alone is then enabled beside it. T is the cycle of cluster 0's
+  // first take, a stolen descriptor, or RACE_WAIT cycles after the mask
+  // write starts where no steal comes. Cluster 13's ready rises in
+  // T + rise and stays high, and a burst of FLOOR_BURST descriptors is
+  // offered from T + start. Whatever the victim's port does, no steal may
+  // be granted that its tile refuses, since a refused grant costs cluster 0
+  // issue cycles and brings nothing: the last of the burst is offered
+  // FLOOR_BURST - 1 + IDLE_DISPATCH_LATENCY cycles after its first transfer,
+  // and cluster 0 takes exactly the tail entries that a held victim gives up,
+  // those above the floor and HELD_READS more.
+  task automatic victim_ready_rise(input int threshold, input int above, input int rise, input int start);
+    localparam int VICTIM = 13;
+    localparam int THIEF = 0;
+    int base;
+    int fill;
+    int floor_value;
+    int expected;
+    int issued_before;
+    int accepted_before;
+    longint t_ref;
+    longint first;
+    string what;
+    floor_value = (threshold < 2) ? 2 : threshold;
+    fill = BUFFER_ENTRIES + floor_value + above;
+    expected = (above >= HELD_READS) ? above - HELD_READS + 1 : 0;
+    what = $sformatf("ready rise at THRESHOLD %0d, floor + %0d queued, ready in T+%0d, burst from T+%0d", threshold, above,
+                     rise, start);
+    start_directed({"before ", what});
+    if (model_threshold != threshold) write_register(ADDR_THRESHOLD, threshold);
+    route_to(VICTIM);
+    cluster_mode[VICTIM] = READY_HOLD;
+    base = next_seq;
+    send(fill, WEIGHT_RANDOM);
+    wait_cycles(40);
+    if (cluster_dispatches[VICTIM] != 0 || !cl_disp_valid[VICTIM]) begin
+      fail($sformatf("%s: cluster %0d took %0d descriptors with ready low, or offers none", what, VICTIM,
+                     cluster_dispatches[VICTIM]));
+    end
+
+    // Settings made after a step take effect at the pins in the cycle
+    // numbered cycle.
+    fork
+      write_register(ADDR_MASK, 32'(16'(1) << THIEF));
+      begin
+        for (int waited = 0; cluster_dispatches[THIEF] == 0 && waited < RACE_WAIT; waited++) step();
+        t_ref = (cluster_dispatches[THIEF] != 0) ? cluster_cycle_log[THIEF][0] : cycle;
+        issued_before = cluster_dispatches[THIEF];
+        first = -1;
+        for (int waited = 0; cluster_dispatches[THIEF] - issued_before < FLOOR_BURST || cycle <= t_ref + start; waited++) begin
+          if (cycle == t_ref + rise) cluster_mode[VICTIM] = READY_ALWAYS;
+          if (cycle == t_ref + start) begin
+            weight_mode = WEIGHT_ZERO;
+            ingress_budget = FLOOR_BURST;
+            accepted_before = total_accepted;
+          end
+          step();
+          if (cycle > t_ref + start && first < 0 && total_accepted != accepted_before) first = last_accept;
+          if (waited > 4 * FLOOR_BURST) begin
+            fail($sformatf("%s: %0d of %0d descriptors issued after %0d cycles", what,
+                           cluster_dispatches[THIEF] - issued_before, FLOOR_BURST, waited));
+            break;
+          end
+        end
+      end
+    join
+    race_cases++;
+    race_steals += cluster_dispatches[THIEF] - FLOOR_BURST;
+    if (cluster_cycle_log[THIEF][$] - first > race_worst) race_worst = cluster_cycle_log[THIEF][$] - first;
+    if (cluster_cycle_log[THIEF][$] - first > FLOOR_BURST - 1 + IDLE_DISPATCH_LATENCY) begin
+      fail($sformatf("%s: the last of %0d descriptors offered %0d cycles after the first ingress transfer, expected %0d",
+                     what, FLOOR_BURST, cluster_cycle_log[THIEF][$] - first, FLOOR_BURST - 1 + IDLE_DISPATCH_LATENCY));
+    end
+    wait_drained(2000, {"after the ", what});
+
+    if (cluster_dispatches[THIEF] != FLOOR_BURST + expected) begin
+      fail($sformatf("%s: cluster %0d took %0d descriptors from cluster %0d, expected %0d", what, THIEF,
+                     cluster_dispatches[THIEF] - FLOOR_BURST, VICTIM, expected));
+    end
+    for (int k = 0; k < expected; k++) begin
+      if (cluster_seq_log[THIEF][k] != ((base + fill - 1 - k) & 255)) begin
+        fail($sformatf("%s: steal %0d took sequence %02h, expected the tail %02h", what, k, cluster_seq_log[THIEF][k],
+                       (base + fill - 1 - k) & 255));
+      end
+    end
+    for (int k = 0; k < fill - expected; k++) begin
+      if (cluster_seq_log[VICTIM][k] != ((base + k) & 255)) begin
+        fail($sformatf("%s: cluster %0d took sequence %02h as its %0d-th, expected %02h", what, VICTIM,
+                       cluster_seq_log[VICTIM][k], k, (base + k) & 255));
+      end
+    end
+  endtask
+
+  task automatic test_steal_race();
+    for (int c = 0; c < CLUSTERS; c++) begin
+      cluster_latency_min[c] = 8'd2;
+      cluster_latency_max[c] = 8'd40;
+    end
+    wb_mode = READY_ALWAYS;
+    for (int threshold = 1; threshold <= 3; threshold++) begin
+      for (int above = 0; above <= HELD_READS; above++) begin
+        for (int rise = 1; rise <= 5; rise++) begin
+          for (int start = 1; start <= 7; start++) begin
+            victim_ready_rise(threshold, above, rise, start);
+          end
+        end
+      end
+    end
+    $display("bench: steal_race %0d cases, %0d descriptors stolen, last of a burst offered at most %0d cycles after its first transfer",
+             race_cases, race_steals, race_worst);
     for (int c = 0; c < CLUSTERS; c++) begin
       cluster_latency_min[c] = 8'd8;
       cluster_latency_max[c] = 8'd40;
@@ -2363,9 +2495,10 @@ module scheduler_tb;
     steal_case(8, 30, 16'hD000, 7);
     steal_case(2, 20, 16'h0009, 13);
 
-    // every other cluster as a held victim, stolen down to the floor
+    // every other cluster as a held victim, stolen down to the floor and the
+    // reads that its buffer can still make
     foreach (HELD_VICTIMS[k]) begin
-      steal_case(2, 8, 16'(1) << ((HELD_VICTIMS[k] + 8) % CLUSTERS), HELD_VICTIMS[k]);
+      steal_case(2, BUFFER_ENTRIES + 2 + HELD_READS + 2, 16'(1) << ((HELD_VICTIMS[k] + 8) % CLUSTERS), HELD_VICTIMS[k]);
     end
 
     // the enqueue meeting the steal on every local queue, and the cycles either side
@@ -2856,6 +2989,7 @@ module scheduler_tb;
       "steal":       test_steal();
       "mask":        test_mask();
       "steal_floor": test_steal_floor();
+      "steal_race":  test_steal_race();
       "fill":        test_fill();
       "retire":      test_retire();
       "random":      random_traffic(24, 1'b1);

@@ -326,7 +326,7 @@ class Replay:
             self.fail("writeback", n, f"writeback carries [{shown}], model offers [{seqs}]")
 
         try:
-            model.finish(accepted, takes, completions, self.wb_ready, self.ready)
+            model.finish(accepted, takes, completions, self.wb_ready)
         except ModelError as error:
             self.fail("model", n, str(error))
             return False

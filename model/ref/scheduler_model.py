@@ -108,7 +108,6 @@ class SchedulerModel:
         self.grant_start = 0
         self.grants = 0
         self.refusals = 0
-        self.ready_last = 0
         self.short = [True] * CLUSTERS
         self.floor_threshold = 0
 
@@ -222,17 +221,11 @@ class SchedulerModel:
 
     # CYCLE
 
-    def finish(self, accepted, takes, completions, wb_ready, ready=None):
+    def finish(self, accepted, takes, completions, wb_ready):
         """Advance one cycle; accepted is the ingress descriptor or None,
         takes maps cluster to the descriptor taken, completions lists
-        (cluster, data) handshakes, wb_ready is the writeback ready and
-        ready the cluster dispatch ready, or None."""
+        (cluster, data) handshakes and wb_ready is the writeback ready."""
         n = self.cycle
-
-        # Without a ready from the caller the takes stand in for it. They
-        # differ only on a cluster with nothing to offer.
-        if ready is None:
-            ready = sum(1 << c for c in takes)
 
         # window choice and issue
         choice = self.window_choice()
@@ -251,7 +244,6 @@ class SchedulerModel:
         self.arbitrate(pick if issue else None, pick, s1_pick)
         self.short = self.short_at_decision()
         self.floor_threshold = self.threshold
-        self.ready_last = ready
 
         # queue tiles and dispatch ports
         self.run_tiles(set(takes))
@@ -369,11 +361,9 @@ class SchedulerModel:
 
             # One head read per cycle up to the decision, each into a slot
             # that was free two cycles before the grant or that a take has
-            # freed since. A cluster that was ready in the last cycle is
-            # taken to take in that cycle, this one and the grant's, one that
-            # was not in none of them.
-            takes = 3 * ((self.ready_last >> c) & 1)
-            short[c] = queued < floor + min(READS_TO_DECISION, slots + takes)
+            # freed since. Whatever its ready, the cluster is taken to take
+            # in the last cycle, this one and the grant's.
+            short[c] = queued < floor + min(READS_TO_DECISION, slots + 3)
         return short
 
     def arbitrate(self, issue_cluster, s2_pick, s1_pick):

@@ -115,7 +115,7 @@ def generate(scenario, constants=None):
             for lane, (seq, data) in enumerate(model.writeback_lanes()):
                 lines.append(format_event("WB", cycle, (lane, seq, data)))
 
-        model.finish(accepted, takes, completions, wb_ready, ready)
+        model.finish(accepted, takes, completions, wb_ready)
 
         busy = offered < scenario.descriptors or model.retired < len(model.descriptors)
         idle = 0 if busy else idle + 1

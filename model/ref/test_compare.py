@@ -235,15 +235,15 @@ class StealFloor(unittest.TestCase):
 
     def test_idle_thief_takes_issues(self):
         model = SchedulerModel(mask=1 << self.VICTIM, threshold=1)
-        self.run_cycles(model, 40, [(k << 64) | 1 for k in range(BUFFER_ENTRIES + 2)], 0)
-        self.assertEqual(model.entries[self.VICTIM], 2)
+        self.run_cycles(model, 40, [(k << 64) | 1 for k in range(BUFFER_ENTRIES + 1)], 0)
+        self.assertEqual(model.entries[self.VICTIM], 1)
 
-        # one steal, then the last queued entry stays
+        # no steal from the last queued entry
         model.mask = 1 << self.THIEF
         taken = self.run_cycles(model, 100, [], 1 << self.THIEF)
-        self.assertEqual([(c, desc.seq) for c, desc in taken], [(self.THIEF, BUFFER_ENTRIES + 1)])
+        self.assertEqual(taken, [])
         self.assertEqual(model.entries[self.VICTIM], 1)
-        self.assertEqual((model.grants, model.refusals), (1, 0))
+        self.assertEqual((model.grants, model.refusals), (0, 0))
 
         offers = [(k << 64) | 1 for k in range(10, 18)]
         taken = self.run_cycles(model, 40, offers, 1 << self.THIEF)
@@ -251,7 +251,21 @@ class StealFloor(unittest.TestCase):
         for c, desc in taken:
             self.assertEqual(c, self.THIEF)
             self.assertLessEqual(desc.dispatch_cycle - desc.accept_cycle, self.IDLE_LATENCY)
-        self.assertEqual((model.grants, model.refusals), (1, 0))
+        self.assertEqual((model.grants, model.refusals), (0, 0))
+
+    def test_held_victim_keeps_floor_and_reads(self):
+        """A held victim with a full buffer gives up its queue down to the
+        floor and the three reads that its takes could still allow."""
+        for threshold in (1, 2, 3):
+            with self.subTest(threshold=threshold):
+                floor = max(threshold, 2)
+                model = SchedulerModel(mask=1 << self.VICTIM, threshold=threshold)
+                self.run_cycles(model, 60, [(k << 64) | 1 for k in range(BUFFER_ENTRIES + floor + 6)], 0)
+                model.mask = 1 << self.THIEF
+                taken = self.run_cycles(model, 150, [], 1 << self.THIEF)
+                self.assertEqual(len(taken), 4)
+                self.assertEqual(model.entries[self.VICTIM], floor + 2)
+                self.assertEqual(model.refusals, 0)
 
 
 class FullRate(unittest.TestCase):

@@ -10,7 +10,6 @@ module sched_steal_arbiter (
   input  logic [15:0]  reported_read,    // head reads counted into entries at the next edge
   input  logic [15:0]  reported_take,    // port handshakes counted into pending at the next edge
   input  logic [15:0]  steal_victim,     // one-hot, answer with ok in this cycle
-  input  logic [15:0]  ready_last,       // cluster ready of the previous cycle
   input  logic [3:0]   rotation,
   input  logic [15:0]  pick_cluster,     // one-hot S2 pick of this cycle
   input  logic         issue_fire,       // the S2 pick issues in this cycle
@@ -139,32 +138,25 @@ module sched_steal_arbiter (
   // then it may have made up to four head reads that entries does not count
   // yet, one per cycle, each of which needs a free slot in the cluster's
   // buffer. The floor is checked on the least count that the tile can find,
-  // so that the tile does not refuse. The flag is formed a cycle ahead, from
-  // entries less the read in the counters' capture flop and less a steal
-  // answered now, which leaves out an issue of this cycle. The buffer two
-  // cycles before the grant is pending less entries, corrected by the
-  // captured reports. A take frees one more slot, and the port's ready is
-  // only used from its flop, so a cluster that was ready two cycles before
-  // the grant is taken to take in that cycle, the next and the grant's, and
-  // one that was not in none of them. A stolen descriptor enters pending
-  // two cycles before the thief's buffer, but a thief cannot reach two
-  // entries in that time, so the error never meets a victim.
+  // whatever the cluster's port does, so that the tile never refuses. The flag
+  // is formed a cycle ahead, from entries less the read in the counters'
+  // capture flop and less a steal answered now, which leaves out an issue of
+  // this cycle. The buffer two cycles before the grant is pending less
+  // entries, corrected by the captured reports. The port can take in that
+  // cycle, the next and the grant's, and each take frees one more slot, so the
+  // tile can make four reads, or three from a full buffer. A stolen descriptor
+  // enters pending two cycles before the thief's buffer, but a thief cannot
+  // reach two entries in that time, so the error never meets a victim.
   always_comb begin
     for (int c = 0; c < 16; c++) begin
       logic [8:0] buffered;
-      logic [2:0] slots;
+      logic       full;
       logic [8:0] queued;
       logic [2:0] reads;
       buffered = 9'(pending[8*c +: 8]) - 9'(entries[8*c +: 8]) + 9'(reported_read[c]) - 9'(reported_take[c]);
-      if (buffered[8]) begin
-        slots = 3'd4;
-      end else if (buffered[7:0] >= 8'd4) begin
-        slots = 3'd0;
-      end else begin
-        slots = 3'd4 - 3'(buffered[1:0]);
-      end
+      full = ~buffered[8] & (buffered[7:2] != 6'd0);
       queued = 9'(entries[8*c +: 8]) - 9'(reported_read[c]) - 9'(steal_victim[c]);
-      reads = !ready_last[c] ? slots : (slots == 3'd0) ? 3'd3 : 3'd4;
+      reads = full ? 3'd3 : 3'd4;
       short_next[c] = queued[8] | (queued < 9'(victim_floor) + 9'(reads));
     end
   end

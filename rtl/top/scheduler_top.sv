@@ -84,7 +84,6 @@ module scheduler_top #(
   logic [303:0] work;
   logic [15:0]  reported_read;
   logic [15:0]  reported_take;
-  logic [15:0]  ready_last;
   logic         pick_valid;
   logic [15:0]  pick_cluster;
   logic [3:0]   pick_tile;
@@ -212,14 +211,6 @@ module scheduler_top #(
     .reported_take    (reported_take)
   );
 
-  always_ff @(posedge core_clk) begin
-    if (!top_rst_n) begin
-      ready_last <= '0;
-    end else begin
-      ready_last <= cl_disp_ready;
-    end
-  end
-
   // STEALING
   sched_steal_arbiter u_steal_arbiter (
     .clk                 (core_clk),
@@ -231,7 +222,6 @@ module scheduler_top #(
     .reported_read       (reported_read),
     .reported_take       (reported_take),
     .steal_victim        (steal_victim),
-    .ready_last          (ready_last),
     .rotation            (rotation),
     .pick_cluster        (pick_cluster),
     .issue_fire          (issue_fire),

@@ -193,15 +193,6 @@ run records:
   on its rule that a synchronizer first stage is followed on its chain by
   the flop that it feeds: the stitch orders each chain by placement and
   never aimed at that order. No chain ends on a first stage.
-- A steal can still be refused, with no bench check that catches it
-  (a probe copy of the bench counted one refusal in nine runs of random
-  traffic, at `+seed=4`), when the victim's cluster was not ready two
-  cycles before the grant, takes in one or both of the next two cycles,
-  and its queue holds at
-  most one entry more than the floor plus its free buffer slots (see the
-  microarchitecture note, Steal arbiter). The refused grant then costs
-  the issue cycles that the repair at `26650b6` to `d6362ae` removed
-  elsewhere.
 - Two mutants survive the top's mutant check, as in the twelfth pass:
   `u_wake`'s term for a tile's stolen descriptor stuck at 1, which only
   keeps that tile's clock running, and the tile's buffer space test for
