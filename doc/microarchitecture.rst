@@ -346,7 +346,8 @@ Top to partition and back
    * - ``steal_resp_*``
      - victim tile
      - top capture flops
-     - answer
+     - answer; a tile's capture flops load only with its ``steal_resp_valid``,
+       so synthesis gates their clock
    * - ``steal_in_*``
      - top forward flops
      - thief tile

@@ -31,11 +31,15 @@ module sched_steal_forward (
   logic [127:0] answer_desc;
 
   // CAPTURE
+  // A tile's answer flops load only with its answer, so synthesis gates their
+  // clock, and they are read only while resp_valid marks them.
   always_ff @(posedge clk) begin
     for (int t = 0; t < 4; t++) begin
-      resp_queue[t] <= steal_resp_queue[2*t +: 2];
-      resp_desc[t] <= steal_resp_desc[128*t +: 128];
-      resp_weight[t] <= steal_resp_weight[11*t +: 11];
+      if (steal_resp_valid[t]) begin
+        resp_queue[t] <= steal_resp_queue[2*t +: 2];
+        resp_desc[t] <= steal_resp_desc[128*t +: 128];
+        resp_weight[t] <= steal_resp_weight[11*t +: 11];
+      end
     end
   end
 
