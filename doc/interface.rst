@@ -201,8 +201,9 @@ read one more entry into the buffer. A steal is therefore granted only
 from a queue of at least ``max(THRESHOLD, 2) + 3`` entries while the
 victim's dispatch buffer is full, and ``max(THRESHOLD, 2) + 4`` while it has
 a free entry, whatever the victim's ready does; no steal is granted that
-the tile refuses. A queue is never stolen below ``max(THRESHOLD, 2) + 2``
-entries. Without contention the stolen descriptor is valid at the idle
+the tile refuses. A victim that takes nothing up to the decision is left
+with at least ``max(THRESHOLD, 2) + 2`` entries, and one that takes in
+every cycle with at least ``max(THRESHOLD, 2) - 1``. Without contention the stolen descriptor is valid at the idle
 cluster's port at most 12 cycles after its last descriptor was taken (11
 by design).
 
