@@ -46,7 +46,6 @@
       "+test=workload +seed=1",
       "+test=steal +seed=2",
       "+test=mask +seed=3",
-      "+test=steal_race +seed=13",
       "+test=fill +seed=4",
       "+test=retire +seed=5",
       "+test=random +seed=6",

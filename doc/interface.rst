@@ -477,7 +477,7 @@ Queues and stealing
        clusters of one tile taking in every cycle at thresholds 1, 2 and 3
        with zero and random counts issue a burst of 100 by 107 cycles after
        the first transfer and accept a stream in every cycle;
-       ``steal_race``: a held victim 0 to 3 entries above the floor whose
+       ``steal``, ``victim_ready_rise``: a held victim 0 to 3 entries above the floor whose
        ready rises 1 to 5 cycles after the thief's first take, with a burst
        of 100 from 1 to 7 cycles after it, at thresholds 1 to 3, gives up
        exactly the entries that the rule allows and the burst's last is

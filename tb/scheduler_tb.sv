@@ -48,7 +48,7 @@ module scheduler_tb;
   localparam int CORE_RESET_CYCLES  = 8;
   localparam int MGMT_RESET_CYCLES  = 4;
   localparam int MAX_CYCLES         = 40000;
-  localparam int RACE_MAX_CYCLES    = 250000;  // the steal_race sweep of 420 cases
+  localparam int STEAL_MAX_CYCLES   = 250000;  // the steal run with its sweep of 420 ready-rise cases
 
   // A MASK, THRESHOLD or STATUS write that finds no transfer in flight waits
   // for one transfer each way (2 mgmt_clk and 3 core_clk cycles each, about 6
@@ -596,8 +596,8 @@ module scheduler_tb;
       steal_armed = 1'b0;
     end
 
-    if (cycle > ((test_name == "steal_race") ? RACE_MAX_CYCLES : MAX_CYCLES)) begin
-      fail($sformatf("watchdog: the run passed %0d core cycles", (test_name == "steal_race") ? RACE_MAX_CYCLES : MAX_CYCLES));
+    if (cycle > ((test_name == "steal") ? STEAL_MAX_CYCLES : MAX_CYCLES)) begin
+      fail($sformatf("watchdog: the run passed %0d core cycles", (test_name == "steal") ? STEAL_MAX_CYCLES : MAX_CYCLES));
     end
     cycle++;
   end
@@ -2525,6 +2525,9 @@ module scheduler_tb;
       refusals += outcome == 1;
     end
     if (refusals != 0) fail($sformatf("%0d of 8 steals in the refusal sweep refused by the victim's tile", refusals));
+
+    // a held victim whose ready rises around a steal
+    test_steal_race();
   endtask
 
   task automatic test_mask();
@@ -2989,7 +2992,6 @@ module scheduler_tb;
       "steal":       test_steal();
       "mask":        test_mask();
       "steal_floor": test_steal_floor();
-      "steal_race":  test_steal_race();
       "fill":        test_fill();
       "retire":      test_retire();
       "random":      random_traffic(24, 1'b1);
