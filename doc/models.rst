@@ -380,8 +380,8 @@ grant that breaks the rule shows as a refusal and as a wrong cluster choice.
      - 0
      - 0
    * - ``steal``
-     - 2,623
-     - 377
+     - 47,913
+     - 482
      - 0
      - 0
    * - ``fill``
@@ -412,9 +412,12 @@ burst with no grant, the last dispatch 207 cycles after the first ingress
 transfer. With the victim chosen on ``entries`` against the floor alone,
 both tests fail, and so do the ``steal``, ``random`` and ``mask`` traces.
 
-The traces do not pin every part of the rule. On the six traces, the
-model with the captured head read left out gives mismatches in ``steal``
-only (3), and the model that counted a cluster not ready two cycles before
-the grant as taking nothing gives them in ``steal`` (46) and ``mask`` (8).
-Left without the wait after a threshold change it gives none, so that part
-rests on the RTL as read.
+The traces do not pin every part of the rule. On the traces of
+``05a749c``, whose ``steal`` run did not yet end with the ready-rise
+sweep, the model with the captured head read left out gives mismatches in
+``steal`` only (3), and the model that counted a cluster not ready two
+cycles before the grant as taking nothing gives them in ``steal`` (46) and
+``mask`` (8, and 8 again on the traces of ``14b127c``). Left without the
+wait after a threshold change it gives none on the six traces of
+``05a749c`` or on the ``steal`` and ``mask`` traces of ``14b127c``, so that
+part rests on the RTL as read.

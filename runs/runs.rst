@@ -638,3 +638,14 @@ macros, taps or fill.
      - 0
      - 34,761
      - ``2026-12-27-thirteenth-pass.rst``
+   * - 27 Dec, fourteenth pass (every victim counted as taking; clock-gated steal answer flops)
+     - ``be2f541``
+     - ``scheduler_top``
+     - after one ECO round; sign-off at ``14b127c``: SIGNOFF OPEN (IR)
+     - +0.06
+     - 0
+     - +5.22
+     - 0
+     - 0
+     - 34,094
+     - ``2026-12-27-fourteenth-pass.rst``

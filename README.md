@@ -9,38 +9,55 @@ issue order. It is one top level (`scheduler_top`) and two hardened
 partitions: `queue_tile`, placed four times (two mirrored), and
 `retire_unit`, with 36 SRAMs in all.
 
-![scheduler_top after the ECO stage, thirteenth pass](runs/pictures/scheduler_top_thirteenth_pass.png)
+![scheduler_top after the ECO stage, fourteenth pass](runs/pictures/scheduler_top_fourteenth_pass.png)
 
-The layout is the thirteenth pass
-([runs/2026-12-27-thirteenth-pass.rst](runs/2026-12-27-thirteenth-pass.rst)):
-the top laid out again from synthesis at `d6362ae`, which carries the
-steal arbiter's repair, with the partitions' twelfth-pass databases and
-views, since their sources did not change. Its sign-off state:
+The layout is the fourteenth pass
+([runs/2026-12-27-fourteenth-pass.rst](runs/2026-12-27-fourteenth-pass.rst)):
+the top laid out again from synthesis at `be2f541`, which carries the
+steal arbiter's count of every victim as taking and the clock-gated steal
+answer flops, with the partitions' twelfth-pass databases and views,
+since their sources did not change. Its sign-off state:
 
 - `queue_tile`: **SIGNOFF PASS** (26 checks passed, twelfth pass).
 - `retire_unit`: **SIGNOFF PASS** (27 checks passed, run again on this
-  pass's tree, because its bench reads the top's RTL).
-- `scheduler_top`: **not signed off**. Its full run, after the
-  partitions' runs, reads **SIGNOFF OPEN** with 28 checks passed: setup
-  (+12.6 ps at SS), hold (+9.78 ps at FF), slew, DRC, LVS, crossings,
-  constraints, levels, record and every other check pass, and the IR drop
-  stays open with its row in [signoff/pending](signoff/pending) (8.89%
-  VDD, 4.70% VSS against 2%). The retire unit's two scan inputs that
-  missed the slew limit in the twelfth pass now pass, their ports moved to
-  the east edge above the unit (`d51cc99`).
+  pass's tree at `14b127c`, because its bench reads the top's RTL and
+  bench).
+- `scheduler_top`: **not signed off**. Its full run at `14b127c`, after
+  the partitions' runs, reads **SIGNOFF OPEN** with 28 checks passed:
+  setup (+0.06 ps at SS), hold (+5.22 ps at FF), slew, DRC, LVS,
+  crossings, constraints, levels, record and every other check pass, and
+  the IR drop stays open with its row in [signoff/pending](signoff/pending)
+  (8.89% VDD, 4.70% VSS against 2%). The setup margin is what the ECO
+  stage's one round left (+0.1 ps in the flow).
 
-The top's figures come from the flow built at `d6362ae`; later commits
-change the reference model, documents, the pending list and the sign-off
-record only. The partitions' figures are the twelfth pass's (flow
-`4bc381b`, shift constraints `5603ed3`). Of the flat own checks, the flat
-timing and the flat clock arrival were run again on this top.
+The top's figures come from the flow built at `be2f541`; later commits
+change the bench (the ready-rise sweep moved into the steal run, and the
+run list back to 12, `14b127c`), documents, the pending list and the
+sign-off record only. The flow reads nothing of the bench, but its
+synthesis stamp counts the whole `designs/scheduler_top.json`, so a
+build at a later commit synthesizes the top again. The partitions'
+figures are the twelfth pass's (flow `4bc381b`, shift constraints
+`5603ed3`).
 
-The thirteenth pass repairs the steal arbiter, which chose victims that
+The fourteenth pass carries two repairs. The steal arbiter counted a
+victim's takes up to its tile's decision only if the cluster was ready
+two cycles before the grant, so a cluster whose ready rose in the next two
+cycles could leave its tile short, and the tile refused; every cluster is
+now counted as taking, whatever its ready (`05a749c`), so no steal is
+granted that the tile can refuse, and a victim that takes nothing now
+keeps at least `max(THRESHOLD, 2) + 2` entries. The idle-power ratio
+had risen above 15% on the thirteenth pass because the full-load power
+fell: before `26650b6` the arbiter's request fields changed in most
+cycles of the workload and made every tile's steal answer stage switch
+for nothing. The top's steal answer capture flops, which loaded in every
+cycle, now load only with an answer and are clock-gated (`be2f541`):
+the ratio is 13.39%.
+
+The thirteenth pass repaired the steal arbiter, which chose victims that
 their tile then refused, each grant costing issue cycles, so four
 clusters of one tile took 0.82 to 0.85 descriptors per cycle. The
-arbiter now counts each queue as its tile will find it at the decision
-(`26650b6` to `d6362ae`; the run record gives the forms tried and the
-tests).
+arbiter counts each queue as its tile will find it at the decision
+(`26650b6` to `d6362ae`).
 
 The twelfth pass carried three repairs. At `THRESHOLD` 1 the steal
 arbiter chose a victim with one queued entry, which its tile always refuses, and granted
@@ -57,11 +74,11 @@ that fails without it; the twelfth-pass run record gives them.
 Release 1.0, commit `6755f3e`, stands as recorded in
 [runs/2026-12-26-release-1.0.rst](runs/2026-12-26-release-1.0.rst). No
 separate ECO script or metal patch exists: every change of every pass,
-the thirteenth's included, is in the flow's stages, so the new layout
+the fourteenth's included, is in the flow's stages, so the new layout
 leaves nothing of that kind outside the build.
 
 RTL freeze is declared at commit `7cf1fd2`. Later RTL changes need a reason
-from a report, a review or a failing test. Five have landed since: the
+from a report, a review or a failing test. Seven have landed since: the
 retire unit's bank select (`87d099a`), for a setup miss at the completion
 ports that repair could not close (see the second-pass run record), the
 checks that start only after a real reset (`a15bac2`), for the failing
@@ -70,10 +87,14 @@ request held low while the management side is in reset (`c991ccc`), for
 the failing four-state run of the top's netlist (see the sixth-pass run
 record), the steal arbiter's victim floor (`71a4ada`), for the bench's
 floor case, which fails on the arbiter before it (see the twelfth-pass
-run record), and the steal arbiter's count of the victim's queue at its
+run record), the steal arbiter's count of the victim's queue at its
 tile's decision (`26650b6` to `d6362ae`), for the bench's rate cases of
 four clusters of one tile, which fail on the arbiter before it (see the
-thirteenth-pass run record).
+thirteenth-pass run record), the same count taken whatever the victim's
+ready (`05a749c`), for the steal run's ready-rise sweep, which fails on
+the arbiter before it, and the clock-gated steal answer flops
+(`be2f541`), for the idle-power ratio (see the fourteenth-pass run
+record).
 
 ## Targets and results
 
@@ -81,28 +102,28 @@ Figures from the runs recorded in [runs/](runs/runs.rst), each row naming
 its run. The twelfth pass
 ([runs/2026-12-26-twelfth-pass.rst](runs/2026-12-26-twelfth-pass.rst)) is
 a clean build of `4bc381b` with each level's full `signoff run` and the
-own checks across all three levels; the thirteenth pass
-([runs/2026-12-27-thirteenth-pass.rst](runs/2026-12-27-thirteenth-pass.rst))
-built the top again at `d6362ae`. Rows that name an earlier pass have not
-been measured since.
+own checks across all three levels; the fourteenth pass
+([runs/2026-12-27-fourteenth-pass.rst](runs/2026-12-27-fourteenth-pass.rst))
+built the top again at `be2f541` and ran the top's sign-off and own checks
+at `14b127c`. Rows that name an earlier pass have not been measured since.
 
 | target | specification | measured | run |
 |---|---|---|---|
 | sustained rate | 1.0 descriptor per cycle | 1.0000, and 1.0000 over an all-zero stretch | bench `workload` |
 | steal round trip | at most 12 cycles | 11 cycles by design; the 12-cycle bound is asserted | bench `steal` |
-| setup at SS, routed | 0 ps | tile +8.4 ps, retire +0.01 ps (twelfth pass), top +12.6 ps (thirteenth pass), met in every mode and corner at every level | sign-off |
-| hold, routed | 0 ps | tile +9.9 ps, retire +9.5 ps (twelfth pass), top +9.78 ps at FF (thirteenth pass), met in every mode and corner at every level | sign-off |
-| slew | Liberty's and the SDC's | met at every level (partitions twelfth pass, top thirteenth pass) | sign-off |
-| routing | no overflow, no violation | 0 overflow and 0 router violations at every level (partitions twelfth pass, top thirteenth pass) | flow and sign-off |
-| DRC | no class beyond a stock block's | passes at every level (partitions twelfth pass, top thirteenth pass) | sign-off |
-| SLVT share | at most 28% of cells | 1.35% of the design's standard cells (tile 0.28%, retire 0.61%, top 4.22%) | own check, thirteenth pass |
+| setup at SS, routed | 0 ps | tile +8.4 ps (twelfth pass), retire +0.01 ps, top +0.06 ps (fourteenth pass), met in every mode and corner at every level | sign-off |
+| hold, routed | 0 ps | tile +9.9 ps (twelfth pass), retire +9.5 ps, top +5.22 ps at FF (fourteenth pass), met in every mode and corner at every level | sign-off |
+| slew | Liberty's and the SDC's | met at every level (tile twelfth pass, retire and top fourteenth pass) | sign-off |
+| routing | no overflow, no violation | 0 overflow and 0 router violations at every level (partitions twelfth pass, top fourteenth pass) | flow and sign-off |
+| DRC | no class beyond a stock block's | passes at every level (tile twelfth pass, retire and top fourteenth pass) | sign-off |
+| SLVT share | at most 28% of cells | 0.92% of the design's standard cells (tile 0.28%, retire 0.61%, top 2.55%) | own check, fourteenth pass |
 | utilization | 54% starting, per partition | tile 57.3 x 140.1 um core at 54.42%, retire 164.1 x 47.3 um at 54.33% (own check, twelfth pass) | floorplans |
-| channels | at most 12 um | 10.58 um west and 10.21 um east of the retire unit, 8.91 to 11.07 um between the tile rows, 9.94 to 10.10 um beside the tiles | own check (`make check-utilization`), twelfth and thirteenth pass |
-| clock insertion, skew | 595 ps, 100 ps, flat | 546.2 ps and 71.1 ps at SS, 359.3 ps and 76.5 ps at FF, 425.6 ps and 73.8 ps at TT | own check (`make check-clock-arrival`), thirteenth pass; by pin for release 1.0 in [doc/clock_arrival_table.rst](doc/clock_arrival_table.rst) |
-| hold buffers | under 10% of cell area | 2.81% of the whole design's standard-cell area (tile 3.72%, retire 2.25%, top 1.31%) | own check, thirteenth pass |
-| idle power ratio | at most 15% | 15.95% for the whole design (top 43.26%, tiles 5.87%, retire 1.58%), a miss; 14.90% on the twelfth pass | own check on the thirteenth-pass final netlists |
-| static IR drop | 3% per rail (2.0% top, 1.0% partition) | tile 0.42% / 0.57%, retire 0.62% / 0.57% (twelfth pass), top 8.89% / 4.70% with the partitions' own power (thirteenth pass); the per-rail sum is 9.50% / 5.27% (`make check-ir-sum`, thirteenth pass) | sign-off |
-| mutants | 85% of 30, 70% of 20 in control | top 29/30 and 19/20 (thirteenth pass); tile 29/30 and 18/20 on its own main bench; retire 29/30 and 19/20 (twelfth pass) | sign-off |
+| channels | at most 12 um | 10.58 um west and 10.21 um east of the retire unit, 8.91 to 11.07 um between the tile rows, 9.94 to 10.10 um beside the tiles | own check (`make check-utilization`), twelfth and fourteenth pass |
+| clock insertion, skew | 595 ps, 100 ps, flat | 544.2 ps and 95.6 ps at SS, 358.8 ps and 93.1 ps at FF, 425.1 ps and 93.3 ps at TT | own check (`make check-clock-arrival`), fourteenth pass; by pin for release 1.0 in [doc/clock_arrival_table.rst](doc/clock_arrival_table.rst) |
+| hold buffers | under 10% of cell area | 2.94% of the whole design's standard-cell area (tile 3.72%, retire 2.25%, top 1.80%) | own check, fourteenth pass |
+| idle power ratio | at most 15% | 13.39% for the whole design (top 37.08%, tiles 5.87%, retire 1.58%); 15.95% on the thirteenth pass | own check on the fourteenth-pass final netlists |
+| static IR drop | 3% per rail (2.0% top, 1.0% partition) | tile 0.42% / 0.57%, retire 0.62% / 0.57% (twelfth pass), top 8.89% / 4.70% with the partitions' own power (fourteenth pass); the per-rail sum is 9.50% / 5.27% (`make check-ir-sum`, fourteenth pass) | sign-off |
+| mutants | 85% of 30, 70% of 20 in control | top 29/30 and 19/20, retire 29/30 and 19/20 (fourteenth pass); tile 29/30 and 18/20 on its own main bench (twelfth pass) | sign-off |
 | coverage | 90% of lines and branches | lines 100% at every level; branches tile 100%, retire 93.3%, top 97.2% (twelfth pass) | sign-off |
 | cells at first synthesis | 20,000 / 18,000 / 15,000 (the top's estimate corrected to 18,268) | 13,678 / 16,822 / 18,268 (top at `WINDOW_DEPTH` 4); all levels placed about 112,700 against 113,000 | first synthesis and placement |
 
@@ -110,7 +131,7 @@ been measured since.
 
 Closed:
 
-- RTL of all three levels, full size, frozen at `7cf1fd2`, with the five
+- RTL of all three levels, full size, frozen at `7cf1fd2`, with the seven
   later changes named above.
 - The self-checking testbench passes at every level (15, 15 and 16 runs),
   with the coverage and mutant bars met at every level. The top's `mask`
@@ -118,14 +139,17 @@ Closed:
   `71a4ada`, and the rate cases of four clusters of one tile taking in
   every cycle (bursts of 100 by 107 cycles, streams at one per cycle, at
   `THRESHOLD` 1, 2 and 3), which fail on the arbiter before `26650b6`.
-  The steal run's refusal sweep fails on any refused steal, and its steal
-  cases hold a victim on every cluster. The tile has a main bench of its own,
+  The steal run's refusal sweep fails on any refused steal, its steal
+  cases hold a victim on every cluster, and it ends with the ready-rise
+  sweep (420 cases of a held victim whose ready rises around a steal,
+  beside a burst of 100), which fails on the arbiter before `05a749c`. The tile has a main bench of its own,
   `tb/unit/queue_tile_tb.sv`, which drives its ports against a model in
   the bench.
 - The Murphi models pass and catch their planted faults (`make model`,
   outside CI); the Python reference model agrees with the bench (`make
   model-check`). Both take the victim floor of the RTL, and the reference
-  model the arbiter's count of the victim's queue at its tile's decision.
+  model the arbiter's count of the victim's queue at its tile's decision,
+  with every cluster counted as taking.
 - Constraints by mode, `signoff run --early` on every level, the
   floorplan check and the scan enable timing of the stitched tile, all in
   CI.
@@ -145,18 +169,20 @@ Closed:
 - Synchronizer first stages: 22 at the top, all on chains and none last
   (`make check-scan`, twelfth pass), with the two synchronizer cases of
   `make check-scan-cases` caught.
-- Own checks on the thirteenth pass's top: scan shift through all 49
-  chains (18,664 flops, 22 synchronizer first stages on chains, none
+- Own checks on the fourteenth pass's top: scan shift through all 49
+  chains (18,648 flops, 22 synchronizer first stages on chains, none
   last), the four-state reset simulation on the RTL and the final
-  netlist, and the scan enable timing at the top's own level (all 3,057 SE
-  pins timed in shift, worst hold 41.8 ps), the SLVT share (1.35% of the
-  design's standard cells, top 4.22%), the hold-buffer area (2.81%, top
-  1.31%) and the channels (8.91 to 11.07 um). The idle-power ratio
-  misses, and so does the flat timing (below). The flat clock arrival
-  passes (546.2 ps insertion and 71.1 ps skew at SS, 359.3 and 76.5 ps at
-  FF). The IR sum (9.50% VDD, 5.27% VSS) and the floorplan chain rule
-  (22 misses) miss as on the twelfth pass. The scan enable timing flat
-  was not run again on it.
+  netlist, and the scan enable timing at the top's own level (all 3,045 SE
+  pins, 16 of them clock gates, timed in shift, worst hold 34.5 ps), the
+  SLVT share (0.92% of the design's standard cells, top 2.55%), the
+  hold-buffer area (2.94%, top 1.80%), the channels (8.91 to 11.07 um) and
+  the idle-power ratio (13.39%, which missed at 15.95% on the thirteenth
+  pass). The flat clock arrival passes (544.2 ps insertion and 95.6 ps
+  skew at SS, 358.8 and 93.1 ps at FF). The flat timing, the IR sum
+  (9.50% VDD, 5.27% VSS) and the floorplan chain rule (21 misses) miss,
+  each with its row in [signoff/pending](signoff/pending). The scan
+  enable timing flat (`make check-scan-enable-flat`) passes: all 18,749
+  SE pins timed in shift at SS and FF, worst hold 34.9 ps.
 - Own checks on the twelfth pass: scan shift through every chain at every
   level, the four-state reset simulation on RTL and on the final netlists,
   the flat clock insertion and skew (545.1 ps and 79.0 ps at SS, 356.8 ps
@@ -167,33 +193,28 @@ Open, each with its figure in [signoff/pending](signoff/pending) or in the
 run records:
 
 - The top's static IR drop: 8.89% VDD and 4.70% VSS against 2%, with each
-  partition counted with its own run's power (ninth to thirteenth pass
+  partition counted with its own run's power (ninth to fourteenth pass
   and release 1.0). Under the solver's model, which takes
   a partition's current in at the middle of each M6 pin, the pin stripe
   and the via stack next to that point take about 2.7% before the mesh;
   regridded copies with wider or denser M8 and M9 straps (eighth pass) did
   not come near 2%. The per-rail sum of `make check-ir-sum` is over 3% as
-  well.
-- Flat timing across the hierarchy (`make check-flat-timing`, thirteenth
-  pass): setup -39.9 ps at SS in func, 77 endpoints, all at the tiles'
-  dispatch-ready inputs (`cl_disp_ready[15]` into tile 3); func at FF and
+  well (`ir_sum` in the pending list).
+- Flat timing across the hierarchy (`make check-flat-timing`, fourteenth
+  pass): setup -65.7 ps at SS in func, 94 endpoints, all at the tiles'
+  dispatch-ready inputs (`cl_disp_ready[4]` into tile 1); func at FF and
   shift at SS and FF pass. The flat run counts the port budgets from the
   mean of all registers, the top's sign-off from the top's own, and the
   top's registers arrive earlier routed than the clock balance placed them
-  (a mean of 486.1 ps at SS, against 521.2 to 527.1 ps for the tiles'
+  (a mean of 476.7 ps at SS, against 518.4 to 525.1 ps for the tiles'
   flops), so each level pads hold at these inputs on its own.
-- The idle-power ratio (`make check-idle-power-ratio`, thirteenth pass):
-  15.95% against 15% (top 43.26%, tiles 5.87%, retire unit 1.58%). The
-  idle power barely moved from the twelfth pass (5.74 against 5.66 mW),
-  but the tiles' power over the workload window fell by about 0.5 mW each,
-  for a reason not found (the workload run grants no steal before or
-  after the repair, by the reference model).
 - `make check-floorplan-top`, the floorplan check's chain rule on the
-  placed top, misses 22 times on the thirteenth pass (21 on the twelfth)
-  on its rule that a synchronizer first stage is followed on its chain by
-  the flop that it feeds: the stitch orders each chain by placement and
-  never aimed at that order. No chain ends on a first stage.
-- Two mutants survive the top's mutant check, as in the twelfth pass:
+  placed top, misses 21 times on the fourteenth pass (22 on the
+  thirteenth) on its rule that a synchronizer first stage is followed on
+  its chain by the flop that it feeds: the stitch orders each chain by
+  placement and never aimed at that order. No chain ends on a first stage.
+- Two mutants survive the top's mutant check, as in the twelfth and
+  thirteenth passes:
   `u_wake`'s term for a tile's stolen descriptor stuck at 1, which only
   keeps that tile's clock running, and the tile's buffer space test for
   a head read beside a stolen arrival stuck at 0, which delays a head
@@ -210,7 +231,7 @@ run records:
   transfers, which the port tables do not specify.
 - The hand-off documents (integration notes, port budgets, the clock
   arrival, port slack and views tables) give release 1.0's figures; they
-  were not written again from the twelfth or thirteenth pass.
+  were not written again from the twelfth, thirteenth or fourteenth pass.
 
 ## Using it
 
