@@ -277,5 +277,7 @@ Unchecked
   they give release 1.0's figures.
 * The partitions were not built again; their twelfth-pass databases,
   views and the queue tile's sign-off run stand.
-* Local CI was run on an export of the final commit (see the README for
-  its result); the release build from a clean checkout was not run.
+* Local CI ran on an export of ``a93cc89`` with an empty ``HOME``: 8 steps
+  passed, none failed (model-check 782 s and mutants 633 s, the longest,
+  since the steal run now holds the sweep). The release build from a
+  clean checkout was not run.
