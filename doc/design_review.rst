@@ -72,7 +72,8 @@ plusargs (``+test=NAME``) in ``tb/scheduler_tb.sv``.
      - Completions outside the issued window or already written are
        dropped and set a sticky error bit.
      - ``retire`` (duplicate, out-of-window and retired completions,
-       ``STATUS`` set and cleared, writeback clean)
+       completions at the tail, ``STATUS`` set and cleared, writeback
+       clean)
    * - R7
      - A cluster with a heavy descriptor in its dispatch buffer showed no
        work and took every selection.

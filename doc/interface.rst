@@ -552,7 +552,10 @@ row only while its flag is set.
      - It is dropped, ``STATUS.DROP_ERROR`` is set, and the writeback
        stream is unchanged. Its cluster buffer entry is freed.
      - ``retire``, injection of sequences beyond the issued window on
-       every bank of both halves, and of retired sequences
+       every bank of both halves, of retired sequences, and of the tail's
+       own sequence (the next to be issued), in an empty window from both
+       halves and behind a held head on every bank of both halves, in a
+       window that wraps and one that does not
 
 Registers
 ~~~~~~~~~

@@ -365,6 +365,9 @@ victim when a grant could find its queue below the floor,
 Among the clusters left, the one with the most ``entries`` is the victim,
 and the lowest index wins a tie. The tile's refusal is still modelled, so a
 grant that breaks the rule shows as a refusal and as a wrong cluster choice.
+The table gives ``make model-check`` on the bench of the commit that added
+the ``retire`` run's completions at the tail, the commit that last changed
+this table; only the ``retire`` row moved (1,712 descriptors before).
 
 .. list-table::
    :header-rows: 1
@@ -390,7 +393,7 @@ grant that breaks the rule shows as a refusal and as a wrong cluster choice.
      - 0
      - 0
    * - ``retire``
-     - 1,712
+     - 1,856
      - 0
      - 0
      - 0

@@ -2074,6 +2074,88 @@ module scheduler_tb;
     write_register(ADDR_MASK, 32'h0000_FFFF);
   endtask
 
+  // COMPLETIONS AT THE TAIL
+  // A completion of the sequence that is issued next, the tail, lies outside
+  // the window and is dropped like one further out: it sets the STATUS error
+  // flag and writes nothing back. First the window is empty, so the tail is
+  // the head, and a completion at the tail comes from each half. The retire
+  // unit takes no completion while it is empty (cl_cmpl_ready is low), so the
+  // last result is held at wb_* by a low wb_ready, which keeps the unit awake
+  // with no sequence outstanding. Then the head's sequence F7 is held at
+  // cluster 0, and sixteen times a completion at the tail comes from each
+  // half and one more sequence is issued to cluster 1, so that the tail moves
+  // from F8 across the wrap to 07: every bank of both halves meets a
+  // completion at the tail twice in a window that does not wrap and twice in
+  // one that wraps.
+  task automatic tail_completion(input int c, input string where);
+    int tail_seq;
+    int retired_before;
+    tail_seq = next_seq;
+    retired_before = retired;
+    inject_completion(c, {8'(tail_seq), 64'hDEAD_BEEF_0000_0003});
+    wait_cycles(30);
+    if (retired != retired_before) fail($sformatf("writeback moved after a completion of %02h at the tail %s", tail_seq, where));
+    expect_register(ADDR_STATUS, 32'h1, '1, $sformatf("STATUS after a completion of %02h at the tail %s from cluster %0d",
+                                                      tail_seq, where, c));
+    write_register(ADDR_STATUS, 32'h1);
+    expect_register(ADDR_STATUS, 32'h0, '1, "STATUS after clearing");
+  endtask
+
+  task automatic tail_completions();
+    int first;
+    int count;
+    int injected_before;
+    start_directed("before completions at the tail");
+    write_register(ADDR_STATUS, 32'h1);
+    expect_register(ADDR_STATUS, 32'h0, '1, "STATUS before completions at the tail");
+    injected_before = total_injected;
+    wb_mode = READY_HOLD;
+    send(1, WEIGHT_RANDOM);
+    wait_dispatched("completions at the tail");
+    next_seq = (next_seq + 1) & 255;
+    for (int k = 0; k < 300 && wb_valid == 4'h0; k++) begin
+      step();
+    end
+    wait_cycles(10);
+    if (wb_valid != 4'h1 || completed != dispatched || wb_seq[7:0] != 8'(next_seq - 1)) begin
+      fail($sformatf("completions at the tail: the last result does not wait at wb_* with the window empty (wb_valid %04b, wb_seq %02h)",
+                     wb_valid, wb_seq[7:0]));
+    end
+    tail_completion(6, "of an empty window");
+    tail_completion(9, "of an empty window");
+    wb_mode = READY_ALWAYS;
+    wait_drained(300, "after completions at the tail of an empty window");
+
+    count = (8'hF7 - next_seq) & 255;
+    if (count != 0) begin
+      write_register(ADDR_MASK, 32'h0000_FFFF);
+      send(count, WEIGHT_RANDOM);
+      wait_drained(3000, "before the held head at F7");
+      next_seq = (next_seq + count) & 255;
+    end
+    if (next_seq != 8'hF7 || next_wb_seq != 8'hF7) fail($sformatf("completions at the tail: head at %02h, expected F7", next_wb_seq));
+    cluster_hold_completion[0] = 1'b1;
+    issue_to(0, 1, first);
+    for (int k = 0; k < 16; k++) begin
+      string where;
+      if (k < 8) where = "behind the head held at F7, window not wrapped";
+      else where = "behind the head held at F7, window wrapped";
+      wait_cycles(10);  // margin after the dispatch for the retire unit to count the issue
+      tail_completion(2 + k % 6, where);
+      tail_completion(8 + k % 8, where);
+      issue_to(1, 1, first);
+    end
+    if (retired != dispatched - 17) fail("completions at the tail: writeback moved while the head was held");
+    cluster_hold_completion[0] = 1'b0;
+    wait_drained(1000, "after completions at the tail");
+    expect_register(ADDR_STATUS, 32'h0, '1, "STATUS after completions at the tail");
+    if (total_injected - injected_before != 34) begin
+      fail($sformatf("%0d completions at the tail taken, expected 34", total_injected - injected_before));
+    end
+    $display("bench: 34 completions at the tail dropped, 2 in an empty window, 16 in a window that does not wrap and 16 in one that wraps");
+    write_register(ADDR_MASK, 32'h0000_FFFF);
+  endtask
+
   // HEAD READ AND BANK WRITE CASES
   // Releases the held completions of clusters a and b, gap cycles apart.
   task automatic release_apart(input int a, input int b, input int gap, output longint first);
@@ -2841,6 +2923,7 @@ module scheduler_tb;
     end
     full_window(12);
     full_window(4);
+    tail_completions();
 
     // The head's bank read meeting a write, and a copy of the head's sequence
     for (int bank = 0; bank < 4; bank++) begin
