@@ -39,6 +39,17 @@ build at a later commit synthesizes the top again. The partitions'
 figures are the twelfth pass's (flow `4bc381b`, shift constraints
 `5603ed3`).
 
+Commit `a5f0229` adds completions at the tail of the window to the
+bench's `retire` run: the sequence issued next lies outside the window
+and must be dropped, in an empty window and behind a held head, on every
+bank of both halves, in a window that wraps and one that does not. It
+changes the bench and documents only. A window test that took the tail
+itself passed every run before it and fails the `retire` run with it.
+Local CI with an empty HOME on an export of `a5f0229` passed all 8
+steps; the mutant check there gave the same survivors as the fourteenth
+pass. The levels' full sign-off runs, whose gate-level simulation,
+coverage and mutant checks run the bench, were last run at `14b127c`.
+
 The fourteenth pass carries two repairs. The steal arbiter counted a
 victim's takes up to its tile's decision only if the cluster was ready
 two cycles before the grant, so a cluster whose ready rose in the next two
