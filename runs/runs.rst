@@ -649,3 +649,14 @@ macros, taps or fill.
      - 0
      - 34,094
      - ``2026-12-27-fourteenth-pass.rst``
+   * - 28 Dec, rebuild of every level from committed files (tail completions in the bench)
+     - ``76cc03e``
+     - all
+     - after one ECO round (top); sign-off: tile and retire SIGNOFF PASS, top SIGNOFF OPEN (IR)
+     - +0.06
+     - 0
+     - +5.22
+     - 0
+     - 0
+     - 34,094
+     - ``2026-12-28-rebuild.rst``

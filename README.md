@@ -16,28 +16,23 @@ The layout is the fourteenth pass
 the top laid out again from synthesis at `be2f541`, which carries the
 steal arbiter's count of every victim as taking and the clock-gated steal
 answer flops, with the partitions' twelfth-pass databases and views,
-since their sources did not change. Its sign-off state:
+since their sources did not change. Every level was built again from
+the committed files on an empty build folder at `76cc03e` (flow inputs
+unchanged since `be2f541`), and every figure of the top's stages, the
+cell count and the layout picture came out the same
+([runs/2026-12-28-rebuild.rst](runs/2026-12-28-rebuild.rst)). Its
+sign-off state, each level's full run on that build at `76cc03e`, the
+partitions' first:
 
-- `queue_tile`: **SIGNOFF PASS** (26 checks passed, twelfth pass).
-- `retire_unit`: **SIGNOFF PASS** (27 checks passed, run again on this
-  pass's tree at `14b127c`, because its bench reads the top's RTL and
-  bench).
-- `scheduler_top`: **not signed off**. Its full run at `14b127c`, after
-  the partitions' runs, reads **SIGNOFF OPEN** with 28 checks passed:
-  setup (+0.06 ps at SS), hold (+5.22 ps at FF), slew, DRC, LVS,
-  crossings, constraints, levels, record and every other check pass, and
-  the IR drop stays open with its row in [signoff/pending](signoff/pending)
-  (8.89% VDD, 4.70% VSS against 2%). The setup margin is what the ECO
-  stage's one round left (+0.1 ps in the flow).
-
-The top's figures come from the flow built at `be2f541`; later commits
-change the bench (the ready-rise sweep moved into the steal run, and the
-run list back to 12, `14b127c`), documents, the pending list and the
-sign-off record only. The flow reads nothing of the bench, but its
-synthesis stamp counts the whole `designs/scheduler_top.json`, so a
-build at a later commit synthesizes the top again. The partitions'
-figures are the twelfth pass's (flow `4bc381b`, shift constraints
-`5603ed3`).
+- `queue_tile`: **SIGNOFF PASS** (27 checks passed).
+- `retire_unit`: **SIGNOFF PASS** (27 checks passed).
+- `scheduler_top`: **not signed off**. Its full run reads **SIGNOFF
+  OPEN** with 28 checks passed: setup (+0.06 ps at SS), hold (+5.22 ps
+  at FF), slew, DRC, LVS, crossings, constraints, levels, record and
+  every other check pass, and the IR drop stays open with its row in
+  [signoff/pending](signoff/pending) (8.89% VDD, 4.70% VSS against 2%).
+  The setup margin is what the ECO stage's one round left (+0.1 ps in
+  the flow).
 
 Commit `a5f0229` adds completions at the tail of the window to the
 bench's `retire` run: the sequence issued next lies outside the window
@@ -46,9 +41,13 @@ bank of both halves, in a window that wraps and one that does not. It
 changes the bench and documents only. A window test that took the tail
 itself passed every run before it and fails the `retire` run with it.
 Local CI with an empty HOME on an export of `a5f0229` passed all 8
-steps; the mutant check there gave the same survivors as the fourteenth
-pass. The levels' full sign-off runs, whose gate-level simulation,
-coverage and mutant checks run the bench, were last run at `14b127c`.
+steps. The sign-off runs above ran the new bench.
+
+The flow reads nothing of the bench, but its synthesis stamp counts the
+whole `designs/scheduler_top.json`, so a change of the bench's run list
+there makes a build synthesize the top again. The partitions' figures
+are those of the twelfth pass (flow `4bc381b`, shift constraints
+`5603ed3`), which this build reproduced.
 
 The fourteenth pass carries two repairs. The steal arbiter counted a
 victim's takes up to its tile's decision only if the cluster was ready
