@@ -117,10 +117,13 @@ build/$(1)/10_route.odb: build/$(1)/9_global_route.odb build/$(1)/stamps/route.s
 # The last setup, hold and slew misses are repaired on the routed database, against its own extracted
 # parasitics, and only the changed nets are routed again.
 build/$(1)/stamps/eco.sha: FORCE
-	$$(call content_stamp,$(FLOW_SCRIPTS)/eco.tcl $(FLOW_SCRIPTS)/eco_procs.tcl $$($(1)_COMMON))
+	$$(call content_stamp,$(FLOW_SCRIPTS)/eco.tcl $(FLOW_SCRIPTS)/eco_procs.tcl $$($(1)_COMMON) \
+	  $(if $(filter scheduler_top,$(1)),$(FLOW_SCRIPTS)/eco_balance.tcl $(FLOW_SCRIPTS)/flop_insertion.tcl))
 # An attempt that ends with code 3 stopped on a pin without an access point and listed the nets to free;
 # the next starts again from the routed database.
-build/$(1)/10_eco.odb: build/$(1)/10_route.odb build/$(1)/stamps/eco.sha build/$(1)/stamps/flow_sdc.sha
+# At the top, the first round balances the clock against the partitions' routed netlists (their views).
+build/$(1)/10_eco.odb: build/$(1)/10_route.odb build/$(1)/stamps/eco.sha build/$(1)/stamps/flow_sdc.sha \
+                       $(if $(filter scheduler_top,$(1)),$(PARTITION_STREAMS))
 	rm -f build/$(1)/reports/10_eco_access_nets.txt
 	for attempt in 1 2 3 4; do \
 	  $$($(1)_ENV) $(OPENROAD) -log build/$(1)/logs/10_eco_$$$$attempt.log $(FLOW_SCRIPTS)/eco.tcl; \

@@ -1,5 +1,8 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(SCRIPTS_DIR)/eco_procs.tcl
+if {[llength $synth_blackboxes]} {
+  source $::env(SCRIPTS_DIR)/eco_balance.tcl
+}
 load_stage 10_route
 
 set block [ord::get_db_block]
@@ -44,6 +47,13 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
   set cells [cell_snapshot]
   set nets [net_snapshot]
   global_route -start_incremental
+
+  # CLOCK BALANCE
+  # At a level with hardened partitions, the first round starts with the top's registers brought
+  # towards the partitions' flops (eco_balance.tcl), so that its hold repair pads against the balanced clock.
+  if {$round == 1 && [llength $synth_blackboxes]} {
+    balance_against_partitions core_clk
+  }
 
   # ELECTRICAL AND SETUP REPAIR
   # Buffer removal is left out, because the incremental global route stops on a removed buffer's nets
@@ -144,4 +154,7 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
 # The database goes to its own name only once the figures after the repair are read, so that a stage
 # stopped on the way leaves no 10_eco.odb behind.
 report_eco_figures after
+if {[llength $synth_blackboxes]} {
+  report_balance_after core_clk
+}
 file rename -force $build/10_eco_unchecked.odb $build/10_eco.odb
