@@ -6,7 +6,9 @@
 # analysis does not have. Before the first round, the top's register branch therefore gets delay
 # buffers at its root, up to the partitions' mean and never past it, so that the round repairs against
 # the balanced clock. The clock tree stage balances on placement estimates; this step reads the routed
-# parasitics of the top and the partitions' own routed netlists.
+# parasitics of the top and the partitions' own routed netlists. The delay cells that the global
+# routing stage put at input ports against the unbalanced clock are then brought down to what hold
+# still needs.
 
 # The top's registers' mean arrival at one corner, as the port budgets measure it (blocks left out).
 proc top_register_mean {clock corner} {
@@ -76,9 +78,19 @@ proc leads_to_chain {iterm} {
 # driver, the loads that it drives on the branch, and the drivers on the way.
 proc register_branch_root {clock} {
   set block [ord::get_db_block]
-  set buffer [$block findInst ${clock}_port_buffer]
-  if {$buffer eq "NULL"} {
-    error "no ${clock}_port_buffer"
+  set port [$block findBTerm $clock]
+  if {$port eq "NULL" || [$port getNet] eq "NULL"} {
+    error "no $clock port on a net"
+  }
+  # The clock tree stage put one buffer at the port (its name numbered by insert_buffer).
+  set buffer ""
+  foreach iterm [[$port getNet] getITerms] {
+    if {![$iterm isOutputSignal]} {
+      lappend buffer [$iterm getInst]
+    }
+  }
+  if {[llength $buffer] != 1 || ![string match ${clock}_port_buffer* [$buffer getName]]} {
+    error "the $clock port drives no single port buffer"
   }
   set drivers [list $buffer]
   while {1} {
@@ -214,10 +226,62 @@ proc balance_against_partitions {clock} {
     lassign [top_register_mean $clock ss] after
     lappend lines [format "top's registers after, placement estimate of the new nets: mean %.1f" $after]
   }
+  lappend lines "" "Delay cells at input ports, hold at FF and setup at SS through each (ps)"
+  lappend lines {*}[resize_port_delay_cells $::hold_margin]
   set file [open $build/reports/10_eco_clock_balance.txt w]
   puts $file [join $lines \n]
   close $file
   puts [join $lines \n]
+}
+
+# PORT DELAY CELLS
+# The global routing stage puts delay cells between input ports and their first buffers where hold fell
+# short against the earlier, unbalanced clock; on the fourteenth pass they sat at the upper tiles'
+# dispatch-ready ports. Once the clock is balanced, each whose path has under 100 ps of setup slack
+# comes down to the smallest delay cell that keeps the hold margin through it, so that the setup that
+# it took comes back; cells on paths with more setup to spare stay as routed. The round's hold repair
+# then pads whatever is still short.
+proc resize_port_delay_cells {margin} {
+  set sizes {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+  set lines {}
+  set kept 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [[$inst getMaster] getName]
+    set index [lsearch -exact $sizes $master]
+    if {$index <= 0} {
+      continue
+    }
+    set net [[$inst findITerm A] getNet]
+    if {$net eq "NULL" || ![llength [$net getBTerms]]} {
+      continue
+    }
+    set port [[lindex [$net getBTerms] 0] getName]
+    if {[[lindex [$net getBTerms] 0] getIoType] ne "INPUT"} {
+      continue
+    }
+    set name [$inst getName]
+    set pin [get_pins $name/Y]
+    set hold_before [get_property $pin slack_min]
+    set setup_before [get_property $pin slack_max]
+    if {$setup_before >= 100.0} {
+      incr kept
+      continue
+    }
+    set chosen $master
+    foreach candidate [lrange $sizes 0 [expr {$index - 1}]] {
+      replace_cell [get_cells $name] [lindex [get_lib_cells $candidate] 0]
+      if {[get_property $pin slack_min] >= $margin} {
+        set chosen $candidate
+        break
+      }
+    }
+    if {$chosen eq $master} {
+      replace_cell [get_cells $name] [lindex [get_lib_cells $master] 0]
+    }
+    lappend lines [format "%-20s %-8s %-20s %-20s hold %6.1f -> %6.1f, setup %6.1f -> %6.1f" $port $name                      $master $chosen $hold_before [get_property $pin slack_min] $setup_before [get_property $pin slack_max]]
+  }
+  lappend lines "$kept delay cells at input ports with 100 ps or more of setup slack left as routed"
+  return $lines
 }
 
 # After the last round: the routed top's registers against the partitions' flops, as above.
