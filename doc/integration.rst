@@ -351,10 +351,12 @@ Not final
 
 The next closure run may change these:
 
-* The flat setup at the tiles' dispatch-ready inputs (-42.1 ps at SS in
-  release 1.0), which the top's own sign-off meets: the top's registers
-  arrive earlier routed than its clock balance placed them, so the top
-  counts its port budgets from an earlier mean than the flat run does.
-  Balancing them in the ECO stage (tried on a copy) moves that mean about
-  30 ps later, which the quadrant's tree would then balance against.
+* The flat setup at the tiles' dispatch-ready inputs, which the top's own
+  sign-off meets: -42.1 ps at SS in release 1.0, whose views the table
+  above gives, and -13.9 ps at tile 1 on the fifteenth pass. From the
+  fifteenth pass the top's ECO stage balances its registers against the
+  partitions' flops (11.3 ps short of their mean at SS), so the top's
+  register arrival, and the mean that its port budgets count from, sit
+  about 32 ps later than in release 1.0's views; the quadrant's tree
+  balances against the views of the release it takes.
 * The IR drops and the chip's share.

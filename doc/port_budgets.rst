@@ -262,9 +262,15 @@ tenth pass), where the top meets them. With the lane blockages the retire
 unit's inputs pass flat (+14.1 ps, release 1.0), and the misses left are
 at the tiles' dispatch-ready inputs (-42.1 ps). The flat run counts the
 budget from the mean arrival of all registers, the top's run from its own
-registers', which arrive earlier; each level also pads hold at these
+registers', which arrived earlier; each level also pads hold at these
 inputs for its own reference (see the tenth-pass and release 1.0
-records).
+records). From the fifteenth pass the top's ECO stage brings its
+registers to within 11.3 ps of the partitions' flops before it repairs,
+and the delay cells at the ports down to what hold still needs; the
+flat run then reads -13.9 ps at tile 1's dispatch-ready inputs, where
+the top's hold cell and the tile's own hold cell lie on the same path,
+and +27.2 ps at the retire unit's completion inputs (see the
+fifteenth-pass record).
 
 The 30 ps minimum holds in shift mode as well, since the same top wires
 drive the completion inputs there. The retire unit's configuration lists

@@ -660,3 +660,14 @@ macros, taps or fill.
      - 0
      - 34,094
      - ``2026-12-28-rebuild.rst``
+   * - 29 Dec, fifteenth pass (the top's clock balanced against the partitions in the ECO stage)
+     - ``f9f7e20``
+     - all
+     - after two ECO rounds (top); sign-off: tile and retire SIGNOFF PASS, top SIGNOFF OPEN (IR)
+     - +17.0
+     - 0
+     - +4.96
+     - 0
+     - 0
+     - 33,936
+     - ``2026-12-29-fifteenth-pass.rst``

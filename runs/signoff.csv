@@ -42,16 +42,16 @@ scheduler_top,bench_idle_start_ns,4190.14
 scheduler_top,bench_load_end_ns,2655.85
 scheduler_top,bench_load_start_ns,432.735
 scheduler_top,bench_zero_weight_descriptors_per_cycle,1
-scheduler_top,cell_area_um2,4750.05
+scheduler_top,cell_area_um2,4734.13
 scheduler_top,core_area_um2,69979.9
 scheduler_top,die_area_um2,71196.8
 scheduler_top,excepted_endpoints,9338
 scheduler_top,exceptions,9
-scheduler_top,hold_slack_ns,0.005222
+scheduler_top,hold_slack_ns,0.004958
 scheduler_top,max_delays_ns,11.111
 scheduler_top,period_ns,1.111
-scheduler_top,power_mw,274.423
-scheduler_top,setup_slack_ns,6.4e-05
+scheduler_top,power_mw,274.44
+scheduler_top,setup_slack_ns,0.017044
 scheduler_top,synth_cells,19782
 scheduler_top,timed_endpoints,24730
-scheduler_top,wire_length_um,556311
+scheduler_top,wire_length_um,556282
